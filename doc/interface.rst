@@ -181,7 +181,9 @@ A frame ends at the first of:
 * a start mark while the frame is open (truncated end; ``TRUNCATED`` is set). The last
   line is the one in progress, and the start mark itself falls under the start rule.
 
-Pixels of a frame after its end are ignored. After the end the flush runs, and
+A ``pix_sol`` after line H-1 without an end mark ends the frame at line H-1, and that
+pixel is ignored. The gap to the next start counts from the last pixel that the frame
+took. Pixels of a frame after its end are ignored. After the end the flush runs, and
 ``FRAME_DONE`` is set when it ends.
 
 Votes and the accumulator window
@@ -235,10 +237,11 @@ Flush
 -----
 
 Let L be the last line of the frame and G = L >> 3. Rows above G are discarded, since
-their centers lie below the last line. The flush runs, back to back, the passes with lower
-row l = max(0, G-7) to G+1, where the pass with l = G+1 discards its lower row, and then
-clears rows G+1 to min(G+7, (H-1) >> 3) by writes alone. That is at most nine passes and
-seven clears.
+their centers lie below the last line. The flush runs, back to back, the passes not yet run
+of lower rows l = max(0, G-7) to G+1, where the pass with l = G+1 discards its lower row,
+and then clears rows G+1 to min(G+7, (H-1) >> 3) by writes alone. That is at most nine
+passes and seven clears. A pass already run at the end of the frame's last line is not
+repeated.
 
 Merger
 ------
@@ -291,14 +294,15 @@ for each detection i = 0 to N-1 in order, with position P_i = (X_i, Y_i):
    q = min(1023, floor(1024 * dot^2 / (d1 * d2))),
    fa = 1024 + q when dot >= 0, else 1023 - q.
    fr is the fine side ratio and fa a fine code of the included angle, which falls as the
-   angle grows.
+   angle grows. A list that firmware loaded can hold equal positions: fr is 2047 when d2 is
+   0, and q is 1023 when d1 * d2 is 0.
 3. The key is kr = fr >> 6 and ka = fa >> 7. The probed keys are K = 16 * r + a for
    r = kr-1, kr, kr+1 and then a = ka-1, ka, ka+1, skipping r outside 0 to 31 and a outside
    0 to 15.
 4. For each key, slots s = (K + p) mod 512 are read for p = 0 to 3. An invalid slot ends
    the key. A valid slot whose key equals K is a candidate.
-5. A candidate passes when |fr - fr_slot| <= ``TOLERANCE.RATIO`` and
-   |fa - fa_slot| <= ``TOLERANCE.ANGLE``, and when the crater table holds a valid entry
+5. A candidate passes when abs(fr - fr_slot) <= ``TOLERANCE.RATIO`` and
+   abs(fa - fa_slot) <= ``TOLERANCE.ANGLE``, and when the crater table holds a valid entry
    for each of A, B and C whose class differs by at most 1 from the bin of i, n1 and n2
    in that order.
 6. Each passing candidate sends one record.
@@ -539,7 +543,8 @@ ends with ``apb_pslverr`` in these cases, and then changes nothing:
      - any
    * - a memory window whose memory is not APB's (see memory ownership)
      - any
-   * - ``MATCH_START`` while the matcher runs or the merger owns the list
+   * - ``MATCH_START`` while the matcher runs, the merger owns the list, or BIST or the
+       clear sweep runs
      - write
    * - ``BIST_START`` while BIST or the clear sweep runs
      - write
@@ -547,7 +552,11 @@ ends with ``apb_pslverr`` in these cases, and then changes nothing:
      - write
 
 A command word with several bits set acts on each; an error in any of them ends the
-transfer with PSLVERR, and none acts.
+transfer with PSLVERR, and none acts. ``BIST_START`` together with ``MATCH_START`` runs
+BIST only. ``MATCH_ABORT`` while the matcher is idle does nothing and is no error.
+
+An interrupt event and a write of 1 to the same ``IRQ_STATUS`` bit in one cycle leave the
+bit set. A BIST start clears ``LIST_COUNT`` and ``BIST_STATUS``.
 
 Resets
 ------
@@ -619,8 +628,8 @@ Partition ports
    * - ``ctl_row``, ``ctl_upper``, ``ctl_lower``
      - in
      - 7, 1, 1
-     - pass: lower row l, whether u = l-1 is emitted and cleared, whether l is read;
-       clear: the row
+     - pass: lower row l modulo 128, whether u = l-1 is emitted and cleared, whether l is
+       read; clear: the row
    * - ``ctl_bank``, ``ctl_width_m1``, ``ctl_height_m1``, ``ctl_threshold``
      - in
      - 1, 10, 10, 8

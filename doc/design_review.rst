@@ -1,0 +1,169 @@
+Design review
+=============
+
+The plan was reviewed before design work, from the Requirements and the plan alone, by
+working concrete cases through it: normal operation, limits, errors and mode changes, and
+the budgets. Each finding below is a case that fails under the plan as it then stood. The
+plan and the Interface were fixed as the table says. Every high and medium finding names
+the testbench run or the layout run that covers it. The bench runs are those of the top
+testbench, selected by ``+test=NAME``.
+
+These points were recomputed and held:
+
+* three forwarded words suffice for the in-flight merge,
+* the 16-row window gives an exact 3x3 maximum, at the frame's top and bottom rows too,
+* a retire pass fits in the blanking,
+* both outlines hold their macros, and the partition buses fit the margins' tracks,
+* the accumulator read leaves 1.2 to 1.5 ns, and the merge loop takes about 3 ns,
+* about 6 mm of clock route gives about 3 ns of insertion.
+
+Findings of the plan's review
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - R1
+     - After reset only the accumulators were cleared. The offset tables and catalog held
+       unknown data, so vote addresses, list writes, ``match_valid`` and ``match_irq``
+       went unknown, and random tables gave false matches in silicon.
+     - high
+     - One sweep clears all 16 SRAMs after reset and after BIST. An all-zero catalog entry
+       is empty. Frames and the matcher wait for ``CTRL.ENABLE``, whose reset value is 0.
+     - four-state run of ``tb/cdm_top_xcheck_tb.sv``; ``reset_pix``
+   * - R2
+     - A frame of 500 of 1,024 lines followed by a start mark was never flushed. Rows 54 to
+       69 kept its counts, and the next frame reported a crater that was not in its image.
+     - high
+     - A frame also ends at an early end mark, or at a start mark while open (flagged as
+       truncated). Every end runs the flush before a new frame is accepted.
+     - ``frame_rules``
+   * - R3
+     - Centers (100,100), (131,104) and (97,139) key to (25,7), but quantized to 8-pixel
+       cells they key to (26,6), so the lookup missed. Whole-cell distances move the ratio
+       over about 11 key steps.
+     - high
+     - Each detection carries a sub-cell position from its 3x3 counts, and the matcher
+       probes the keys within the remaining error.
+     - ``catalog`` (sub-cell centers, match rate against the model)
+   * - R4
+     - Ratio 0.790 at 80 degrees and 0.805 at 88 degrees share key (25,7). With one triangle
+       per key about 21% of a 256-triangle catalog was lost.
+     - high
+     - The triangle index is a hash table with bounded linear probing.
+     - ``catalog`` (colliding keys, every triangle found)
+   * - R5
+     - TopMetal2 is horizontal and the taps are on the north and south edges, with no
+       vertical power metal in the margins, so the top grid was open. The drop along a
+       partition's TopMetal1 pins fell in neither level's share.
+     - high
+     - Vertical TopMetal1 straps in the west strip, both margins, the vertical channel and
+       the east edge, tied by TopMetal2. A partition's IR run is fed only where the top's
+       TopMetal2 crosses its pins.
+     - IR runs of both levels and the sum for each partition (later work, not yet run)
+   * - R6
+     - BIST started in mid-frame raised ``BIST_EN`` right after active cycles, and votes
+       still in flight overwrote the March data, so a good SRAM failed.
+     - medium
+     - A start drops the frame, drains the pipelines and aborts the matcher. Each port is
+       idle one cycle on each side of a ``BIST_EN`` change, both ports of a macro switch
+       together, and the clear sweep starts two cycles after BIST.
+     - ``bist``
+   * - R7
+     - With ``match_ready`` held low the stalled matcher kept the list and catalog, and an
+       APB access that waited for them never ended.
+     - medium
+     - APB accesses to memories that the matcher owns end with PSLVERR, and a command
+       aborts the matcher.
+     - ``list_match``; ``apb_errors``
+   * - R8
+     - A 64 x 1,024 frame with a full list left the matcher about 14,250 cycles, and the
+       neighbor search alone needs 16,384. Widths up to about 116 always overran.
+     - medium
+     - The specification derives the narrowest width for a full list. Below it the overrun
+       flag is the defined outcome.
+     - ``list_match`` (at the narrowest width and just below, once the matcher's cycle
+       count is fixed)
+   * - R9
+     - Reloading a bank of the offset tables takes 256 APB writes, at least 10 us and
+       several times that with the crossing, against an 8.9 us frame gap. A frame then
+       voted with a mix of old and new offsets.
+     - medium
+     - Each table word holds two banks. Firmware writes the idle bank, and the active bank
+       is sampled at frame start.
+     - ``banks``
+   * - R10
+     - One bin peaking at every even column and the other at every odd column gave 128
+       detections in about 64 cycles into a list that takes one write a cycle. At least 58
+       were lost and not counted.
+     - medium
+     - The merger keeps a hit only when no other bin is higher within one column in the
+       row, so kept hits are at least two columns apart.
+     - ``retire_cases``
+   * - R11
+     - Cells of 255 at (r, c+2), (r+1, c) and (r+1, c+1) gave two detections under the
+       raster-order tie rule.
+     - medium
+     - None. A maximum is unique only within its 3x3 window, and the Interface and the
+       model define the outcome.
+     - ``retire_cases``
+   * - R12
+     - Repeater flops in the margins were planned, but the longest hop (about 3.9 mm, about
+       1.0 ns buffered) has about 6.7 ns, while a flop stage costs about 470 scan flops.
+     - low
+     - One registered hop, with flops at both ends only.
+     - top timing after routing (not yet run)
+   * - R13
+     - A full-list match takes about 18,000 cycles of the 36,864 in 32 lines, so the power
+       virus kept the matcher busy only half the time.
+     - low
+     - The workload restarts the match by command as soon as it ends.
+     - ``workload``
+
+Findings of the second review
+-----------------------------
+
+The rules that the first fixes brought in were reviewed again in the same way, which found
+four more cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - S1
+     - The sub-cell row position of a hit in row u needs the counts of row u-1, which the
+       previous pass had already cleared.
+     - high
+     - The pending flag keeps the upper count U(c) with it.
+     - ``retire_cases``
+   * - S2
+     - An early frame end left votes in rows below the flushed ones, and the next frame
+       counted on top of them.
+     - high
+     - Rows above the last line's row are discarded and cleared by writes alone. The flush
+       has at most nine passes and seven clears.
+     - ``frame_rules``
+   * - S3
+     - One crater entered the list twice, from two bins whose peaks fell in adjacent rows.
+     - medium
+     - A hit kept in its row must also beat the hits kept in the rows above and below
+       within one column (merger rule 3).
+     - ``retire_cases``
+   * - S4
+     - A reset of one clock domain corrupted an APB transfer that the other domain was
+       capturing.
+     - medium
+     - The address and data stay in holding registers without reset, which load only
+       while the handshake is idle.
+     - ``reset_pix``; ``reset_apb``; ``reset_both``

@@ -1,0 +1,646 @@
+Fredericia-CDM specification
+============================
+
+Fredericia-CDM finds crater rims in an edge-filtered camera image, votes for their centers
+over eight radius bins, keeps the best radius for each center and matches triangles of
+craters against a catalog. It is built in IHP SG13G2 for a 115 MHz pixel clock as a top
+level, ``cdm_top``, with four instances of one hardened partition, ``cdm_voter``.
+
+Ports, registers and the bit-exact rules are given in the Interface, which this
+specification does not repeat.
+
+Data flow
+---------
+
+The edge filter delivers one pixel per ``clk_pix`` cycle during the active part of a line,
+with no backpressure, and nothing during at least 128 blanking cycles. The top registers
+each pixel at the west pins, counts its column and line, and broadcasts it to the four
+partitions. Partition p owns radius bins 2p and 2p+1, so the design applies up to eight
+votes a cycle.
+
+In a partition the gradient direction addresses the offset table, which gives each bin's
+center offset. Each bin votes into its own accumulator, a window of 16 center rows of 128
+cells of 8 x 8 pixels (Interface, section Votes and the accumulator window). Every eighth
+line, in the blanking, a retire pass reads the two oldest rows, finds the 3x3 maxima over
+the threshold and clears the finished row (Interface, section Retire pass). The partitions
+run the pass in lock step and send their results to the merger at the top, which keeps the
+best bin for each center and writes the detection list (Interface, section Merger).
+
+When a frame's flush ends, the matcher forms a triangle from each detection and its two
+nearest neighbors, looks it up in the catalog and streams match records to the east port
+(Interface, section Matcher).
+
+Memories
+--------
+
+Every SRAM is an IHP macro behind one of the wrappers ``cdm_sram_1p`` and ``cdm_sram_2p``,
+with its delay inputs tied high as its datasheet asks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Size (um)
+     - Count
+   * - accumulator
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 685.49 x 219.77
+     - 2 per partition
+   * - offset table
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 784.48 x 64.36
+     - 1 per partition
+   * - detection list
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 416.64 x 118.78
+     - 1
+   * - triangle index (``TRI_LO``, ``TRI_HI``)
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 416.64 x 191.34
+     - 2
+   * - crater table
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 416.64 x 191.34
+     - 1
+
+That is 12 SRAMs in the partitions and 4 at the top. Memory BIST is RTL, with one March C-
+controller in each partition and one at the top, driving the macros' own test ports
+(Interface, section Memory BIST).
+
+Partition pipeline
+------------------
+
+The partition takes one pixel a cycle and never stalls. Each bin reads one accumulator word
+on port A and writes one on port B in every cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - P0
+     - pixel, x and y registered at the partition pins
+   * - P1
+     - offset table read
+   * - P2
+     - table word registered; vote center and window check for each bin
+   * - P3
+     - read address in the flop in front of port A; in-flight hit flags
+   * - P4
+     - port A access, captured with no logic in front of the flop
+   * - P5
+     - merge with the in-flight words, saturating increment
+   * - P6
+     - port B write
+
+A read sees a write only when the write was sampled at an earlier clock edge. A vote
+samples its read at the end of P3 and its write at the end of P6, so the three votes ahead
+of it can still hold newer copies of its word. P5 therefore takes the newest of three
+forwarded words, selected by hit flags that P3 and P4 compute, and increments one byte with
+saturation at 255. The path from the P5 result back into the next P5 is the one-cycle loop
+that sets the partition's timing.
+
+The cycle budget is taken at the slow corner (1.08 V, 125 C) with the 5% derate and the
+250 ps setup uncertainty, which leave 8.445 ns of the 8.695 ns period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Delay
+     - Left of 8.445 ns
+   * - offset table, clock to output (5.15 ns derated)
+     - 5.41 ns
+     - 3.0 ns
+   * - accumulator port A, clock to output (6.56 ns derated)
+     - 6.89 ns
+     - 1.56 ns
+   * - P5 merge and increment loop
+     - about 3 ns
+     - about 5.4 ns
+   * - longest top-to-partition bus hop, buffered
+     - about 1 ns
+     - about 7.4 ns
+
+The accumulator read leaves 1.2 to 1.5 ns once the capture flop's setup and the skew
+between the macro's clock pin and that flop are taken off. For that reason no logic may sit
+between an accumulator output and its capture flop.
+
+Retire schedule
+---------------
+
+A pixel of line group g (lines 8g to 8g+7) votes with dy from -56 to 56, so its centers lie
+in rows (8g - 56) >> 3 = g-7 to (8g + 7 + 56) >> 3 = g+7. Row g-7 therefore takes its last
+vote in group g. The 16-row window holds those 15 rows and one more, which lets the pass
+form an exact 3x3 maximum in two steps with no third row stored. The pass at the end of
+group g clears row g-8, whose window slot is taken by row g+8 from the first line of group
+g+1. The pass and its clear must therefore end within the blanking.
+
+The pass reads rows u = g-8 and l = g-7, one word of four counters a cycle, so its 64 reads
+advance two columns a cycle. Port B clears each word of row u after its read. The budget is
+counted from the arrival of the group's last pixel at the partition pins. The pass command
+arrives with it or one cycle later, within the drain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - drain of the last vote, P0 to its write in P6
+     - 7
+   * - 64 reads of rows u and l
+     - 64
+   * - last access, compare, result register and clear write
+     - 6
+   * - busy after the last pixel
+     - 77
+   * - blanking before the next pixel
+     - 128
+   * - margin
+     - 51
+
+A pixel that arrives while a pass still runs is dropped and flagged (Interface, section
+Pixel input).
+
+Frame end and flush
+-------------------
+
+At the end of a frame the flush runs the remaining passes back to back and then clears the
+rows below the last line by writes alone (Interface, section Flush). With G the last line's
+row, it runs min(G+2, 9) passes and min(G+7, (H-1) >> 3) - G clears. The worst case has nine
+passes and seven clears, which an early end mark on a tall frame gives (500 of 1,024 lines
+has G = 62, passes for l = 55 to 63 and clears of rows 63 to 69).
+
+The next frame may start 1,024 cycles after the last pixel, and it is only accepted when
+the flush has ended. A command and the partitions' busy flag each cross two registers
+between the top and a partition, so four cycles pass between the end of one command and
+the start of the next.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Count
+     - Cycles each
+     - Cycles
+   * - command latency and drain before the first pass
+     - 1
+     - 8
+     - 8
+   * - pass
+     - 9
+     - 70
+     - 630
+   * - turnaround between commands
+     - 15
+     - 4
+     - 60
+   * - row clear, 32 writes and the write latency
+     - 7
+     - 34
+     - 238
+   * - last busy flag seen at the top
+     - 1
+     - 2
+     - 2
+   * - flush, worst case
+     -
+     -
+     - 938
+   * - frame gap
+     -
+     -
+     - 1,024
+   * - margin
+     -
+     -
+     - 86
+
+The pass, clear and turnaround lengths in these two tables are budgets that the RTL must
+not exceed. The merger writes the detections of a row while the next pass runs, at most 64 of them in
+the pass's 74 cycles, so it never holds up the flush.
+
+Matcher time
+------------
+
+A full list must be matched before the next frame's first emitting pass, which aborts the
+matcher and sets ``MATCH_OVERRUN``. This section derives the narrowest frame width at which
+that always holds, for a stream of frames of one size with at least 72 lines.
+
+Time available
+~~~~~~~~~~~~~~
+
+The matcher starts when the flush ends, F cycles after the last pixel. The next frame
+starts at least 1,024 cycles after that pixel, and a line takes W + 128 cycles. The first
+pass with an upper row is the one at the end of group 8, after the last pixel of line 71.
+The matcher therefore has
+
+.. code-block:: text
+
+   A(W) = (1,024 - F) + 71 * (W + 128) + W  >=  72 * W + 9,088
+
+cycles, where the bound drops the term 1,024 - F (86 cycles at the flush budget above).
+
+===========  ===============
+Width W      A(W), cycles
+===========  ===============
+64           13,696
+128          18,304
+256          27,520
+512          45,952
+1,024        82,816
+===========  ===============
+
+Work for a full list
+~~~~~~~~~~~~~~~~~~~~
+
+For N detections the matcher streams the list once for each batch of four, which is
+ceil(N/4) * N single-port reads, 16,384 for N = 256. For each detection it then probes at
+most nine keys of four slots. The nine keys form three runs of three consecutive keys, 16
+apart, and the probes of one run read six distinct slots, each of which holds one key.
+A detection therefore has at most 36 slot reads and at most 18 candidates, and each
+candidate needs up to three crater-table reads and sends at most one record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Count for N = 256
+     - Cycles each
+   * - list reads of the neighbor search
+     - 16,384
+     - 1
+   * - batch start and drain
+     - 64
+     - open
+   * - triangle arithmetic (two divisions)
+     - 256
+     - open
+   * - slot reads of ``TRI_LO`` and ``TRI_HI`` together
+     - at most 9,216
+     - open
+   * - candidate checks in the crater table
+     - at most 4,608
+     - open
+   * - matcher start and end
+     - 1
+     - open
+
+**Open item.** The matcher's worst-case cycle count M for N = 256, with ``match_ready``
+held high, is not yet fixed. It needs, from the matcher's pipeline, the cycles per batch
+start, per triangle, per slot read and per candidate, and which of these overlap the list
+stream of the next batch. Only M changes the width below.
+
+Narrowest width
+~~~~~~~~~~~~~~~
+
+A full list always finishes when M <= A(W), which gives
+
+.. code-block:: text
+
+   W_min = ceil( (M - 9,088) / 72 )
+
+The list reads alone give M >= 16,384 and so W_min >= 102. A matcher that runs the slot
+reads after each batch's stream, at one slot a cycle and with nothing else in series, has
+M >= 25,600 and W_min >= 230. Below W_min the overrun flag is the defined outcome. A full
+list needs at least seven cell columns, since detections are at least two cells apart in
+both directions, so no frame narrower than 49 pixels fills the list. At full width the
+matcher has 82,816 cycles.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition is sized at 52% utilization, macros included, and an aspect ratio of 1.5:1.
+The cell area is the estimate of the section Size, about 16.9 um2 a cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - 16,000 cells, estimate
+     - 270,000
+   * - two accumulators, 2 x 685.49 x 219.77
+     - 301,300
+   * - offset table, 784.48 x 64.36
+     - 50,489
+   * - cells and macros
+     - 621,789
+   * - core at 52%
+     - 1,196,000
+   * - outline at 1.5:1
+     - about 1,340 x 895 um
+   * - cell density outside the macros
+     - 32%
+
+Two accumulators side by side need 1,371 um, more than the width, so they are placed
+diagonally. One sits at the southwest corner, mirrored so that its pins face north, and
+the other at the northeast corner with its pins facing south. The offset table lies
+between them with its pins toward the address logic. Stacked, the three macros take
+503.9 um of the 895 um height, which leaves about 390 um for the two read-modify-write
+bands in front of the accumulator pins and the channels around the table. The retire,
+control and BIST logic take the two free corners, the pin registers the northwest one.
+
+All partition pins are on the north edge, grouped by port prefix and kept west of the
+northeast accumulator, where the buses arrive. Signals use Metal1 to Metal5. Every input
+and output is registered next to its pin.
+
+Top
+~~~
+
+The partitions form a 2x2 group at the east, with 30 um channels. The north pair is placed
+as drawn, with pins facing the north margin, and the south pair is mirrored, with pins
+facing the south margin. The shared logic and its four SRAMs take a strip in the west,
+where the pixels and the clock enter. The outline follows from the partition group and the
+margins, at the estimate above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Width (um)
+     - Height (um)
+   * - partition group, 2 x 1,340 + 30 by 2 x 895 + 30
+     - 2,710
+     - 1,820
+   * - north and south margins, each
+     - 2,710
+     - 220
+   * - east margin
+     - 20
+     - 2,260
+   * - west strip
+     - 434
+     - 2,260
+   * - outline, 1.4:1
+     - 3,164
+     - 2,260
+
+The margins carry the partition buses and the clock trunks, since the channels are too
+narrow for the buses. Each bus runs from the strip along its margin. A margin carries two
+buses of up to 228 signals each, routed on Metal3 and Metal5 at 0.42 um pitch. Its 220 um
+give 523 tracks on each of these layers, so the buses take under half of them. The height
+is then 1,820 + 2 x 220 = 2,260 um, the 1.4:1 outline is 3,164 um wide, and the strip takes
+what the group and the east margin leave.
+
+The strip's SRAMs are all 416.64 um wide, which leaves about 9 um on each side for their
+keep-outs. They stand in one column of two back-to-back pairs, 692.8 um high in all. The
+triangle index pair faces a middle band that holds the matcher, and the detection list and
+the crater table face the logic south and north of the pairs. The strip's 980,840 um2 hold
+288,648 um2 of macros and the top's 14,000 cells (about 236,000 um2), which fill 34% of the
+rest.
+
+Each hop across the die is registered only at its two ends. The longest, about 3.9 mm from
+the matcher to the match FIFO at the east end of the north margin, takes about 1 ns when
+buffered.
+
+The pin edges are given in the Interface, section Top-level ports. ``clk_pix`` enters at
+the southwest corner, the farthest point from every partition.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Function mode
+     - Shift mode
+     - Domain
+   * - ``clk_pix``
+     - 8.695 ns (115 MHz)
+     - 40 ns
+     - all but the APB slave
+   * - ``clk_apb``
+     - 20 ns (50 MHz)
+     - 40 ns
+     - APB slave, asynchronous to ``clk_pix``
+
+Both clocks have 250 ps of setup and 50 ps of hold uncertainty in both modes. The modes are
+``func`` and ``shift``.
+
+Insertion
+~~~~~~~~~
+
+The farthest register is in the northeast partition. From the southwest corner its clock
+runs up the strip and along the north margin to the partition's clock pin, about 4.5 mm,
+and then about 1.6 mm inside the partition. Buffered, a clock route costs about 0.5 ns a
+millimeter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Route
+     - Estimate
+     - Budget
+   * - top, clock pin to a partition clock pin
+     - up to 4.5 mm
+     - 2.3 ns
+     - 3.0 ns
+   * - partition, clock pin to a register
+     - up to 1.6 mm
+     - 0.8 ns
+     - 1.5 ns
+   * - total
+     - about 6 mm
+     - 3.1 ns
+     - 4.5 ns
+
+The requirement is 5.1 ns, so the budget keeps 0.6 ns of margin.
+
+Skew
+~~~~
+
+Every ``clk_pix`` register of the flat design must arrive within one 0.7 ns window. The
+top's own registers lie near the clock pin, so its tree delays them to the partitions'
+arrival. It balances them against the partitions' internal insertion, which it takes from
+the partitions' timing views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Share of the window
+     - Spread
+   * - registers of one partition
+     - 0.25 ns
+   * - the four partition clock pins
+     - 0.15 ns
+   * - the top's registers against the partitions'
+     - 0.30 ns
+   * - total
+     - 0.70 ns
+
+Port budgets count from the mean clock arrival at the registers, so the registers next to
+the pins are kept within 0.3 ns of that mean. Flat insertion and skew are measured by the
+project's own flat timing run, since the sign-off tool counts only the top's registers.
+
+Clock gates are ``sg13g2_slgcp_1`` cells behind the wrapper ``cdm_clock_gate``.
+``scan_mode`` holds them open through their test enable.
+
+APB crossing
+~~~~~~~~~~~~
+
+Each APB transfer crosses into ``clk_pix`` by a four-phase request and acknowledge, each
+through a two-flop synchronizer (``cdm_sync``). The address, write data and read data stay
+in holding registers without reset, which load only while the handshake is idle, so they
+are stable while they cross (Interface, section APB transfers and PSLVERR).
+
+Every path between the domains is bounded in the constraints to one period of the
+receiving clock, with clock latency ignored and no hold check. The data then settles
+before the synchronized request or acknowledge can use it, since each needs at least two
+edges of its receiving clock.
+
+A register access takes about seven ``clk_apb`` cycles and the handshake's return about
+three more, both estimates. Loading one bank of the four offset tables, 256 words, thus
+takes about 50 us, far longer than the 8.9 us frame gap. This is why each table word holds
+two banks.
+
+Resets
+------
+
+``rst_pix_n`` and ``rst_apb_n`` are asserted asynchronously and released through a
+two-flop synchronizer (``cdm_reset_sync``) in their own clock. Each partition releases
+``rst_pix_n`` again through its own synchronizer, so the partitions leave reset two cycles
+after the top. ``scan_mode`` bypasses every synchronizer. What each reset does alone, and
+its minimum length, are given in the Interface, section Resets.
+
+The minimum lengths let the other domain see each reset through its synchronizer. A pixel
+reset of 16 ``clk_pix`` cycles (139 ns) spans more than three ``clk_apb`` cycles, so the APB
+slave always samples it and ends a waiting transfer. An APB reset of four ``clk_apb`` cycles
+(80 ns) spans more than three ``clk_pix`` cycles, so the pixel side always sees the request
+fall.
+
+Scan
+----
+
+Every flop is a scan flop. Each of the 11 chains stays in one clock domain, so no lockup
+latch is needed, and no chain ends on the first stage of a synchronizer.
+
+=========  ===============================  ==========
+Chains     Flops                            Clock
+=========  ===============================  ==========
+0 to 7     partition p holds 2p and 2p+1    ``clk_pix``
+8, 9       the top                          ``clk_pix``
+10         the top                          ``clk_apb``
+=========  ===============================  ==========
+
+Shift runs at 25 MHz on both clocks. ``scan_mode`` holds the clock gates open and takes the
+resets straight from their pins, and ``scan_en`` is buffered as a tree. The chains are
+stitched by location after the first global placement and balanced within each domain.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Layer
+     - Direction
+     - Use
+   * - partition
+     - Metal1
+     - horizontal
+     - rails along the cell rows
+   * - partition
+     - Metal5
+     - horizontal
+     - straps, which also cross the SRAMs' Metal4 supply pins
+   * - partition
+     - TopMetal1
+     - vertical
+     - straps, which are the partition's supply pins
+   * - top
+     - Metal1, Metal5
+     - horizontal
+     - rails and SRAM straps in the strip and margins
+   * - top
+     - TopMetal1
+     - vertical
+     - straps in the west strip, both margins, the vertical channel and along the east
+       edge
+   * - top
+     - TopMetal2
+     - horizontal
+     - straps that tie the TopMetal1 straps together and cross every partition's
+       TopMetal1 pins
+
+The top routes signals up to TopMetal1 and keeps TopMetal2 for power. The chip's core grid
+feeds each rail at five taps, three on the north edge and two on the south. TopMetal2 alone
+cannot carry the current from those edges to the partitions, which is why the top has its
+own vertical TopMetal1 straps, sized for the current.
+
+IR drop
+~~~~~~~
+
+The drops of the two levels add. The limit is 2% of the 1.2 V supply, 24 mV, at 1.25 times
+the power-virus power. Static drop scales with the current, so the limit is 1.6% at the
+measured power. It is shared as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Path
+     - Measured power
+     - 1.25 times the power
+   * - top
+     - taps to the partition pins
+     - 0.7% (8.4 mV)
+     - 0.875% (10.5 mV)
+   * - partition
+     - its pins to its cells
+     - 0.9% (10.8 mV)
+     - 1.125% (13.5 mV)
+   * - sum
+     -
+     - 1.6% (19.2 mV)
+     - 2.0% (24 mV)
+
+A partition's own IR run is fed only where the top's TopMetal2 straps cross its pins, so
+the drop along its pins is counted in its share. Inside the partition the drop gathers at
+the accumulators' read-modify-write logic, among the clock buffers that cluster at the
+macros.
+
+Size
+----
+
+The accepted size is planned per level as below. Measured cell counts from synthesis will
+replace these estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells, planned
+     - Bins
+     - Votes per cycle
+   * - ``cdm_voter``
+     - 16,000
+     - 2 (1 to 3 accepted)
+     - 2
+   * - ``cdm_top``, own logic
+     - 14,000
+     -
+     -
+   * - all, with four partitions
+     - 78,000
+     - 8
+     - 8
+
+The bin count is the sizing parameter. Two bins per partition give 16 SRAMs and leave room
+in the table word for the second bank, so a cell count that misses the estimate changes
+this plan and not the bin count.
+
+Throughput
+----------
+
+Each bin applies one vote a cycle, so the design applies eight votes per active pixel
+cycle. The testbench's workload run measures this over the power virus of the
+Requirements, section Floorplan and power, with the matcher restarted by command whenever
+it ends, and gives the activity for the power and IR runs.
