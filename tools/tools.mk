@@ -1,0 +1,61 @@
+empty :=
+space := $(empty) $(empty)
+comma := ,
+yaml_list = [$(subst $(space),$(comma)$(space),$(foreach item,$(1),'$(item)'))]
+
+# synthesis by gatesyn with tools/synth.tcl
+# $(call run_synthesis,TOP,OUT_DIR,RTL_FILES,SDC_FILE,MACRO_LIBS)
+run_synthesis = mkdir -p $(2) && \
+	SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_RTL="$(3)" SYNTH_SDC=$(4) \
+	SYNTH_LIBS="$(CELL_LIB_SLOW) $(5)" SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_THREADS=$(THREADS) \
+	gatesyn tools/synth.tcl > $(2)/synth.log 2>&1 || { tail -40 $(2)/synth.log; exit 1; }
+
+# reference of the RTL for equivalence
+# $(call run_reference,TOP,OUT_FILE,RTL_FILES,MACRO_LIBS,REMOVED_PORTS)
+run_reference = gatesyn ref --top $(1) --lib $(CELL_LIB_SLOW) $(foreach lib,$(4),--lib $(lib)) \
+	$(foreach port,$(5),--remove-port $(port)) --findings $(2).found -o $(2) $(3) > $(2).log 2>&1 || \
+	{ tail -40 $(2).log; exit 1; }
+
+# place and route shell laypnr, which takes OpenROAD's commands
+# a stage also fails on a constraint that matches nothing
+# $(call run_pnr,SCRIPT,LOG)
+pnr_refused := \[WARNING STA-[0-9]+\] .*(not found|does nothing)
+run_pnr = mkdir -p $(dir $(2)) && \
+	laypnr -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }; \
+	! grep -E '$(pnr_refused)' $(2)
+
+# pictures by OpenROAD itself, since laypnr draws none
+# $(call run_picture,SCRIPT,LOG)
+run_picture = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+
+# equivalence by eqcheck, on a job file written here
+# eqcheck refuses paths through links and inputs in its working folder, so it runs in the real folder
+# with its inputs copied one folder below. The pulse rule is off because it finds no partner for a
+# register that resets to 1, which the netlist stores inverted in a flop with a clear.
+# $(call run_equivalence,WORK_DIR,TOP,REFERENCE,NETLIST,CLOCKS,CONSTANTS,MACRO_LIBS,REMOVED_PORTS)
+run_equivalence = rm -rf $(1) && mkdir -p $(1)/in && cd $$(realpath $(1)) && \
+	cp $(realpath $(3)) $(realpath $(3)).boxes in/ && \
+	cp $(realpath $(4)) in/netlist.v && \
+	$(if $(8),python3 $(CURDIR)/tools/remove_ports.py in/netlist.v $(2) $(8) &&) \
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/$(notdir $(3))', 'in/$(notdir $(3)).boxes']" \
+	  "  - ['in/netlist.v', 'in/$(notdir $(3)).boxes']" \
+	  "verilog_design1_top: '$(2)'" \
+	  "verilog_design2_top: '$(2)'" \
+	  "liberty_files: $(call yaml_list,$(CELL_LIB_SLOW) $(7))" \
+	  "mode: replace" \
+	  "control_rule: off" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: $(call yaml_list,$(5))" \
+	  "constants: {$(6)}" \
+	  "budget_wall_s: 1200" \
+	  "threads: $(THREADS)" \
+	  "report_json: report.json" \
+	  "log_file: eqcheck.log" > job.yaml && \
+	eqcheck --config job.yaml > run.log 2>&1 || { tail -30 run.log; exit 1; }
+
+# four-state simulation by poppy, without the timing checks of the kit models, which mean nothing at zero delay
+# $(call run_sim,FILE_LIST,TOP,LOG)
+run_sim = poppy sim -nospecify -f $(1) --top $(2) --seed 1 > $(3) 2>&1 || { tail -30 $(3); exit 1; }
