@@ -1,0 +1,84 @@
+# kit views for both levels
+# the sign-off command reads the open flow's platform views of the kit, so the layout is made with the
+# same views, and SRAMs that the platform lacks come from the kit
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELL_LEF := $(PLATFORM)/lef/sg13g2_stdcell.lef
+TECH_LEF := $(PLATFORM)/lef/sg13g2_tech.lef
+CELL_LIB_SLOW := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+CELL_LIB_FAST := $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+SRAM_DIR := $(KIT)/sg13g2_sram
+platform_view = $(firstword $(wildcard $(PLATFORM)/$(1)) $(SRAM_DIR)/$(1))
+sram_lef = $(foreach macro,$(1),$(call platform_view,lef/$(macro).lef))
+sram_lib_slow = $(foreach macro,$(1),$(call platform_view,lib/$(macro)_slow_1p08V_125C.lib))
+sram_lib_fast = $(foreach macro,$(1),$(call platform_view,lib/$(macro)_fast_1p32V_m55C.lib))
+sram_model = $(foreach macro,$(1),$(SRAM_DIR)/verilog/$(macro).v)
+export PDK_ROOT FLOW_HOME
+
+BUILD := build
+THREADS ?= 4
+SIGNOFF := signoff
+
+# source lists of a design description
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]]))' $(1) files)
+
+.PHONY: all clean FORCE
+all: voter-place
+
+# content sums, so that a stage reruns only when what it reads has changed and not when a file was touched
+$(BUILD)/sums/%.md5: % FORCE
+	@mkdir -p $(@D)
+	@md5sum $< | cmp -s - $@ || md5sum $< > $@
+sums = $(patsubst %,$(BUILD)/sums/%.md5,$(1))
+
+include tools/tools.mk
+include flow/voter.mk
+-include flow/top.mk
+
+# continuous integration, one target a step, run in order
+TOP_NETLIST ?= $(BUILD)/cdm_top/synth/synth.v
+CI_STEPS := ci-voter-bench ci-top-bench ci-voter-flow ci-voter-equivalence ci-voter-early ci-top-early \
+	ci-voter-floorplan ci-top-xcheck
+.PHONY: ci ci-steps $(CI_STEPS)
+ci: $(CI_STEPS)
+ci-steps:
+	@echo $(CI_STEPS)
+ci-voter-bench:
+	$(SIGNOFF) run signoff/cdm_voter.toml --only lock,design,bench
+ci-top-bench:
+	$(SIGNOFF) run signoff/cdm_top.toml --only lock,design,bench
+ci-voter-flow:
+	$(MAKE) voter-ci-flow
+ci-voter-equivalence:
+	$(MAKE) voter-equivalence
+ci-voter-early:
+	$(SIGNOFF) run signoff/cdm_voter.toml --early $(VOTER)/stitch.def
+ci-top-early:
+	$(MAKE) top-views $(TOP_NETLIST)
+	$(SIGNOFF) run signoff/cdm_top.toml --early $(TOP_NETLIST)
+ci-voter-floorplan:
+	$(MAKE) voter-check-floorplan VOTER_CHECKED=stitch
+ci-top-xcheck:
+	$(MAKE) top-xcheck
+
+clean:
+	rm -rf $(BUILD)/cdm_voter $(BUILD)/sums $(BUILD)/xcheck
+
+# four-state run of the top, in which no control output may be unknown after reset
+XCHECK_DESIGN := designs/cdm_top.json
+XCHECK_MACROS := RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist \
+	RM_IHPSG13_2P_512x32_c2_bm_bist
+XCHECK := $(BUILD)/xcheck
+.PHONY: top-xcheck
+top-xcheck:
+	mkdir -p $(XCHECK)
+	printf '%s\n' $(call design_files,$(XCHECK_DESIGN)) $(call sram_model,$(XCHECK_MACROS)) \
+	  $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	  $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	  $(CELL_MODELS) $(dir $(CELL_MODELS))sg13g2_udp.v tb/cdm_top_xcheck_tb.sv > $(XCHECK)/files.f
+	$(call run_sim,$(XCHECK)/files.f,cdm_top_xcheck_tb,$(XCHECK)/sim.log)
+	grep -E "checks|XCHECK" $(XCHECK)/sim.log
+	grep -q "XCHECK PASS" $(XCHECK)/sim.log
