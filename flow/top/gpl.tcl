@@ -1,0 +1,179 @@
+source [file dirname [info script]]/load.tcl
+
+load_stage grid
+
+set block [ord::get_db_block]
+set_dont_use $::env(TOP_DONT_USE)
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+
+global_placement -timing_driven -density 0.6
+
+# flops of each clock, found by walking its net through buffers and clock gates
+proc clock_flops {port} {
+  set flops {}
+  set pending [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_sdf* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend flops $inst
+      } elseif {[regexp {^sg13g2_(s?lgcp|buf|clkbuf|inv|clkinv)_} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $flops
+}
+
+proc flop_location {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# rows of 40 um, taken west to east and back again
+proc serpentine {flops} {
+  set band_height [ord::microns_to_dbu 40.0]
+  set keyed {}
+  foreach flop $flops {
+    lassign [flop_location $flop] x y
+    set band [expr {$y / $band_height}]
+    set along [expr {$band % 2 ? -$x : $x}]
+    lappend keyed [list $band $along $flop]
+  }
+  lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}
+}
+
+proc output_net {inst} {
+  set q [$inst findITerm Q]
+  if {[$q getNet] eq "NULL"} {
+    $q connect [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_q"]
+  }
+  $q getNet
+}
+
+# a synchronizer's first stage is followed by its second, so that no chain ends on it
+proc keep_synchronizers_whole {flops} {
+  set second {}
+  foreach flop $flops {
+    if {![string match *stage1* [$flop getName]]} {
+      continue
+    }
+    foreach iterm [[output_net $flop] getITerms] {
+      set next [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "D" && [string match *stage2* [$next getName]]} {
+        dict set second $flop $next
+      }
+    }
+  }
+  set followers [dict values $second]
+  set ordered {}
+  foreach flop $flops {
+    if {$flop in $followers} {
+      continue
+    }
+    lappend ordered $flop
+    if {[dict exists $second $flop]} {
+      lappend ordered [dict get $second $flop]
+    }
+  }
+  if {[llength $ordered] != [llength $flops]} {
+    error "synchronizer stages lost while ordering the chain"
+  }
+  return $ordered
+}
+
+proc port_net {name} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm $name]
+  set net [$port getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $port connect $net
+  }
+  return $net
+}
+
+# the output port leaves its constant for the last flop of the chain; the buffers and tie cell that
+# drove only that constant go with it
+proc drive_port {name net} {
+  set port [[ord::get_db_block] findBTerm $name]
+  set old [$port getNet]
+  $port disconnect
+  $port connect $net
+  while {$old ne "NULL" && ![llength [$old getBTerms]]} {
+    set loads 0
+    set driver "NULL"
+    foreach iterm [$old getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads} {
+      break
+    }
+    set next "NULL"
+    if {$driver ne "NULL"} {
+      if {![regexp {^sg13g2_(tie|buf_)} [[$driver getMaster] getName]]} {
+        error "$name was driven by [$driver getName], which is no constant"
+      }
+      set input [$driver findITerm A]
+      if {$input ne "NULL"} {
+        set next [$input getNet]
+      }
+      odb::dbInst_destroy $driver
+    }
+    odb::dbNet_destroy $old
+    set old $next
+  }
+}
+
+proc stitch {chain flops} {
+  set previous [port_net "scan_in\[$chain\]"]
+  foreach flop $flops {
+    set data [$flop findITerm SCD]
+    $data disconnect
+    $data connect $previous
+    set previous [output_net $flop]
+  }
+  drive_port "scan_out\[$chain\]" $previous
+  puts "chain $chain: [llength $flops] flops"
+}
+
+# chains 8 and 9 through the pixel-clock flops, 10 through the bus-clock flops
+set pixel_flops [keep_synchronizers_whole [serpentine [clock_flops clk_pix]]]
+set bus_flops [keep_synchronizers_whole [serpentine [clock_flops clk_apb]]]
+set half [expr {[llength $pixel_flops] / 2}]
+if {[string match *stage1* [[lindex $pixel_flops [expr {$half - 1}]] getName]]} {
+  incr half
+}
+stitch 8 [lrange $pixel_flops 0 [expr {$half - 1}]]
+stitch 9 [lrange $pixel_flops $half end]
+stitch 10 $bus_flops
+
+set open 0
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && [[$inst findITerm SCD] getNet] eq "NULL"} {
+    incr open
+  }
+}
+if {$open} {
+  error "$open scan flops are on no chain"
+}
+
+# slew, load and fanout, the scan enable tree included
+estimate_parasitics -placement
+repair_design
+
+save_stage gpl
+write_verilog $::env(TOP_RESULTS)/gpl.v

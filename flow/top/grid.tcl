@@ -1,0 +1,96 @@
+source [file dirname [info script]]/load.tcl
+
+load_stage scan
+
+set block [ord::get_db_block]
+
+# supplies of cells, memories and partitions
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# partition group as placed
+set partitions [instances_of_master cdm_voter]
+set lefts [lsort -real -unique [lmap partition $partitions {microns [[$partition getBBox] xMin]}]]
+set rights [lsort -real -unique [lmap partition $partitions {microns [[$partition getBBox] xMax]}]]
+set core [$block getCoreArea]
+set core_left [microns [$core xMin]]
+set core_right [microns [$core xMax]]
+set channel_middle [expr {([lindex $rights 0] + [lindex $lefts end]) / 2}]
+set east_middle [expr {([lindex $rights end] + $core_right) / 2}]
+
+# TopMetal1 straps repeat so that one pair stands in the middle of the vertical channel and
+# one in the strip along the east edge; the partitions cut them elsewhere. The offset is to the
+# middle of the first strap.
+set strap_width 6.0
+set strap_gap 3.0
+set pair_width [expr {2 * $strap_width + $strap_gap}]
+set pairs_between [expr {round(($east_middle - $channel_middle) / 50.0)}]
+set strap_pitch [expr {round(($east_middle - $channel_middle) / $pairs_between * 100) / 100.0}]
+set strap_offset [expr {round(fmod($channel_middle - ($pair_width - $strap_width) / 2 - $core_left, $strap_pitch) * 100) / 100.0}]
+puts [format "TopMetal1 pairs every %.3f um from %.3f um" $strap_pitch $strap_offset]
+
+# core grid: rails, TopMetal1 up and down, TopMetal2 across
+define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -spacing $strap_gap \
+  -pitch $strap_pitch -offset $strap_offset
+add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -pitch 50.0 -offset 5.0
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# memories: Metal5 across their Metal4 supply pins, up to the TopMetal1 straps
+define_pdn_grid -macro -name memories -cells {RM_IHPSG13_.*} -halo 2.0 -starts_with POWER
+add_pdn_stripe -grid memories -layer Metal5 -width 2.0 -spacing 5.5 -pitch 15.0 -offset 2.0
+add_pdn_connect -grid memories -layers {Metal4 Metal5}
+add_pdn_connect -grid memories -layers {Metal5 TopMetal1}
+
+# partitions: the TopMetal2 straps join their TopMetal1 supply pins where they cross
+define_pdn_grid -macro -name partitions -cells {cdm_voter} -halo 2.0
+add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
+
+pdngen -dont_add_pins -failed_via_report $::env(TOP_RESULTS)/grid_failed_vias.rpt
+
+# supply pins where the chip grid taps each rail, three on the north edge and two on the south,
+# on the outermost TopMetal2 strap of the rail
+set die [$block getDieArea]
+set die_width [microns [$die dx]]
+set tap_layer [[ord::get_db_tech] findLayer TopMetal2]
+set tap_size 10.0
+foreach net_name {VDD VSS} signal {POWER GROUND} {
+  set net [$block findNet $net_name]
+  set straps {}
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box getTechLayer] eq $tap_layer} {
+        lappend straps [list [microns [$box yMin]] [microns [$box yMax]]]
+      }
+    }
+  }
+  set straps [lsort -real -index 0 $straps]
+  set term [odb::dbBTerm_create $net $net_name]
+  $term setIoType INOUT
+  $term setSigType $signal
+  foreach {strap share} [list [lindex $straps end] 0.1667 [lindex $straps end] 0.5 [lindex $straps end] 0.8333 \
+                              [lindex $straps 0] 0.25 [lindex $straps 0] 0.75] {
+    lassign $strap bottom top
+    set x [expr {$share * $die_width}]
+    set pin [odb::dbBPin_create $term]
+    odb::dbBox_create $pin $tap_layer \
+      [ord::microns_to_dbu [expr {$x - $tap_size / 2}]] [ord::microns_to_dbu $bottom] \
+      [ord::microns_to_dbu [expr {$x + $tap_size / 2}]] [ord::microns_to_dbu $top]
+    $pin setPlacementStatus FIRM
+    puts [format "%s tap at %.2f %.2f" $net_name $x [expr {($bottom + $top) / 2}]]
+  }
+}
+
+# every shape of each rail joined to its taps
+foreach net {VDD VSS} {
+  check_power_grid -net $net -floorplanning
+}
+
+save_stage grid
