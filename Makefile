@@ -37,6 +37,7 @@ sums = $(patsubst %,$(BUILD)/sums/%.md5,$(1))
 include tools/tools.mk
 include flow/voter.mk
 -include flow/top.mk
+-include flow/checks.mk
 
 # continuous integration, one target a step, run in order
 TOP_NETLIST ?= $(BUILD)/cdm_top/synth/synth.v
