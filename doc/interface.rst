@@ -676,7 +676,9 @@ A command is a one-cycle ``ctl_cmd_valid``. The top sends a pass or row clear on
 A pass waits until no vote is in flight, then sends exactly 64 beats, pairs 0 to 63 in
 order, when its upper row is emitted, and none otherwise. A hit's count, sx and sy are 0
 when it is not a hit. ``tbl_req`` is one cycle; the partition answers with a one-cycle
-``tbl_ack`` and keeps ``tbl_rdata`` until the next access. After reset, and after BIST,
-the partition runs its own clear sweep with ``sts_busy`` high. ``bist_done`` and
-``bist_fail`` are valid from the fall of ``sts_busy`` after a ``bist_start`` until the next
-one.
+``tbl_ack`` and keeps ``tbl_rdata`` until the next access. A row clear, like a pass, acts
+after the votes of every pixel sent before it. After reset, and after BIST, the partition
+runs its own clear sweep with ``sts_busy`` high. A reset clears every pending flag, as a
+frame-start command does. ``bist_done`` is 0 after reset and from ``bist_start`` until
+``sts_busy`` falls, and ``bist_fail`` is valid from that fall until the next
+``bist_start``.

@@ -14,6 +14,8 @@ module cdm_voter_tb;
   localparam int TABLE_ACK_LIMIT = 1024 + BLANK_CYCLES + 16;
   localparam int BIST_LIMIT = 400000;
   localparam int RESET_CYCLES = 16;
+  localparam int SYNC_STAGES = 2;
+  localparam int MARCH_OPERATIONS = 10;
 
   // pixel patterns
   localparam int PATTERN_PLAN = 0;
@@ -307,6 +309,9 @@ module cdm_voter_tb;
     rst_pix_n <= 1'b0;
     idle_inputs();
     repeat (cycles) cycle();
+
+    // released between edges, so that the bypass in scan_mode has no race with the clock
+    #(period_ns / 4.0);
     rst_pix_n <= 1'b1;
     clear_tracking();
     for (int dir = 0; dir < 64; dir++) begin
@@ -339,11 +344,71 @@ module cdm_voter_tb;
     end
   endtask
 
+  // The partition leaves reset through its two-flop synchronizer, which scan_mode bypasses,
+  // then sweeps every accumulator word and shows the end at its sts_busy register.
   task automatic reset_and_sweep(int cycles);
     int length;
+    int expected;
     apply_reset(cycles);
     wait_busy_pulse(SWEEP_RISE_LIMIT, SWEEP_LIMIT, "clear sweep after reset", length);
+    expected = (scan_mode ? 0 : SYNC_STAGES) + ACC_WORDS + 1;
+    check(length == expected, $sformatf("sts_busy fell at edge %0d after the reset ended, expected edge %0d", length, expected));
     $display("FIGURE sweep_cycles %0d", length);
+  endtask
+
+  // reset and sweep in test mode, with the clock gates held open
+  task automatic scan_reset();
+    scan_mode <= 1'b1;
+    cycle();
+    reset_and_sweep(RESET_CYCLES);
+    scan_mode <= 1'b0;
+    cycle();
+  endtask
+
+  // With the table cleared, an edge in every other cell of line 0 leaves a pending flag in
+  // every pair after the pass with lower row 0.
+  task automatic pending_line();
+    ctl_bank <= 1'b0;
+    ctl_width_m1 <= 10'd1023;
+    ctl_height_m1 <= 10'd63;
+    ctl_threshold <= 8'd1;
+    set_command(CMD_FRAME_START, 0, 1'b0, 1'b0);
+    for (int x = 0; x < 1024; x++) begin
+      pix_valid <= 1'b1;
+      pix_edge <= x % 16 == 0;
+      pix_dir <= 6'(x);
+      pix_x <= 10'(x);
+      pix_y <= '0;
+      cycle();
+      ctl_cmd_valid <= 1'b0;
+    end
+    pix_valid <= 1'b0;
+    pix_edge <= 1'b0;
+    send_pass(0, 1'b1);
+    cycle();
+    ctl_cmd_valid <= 1'b0;
+    repeat (CMD_QUIET_CYCLES) cycle();
+    wait_idle(4000);
+  endtask
+
+  // a reset leaves no pending flag, so a pass before any frame start finds no hit
+  task automatic empty_pass();
+    logic [RET_DATA_W-1:0] zero;
+    zero = '0;
+    clear_tracking();
+    ctl_threshold <= 8'd1;
+    send_pass(1, 1'b1);
+    cycle();
+    ctl_cmd_valid <= 1'b0;
+    repeat (CMD_QUIET_CYCLES) cycle();
+    wait_idle(4000);
+    repeat (4) cycle();
+    check(emit_rows.size() == 0 && beat_rows.size() == PAIRS,
+          $sformatf("pass after a reset: %0d beats, %0d rows still waiting", beat_rows.size(), emit_rows.size()));
+    foreach (beat_data[i]) begin
+      check(beat_data[i] === zero, $sformatf("pass after a reset: pair %0d gave%s", beat_pairs[i], beat_text(beat_data[i])));
+    end
+    clear_tracking();
   endtask
 
   task automatic wait_idle(int limit);
@@ -497,6 +562,9 @@ module cdm_voter_tb;
   localparam int STEP_EXPECT_HITS = 13;
   localparam int STEP_EXPECT_BIST = 14;
   localparam int STEP_WORKLOAD_CHECK = 15;
+  localparam int STEP_SCAN_RESET = 16;
+  localparam int STEP_EMPTY_PASS = 17;
+  localparam int STEP_PENDING_LINE = 18;
 
   // table contents
   localparam int TABLE_RANDOM = 0;
@@ -515,6 +583,7 @@ module cdm_voter_tb;
     int pattern;
     int edge_percent;
     int rewrite_idle;
+    int clear_lines;
     int table_kind;
     int dx_span;
     int dy_span;
@@ -539,6 +608,7 @@ module cdm_voter_tb;
     step.pattern = PATTERN_RANDOM;
     step.edge_percent = 0;
     step.rewrite_idle = 0;
+    step.clear_lines = 0;
     step.table_kind = TABLE_RANDOM;
     step.dx_span = 0;
     step.dy_span = 0;
@@ -566,7 +636,7 @@ module cdm_voter_tb;
   endfunction
 
   function automatic void add_frame(int width, int height, int threshold, int bank, int last_line, int pattern,
-                                    int edge_percent, int extra_blank = 0, int rewrite_idle = 0);
+                                    int edge_percent, int extra_blank = 0, int rewrite_idle = 0, int clear_lines = 0);
     step_t step;
     step = blank_step(STEP_FRAME);
     step.width = width;
@@ -578,6 +648,7 @@ module cdm_voter_tb;
     step.edge_percent = edge_percent;
     step.extra_blank = extra_blank;
     step.rewrite_idle = rewrite_idle;
+    step.clear_lines = clear_lines;
     steps.push_back(step);
   endfunction
 
@@ -589,6 +660,7 @@ module cdm_voter_tb;
     step.height = height;
     step.threshold = 2;
     step.bank = bank;
+    step.edge_percent = 40;
     step.count = lines;
     step.col = stop_x;
     steps.push_back(step);
@@ -727,6 +799,18 @@ module cdm_voter_tb;
     set_command(CMD_FRAME_START, 0, 1'b0, 1'b0);
   endfunction
 
+  // Rows 8 to 15 take no vote of a frame of up to 64 lines, so clearing them in the blanking
+  // changes no result, while the line's last votes are still in flight.
+  function automatic void line_command(step_t step, int y, bit clear);
+    int group;
+    group = y >> 3;
+    if (clear) begin
+      set_command(CMD_CLEAR_ROW, 8 + y % 8 + 16 * int'($urandom % 8), 1'b0, 1'b0);
+    end else begin
+      send_pass(y == step.last_line ? (group > 7 ? group - 7 : 0) : group - 7, 1'b1);
+    end
+  endfunction
+
   // one frame from its start command to the end of its flush, checked against the model
   task automatic run_frame(step_t step);
     int group;
@@ -735,7 +819,12 @@ module cdm_voter_tb;
     int commands[$];
     longint flush_start;
     bit command_late;
+    bit command_clear;
     bit done;
+
+    if (step.clear_lines != 0 && step.height > 64) begin
+      fail("bench error: row clears in the lines need a frame of at most 64 lines");
+    end
 
     // settings change with the start command, which comes with the first pixel
     start_frame(step);
@@ -753,14 +842,15 @@ module cdm_voter_tb;
           end
           group = y >> 3;
           command_late = 1'b0;
+          command_clear = step.clear_lines != 0 && y != step.last_line && !(y % 8 == 7 && group >= 7);
           for (int x = 0; x < step.width; x++) begin
             drive_pixel(x, y);
 
             // the pass of a line group comes with its last pixel or one cycle later
-            if (x == step.width - 1 && (y == step.last_line || (y % 8 == 7 && group >= 7))) begin
+            if (x == step.width - 1 && (command_clear || y == step.last_line || (y % 8 == 7 && group >= 7))) begin
               command_late = ($urandom % 2) == 1;
               if (!command_late) begin
-                send_pass(y == step.last_line ? (group > 7 ? group - 7 : 0) : group - 7, 1'b1);
+                line_command(step, y, command_clear);
               end
             end
             cycle();
@@ -769,7 +859,7 @@ module cdm_voter_tb;
           pix_valid <= 1'b0;
           pix_edge <= 1'b0;
           if (command_late) begin
-            send_pass(y == step.last_line ? (group > 7 ? group - 7 : 0) : group - 7, 1'b1);
+            line_command(step, y, command_clear);
           end
           if (y != step.last_line && y % 8 == 7 && group >= 7) begin
             pass_measure = 1'b1;
@@ -938,13 +1028,30 @@ module cdm_voter_tb;
   endfunction
 
   // BIST ends with the clear sweep, which also empties the table
-  task automatic bist_run();
+  // A table write of zero may come with the start. It is answered before or after the test,
+  // and the table is empty after the sweep either way.
+  task automatic bist_run(bit with_table);
     int length;
-    bist_start <= 1'b1;
-    cycle();
-    bist_start <= 1'b0;
-    wait_busy_pulse(16, BIST_LIMIT, "BIST", length);
+    logic [31:0] rdata;
+    int latency;
+    fork
+      begin
+        if (with_table) begin
+          table_access(1'b1, 5, 0, '0, rdata, latency);
+        end
+      end
+      begin
+        bist_start <= 1'b1;
+        cycle();
+        bist_start <= 1'b0;
+        wait_busy_pulse(16, BIST_LIMIT, "BIST", length);
+      end
+    join
     $display("FIGURE bist_cycles %0d", length);
+
+    // March C- through each accumulator port in turn, one operation a cycle, then the sweep
+    check(length >= 2 * MARCH_OPERATIONS * ACC_WORDS + ACC_WORDS,
+          $sformatf("BIST and sweep took %0d cycles, too few for March C- through both accumulator ports", length));
     cycle();
     check(bist_done === 1'b1 && bist_fail === '0, $sformatf("BIST: bist_done %b, bist_fail %b", bist_done, bist_fail));
     for (int dir = 0; dir < 64; dir++) begin
@@ -981,10 +1088,13 @@ module cdm_voter_tb;
         STEP_PLAN_VOTES: plan_votes(steps[i]);
         STEP_FRAME: run_frame(steps[i]);
         STEP_PARTIAL: partial_frame(steps[i]);
-        STEP_BIST: bist_run();
+        STEP_BIST: bist_run(steps[i].count != 0);
         STEP_EXPECT_HITS: check(last_frame_hits == steps[i].count,
                                 $sformatf("%0d hits in the frame, %0d planned", last_frame_hits, steps[i].count));
         STEP_EXPECT_BIST: check(bist_done === 1'b1 && bist_fail === '0, "BIST result held until the next start");
+        STEP_SCAN_RESET: scan_reset();
+        STEP_EMPTY_PASS: empty_pass();
+        STEP_PENDING_LINE: pending_line();
         default: begin
           check(virus_word_repeats == 0, $sformatf("%0d consecutive votes shared a word", virus_word_repeats));
           check(virus_pixels == 32 * 1024, $sformatf("%0d pixels in the workload window", virus_pixels));
@@ -1003,7 +1113,7 @@ module cdm_voter_tb;
     add(STEP_RESET);
     case (name)
 
-      // resets alone, in a line, in a pass and in the sweep, and the first access after each
+      // resets alone, in a line, in a pass, in the sweep and in scan mode, and the first access after each
       "reset": begin
         add(STEP_TABLE_POKE);
         add(STEP_TABLE_CHECK);
@@ -1021,11 +1131,15 @@ module cdm_voter_tb;
         add(STEP_RESET_ONLY);
         add(STEP_IDLE, 100);
         add(STEP_RESET);
+        add(STEP_EMPTY_PASS);
+        add(STEP_PENDING_LINE);
+        add(STEP_RESET);
+        add(STEP_EMPTY_PASS);
         add(STEP_TABLE_CHECK);
         add(STEP_MODEL_CLEAR);
         add_table(TABLE_RANDOM, 40, 60);
         add_frame(64, 128, 3, 0, 127, PATTERN_RANDOM, 60);
-        add(STEP_RESET);
+        add(STEP_SCAN_RESET);
         add(STEP_MODEL_CLEAR);
         add_frame(40, 24, 5, 0, 23, PATTERN_RANDOM, 40);
       end
@@ -1066,11 +1180,13 @@ module cdm_voter_tb;
         add(STEP_EXPECT_HITS, 2);
       end
 
-      // repeated votes on one word at every distance, dense enough to saturate, then sparse
+      // repeated votes on one word at every distance, dense enough to saturate, then sparse,
+      // then with a row clear at the end of every line without a pass
       "merge": begin
         add_table(TABLE_MERGE);
         add_frame(128, 96, 30, 0, 95, PATTERN_MERGE, 95);
         add_frame(128, 72, 6, 1, 71, PATTERN_MERGE, 25);
+        add_frame(64, 64, 1, 0, 63, PATTERN_MERGE, 30, 0, 0, 1);
       end
 
       // random frames back to back, early ends, bank switches and idle-bank writes
@@ -1096,13 +1212,13 @@ module cdm_voter_tb;
         add_frame(24, 60, 1, 0, 13, PATTERN_RANDOM, 40);
       end
 
-      // BIST after reset, then with votes in flight, then a clean frame
+      // BIST after reset, then with votes in flight and a table write, then a clean frame
       "bist": begin
         add(STEP_BIST);
         add(STEP_TABLE_CHECK);
         add_table(TABLE_RANDOM, 40, 56);
         add_partial(200, 100, 0, 12, 120);
-        add(STEP_BIST);
+        add(STEP_BIST, 1);
         add(STEP_TABLE_CHECK);
         add_table(TABLE_RANDOM, 40, 56);
         add_frame(200, 100, 2, 0, 99, PATTERN_RANDOM, 40);
