@@ -255,58 +255,40 @@ Width W      A(W), cycles
 Work for a full list
 ~~~~~~~~~~~~~~~~~~~~
 
-For N detections the matcher streams the list once for each batch of four, which is
-ceil(N/4) * N single-port reads, 16,384 for N = 256. For each detection it then probes at
-most nine keys of four slots. The nine keys form three runs of three consecutive keys, 16
-apart, and the probes of one run read six distinct slots, each of which holds one key.
-A detection therefore has at most 36 slot reads and at most 18 candidates, and each
-candidate needs up to three crater-table reads and sends at most one record.
+For N detections the matcher streams the list once for each batch of four, in
+B = ceil(N/4) passes of N + 4 reads. For each detection it then spends 50 cycles on the
+triangle (two multiplications and two divisions, a few bits a cycle) and probes at most
+nine keys of four slots. The nine keys form three runs of three consecutive keys, 16 apart,
+and the probes of one run read six distinct slots, each of which holds one key. A detection
+therefore has at most 36 slot reads and at most 18 candidates, and each candidate takes
+three crater-table reads and sends at most one record.
 
-.. list-table::
-   :header-rows: 1
+The slot reads of one batch overlap the list stream of the next, so the matcher is bound
+either by that stream or by the candidate checks. Counted from the start command to
+``MATCH_DONE``, with H candidates in all, M = N - 4(B - 1) detections in the last batch and
+H_last candidates among them, the worst case is
 
-   * - Term
-     - Count for N = 256
-     - Cycles each
-   * - list reads of the neighbor search
-     - 16,384
-     - 1
-   * - batch start and drain
-     - 64
-     - open
-   * - triangle arithmetic (two divisions)
-     - 256
-     - open
-   * - slot reads of ``TRI_LO`` and ``TRI_HI`` together
-     - at most 9,216
-     - open
-   * - candidate checks in the crater table
-     - at most 4,608
-     - open
-   * - matcher start and end
-     - 1
-     - open
+.. code-block:: text
 
-**Open item.** The matcher's worst-case cycle count M for N = 256, with ``match_ready``
-held high, is not yet fixed. It needs, from the matcher's pipeline, the cycles per batch
-start, per triangle, per slot read and per candidate, and which of these overlap the list
-stream of the next batch. Only M changes the width below.
+   T(N) = max( N + 3 * H + 70,  B * (N + 4) + 3 * H_last + 66 )
+
+With every slot occupied and every candidate passing, H = 18N and H_last = 18M, and a full
+list of 256 takes T(256) = max(14,150, 16,922) = 16,922 cycles. The figure assumes that
+``match_ready`` stays high; a stalled east port stretches the match without limit.
 
 Narrowest width
 ~~~~~~~~~~~~~~~
 
-A full list always finishes when M <= A(W), which gives
+A full list always finishes when T(256) <= A(W), which gives
 
 .. code-block:: text
 
-   W_min = ceil( (M - 9,088) / 72 )
+   W_min = ceil( (16,922 - 9,088) / 72 ) = 109
 
-The list reads alone give M >= 16,384 and so W_min >= 102. A matcher that runs the slot
-reads after each batch's stream, at one slot a cycle and with nothing else in series, has
-M >= 25,600 and W_min >= 230. Below W_min the overrun flag is the defined outcome. A full
-list needs at least seven cell columns, since detections are at least two cells apart in
-both directions, so no frame narrower than 49 pixels fills the list. At full width the
-matcher has 82,816 cycles.
+Below 109 pixels the overrun flag is the defined outcome. A full list needs at least seven
+cell columns, since detections are at least two cells apart in both directions, so no frame
+narrower than 49 pixels fills the list. At full width the matcher has 82,816 cycles, about
+4.9 times its worst case.
 
 Floorplan
 ---------
@@ -610,32 +592,43 @@ macros.
 Size
 ----
 
-The accepted size is planned per level as below. Measured cell counts from synthesis will
-replace these estimates.
+The plan sized the partition at 16,000 cells and the top's own logic at 14,000. The first
+synthesis of the full RTL, with every register kept, gives the counts below, which replace
+those estimates. The partition came out smaller because its pipeline holds fewer registers
+than the estimate assumed. The top came out larger because the merger holds one row of kept
+hits and the matcher's neighbor search and arithmetic are wider than planned.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Cells, planned
+     - Cells at synthesis
+     - Registers
      - Bins
      - Votes per cycle
    * - ``cdm_voter``
      - 16,000
-     - 2 (1 to 3 accepted)
+     - 8,857
+     - 3,622
+     - 2
      - 2
    * - ``cdm_top``, own logic
      - 14,000
+     - 26,968
+     - 5,645
      -
      -
    * - all, with four partitions
      - 78,000
+     - 62,396
+     - 20,133
      - 8
      - 8
 
-The bin count is the sizing parameter. Two bins per partition give 16 SRAMs and leave room
-in the table word for the second bank, so a cell count that misses the estimate changes
-this plan and not the bin count.
+The bin count is the sizing parameter and stays at two. The 64-bit table word holds two banks
+of two bins, so three bins would need 96 bits, a second table macro in each partition and 20
+SRAMs in all. The RTL elaborates for one and two bins only.
 
 Throughput
 ----------
