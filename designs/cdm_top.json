@@ -63,6 +63,7 @@
     "top": "cdm_top_tb",
     "files": [
       "model/cdm_model_pkg.sv",
+      "tb/top_scene_pkg.sv",
       "tb/cdm_top_tb.sv"
     ],
     "inc": [],

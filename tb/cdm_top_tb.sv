@@ -1,0 +1,2241 @@
+`timescale 1ns/1ps
+
+module cdm_top_tb;
+
+  import cdm_pkg::*;
+  import cdm_model_pkg::*;
+  import top_scene_pkg::*;
+
+  // register map
+  localparam logic [15:0] ADDR_ID = 16'h0000;
+  localparam logic [15:0] ADDR_CTRL = 16'h0004;
+  localparam logic [15:0] ADDR_FRAME_SIZE = 16'h0008;
+  localparam logic [15:0] ADDR_THRESHOLD = 16'h000C;
+  localparam logic [15:0] ADDR_TOLERANCE = 16'h0010;
+  localparam logic [15:0] ADDR_COMMAND = 16'h0014;
+  localparam logic [15:0] ADDR_STATUS = 16'h0018;
+  localparam logic [15:0] ADDR_IRQ_STATUS = 16'h001C;
+  localparam logic [15:0] ADDR_IRQ_ENABLE = 16'h0020;
+  localparam logic [15:0] ADDR_LIST_COUNT = 16'h0024;
+  localparam logic [15:0] ADDR_VOTE_COUNT = 16'h0028;
+  localparam logic [15:0] ADDR_DROP_COUNT = 16'h002C;
+  localparam logic [15:0] ADDR_MATCH_COUNT = 16'h0030;
+  localparam logic [15:0] ADDR_BIST_STATUS = 16'h0034;
+  localparam logic [15:0] TABLE_BASE = 16'h1000;
+  localparam logic [15:0] LIST_BASE = 16'h2000;
+  localparam logic [15:0] TRI_LO_BASE = 16'h4000;
+  localparam logic [15:0] TRI_HI_BASE = 16'h4800;
+  localparam logic [15:0] CRATER_BASE = 16'h5000;
+
+  // register fields
+  localparam logic [31:0] IRQ_FRAME_DONE = 32'h01;
+  localparam logic [31:0] IRQ_MATCH_DONE = 32'h02;
+  localparam logic [31:0] IRQ_FRAME_OVERRUN = 32'h04;
+  localparam logic [31:0] IRQ_MATCH_OVERRUN = 32'h08;
+  localparam logic [31:0] IRQ_TRUNCATED = 32'h10;
+  localparam logic [31:0] IRQ_LIST_FULL = 32'h20;
+  localparam logic [31:0] IRQ_BIST_DONE = 32'h40;
+  localparam logic [31:0] IRQ_LINE_ERROR = 32'h80;
+  localparam logic [31:0] STATUS_FRAME_OPEN = 32'h01;
+  localparam logic [31:0] STATUS_FLUSH = 32'h02;
+  localparam logic [31:0] STATUS_MATCH_BUSY = 32'h04;
+  localparam logic [31:0] STATUS_BIST_BUSY = 32'h08;
+  localparam logic [31:0] STATUS_CLEAR_BUSY = 32'h10;
+  localparam logic [31:0] STATUS_LIST_MERGER = 32'h20;
+  localparam logic [31:0] COMMAND_MATCH_START = 32'h1;
+  localparam logic [31:0] COMMAND_MATCH_ABORT = 32'h2;
+  localparam logic [31:0] COMMAND_BIST_START = 32'h4;
+  localparam logic [31:0] ID_VALUE = 32'h43444D31;
+
+  // bench limits
+  localparam real APB_PERIOD = 20.0;
+  localparam real APB_PHASE = 3.7;
+  localparam int APB_TIMEOUT = 4000;
+  localparam int PIX_RESET_CYCLES = 16;
+  localparam int APB_RESET_CYCLES = 4;
+  localparam int SWEEP_CYCLES = 512;
+  localparam int LINE_BLANK = 128;
+
+  // clocks and resets
+  logic clk_pix = 1'b0;
+  logic clk_apb = 1'b0;
+  logic rst_pix_n = 1'b0;
+  logic rst_apb_n = 1'b0;
+  real pix_period = 8.695;
+  real drive_delay = 1.0;
+  longint pix_cycle = 0;
+
+  // pixel port
+  logic pix_valid = 1'b0;
+  logic pix_edge = 1'b0;
+  logic [5:0] pix_dir = '0;
+  logic pix_sol = 1'b0;
+  logic pix_eol = 1'b0;
+  logic pix_sof = 1'b0;
+  logic pix_eof = 1'b0;
+
+  // apb port
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [15:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+
+  // east port
+  logic match_valid;
+  logic match_ready = 1'b0;
+  logic [31:0] match_data;
+  logic match_irq;
+
+  // scan held off
+  logic scan_en = 1'b0;
+  logic scan_mode = 1'b0;
+  logic [TOP_CHAINS-1:0] scan_in = '0;
+  logic [TOP_CHAINS-1:0] scan_out;
+
+  cdm_top dut (
+    .clk_pix(clk_pix),
+    .rst_pix_n(rst_pix_n),
+    .pix_valid(pix_valid),
+    .pix_edge(pix_edge),
+    .pix_dir(pix_dir),
+    .pix_sol(pix_sol),
+    .pix_eol(pix_eol),
+    .pix_sof(pix_sof),
+    .pix_eof(pix_eof),
+    .clk_apb(clk_apb),
+    .rst_apb_n(rst_apb_n),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .match_valid(match_valid),
+    .match_ready(match_ready),
+    .match_data(match_data),
+    .match_irq(match_irq),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run state
+  string test_name;
+  bit started;
+  int seed;
+  int errors = 0;
+  longint watchdog_cycles = 2000000;
+  bit outputs_known = 0;
+  bit finishing = 0;
+
+  // design state as written
+  cdm_frame_model frame_model;
+  cdm_match_model match_model;
+  top_table tables[2];
+  logic [31:0] table_shadow[NUM_PARTS][DIRECTIONS][2];
+  logic [31:0] tri_lo_shadow[CATALOG_WORDS];
+  logic [31:0] tri_hi_shadow[CATALOG_WORDS];
+  logic [31:0] crater_shadow[CATALOG_WORDS];
+  int frame_width = 1024;
+  int frame_height = 1024;
+  int frame_threshold = 16;
+  int frame_bank = 0;
+  int tolerance_ratio = 8;
+  int tolerance_angle = 8;
+  longint last_pixel_cycle = 0;
+  real last_pixel_time = 0.0;
+
+  // east port state
+  typedef enum int {
+    READY_RANDOM,
+    READY_LOW,
+    READY_HIGH
+  } ready_mode_t;
+  ready_mode_t ready_mode = READY_RANDOM;
+  logic [31:0] records_seen[$];
+  logic east_valid;
+  logic east_ready;
+  logic [31:0] east_data;
+  bit east_stalled = 0;
+  logic [31:0] east_stalled_data;
+
+  typedef struct {
+    logic [15:0] addr;
+    logic [31:0] mask;
+    string name;
+  } register_t;
+
+  bit apb_busy = 0;
+  int current_line = -1;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 40) begin
+      $display("ERROR at %0.1f ns: %s", $realtime, message);
+    end
+  endfunction
+
+  function automatic void expect_equal(longint actual, longint expected, string what);
+    if (actual != expected) begin
+      fail($sformatf("%s is 0x%0h, expected 0x%0h", what, actual, expected));
+    end
+  endfunction
+
+  function automatic int saturate16(int value);
+    return value > 65535 ? 65535 : value;
+  endfunction
+
+  // clocks
+  initial begin
+    real high_time;
+    if (!$value$plusargs("period_ns=%f", pix_period)) begin
+      pix_period = 8.695;
+    end
+    high_time = $floor(pix_period * 500.0) / 1000.0;
+    drive_delay = pix_period / 8.0;
+    forever begin
+      #(pix_period - high_time);
+      clk_pix = 1'b1;
+      pix_cycle++;
+      #(high_time);
+      clk_pix = 1'b0;
+    end
+  end
+
+  initial begin
+    #(APB_PHASE);
+    forever begin
+      clk_apb = 1'b1;
+      #(APB_PERIOD / 2.0);
+      clk_apb = 1'b0;
+      #(APB_PERIOD / 2.0);
+    end
+  end
+
+  // east port sampled between edges
+  always @(negedge clk_pix) begin
+    if (east_stalled && rst_pix_n && match_valid === 1'b1 && match_data !== east_stalled_data) begin
+      fail("match_data changed while the record was stalled");
+    end
+    if (east_stalled && rst_pix_n && match_valid !== 1'b1) begin
+      fail("match_valid fell before the record was taken");
+    end
+    east_valid = match_valid;
+    east_ready = match_ready;
+    east_data = match_data;
+    if (outputs_known && rst_pix_n && ($isunknown(match_valid) || $isunknown(match_irq))) begin
+      fail("match_valid or match_irq unknown");
+    end
+    if (outputs_known && rst_pix_n && match_valid === 1'b1 && $isunknown(match_data)) begin
+      fail("match_data unknown while valid");
+    end
+    if (!rst_pix_n && match_valid !== 1'b0 && outputs_known) begin
+      fail("match_valid high during the pixel reset");
+    end
+  end
+
+  always @(posedge clk_pix) begin
+    east_stalled = 0;
+    if (rst_pix_n && east_valid === 1'b1 && east_ready) begin
+      records_seen.push_back(east_data);
+    end else if (rst_pix_n && east_valid === 1'b1) begin
+      east_stalled = 1;
+      east_stalled_data = east_data;
+    end
+    #(drive_delay);
+    case (ready_mode)
+      READY_LOW: match_ready = 1'b0;
+      READY_HIGH: match_ready = 1'b1;
+      default: match_ready = ($urandom_range(3) != 0);
+    endcase
+  end
+
+  // apb outputs in reset
+  always @(negedge clk_apb) begin
+    if (!rst_apb_n && outputs_known && apb_pready !== 1'b0) begin
+      fail("apb_pready not low during the apb reset");
+    end
+    if (rst_apb_n && outputs_known && $isunknown(apb_pready)) begin
+      fail("apb_pready unknown");
+    end
+  end
+
+  // watchdog
+  initial begin
+    #1;
+    wait (pix_cycle >= watchdog_cycles);
+    fail($sformatf("watchdog after %0d pixel cycles", pix_cycle));
+    finish_run();
+  end
+
+  task automatic finish_run();
+    finishing = 1;
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // inputs change an eighth of a period after the edge, because a change at the edge
+  // itself races with the design's flops in some simulators
+  task automatic pix_edge_wait();
+    @(posedge clk_pix);
+    #(drive_delay);
+  endtask
+
+  task automatic apb_edge();
+    @(posedge clk_apb);
+    #(drive_delay);
+  endtask
+
+  task automatic pix_wait(int cycles);
+    repeat (cycles) begin
+      @(posedge clk_pix);
+    end
+  endtask
+
+  task automatic apb_wait(int cycles);
+    repeat (cycles) begin
+      @(posedge clk_apb);
+    end
+  endtask
+
+  // apb master, one serving process
+  bit apb_request = 0;
+  bit apb_done = 0;
+  bit request_write;
+  logic [15:0] request_addr;
+  logic [31:0] request_wdata;
+  logic [31:0] response_rdata;
+  bit response_error;
+  bit response_aborted;
+
+  initial begin
+    int waited;
+    forever begin
+      wait (apb_request);
+      response_aborted = 0;
+      response_error = 0;
+      response_rdata = 'x;
+      while (!rst_apb_n) begin
+        @(posedge clk_apb);
+      end
+      apb_edge();
+      apb_psel = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite = request_write;
+      apb_paddr = request_addr;
+      apb_pwdata = request_wdata;
+      apb_edge();
+      apb_penable = 1'b1;
+      waited = 0;
+      forever begin
+        @(negedge clk_apb or negedge rst_apb_n);
+        if (!rst_apb_n) begin
+          response_aborted = 1;
+          break;
+        end
+        if (apb_pready === 1'b1) begin
+          break;
+        end
+        waited++;
+        if (waited > APB_TIMEOUT) begin
+          fail($sformatf("apb transfer to 0x%04h never ended", request_addr));
+          response_aborted = 1;
+          break;
+        end
+      end
+
+      // the master shares the apb reset
+      if (response_aborted) begin
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+      end else begin
+        response_rdata = apb_prdata;
+        response_error = apb_pslverr;
+        if ($isunknown(apb_pslverr) || (!request_write && !apb_pslverr && $isunknown(apb_prdata))) begin
+          fail($sformatf("apb response unknown at 0x%04h", request_addr));
+        end
+        apb_edge();
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+      end
+      apb_request = 0;
+      apb_done = 1;
+    end
+  end
+
+  task automatic apb_access(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit error, output bit aborted);
+    while (apb_busy) begin
+      @(posedge clk_apb);
+    end
+    apb_busy = 1;
+    request_write = write;
+    request_addr = addr;
+    request_wdata = wdata;
+    apb_done = 0;
+    apb_request = 1;
+    wait (apb_done);
+    rdata = response_rdata;
+    error = response_error;
+    aborted = response_aborted;
+    apb_busy = 0;
+  endtask
+
+  task automatic apb_write_status(input logic [15:0] addr, input logic [31:0] data, output bit error);
+    logic [31:0] unused;
+    bit aborted;
+    apb_access(1, addr, data, unused, error, aborted);
+  endtask
+
+  task automatic apb_read_status(input logic [15:0] addr, output logic [31:0] data, output bit error);
+    bit aborted;
+    apb_access(0, addr, 32'd0, data, error, aborted);
+  endtask
+
+  task automatic write_reg(input logic [15:0] addr, input logic [31:0] data, input bit expect_error = 0);
+    bit error;
+    apb_write_status(addr, data, error);
+    if (error != expect_error) begin
+      fail($sformatf("write 0x%08h to 0x%04h ended with pslverr %0d, expected %0d", data, addr, error, expect_error));
+    end
+  endtask
+
+  task automatic read_reg(input logic [15:0] addr, output logic [31:0] data, input bit expect_error = 0);
+    bit error;
+    apb_read_status(addr, data, error);
+    if (error != expect_error) begin
+      fail($sformatf("read of 0x%04h ended with pslverr %0d, expected %0d", addr, error, expect_error));
+    end
+  endtask
+
+  task automatic check_reg(input logic [15:0] addr, input logic [31:0] mask, input logic [31:0] expected, input string name);
+    logic [31:0] data;
+    read_reg(addr, data);
+    if ((data & mask) !== (expected & mask)) begin
+      fail($sformatf("%s reads 0x%08h, expected 0x%08h under mask 0x%08h", name, data, expected, mask));
+    end
+  endtask
+
+  // poll IRQ_STATUS
+  task automatic wait_irq(input logic [31:0] mask, input int limit_cycles, input string what);
+    logic [31:0] data;
+    longint start;
+    start = pix_cycle;
+    forever begin
+      read_reg(ADDR_IRQ_STATUS, data);
+      if ((data & mask) == mask) begin
+        break;
+      end
+      if (pix_cycle - start > limit_cycles) begin
+        fail($sformatf("%s not seen in IRQ_STATUS (0x%02h) after %0d cycles", what, data, limit_cycles));
+        break;
+      end
+      pix_wait(24);
+    end
+  endtask
+
+  task automatic wait_status_clear(input logic [31:0] mask, input int limit_cycles, input string what);
+    logic [31:0] data;
+    bit error;
+    longint start;
+    start = pix_cycle;
+    forever begin
+      apb_read_status(ADDR_STATUS, data, error);
+      if (!error && (data & mask) == 0) begin
+        break;
+      end
+      if (pix_cycle - start > limit_cycles) begin
+        fail($sformatf("%s still busy in STATUS (0x%02h) after %0d cycles", what, data, limit_cycles));
+        break;
+      end
+      pix_wait(16);
+    end
+  endtask
+
+  // state after reset
+  function automatic void forget_design_state();
+    foreach (table_shadow[part, dir, bank]) begin
+      table_shadow[part][dir][bank] = '0;
+      frame_model.set_table_word(part, dir, bank, '0);
+    end
+    foreach (tri_lo_shadow[slot]) begin
+      tri_lo_shadow[slot] = '0;
+      tri_hi_shadow[slot] = '0;
+      crater_shadow[slot] = '0;
+    end
+    match_model.clear();
+    frame_width = 1024;
+    frame_height = 1024;
+    frame_threshold = 16;
+    frame_bank = 0;
+    tolerance_ratio = 8;
+    tolerance_angle = 8;
+  endfunction
+
+  task automatic wait_sweep_end();
+    wait_status_clear(STATUS_CLEAR_BUSY | STATUS_BIST_BUSY, 20000, "clear sweep");
+  endtask
+
+  task automatic reset_both_at_start();
+    rst_pix_n = 1'b0;
+    rst_apb_n = 1'b0;
+    pix_wait(PIX_RESET_CYCLES + 4);
+    #(pix_period * 0.31);
+    rst_pix_n = 1'b1;
+    @(posedge clk_apb);
+    #(7.3);
+    rst_apb_n = 1'b1;
+    outputs_known = 1;
+    forget_design_state();
+    wait_sweep_end();
+  endtask
+
+  // one pixel cycle
+  task automatic drive_pixel(bit valid, bit edge_flag, int dir, bit sol, bit eol, bit sof, bit eof);
+    pix_edge_wait();
+    pix_valid = valid;
+    pix_edge = valid ? edge_flag : 1'($urandom_range(1));
+    pix_dir = valid ? 6'(dir) : 6'($urandom_range(63));
+    pix_sol = sol;
+    pix_eol = eol;
+    pix_sof = sof;
+    pix_eof = eof;
+    if (valid) begin
+      last_pixel_cycle = pix_cycle;
+      last_pixel_time = $realtime;
+    end
+  endtask
+
+  task automatic idle_pixels(int cycles);
+    repeat (cycles) begin
+      drive_pixel(0, 0, 0, 0, 0, 0, 0);
+    end
+  endtask
+
+  task automatic wait_gap(longint since_cycle, int gap);
+    while (pix_cycle + 1 - since_cycle < gap) begin
+      idle_pixels(1);
+    end
+  endtask
+
+  // line sender
+  bit line_request = 0;
+  bit line_done = 0;
+  top_image line_image;
+  int line_y;
+  int line_pixels;
+  bit line_sof;
+  bit line_eof;
+  cdm_frame_model line_model;
+
+  initial begin
+    bit edge_flag;
+    int dir;
+    forever begin
+      wait (line_request);
+      current_line = line_y;
+      for (int x = 0; x < line_pixels; x++) begin
+        edge_flag = line_image.is_edge(x, line_y);
+        dir = edge_flag ? line_image.direction(x, line_y) : $urandom_range(63);
+        drive_pixel(1, edge_flag, dir, x == 0, x == line_pixels - 1, line_sof && x == 0, line_eof && x == line_pixels - 1);
+        if (line_model != null) begin
+          line_model.add_pixel(x, line_y, edge_flag, dir);
+        end
+      end
+      line_request = 0;
+      line_done = 1;
+    end
+  end
+
+  task automatic send_line(top_image image, int y, int pixels, bit sof, bit eof, cdm_frame_model model);
+    line_image = image;
+    line_y = y;
+    line_pixels = pixels;
+    line_sof = sof;
+    line_eof = eof;
+    line_model = model;
+    line_done = 0;
+    line_request = 1;
+    wait (line_done);
+  endtask
+
+  // lines with blanking
+  task automatic send_lines(top_image image, int first_line, int last_line, int pixels, bit sof_first, bit eof_last,
+                            cdm_frame_model model, int short_after = -1, int short_blank = LINE_BLANK);
+    for (int y = first_line; y <= last_line; y++) begin
+      send_line(image, y, pixels, sof_first && y == first_line, eof_last && y == last_line, model);
+      idle_pixels(y == short_after ? short_blank : LINE_BLANK);
+    end
+  endtask
+
+  // next frame settings
+  task automatic program_frame(int width, int height, int threshold, int bank, bit enable = 1);
+    write_reg(ADDR_FRAME_SIZE, {6'd0, 10'(height - 1), 6'd0, 10'(width - 1)});
+    write_reg(ADDR_THRESHOLD, 32'(threshold));
+    write_reg(ADDR_CTRL, {30'd0, 1'(bank), enable});
+    frame_width = width;
+    frame_height = height;
+    frame_threshold = threshold;
+    frame_bank = bank;
+  endtask
+
+  function automatic void model_frame_start();
+    frame_model.configure(frame_width, frame_height, frame_threshold, frame_bank);
+    frame_model.start_frame();
+  endfunction
+
+  task automatic set_tolerance(int ratio, int angle);
+    write_reg(ADDR_TOLERANCE, {16'd0, 8'(angle), 8'(ratio)});
+    tolerance_ratio = ratio;
+    tolerance_angle = angle;
+  endtask
+
+  function automatic logic [15:0] table_addr(int part, int dir, int bank);
+    return TABLE_BASE | 16'(part << 9) | 16'(dir << 3) | 16'(bank << 2);
+  endfunction
+
+  // table load, changed words only
+  task automatic load_table(top_table source, int bank);
+    logic [31:0] word;
+    for (int part = 0; part < NUM_PARTS; part++) begin
+      for (int dir = 0; dir < DIRECTIONS; dir++) begin
+        word = source.word(part, dir);
+        frame_model.set_table_word(part, dir, bank, word);
+        if (word !== table_shadow[part][dir][bank]) begin
+          write_reg(table_addr(part, dir, bank), word);
+          table_shadow[part][dir][bank] = word;
+        end
+      end
+    end
+  endtask
+
+  task automatic load_catalog();
+    for (int slot = 0; slot < CATALOG_WORDS; slot++) begin
+      if (match_model.tri_lo[slot] !== tri_lo_shadow[slot]) begin
+        write_reg(TRI_LO_BASE + 16'(4 * slot), match_model.tri_lo[slot]);
+        tri_lo_shadow[slot] = match_model.tri_lo[slot];
+      end
+      if (match_model.tri_hi[slot] !== tri_hi_shadow[slot]) begin
+        write_reg(TRI_HI_BASE + 16'(4 * slot), match_model.tri_hi[slot]);
+        tri_hi_shadow[slot] = match_model.tri_hi[slot];
+      end
+      if (match_model.crater[slot] !== crater_shadow[slot]) begin
+        write_reg(CRATER_BASE + 16'(4 * slot), match_model.crater[slot]);
+        crater_shadow[slot] = match_model.crater[slot];
+      end
+    end
+  endtask
+
+  task automatic load_list(logic [31:0] list[$]);
+    foreach (list[index]) begin
+      write_reg(LIST_BASE + 16'(4 * index), list[index]);
+    end
+    write_reg(ADDR_LIST_COUNT, 32'(list.size()));
+  endtask
+
+  function automatic int triangle_key(int fr, int fa);
+    return 16 * (fr >> 6) + (fa >> 7);
+  endfunction
+
+  // catalog from a list
+  function automatic int catalog_from_list(logic [31:0] list[$], int first_crater = 0);
+    int n1;
+    int n2;
+    int fr;
+    int fa;
+    int inserted;
+    inserted = 0;
+    foreach (list[index]) begin
+      match_model.set_crater(first_crater + index, list[index][11:9]);
+    end
+    foreach (list[index]) begin
+      match_model.triangle(list, list.size(), index, n1, n2, fr, fa);
+      if (match_model.insert_triangle(triangle_key(fr, fa), first_crater + index, first_crater + n1, first_crater + n2, fr, fa)) begin
+        inserted++;
+      end
+    end
+    return inserted;
+  endfunction
+
+  function automatic void truth_list(top_image image, ref logic [31:0] list[$]);
+    list.delete();
+    foreach (image.craters[index]) begin
+      list.push_back(entry_at(round_real(image.craters[index].center_x), round_real(image.craters[index].center_y),
+                              image.craters[index].bin, 0));
+    end
+  endfunction
+
+  // east port drain
+  task automatic drain_east();
+    int quiet;
+    longint start;
+    quiet = 0;
+    start = pix_cycle;
+    while (quiet < 48) begin
+      @(posedge clk_pix);
+      quiet = match_valid === 1'b1 ? 0 : quiet + 1;
+      if (pix_cycle - start > 200000) begin
+        fail("east port never drained");
+        break;
+      end
+    end
+  endtask
+
+  // list against the model
+  task automatic check_list(cdm_frame_model model, output logic [31:0] list[$]);
+    logic [31:0] count;
+    logic [31:0] entry;
+    int expected_count;
+    int shown;
+    read_reg(ADDR_LIST_COUNT, count);
+    expected_count = model.list_entries();
+    expect_equal(count, expected_count, "LIST_COUNT");
+    list.delete();
+    shown = 0;
+    for (int index = 0; index < expected_count; index++) begin
+      read_reg(LIST_BASE + 16'(4 * index), entry);
+      list.push_back(entry);
+      if (entry !== model.detections[index]) begin
+        shown++;
+        if (shown <= 8) begin
+          fail($sformatf("list entry %0d is 0x%08h (row %0d col %0d bin %0d count %0d), model 0x%08h (row %0d col %0d bin %0d count %0d)",
+                         index, entry, entry[31:25], entry[24:18], entry[11:9], entry[7:0], model.detections[index],
+                         model.detections[index][31:25], model.detections[index][24:18],
+                         model.detections[index][11:9], model.detections[index][7:0]));
+        end else begin
+          errors++;
+        end
+      end
+    end
+  endtask
+
+  task automatic check_counters(cdm_frame_model model);
+    check_reg(ADDR_VOTE_COUNT, 32'hFFFF_FFFF, model.votes_applied, "VOTE_COUNT");
+    check_reg(ADDR_DROP_COUNT, 32'hFFFF_FFFF, {16'(saturate16(model.detections_dropped())), 16'(saturate16(model.votes_dropped))},
+              "DROP_COUNT");
+  endtask
+
+  task automatic check_records(logic [31:0] list[$], int count, int first = 0);
+    logic [31:0] expected[$];
+    int shown;
+    match_model.run(list, count, tolerance_ratio, tolerance_angle, expected);
+    if (records_seen.size() != expected.size()) begin
+      fail($sformatf("%0d match records seen, model gives %0d", records_seen.size(), expected.size()));
+    end
+    shown = 0;
+    for (int index = 0; index < expected.size() && index < records_seen.size(); index++) begin
+      if (records_seen[index] !== expected[index] && shown < 6) begin
+        shown++;
+        fail($sformatf("match record %0d is 0x%08h, model 0x%08h", index, records_seen[index], expected[index]));
+      end
+    end
+    check_reg(ADDR_MATCH_COUNT, 32'hFFFF_FFFF, records_seen.size(), "MATCH_COUNT");
+  endtask
+
+  // whole checked frame
+  task automatic checked_frame(top_image image, int gap, output logic [31:0] list[$], input logic [31:0] extra_irq = 0);
+    logic [31:0] expected_irq;
+    write_reg(ADDR_IRQ_STATUS, 32'hFF);
+    model_frame_start();
+    records_seen.delete();
+    wait_gap(last_pixel_cycle, gap);
+    send_lines(image, 0, frame_height - 1, image.width, 1, 1, frame_model);
+    frame_model.finish(frame_height - 1);
+    wait_irq(IRQ_FRAME_DONE | IRQ_MATCH_DONE, 400000, "end of frame and match");
+    drain_east();
+    check_list(frame_model, list);
+    check_counters(frame_model);
+    check_records(list, list.size());
+    expected_irq = IRQ_FRAME_DONE | IRQ_MATCH_DONE | extra_irq;
+    if (frame_model.detections_dropped() > 0) begin
+      expected_irq |= IRQ_LIST_FULL;
+    end
+    check_reg(ADDR_IRQ_STATUS, 32'hFF, expected_irq, "IRQ_STATUS after a frame");
+    $display("frame %0d x %0d: %0d votes, %0d dropped, %0d detections, %0d records", frame_width, frame_height,
+             frame_model.votes_applied, frame_model.votes_dropped, frame_model.detections.size(), records_seen.size());
+  endtask
+
+  // craters matched by records
+  function automatic int matched_craters(top_image image, logic [31:0] list[$]);
+    int matched;
+    real dx;
+    real dy;
+    bit found;
+    matched = 0;
+    foreach (image.craters[crater]) begin
+      found = 0;
+      foreach (list[index]) begin
+        dx = real'(match_model.position_x(list[index])) - image.craters[crater].center_x;
+        dy = real'(match_model.position_y(list[index])) - image.craters[crater].center_y;
+        if (dx * dx + dy * dy > 64.0) begin
+          continue;
+        end
+        foreach (records_seen[record]) begin
+          if (records_seen[record][31:24] == 8'(index) && records_seen[record][23:15] == 9'(crater)) begin
+            found = 1;
+          end
+        end
+      end
+      if (found) begin
+        matched++;
+      end
+    end
+    return matched;
+  endfunction
+
+  task automatic crater_catalog(top_image image);
+    logic [31:0] truth[$];
+    truth_list(image, truth);
+    match_model.clear();
+    void'(catalog_from_list(truth));
+    load_catalog();
+  endtask
+
+  task automatic sample_memories_zero(string when);
+    int index;
+    for (int step = 0; step < 6; step++) begin
+      index = $urandom_range(CATALOG_WORDS - 1);
+      check_reg(TRI_LO_BASE + 16'(4 * index), 32'hFFFF_FFFF, 0, {"TRI_LO ", when});
+      check_reg(TRI_HI_BASE + 16'(4 * index), 32'hFFFF_FFFF, 0, {"TRI_HI ", when});
+      check_reg(CRATER_BASE + 16'(4 * index), 32'hFFFF_FFFF, 0, {"crater table ", when});
+      check_reg(LIST_BASE + 16'(4 * (index % LIST_WORDS)), 32'hFFFF_FFFF, 0, {"detection list ", when});
+      check_reg(table_addr(step % NUM_PARTS, index % DIRECTIONS, step % 2), 32'hFFFF_FFFF, 0, {"offset table ", when});
+    end
+  endtask
+
+  // random full list
+  task automatic random_full_list(output logic [31:0] list[$]);
+    int x;
+    int y;
+    bit used[int];
+    list.delete();
+    while (list.size() < LIST_WORDS) begin
+      x = $urandom_range(1023);
+      y = $urandom_range(1023);
+      if (used.exists((y >> 3) * 128 + (x >> 3))) begin
+        continue;
+      end
+      used[(y >> 3) * 128 + (x >> 3)] = 1;
+      list.push_back(entry_at(x, y, $urandom_range(7), 16 + $urandom_range(200)));
+    end
+  endtask
+
+  // model with current tables
+  function automatic cdm_frame_model model_with_tables();
+    cdm_frame_model model;
+    model = new();
+    foreach (table_shadow[part, dir, bank]) begin
+      model.set_table_word(part, dir, bank, table_shadow[part][dir][bank]);
+    end
+    model.configure(frame_width, frame_height, frame_threshold, frame_bank);
+    model.start_frame();
+    return model;
+  endfunction
+
+  function automatic void forget_memories();
+    foreach (table_shadow[part, dir, bank]) begin
+      table_shadow[part][dir][bank] = '0;
+      frame_model.set_table_word(part, dir, bank, '0);
+    end
+    foreach (tri_lo_shadow[slot]) begin
+      tri_lo_shadow[slot] = '0;
+      tri_hi_shadow[slot] = '0;
+      crater_shadow[slot] = '0;
+    end
+    match_model.clear();
+  endfunction
+
+  task automatic circle_tables(int bank);
+    tables[bank].circles(0);
+    load_table(tables[bank], bank);
+  endtask
+
+  // aborted run, then whole run
+  function automatic void check_record_prefix(logic [31:0] first[$], logic [31:0] second[$], int max_prefix, string what);
+    int prefix;
+    prefix = records_seen.size() - second.size();
+    if (prefix < 0 || prefix > first.size() || prefix > max_prefix) begin
+      fail($sformatf("%s: %0d records seen, expected up to %0d of the first run and %0d of the second",
+                     what, records_seen.size(), max_prefix < first.size() ? max_prefix : first.size(), second.size()));
+      return;
+    end
+    for (int index = 0; index < prefix; index++) begin
+      if (records_seen[index] !== first[index]) begin
+        fail($sformatf("%s: record %0d is 0x%08h, model 0x%08h", what, index, records_seen[index], first[index]));
+        return;
+      end
+    end
+    for (int index = 0; index < second.size(); index++) begin
+      if (records_seen[prefix + index] !== second[index]) begin
+        fail($sformatf("%s: record %0d is 0x%08h, model 0x%08h", what, prefix + index, records_seen[prefix + index], second[index]));
+        return;
+      end
+    end
+  endfunction
+
+  task automatic pulse_pix_reset(int cycles);
+    rst_pix_n = 1'b0;
+    forget_design_state();
+    #(pix_period * real'(cycles) + 0.2);
+    rst_pix_n = 1'b1;
+  endtask
+
+  task automatic check_reset_values(logic [31:0] threshold = 32'h10);
+    check_reg(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
+    check_reg(ADDR_CTRL, 32'h3, 32'h0, "CTRL after reset");
+    check_reg(ADDR_FRAME_SIZE, 32'h03FF_03FF, 32'h03FF_03FF, "FRAME_SIZE after reset");
+    check_reg(ADDR_THRESHOLD, 32'hFF, threshold, "THRESHOLD after reset");
+    check_reg(ADDR_TOLERANCE, 32'hFFFF, 32'h0808, "TOLERANCE after reset");
+    check_reg(ADDR_COMMAND, 32'hFFFF_FFFF, 32'h0, "COMMAND");
+    check_reg(ADDR_IRQ_STATUS, 32'hFF, 32'h0, "IRQ_STATUS after reset");
+    check_reg(ADDR_IRQ_ENABLE, 32'hFF, 32'h0, "IRQ_ENABLE after reset");
+    check_reg(ADDR_LIST_COUNT, 32'h1FF, 32'h0, "LIST_COUNT after reset");
+    check_reg(ADDR_VOTE_COUNT, 32'hFFFF_FFFF, 32'h0, "VOTE_COUNT after reset");
+    check_reg(ADDR_DROP_COUNT, 32'hFFFF_FFFF, 32'h0, "DROP_COUNT after reset");
+    check_reg(ADDR_MATCH_COUNT, 32'hFFFF_FFFF, 32'h0, "MATCH_COUNT after reset");
+    check_reg(ADDR_BIST_STATUS, 32'hFFFF_0003, 32'h0, "BIST_STATUS after reset");
+    check_reg(ADDR_STATUS, 32'h3F, 32'h0, "STATUS after the sweep");
+    if (match_irq !== 1'b0) begin
+      fail("match_irq high after reset");
+    end
+  endtask
+
+  // frames
+  task automatic test_frames();
+    top_image image;
+    logic [31:0] list[$];
+    int widths[3];
+    int thresholds[3];
+    int matched;
+    widths = '{256, 256, 192};
+    thresholds = '{16, 24, 12};
+    watchdog_cycles = 500000;
+    circle_tables(0);
+    set_tolerance(96, 96);
+    for (int frame = 0; frame < 3; frame++) begin
+
+      // pixels beyond the width
+      image = new(widths[frame] + (frame == 1 ? 24 : 0), 96);
+      image.crater_field(7, 4, 0, 95);
+      crater_catalog(image);
+      program_frame(widths[frame], 96, thresholds[frame], 0);
+      checked_frame(image, 1024 + $urandom_range(300), list);
+      matched = matched_craters(image, list);
+      $display("frame %0d: %0d of %0d craters matched", frame, matched, image.craters.size());
+    end
+  endtask
+
+  // workload
+  task automatic test_workload();
+    top_image image;
+    logic [31:0] full[$];
+    logic [31:0] list[$];
+    logic [31:0] expected[$];
+    logic [31:0] votes;
+    logic [31:0] drops;
+    int restarts;
+    int dir;
+    int runs;
+    bit lines_done;
+    bit error;
+    real start_ns;
+    real end_ns;
+    watchdog_cycles = 400000;
+
+    // even pixels vote in place and odd ones 64 pixels away, so that neighbouring votes
+    // never fall into one 32-pixel word
+    for (int bin = 0; bin < TOTAL_BINS; bin++) begin
+      for (int table_dir = 0; table_dir < DIRECTIONS; table_dir++) begin
+        if (table_dir < 22) begin
+          tables[0].set(bin, table_dir, 0, 0);
+        end else if (table_dir < 43) begin
+          tables[0].set(bin, table_dir, 64, 0);
+        end else begin
+          tables[0].set(bin, table_dir, -64, 0);
+        end
+      end
+    end
+    load_table(tables[0], 0);
+    image = new(1024, 32);
+    for (int y = 0; y < 32; y++) begin
+      for (int x = 0; x < 1024; x++) begin
+        if (x % 2 == 0) begin
+          dir = $urandom_range(21);
+        end else if (x < 512) begin
+          dir = 22 + $urandom_range(20);
+        end else begin
+          dir = 43 + $urandom_range(20);
+        end
+        image.set_edge(x, y, dir);
+      end
+    end
+
+    // full list and catalog
+    random_full_list(full);
+    match_model.clear();
+    void'(catalog_from_list(full));
+    load_catalog();
+    load_list(full);
+    set_tolerance(255, 255);
+    match_model.run(full, full.size(), tolerance_ratio, tolerance_angle, expected);
+    program_frame(1024, 32, 16, 0);
+    write_reg(ADDR_IRQ_ENABLE, IRQ_MATCH_DONE);
+    write_reg(ADDR_IRQ_STATUS, 32'hFF);
+    model_frame_start();
+    records_seen.delete();
+    write_reg(ADDR_COMMAND, COMMAND_MATCH_START);
+    restarts = 0;
+    lines_done = 0;
+    fork
+      begin
+        wait_gap(last_pixel_cycle, 1024);
+        start_ns = $realtime;
+        send_lines(image, 0, 30, 1024, 1, 0, frame_model);
+        send_line(image, 31, 1024, 0, 1, frame_model);
+        lines_done = 1;
+        idle_pixels(LINE_BLANK);
+        end_ns = $realtime;
+      end
+      begin
+
+        // no automatic match after it
+        pix_wait(200);
+        write_reg(ADDR_CTRL, 32'h0);
+        while (!lines_done) begin
+          @(posedge clk_pix);
+          if (match_irq === 1'b1 && !lines_done) begin
+            write_reg(ADDR_IRQ_STATUS, IRQ_MATCH_DONE);
+            apb_write_status(ADDR_COMMAND, COMMAND_MATCH_START, error);
+            if (error) begin
+              fail("MATCH_START after MATCH_DONE ended with pslverr");
+            end
+            restarts++;
+          end
+        end
+        write_reg(ADDR_COMMAND, COMMAND_MATCH_ABORT);
+      end
+    join
+    frame_model.finish(31);
+    $display("FIGURE workload_start_ns %0d", longint'(start_ns));
+    $display("FIGURE workload_end_ns %0d", longint'(end_ns));
+    $display("FIGURE cycles %0d", longint'((end_ns - start_ns) / pix_period));
+    wait_irq(IRQ_FRAME_DONE, 100000, "FRAME_DONE of the workload");
+    drain_east();
+
+    // votes per active pixel cycle
+    read_reg(ADDR_VOTE_COUNT, votes);
+    read_reg(ADDR_DROP_COUNT, drops);
+    $display("FIGURE votes_per_cycle %0d", votes / (32 * 1024));
+    expect_equal(votes, frame_model.votes_applied, "VOTE_COUNT of the workload");
+    expect_equal(votes, 8 * 32 * 1024, "VOTE_COUNT against eight votes per pixel");
+    expect_equal(drops[15:0], 0, "dropped votes of the workload");
+
+    // records of repeated runs
+    runs = restarts;
+    $display("workload: %0d matcher restarts, %0d records, %0d per run", restarts, records_seen.size(), expected.size());
+    if (restarts < 1) begin
+      fail("the matcher never completed a full-list run during the workload");
+    end
+    for (int index = 0; index < records_seen.size(); index++) begin
+      if (expected.size() == 0 || records_seen[index] !== expected[index % expected.size()]) begin
+        fail($sformatf("workload record %0d is 0x%08h, not the model's", index, records_seen[index]));
+        break;
+      end
+    end
+    if (records_seen.size() < runs * expected.size()) begin
+      fail($sformatf("%0d records for %0d complete runs of %0d", records_seen.size(), runs, expected.size()));
+    end
+    check_list(frame_model, list);
+    check_reg(ADDR_STATUS, 32'h3F, 32'h0, "STATUS after the workload");
+  endtask
+
+  // bist
+  task automatic test_bist();
+    top_image image;
+    logic [31:0] full[$];
+    logic [31:0] list[$];
+    logic [31:0] data;
+    watchdog_cycles = 800000;
+    write_reg(ADDR_IRQ_STATUS, 32'hFF);
+    write_reg(ADDR_COMMAND, COMMAND_BIST_START);
+    check_reg(ADDR_STATUS, STATUS_BIST_BUSY, STATUS_BIST_BUSY, "STATUS.BIST_BUSY after BIST_START");
+    write_reg(ADDR_COMMAND, COMMAND_BIST_START, 1);
+    read_reg(TRI_LO_BASE, data, 1);
+    write_reg(table_addr(1, 7, 0), 32'h1234, 1);
+    wait_irq(IRQ_BIST_DONE, 300000, "BIST_DONE");
+    check_reg(ADDR_BIST_STATUS, 32'hFFFF_0003, 32'h1, "BIST_STATUS after an idle BIST");
+    check_reg(ADDR_STATUS, 32'h3F, 32'h0, "STATUS after BIST");
+    sample_memories_zero("after BIST");
+
+    // traffic for the second run
+    circle_tables(0);
+    random_full_list(full);
+    full = full[0:63];
+    match_model.clear();
+    void'(catalog_from_list(full));
+    load_catalog();
+    load_list(full);
+    set_tolerance(255, 255);
+    image = new(256, 96);
+    image.crater_field(7, 4, 0, 95);
+    program_frame(256, 96, 16, 0);
+    write_reg(ADDR_IRQ_STATUS, 32'hFF);
+    ready_mode = READY_LOW;
+    write_reg(ADDR_COMMAND, COMMAND_MATCH_START);
+    fork
+      send_lines(image, 0, 95, 256, 1, 1, null);
+      begin
+        wait (current_line == 66);
+        check_reg(ADDR_STATUS, STATUS_FRAME_OPEN | STATUS_MATCH_BUSY | STATUS_BIST_BUSY, STATUS_FRAME_OPEN | STATUS_MATCH_BUSY,
+                  "STATUS before BIST in mid-frame");
+        write_reg(ADDR_COMMAND, COMMAND_BIST_START);
+        ready_mode = READY_RANDOM;
+      end
+    join
+    wait_irq(IRQ_BIST_DONE, 300000, "BIST_DONE of the mid-frame BIST");
+    check_reg(ADDR_BIST_STATUS, 32'hFFFF_0003, 32'h1, "BIST_STATUS after a mid-frame BIST");
+    drain_east();
+    check_reg(ADDR_STATUS, 32'h3F, 32'h0, "STATUS after the mid-frame BIST");
+    check_reg(ADDR_IRQ_STATUS, 32'hFF & ~IRQ_MATCH_DONE, IRQ_BIST_DONE, "IRQ_STATUS after the mid-frame BIST");
+    forget_memories();
+    sample_memories_zero("after the mid-frame BIST");
+
+    // a clean frame afterwards
+    ready_mode = READY_RANDOM;
+    circle_tables(0);
+    image = new(256, 96);
+    image.crater_field(7, 4, 0, 95);
+    crater_catalog(image);
+    checked_frame(image, 1024, list);
+  endtask
+
+  // reset_pix
+  task automatic test_reset_pix();
+    top_image image;
+    logic [31:0] full[$];
+    logic [31:0] list[$];
+    logic [31:0] data;
+    bit error;
+    bit first_error;
+    watchdog_cycles = 500000;
+    circle_tables(0);
+    random_full_list(full);
+    match_model.clear();
+    void'(catalog_from_list(full));
+    load_catalog();
+    load_list(full);
+    set_tolerance(255, 255);
+    image = new(1024, 24);
+    image.crater_field(6, 0, 0, 23);
+    for (int y = 3; y <= 4; y++) begin
+      for (int x = 0; x < 1024; x++) begin
+        image.set_edge(x, y, $urandom_range(63));
+      end
+    end
+    program_frame(1024, 24, 16, 0);
+    write_reg(ADDR_COMMAND, COMMAND_MATCH_START);
+    fork
+      send_lines(image, 0, 23, 1024, 1, 1, null);
+      begin
+
+        // waiting table write
+        wait (current_line == 3);
+        pix_wait(20);
+        fork
+          begin
+            apb_write_status(table_addr(0, 5, 1), 32'h1234_5678, error);
+            if (!error && rst_pix_n) begin
+              fail("table write ended before the reset, during a line of edge pixels");
+            end else if (!error) begin
+              fail("table write waiting across a pixel reset ended without pslverr");
+            end
+          end
+          begin
+            pix_wait(300);
+            #(pix_period * 0.37);
+            pulse_pix_reset(PIX_RESET_CYCLES);
+          end
+        join
+
+        // first access after
+        apb_write_status(ADDR_THRESHOLD, 32'h55, first_error);
+        read_reg(TRI_LO_BASE + 16'h10, data, 1);
+        wait_sweep_end();
+        check_reset_values(first_error ? 32'h10 : 32'h55);
+        sample_memories_zero("after a pixel reset");
+      end
+    join
+
+    // accesses during reset
+    fork
+      pulse_pix_reset(120);
+      begin
+        pix_wait(8);
+        read_reg(ADDR_ID, data, 1);
+        write_reg(ADDR_CTRL, 32'h1, 1);
+        read_reg(CRATER_BASE, data, 1);
+        write_reg(ADDR_COMMAND, COMMAND_BIST_START, 1);
+      end
+    join
+    wait_sweep_end();
+    check_reset_values();
+
+    // frame before enable
+    circle_tables(0);
+    image = new(128, 72);
+    image.crater_field(4, 3, 0, 71);
+    program_frame(128, 72, 16, 0, 0);
+    send_lines(image, 0, 71, 128, 1, 1, null);
+    pix_wait(2000);
+    check_reg(ADDR_IRQ_STATUS, 32'hFF, 32'h0, "IRQ_STATUS after a frame before enable");
+    check_reg(ADDR_VOTE_COUNT, 32'hFFFF_FFFF, 32'h0, "VOTE_COUNT after a frame before enable");
+    check_reg(ADDR_STATUS, 32'h3F, 32'h0, "STATUS after a frame before enable");
+
+    // then a clean frame
+    crater_catalog(image);
+    program_frame(128, 72, 16, 0);
+    checked_frame(image, 1024, list);
+  endtask
+
+  // apb reset in a transfer
+  task automatic apb_reset_in_transfer(int point);
+    bit write;
+    int cycle;
+    real offset;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    write = point % 2 == 0;
+    cycle = point / 2;
+    offset = 1.1 + real'((point * 7) % 17);
+    old_value = {16'd0, 8'(tolerance_angle), 8'(tolerance_ratio)};
+    new_value = {16'd0, 16'($urandom)};
+    @(posedge clk_apb);
+    fork
+      apb_access(write, write ? ADDR_TOLERANCE : ADDR_ID, new_value, data, error, aborted);
+      begin
+        #(APB_PERIOD * real'(cycle + 1) + offset - APB_PERIOD);
+        rst_apb_n = 1'b0;
+        #(APB_PERIOD * APB_RESET_CYCLES);
+        rst_apb_n = 1'b1;
+      end
+    join
+    if (!aborted && !write && (error || data !== ID_VALUE)) begin
+      fail($sformatf("ID read before an apb reset gave 0x%08h, pslverr %0d", data, error));
+    end
+
+    // first cycle after the reset
+    apb_access(0, ADDR_ID, 32'd0, data, error, aborted);
+    if (aborted || error || data !== ID_VALUE) begin
+      fail($sformatf("ID read in the first cycle after an apb reset at cycle %0d gave 0x%08h, pslverr %0d", cycle, data, error));
+    end
+    read_reg(ADDR_TOLERANCE, data);
+    if (data[15:0] !== old_value[15:0] && !(write && data[15:0] === new_value[15:0])) begin
+      fail($sformatf("TOLERANCE is 0x%04h after an apb reset at cycle %0d, neither 0x%04h nor the written 0x%04h",
+                     data[15:0], cycle, old_value[15:0], new_value[15:0]));
+    end
+    tolerance_ratio = data[7:0];
+    tolerance_angle = data[15:8];
+  endtask
+
+  // reset_apb
+  task automatic test_reset_apb();
+    top_image image;
+    logic [31:0] list[$];
+    watchdog_cycles = 400000;
+    circle_tables(0);
+    image = new(256, 96);
+    image.crater_field(7, 4, 0, 95);
+    crater_catalog(image);
+    set_tolerance(96, 96);
+    program_frame(256, 96, 16, 0);
+    write_reg(ADDR_IRQ_STATUS, 32'hFF);
+    model_frame_start();
+    records_seen.delete();
+    fork
+      begin
+        wait_gap(last_pixel_cycle, 1024);
+        send_lines(image, 0, 95, 256, 1, 1, frame_model);
+      end
+      begin
+        for (int point = 0; point < 28; point++) begin
+          apb_reset_in_transfer(point);
+        end
+        set_tolerance(96, 96);
+      end
+    join
+    frame_model.finish(95);
+    wait_irq(IRQ_FRAME_DONE | IRQ_MATCH_DONE, 300000, "end of frame and match");
+    drain_east();
+    check_list(frame_model, list);
+    check_counters(frame_model);
+    check_records(list, list.size());
+    check_reg(ADDR_IRQ_STATUS, 32'hFF, IRQ_FRAME_DONE | IRQ_MATCH_DONE, "IRQ_STATUS after apb resets");
+  endtask
+
+  // reset_both
+  task automatic test_reset_both();
+    top_image image;
+    logic [31:0] full[$];
+    logic [31:0] list[$];
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    watchdog_cycles = 400000;
+    circle_tables(0);
+    random_full_list(full);
+    match_model.clear();
+    void'(catalog_from_list(full));
+    load_catalog();
+    load_list(full);
+    set_tolerance(255, 255);
+    image = new(256, 96);
+    image.crater_field(7, 4, 0, 95);
+    program_frame(256, 96, 16, 0);
+    write_reg(ADDR_COMMAND, COMMAND_MATCH_START);
+    fork
+      send_lines(image, 0, 95, 256, 1, 1, null);
+      begin
+        pix_wait(4000 + $urandom_range(12000));
+        fork
+          apb_access(0, ADDR_STATUS, 32'd0, data, error, aborted);
+          begin
+            apb_wait(1);
+            #(real'($urandom_range(60)) + 0.45);
+            rst_pix_n = 1'b0;
+            rst_apb_n = 1'b0;
+            forget_design_state();
+            fork
+              begin
+                #(APB_PERIOD * APB_RESET_CYCLES);
+                rst_apb_n = 1'b1;
+              end
+              begin
+                #(pix_period * PIX_RESET_CYCLES + 0.2);
+                rst_pix_n = 1'b1;
+              end
+            join
+          end
+        join
+
+        // the pixel domain may still be in reset, so either response is allowed
+        apb_access(0, ADDR_ID, 32'd0, data, error, aborted);
+        if (aborted || (!error && data !== ID_VALUE)) begin
+          fail($sformatf("ID read in the first cycle after both resets gave 0x%08h", data));
+        end
+        wait_sweep_end();
+        check_reset_values();
+        sample_memories_zero("after both resets");
+      end
+    join
+
+    // a clean frame
+    circle_tables(0);
+    image = new(256, 96);
+    image.crater_field(7, 4, 0, 95);
+    crater_catalog(image);
+    set_tolerance(96, 96);
+    program_frame(256, 96, 16, 0);
+    checked_frame(image, 1024, list);
+  endtask
+
+  // frame_rules
+  task automatic test_frame_rules();
+    top_image image;
+    top_image dropped;
+    logic [31:0] list[$];
+    watchdog_cycles = 800000;
+    circle_tables(0);
+    set_tolerance(96, 96);
+
+    // truncated frame
+    image = new(256, 96);
+    image.crater_field(5, 2, 8, 62);
+    crater_catalog(image);
+    program_frame(256, 96, 16, 0);
+    write_reg(ADDR_IRQ_STATUS, 32'hFF);
+    model_frame_start();
+    records_seen.delete();
+    wait_gap(last_pixel_cycle, 1024);
+    send_lines(image, 0, 49, 256, 1, 0, frame_model);
+    dropped = new(256, 96);
+    dropped.crater_field(5, 2, 0, 95);
+    send_lines(dropped, 0, 19, 256, 1, 0, null);
+    frame_model.finish(49);
+    wait_irq(IRQ_FRAME_DONE | IRQ_MATCH_DONE | IRQ_TRUNCATED | IRQ_FRAME_OVERRUN, 300000, "end of a truncated frame");
+    drain_east();
+    check_list(frame_model, list);
+    check_counters(frame_model);
+    check_records(list, list.size());
+    check_reg(ADDR_IRQ_STATUS, 32'hFF, IRQ_FRAME_DONE | IRQ_MATCH_DONE | IRQ_TRUNCATED | IRQ_FRAME_OVERRUN,
+              "IRQ_STATUS after a truncated frame");
+
+    // clean frame
+    image = new(256, 96);
+    image.crater_field(6, 3, 0, 95);
+    crater_catalog(image);
+    checked_frame(image, 1024, list);
+
+    // early end mark
+    image = new(32, 504);
+    image.add_crater(15.3, 440.6, 1);
+    image.add_crater(16.8, 471.2, 0);
+    image.add_crater(14.4, 497.5, 0);
+    image.crater_field(8, 0, 0, 430);
+    crater_catalog(image);
+    program_frame(32, 1024, 16, 0);
+    write_reg(ADDR_IRQ_STATUS, 32'hFF);
+    model_frame_start();
+    records_seen.delete();
+    wait_gap(last_pixel_cycle, 1024);
+    send_lines(image, 0, 503, 32, 1, 1, frame_model);
+    frame_model.finish(503);
+    wait_irq(IRQ_FRAME_DONE | IRQ_MATCH_DONE, 300000, "end of an early-ended frame");
+    drain_east();
+    check_list(frame_model, list);
+    check_counters(frame_model);
+    check_records(list, list.size());
+    check_reg(ADDR_IRQ_STATUS, 32'hFF, IRQ_FRAME_DONE | IRQ_MATCH_DONE, "IRQ_STATUS after an early end");
+
+    // clean frame, then early start
+    image = new(128, 96);
+    image.crater_field(4, 3, 0, 95);
+    crater_catalog(image);
+    program_frame(128, 96, 8, 0);
+    write_reg(ADDR_IRQ_STATUS, 32'hFF);
+    model_frame_start();
+    records_seen.delete();
+    wait_gap(last_pixel_cycle, 1024);
+    send_lines(image, 0, 95, 128, 1, 1, frame_model);
+    frame_model.finish(95);
+    dropped = new(128, 24);
+    dropped.crater_field(2, 0, 0, 23);
+    wait_gap(last_pixel_cycle, 700);
+    send_lines(dropped, 0, 23, 128, 1, 1, null);
+    wait_irq(IRQ_FRAME_DONE | IRQ_MATCH_DONE | IRQ_FRAME_OVERRUN, 300000, "end of a frame followed by an early start");
+    drain_east();
+    check_list(frame_model, list);
+    check_counters(frame_model);
+    check_records(list, list.size());
+    check_reg(ADDR_IRQ_STATUS, 32'hFF, IRQ_FRAME_DONE | IRQ_MATCH_DONE | IRQ_FRAME_OVERRUN, "IRQ_STATUS after an early start");
+
+    // accepted start
+    image = new(128, 96);
+    image.crater_field(4, 3, 0, 95);
+    crater_catalog(image);
+    checked_frame(image, 1024, list);
+
+    // short blanking
+    image = new(128, 96);
+    image.crater_field(4, 3, 0, 95);
+    write_reg(ADDR_IRQ_STATUS, 32'hFF);
+    wait_gap(last_pixel_cycle, 1024);
+    send_lines(image, 0, 95, 128, 1, 1, null, 63, 4);
+    wait_irq(IRQ_FRAME_DONE | IRQ_MATCH_DONE | IRQ_LINE_ERROR, 300000, "LINE_ERROR");
+    drain_east();
+
+    // clean frame
+    image = new(128, 96);
+    image.crater_field(4, 3, 0, 95);
+    crater_catalog(image);
+    checked_frame(image, 1024, list);
+  endtask
+
+  // full-list match against a frame
+  task automatic overrun_case(logic [31:0] full[$], int width, bit expect_overrun);
+    top_image image;
+    logic [31:0] first[$];
+    logic [31:0] second[$];
+    logic [31:0] list[$];
+    logic [31:0] irq;
+    load_list(full);
+    image = new(width, 72);
+    image.crater_field(3, 2, 0, 71);
+    program_frame(width, 72, 16, 1);
+    write_reg(ADDR_IRQ_STATUS, 32'hFF);
+    model_frame_start();
+    records_seen.delete();
+    match_model.run(full, full.size(), tolerance_ratio, tolerance_angle, first);
+    write_reg(ADDR_COMMAND, COMMAND_MATCH_START);
+    send_lines(image, 0, 71, width, 1, 1, frame_model);
+    frame_model.finish(71);
+    wait_irq(IRQ_FRAME_DONE | IRQ_MATCH_DONE, 300000, "end of the frame after a full-list match");
+    wait_status_clear(STATUS_MATCH_BUSY | STATUS_FLUSH | STATUS_FRAME_OPEN, 100000, "matcher after the frame");
+    drain_east();
+    check_list(frame_model, list);
+    match_model.run(list, list.size(), tolerance_ratio, tolerance_angle, second);
+    read_reg(ADDR_IRQ_STATUS, irq);
+    if (irq[3] != expect_overrun) begin
+      fail($sformatf("width %0d: MATCH_OVERRUN is %0d, expected %0d", width, irq[3], expect_overrun));
+    end
+    check_record_prefix(first, second, expect_overrun ? first.size() : first.size(), $sformatf("width %0d", width));
+    if (!expect_overrun && records_seen.size() != first.size() + second.size()) begin
+      fail($sformatf("width %0d: the full-list match did not deliver all its records", width));
+    end
+  endtask
+
+  // frame stream at one width
+  task automatic narrowest_case(int width, bit must_finish);
+    top_image image;
+    top_image next;
+    cdm_frame_model scratch;
+    cdm_frame_model first_model;
+    cdm_frame_model second_model;
+    logic [31:0] full[$];
+    logic [31:0] first[$];
+    logic [31:0] second[$];
+    logic [31:0] list[$];
+    logic [31:0] irq;
+
+    // seven peaks a row
+    image = new(width, 584);
+    for (int row = 0; row <= 72; row += 2) begin
+      for (int col = 0; col < 14; col += 2) begin
+        void'(image.paint_cell(row, col, 0, 6 + (row + col) % 7));
+      end
+    end
+    next = new(width, 72);
+    for (int row = 0; row <= 8; row += 4) begin
+      void'(next.paint_cell(row, 2 * (row % 6), 0, 9));
+    end
+
+    // catalog from the expected list
+    program_frame(width, 584, 4, 0);
+    scratch = model_with_tables();
+    for (int y = 0; y < 584; y++) begin
+      for (int x = 0; x < width; x++) begin
+        scratch.add_pixel(x, y, image.is_edge(x, y), image.direction(x, y));
+      end
+    end
+    scratch.finish(583);
+    full = scratch.detections[0:LIST_WORDS - 1];
+    match_model.clear();
+    void'(catalog_from_list(full));
+    load_catalog();
+    match_model.run(full, full.size(), tolerance_ratio, tolerance_angle, first);
+    ready_mode = READY_HIGH;
+    write_reg(ADDR_IRQ_STATUS, 32'hFF);
+    records_seen.delete();
+    first_model = model_with_tables();
+    wait_gap(last_pixel_cycle, 1024);
+    send_lines(image, 0, 583, width, 1, 1, first_model);
+    first_model.finish(583);
+    if (first_model.detections_dropped() == 0) begin
+      fail("the narrow frame did not fill the list");
+    end
+
+    // short next frame
+    program_frame(width, 72, 4, 0);
+    second_model = model_with_tables();
+    wait_gap(last_pixel_cycle, 1024);
+    send_lines(next, 0, 71, width, 1, 1, second_model);
+    second_model.finish(71);
+    wait_irq(IRQ_FRAME_DONE | IRQ_MATCH_DONE, 300000, "end of the frame after a narrow full list");
+    wait_status_clear(STATUS_MATCH_BUSY | STATUS_FLUSH | STATUS_FRAME_OPEN, 100000, "matcher after the narrow frames");
+    drain_east();
+    check_list(second_model, list);
+    check_counters(second_model);
+    match_model.run(list, list.size(), tolerance_ratio, tolerance_angle, second);
+    read_reg(ADDR_IRQ_STATUS, irq);
+    $display("width %0d: MATCH_OVERRUN %0d, %0d records of %0d and %0d", width, irq[3], records_seen.size(), first.size(), second.size());
+    if (must_finish && irq[3]) begin
+      fail($sformatf("width %0d: a full list overran the matcher at or above the narrowest width", width));
+    end
+    if (irq[3] == 0 && records_seen.size() != first.size() + second.size()) begin
+      fail($sformatf("width %0d: no MATCH_OVERRUN, but %0d records instead of %0d", width, records_seen.size(), first.size() + second.size()));
+    end
+    check_record_prefix(first, second, first.size(), $sformatf("width %0d", width));
+    expect_equal(irq & ~IRQ_MATCH_OVERRUN, IRQ_FRAME_DONE | IRQ_MATCH_DONE | IRQ_LIST_FULL, $sformatf("IRQ_STATUS after width %0d", width));
+    ready_mode = READY_RANDOM;
+  endtask
+
+  // list_match
+  task automatic test_list_match();
+    top_image image;
+    logic [31:0] full[$];
+    logic [31:0] short_list[$];
+    logic [31:0] list[$];
+    logic [31:0] expected[$];
+    logic [31:0] data;
+    longint start;
+    longint length;
+    int boundary;
+    watchdog_cycles = 1500000;
+
+    // 320 isolated peaks
+    tables[0].drop_all();
+    tables[0].set(0, 0, 0, 0);
+    load_table(tables[0], 0);
+    image = new(1024, 72);
+    for (int row = 0; row <= 8; row += 2) begin
+      for (int col = 0; col < 128; col += 2) begin
+        void'(image.paint_cell(row, col, 0, 6 + (row + col) % 7));
+      end
+    end
+    match_model.clear();
+    load_catalog();
+    program_frame(1024, 72, 4, 0);
+    checked_frame(image, 1024, list);
+    if (frame_model.detections_dropped() == 0) begin
+      fail("the full-list frame did not overfill the list");
+    end
+
+    // narrowest width and below
+    set_tolerance(255, 255);
+    narrowest_case(109, 1);
+    narrowest_case(108, 0);
+
+    // full-list match length
+    tables[1].circles(0);
+    load_table(tables[1], 1);
+    random_full_list(full);
+    void'(catalog_from_list(full));
+    load_catalog();
+    set_tolerance(255, 255);
+    load_list(full);
+    ready_mode = READY_HIGH;
+    write_reg(ADDR_IRQ_ENABLE, IRQ_MATCH_DONE);
+    write_reg(ADDR_IRQ_STATUS, 32'hFF);
+    records_seen.delete();
+    write_reg(ADDR_COMMAND, COMMAND_MATCH_START);
+    start = pix_cycle;
+    wait (match_irq === 1'b1 || pix_cycle - start > 300000);
+    length = pix_cycle - start;
+    write_reg(ADDR_IRQ_ENABLE, 32'h0);
+    drain_east();
+    check_records(full, full.size());
+    $display("FIGURE full_list_match_cycles %0d", length);
+
+    // overrun below that length
+    boundary = int'(length / 72) - LINE_BLANK;
+    $display("width below the match length: %0d", boundary - 8);
+    overrun_case(full, boundary - 8, 1);
+    ready_mode = READY_RANDOM;
+
+    // stalled matcher
+    short_list = full[0:23];
+    match_model.clear();
+    void'(catalog_from_list(short_list));
+    load_catalog();
+    load_list(short_list);
+    match_model.run(short_list, short_list.size(), tolerance_ratio, tolerance_angle, expected);
+    ready_mode = READY_LOW;
+    write_reg(ADDR_IRQ_STATUS, 32'hFF);
+    records_seen.delete();
+    write_reg(ADDR_COMMAND, COMMAND_MATCH_START);
+    pix_wait(4000);
+    check_reg(ADDR_STATUS, STATUS_MATCH_BUSY, STATUS_MATCH_BUSY, "STATUS with match_ready held low");
+    read_reg(TRI_LO_BASE + 16'h20, data, 1);
+    write_reg(TRI_HI_BASE + 16'h20, 32'h0, 1);
+    read_reg(CRATER_BASE, data, 1);
+    read_reg(LIST_BASE, data, 1);
+    write_reg(ADDR_LIST_COUNT, 32'h3, 1);
+    write_reg(ADDR_COMMAND, COMMAND_MATCH_START, 1);
+    check_reg(ADDR_IRQ_STATUS, IRQ_MATCH_DONE, 32'h0, "MATCH_DONE of a stalled match");
+    write_reg(ADDR_COMMAND, COMMAND_MATCH_ABORT);
+    wait_status_clear(STATUS_MATCH_BUSY, 2000, "aborted matcher");
+    check_reg(TRI_LO_BASE + 16'h20, 32'hFFFF_FFFF, tri_lo_shadow[8], "TRI_LO after MATCH_ABORT");
+    check_reg(ADDR_IRQ_STATUS, IRQ_MATCH_DONE, 32'h0, "MATCH_DONE after MATCH_ABORT");
+    ready_mode = READY_RANDOM;
+    drain_east();
+    if (records_seen.size() == 0 || records_seen.size() > MATCH_FIFO_DEPTH + 4) begin
+      fail($sformatf("%0d records delivered after an abort, expected the east FIFO's contents", records_seen.size()));
+    end
+    for (int index = 0; index < records_seen.size() && index < expected.size(); index++) begin
+      if (records_seen[index] !== expected[index]) begin
+        fail($sformatf("record %0d after an abort is 0x%08h, model 0x%08h", index, records_seen[index], expected[index]));
+        break;
+      end
+    end
+    check_reg(ADDR_MATCH_COUNT, 32'hFFFF_FFFF, records_seen.size(), "MATCH_COUNT after an abort");
+  endtask
+
+  // catalog
+  task automatic test_catalog();
+    top_image image;
+    logic [31:0] list[$];
+    logic [31:0] points[$];
+    int matched;
+    int n1;
+    int n2;
+    int fr;
+    int fa;
+    int key;
+    int inserted;
+    int found;
+    int decoys;
+    bit real_in[int];
+    watchdog_cycles = 600000;
+    circle_tables(0);
+    set_tolerance(255, 255);
+    image = new(512, 128);
+    image.crater_field(16, 5, 0, 127);
+    crater_catalog(image);
+    program_frame(512, 128, 16, 0);
+    checked_frame(image, 1024, list);
+    matched = matched_craters(image, list);
+    $display("FIGURE match_rate_pct %0d", image.craters.size() == 0 ? 0 : 100 * matched / image.craters.size());
+    $display("catalog: %0d of %0d craters matched, %0d detections", matched, image.craters.size(), list.size());
+    if (matched == 0) begin
+      fail("no crater of the field was matched");
+    end
+
+    // decoys ahead of true triangles
+    points.delete();
+    while (points.size() < 40) begin
+      points.push_back(entry_at(100 + $urandom_range(400), 100 + $urandom_range(400), $urandom_range(7), 40));
+    end
+    match_model.clear();
+    foreach (points[index]) begin
+      match_model.set_crater(index, points[index][11:9]);
+      match_model.set_crater(100 + index, (points[index][11:9] + 4) % 8);
+    end
+    decoys = 0;
+    foreach (points[index]) begin
+      match_model.triangle(points, points.size(), index, n1, n2, fr, fa);
+      key = triangle_key(fr, fa);
+      if (index % 2 == 0) begin
+        decoys += match_model.insert_triangle(key, index, n1, n2, (fr + 700) % 2048, fa);
+      end else begin
+        decoys += match_model.insert_triangle(key, 100 + index, n1, n2, fr, fa);
+      end
+    end
+    inserted = 0;
+    foreach (points[index]) begin
+      match_model.triangle(points, points.size(), index, n1, n2, fr, fa);
+      if (match_model.insert_triangle(triangle_key(fr, fa), index, n1, n2, fr, fa)) begin
+        real_in[index] = 1;
+        inserted++;
+      end
+    end
+    load_catalog();
+    set_tolerance(4, 4);
+    load_list(points);
+    write_reg(ADDR_IRQ_STATUS, 32'hFF);
+    records_seen.delete();
+    write_reg(ADDR_COMMAND, COMMAND_MATCH_START);
+    wait_irq(IRQ_MATCH_DONE, 200000, "MATCH_DONE of the colliding catalog");
+    drain_east();
+    check_records(points, points.size());
+    found = 0;
+    foreach (real_in[index]) begin
+      foreach (records_seen[record]) begin
+        if (records_seen[record][31:24] == 8'(index) && records_seen[record][23:15] == 9'(index)) begin
+          found++;
+          break;
+        end
+      end
+    end
+    $display("colliding keys: %0d decoys, %0d triangles stored, %0d found", decoys, inserted, found);
+    if (found != inserted || inserted < 30) begin
+      fail($sformatf("%0d of %0d stored triangles found among colliding keys", found, inserted));
+    end
+  endtask
+
+  // retire_cases
+  task automatic test_retire_cases();
+    top_image image;
+    logic [31:0] list[$];
+    watchdog_cycles = 500000;
+
+    // direction d votes for bin d
+    tables[0].drop_all();
+    for (int bin = 0; bin < TOTAL_BINS; bin++) begin
+      tables[0].set(bin, bin, 0, 0);
+    end
+
+    // saturating bin 5
+    tables[0].set(5, 9, 0, 0);
+    tables[0].set(5, 10, 8, 0);
+    tables[0].set(5, 11, -8, 0);
+    tables[0].set(5, 12, 0, 8);
+    tables[0].set(5, 13, 0, -8);
+    load_table(tables[0], 0);
+    match_model.clear();
+    load_catalog();
+    image = new(256, 96);
+
+    // interleaved maxima
+    for (int col = 0; col < 32; col++) begin
+      void'(image.paint_cell(1, col, col % 2, 8 + $urandom_range(30)));
+    end
+
+    // L-shaped plateau of bin 2
+    void'(image.paint_cell(4, 6, 2, 30));
+    void'(image.paint_cell(5, 4, 2, 30));
+    void'(image.paint_cell(5, 5, 2, 30));
+
+    // upper row cleared earlier
+    void'(image.paint_cell(7, 10, 3, 20));
+    void'(image.paint_cell(8, 10, 3, 40));
+    void'(image.paint_cell(9, 10, 3, 12));
+    void'(image.paint_cell(8, 9, 3, 10));
+    void'(image.paint_cell(8, 11, 3, 25));
+
+    // two bins, adjacent rows
+    void'(image.paint_cell(7, 20, 4, 30));
+    void'(image.paint_cell(8, 20, 6, 35));
+    void'(image.paint_cell(7, 26, 4, 33));
+    void'(image.paint_cell(8, 27, 6, 33));
+
+    // saturated peak of bin 5
+    void'(image.paint_cell(10, 14, 9, 64));
+    void'(image.paint_cell(10, 13, 10, 64));
+    void'(image.paint_cell(10, 15, 11, 64));
+    void'(image.paint_cell(9, 14, 12, 64));
+    void'(image.paint_cell(11, 14, 13, 64));
+
+    // frame corners
+    void'(image.paint_cell(0, 0, 7, 20));
+    void'(image.paint_cell(11, 31, 7, 22));
+    void'(image.paint_cell(11, 0, 0, 15));
+    program_frame(256, 96, 8, 0);
+    checked_frame(image, 1024, list);
+
+    // random sparse fields
+    for (int frame = 0; frame < 2; frame++) begin
+      image = new(256, 96);
+      for (int spot = 0; spot < 90; spot++) begin
+        void'(image.paint_cell($urandom_range(11), $urandom_range(31), $urandom_range(7), 1 + $urandom_range(40)));
+      end
+      program_frame(256, 96, frame == 0 ? 6 : 0, 0);
+      checked_frame(image, 1024, list);
+    end
+  endtask
+
+  // previous frame's results
+  task automatic check_overlapped(cdm_frame_model model);
+    logic [31:0] list[$];
+    wait_irq(IRQ_FRAME_DONE | IRQ_MATCH_DONE, 60000, "end of the previous frame");
+    drain_east();
+    check_list(model, list);
+    check_records(list, list.size());
+    check_reg(ADDR_IRQ_STATUS, 32'hFF, IRQ_FRAME_DONE | IRQ_MATCH_DONE, "IRQ_STATUS between back-to-back frames");
+    write_reg(ADDR_IRQ_STATUS, IRQ_FRAME_DONE | IRQ_MATCH_DONE);
+    records_seen.delete();
+  endtask
+
+  // banks
+  task automatic test_banks();
+    top_image images[3];
+    cdm_frame_model models[3];
+    logic [31:0] list[$];
+    watchdog_cycles = 500000;
+
+    // bank 1 radii reversed
+    tables[0].circles(0);
+    foreach (tables[1].offsets[bin, dir]) begin
+      tables[1].offsets[bin][dir] = circle_offset(bin_radius(TOTAL_BINS - 1 - bin), dir);
+    end
+    load_table(tables[0], 0);
+    set_tolerance(96, 96);
+    for (int frame = 0; frame < 3; frame++) begin
+      images[frame] = new(256, 96);
+      images[frame].crater_field(6, 4, 0, 95);
+    end
+    crater_catalog(images[0]);
+    program_frame(256, 96, 16, 0);
+    write_reg(ADDR_IRQ_STATUS, 32'hFF);
+    records_seen.delete();
+    models[0] = model_with_tables();
+
+    // bank 0, bank 1 written
+    fork
+      begin
+        wait_gap(last_pixel_cycle, 1024);
+        send_lines(images[0], 0, 95, 256, 1, 1, models[0]);
+      end
+      begin
+        load_table(tables[1], 1);
+        write_reg(ADDR_CTRL, 32'h3);
+        frame_bank = 1;
+      end
+    join
+    models[0].finish(95);
+    models[1] = model_with_tables();
+
+    // bank 1 at minimum gap
+    fork
+      begin
+        wait_gap(last_pixel_cycle, 1024);
+        send_lines(images[1], 0, 95, 256, 1, 1, models[1]);
+      end
+      begin
+        check_overlapped(models[0]);
+        tables[0].circles(1);
+        load_table(tables[0], 0);
+        write_reg(ADDR_CTRL, 32'h1);
+        frame_bank = 0;
+      end
+    join
+    models[1].finish(95);
+    models[2] = model_with_tables();
+
+    // back to bank 0
+    fork
+      begin
+        wait_gap(last_pixel_cycle, 1024);
+        send_lines(images[2], 0, 95, 256, 1, 1, models[2]);
+      end
+      check_overlapped(models[1]);
+    join
+    models[2].finish(95);
+    check_overlapped(models[2]);
+    check_counters(models[2]);
+    for (int frame = 0; frame < 3; frame++) begin
+      $display("bank frame %0d: %0d detections", frame, models[frame].detections.size());
+    end
+  endtask
+
+  // apb_errors
+  task automatic test_apb_errors();
+    register_t read_only[6];
+    register_t read_write[6];
+    logic [15:0] unmapped[12];
+    logic [31:0] previous;
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] full[$];
+    logic [31:0] short_list[$];
+    logic [15:0] addr;
+    top_image image;
+    bit error;
+    watchdog_cycles = 600000;
+
+    // reset values
+    check_reset_values();
+
+    // read-only registers
+    read_only = '{'{ADDR_ID, 32'hFFFF_FFFF, "ID"}, '{ADDR_STATUS, 32'h3F, "STATUS"},
+                  '{ADDR_VOTE_COUNT, 32'hFFFF_FFFF, "VOTE_COUNT"}, '{ADDR_DROP_COUNT, 32'hFFFF_FFFF, "DROP_COUNT"},
+                  '{ADDR_MATCH_COUNT, 32'hFFFF_FFFF, "MATCH_COUNT"}, '{ADDR_BIST_STATUS, 32'hFFFF_0003, "BIST_STATUS"}};
+    foreach (read_only[index]) begin
+      read_reg(read_only[index].addr, previous);
+      write_reg(read_only[index].addr, ~previous, 1);
+      check_reg(read_only[index].addr, read_only[index].mask, previous, {read_only[index].name, " after a refused write"});
+    end
+
+    // unmapped addresses
+    unmapped = '{16'h0038, 16'h003C, 16'h0100, 16'h0FFC, 16'h1800, 16'h1FFC, 16'h2400, 16'h3000, 16'h3FFC, 16'h5800, 16'h8000, 16'hFFFC};
+    foreach (unmapped[index]) begin
+      read_reg(unmapped[index], data, 1);
+      write_reg(unmapped[index], $urandom, 1);
+    end
+    check_reset_values();
+
+    // read-write registers
+    read_write = '{'{ADDR_CTRL, 32'h3, "CTRL"}, '{ADDR_FRAME_SIZE, 32'h03FF_03FF, "FRAME_SIZE"},
+                   '{ADDR_THRESHOLD, 32'hFF, "THRESHOLD"}, '{ADDR_TOLERANCE, 32'hFFFF, "TOLERANCE"},
+                   '{ADDR_IRQ_ENABLE, 32'hFF, "IRQ_ENABLE"}, '{ADDR_LIST_COUNT, 32'h1FF, "LIST_COUNT"}};
+    for (int round = 0; round < 3; round++) begin
+      foreach (read_write[index]) begin
+        value = $urandom & read_write[index].mask;
+        if (read_write[index].addr == ADDR_LIST_COUNT) begin
+          value = $urandom_range(256);
+        end
+        if (read_write[index].addr == ADDR_IRQ_ENABLE) begin
+          value = 0;
+        end
+        write_reg(read_write[index].addr | 16'(round), value);
+        check_reg(read_write[index].addr | 16'(3 - round), read_write[index].mask, value, read_write[index].name);
+      end
+    end
+    write_reg(ADDR_CTRL, 32'h0);
+
+    // LIST_COUNT above 256
+    write_reg(ADDR_LIST_COUNT, 32'd256);
+    write_reg(ADDR_LIST_COUNT, 32'd257, 1);
+    write_reg(ADDR_LIST_COUNT, 32'd511, 1);
+    check_reg(ADDR_LIST_COUNT, 32'h1FF, 32'd256, "LIST_COUNT after refused writes");
+    write_reg(ADDR_LIST_COUNT, 32'd0);
+
+    // memory windows
+    for (int round = 0; round < 8; round++) begin
+      value = $urandom;
+      addr = table_addr($urandom_range(3), $urandom_range(63), $urandom_range(1));
+      write_reg(addr | 16'(round % 4), value);
+      check_reg(addr | 16'((round + 1) % 4), 32'hFFFF_FFFF, value, "offset table word");
+      write_reg(LIST_BASE + 16'(4 * $urandom_range(255)) , value);
+      addr = LIST_BASE + 16'(4 * $urandom_range(255));
+      write_reg(addr, ~value);
+      check_reg(addr | 16'(round % 4), 32'hFFFF_FFFF, ~value, "detection list word");
+      addr = TRI_LO_BASE + 16'(4 * $urandom_range(511));
+      write_reg(addr, value);
+      check_reg(addr, 32'hFFFF_FFFF, value, "TRI_LO word");
+      addr = TRI_HI_BASE + 16'(4 * $urandom_range(511));
+      write_reg(addr, value ^ 32'h5A5A_5A5A);
+      check_reg(addr, 32'hFFFF_FFFF, value ^ 32'h5A5A_5A5A, "TRI_HI word");
+      addr = CRATER_BASE + 16'(4 * $urandom_range(511));
+      write_reg(addr, value + 1);
+      check_reg(addr, 32'hFFFF_FFFF, value + 1, "crater table word");
+    end
+
+    // pixel reset
+    fork
+      pulse_pix_reset(PIX_RESET_CYCLES);
+      begin
+        pix_wait(6);
+        read_reg(ADDR_THRESHOLD, data, 1);
+      end
+    join
+
+    // refused during the sweep
+    write_reg(ADDR_COMMAND, COMMAND_BIST_START, 1);
+    read_reg(TABLE_BASE, data, 1);
+    write_reg(LIST_BASE, 32'h1, 1);
+    read_reg(TRI_HI_BASE, data, 1);
+    wait_sweep_end();
+    check_reset_values();
+    sample_memories_zero("after a reset");
+
+    // stalled matcher
+    circle_tables(0);
+    random_full_list(full);
+    short_list = full[0:31];
+    void'(catalog_from_list(short_list));
+    load_catalog();
+    load_list(short_list);
+    ready_mode = READY_LOW;
+    write_reg(ADDR_COMMAND, COMMAND_MATCH_START);
+    pix_wait(3000);
+    check_reg(ADDR_STATUS, 32'h3F, STATUS_MATCH_BUSY, "STATUS of a stalled matcher");
+    write_reg(ADDR_COMMAND, COMMAND_MATCH_START, 1);
+    write_reg(ADDR_COMMAND, COMMAND_MATCH_START | COMMAND_BIST_START, 1);
+    write_reg(ADDR_COMMAND, COMMAND_MATCH_START | COMMAND_MATCH_ABORT, 1);
+    check_reg(ADDR_STATUS, 32'h3F, STATUS_MATCH_BUSY, "STATUS after refused command words");
+    write_reg(ADDR_LIST_COUNT, 32'd5, 1);
+    read_reg(LIST_BASE + 16'h8, data, 1);
+    read_reg(TRI_LO_BASE, data, 1);
+    write_reg(TRI_HI_BASE, 32'h0, 1);
+    read_reg(CRATER_BASE + 16'h4, data, 1);
+    check_reg(table_addr(2, 9, 0), 32'hFFFF_FFFF, table_shadow[2][9][0], "offset table while the matcher runs");
+    check_reg(ADDR_LIST_COUNT, 32'h1FF, 32'd32, "LIST_COUNT while the matcher runs");
+
+    // abort releases memories
+    write_reg(ADDR_COMMAND, COMMAND_MATCH_ABORT);
+    wait_status_clear(STATUS_MATCH_BUSY, 2000, "aborted matcher");
+    ready_mode = READY_RANDOM;
+    drain_east();
+    check_reg(TRI_LO_BASE + 16'(4 * 7), 32'hFFFF_FFFF, tri_lo_shadow[7], "TRI_LO after an abort");
+    check_reg(LIST_BASE + 16'h8, 32'hFFFF_FFFF, short_list[2], "detection list after an abort");
+    check_reg(ADDR_BIST_STATUS, 32'hFFFF_0003, 32'h0, "BIST_STATUS after a refused BIST_START");
+
+    // short list and interrupt
+    write_reg(ADDR_IRQ_STATUS, 32'hFF);
+    write_reg(ADDR_LIST_COUNT, 32'd2);
+    write_reg(ADDR_COMMAND, COMMAND_MATCH_START);
+    pix_wait(200);
+    check_reg(ADDR_IRQ_STATUS, 32'hFF, IRQ_MATCH_DONE, "IRQ_STATUS after a two-entry match");
+    check_reg(ADDR_MATCH_COUNT, 32'hFFFF_FFFF, 32'h0, "MATCH_COUNT after a two-entry match");
+    pix_wait(4);
+    if (match_irq !== 1'b0) begin
+      fail("match_irq high with IRQ_ENABLE clear");
+    end
+    write_reg(ADDR_IRQ_ENABLE, 32'hFD);
+    pix_wait(4);
+    if (match_irq !== 1'b0) begin
+      fail("match_irq high without an enabled status bit");
+    end
+    write_reg(ADDR_IRQ_ENABLE, 32'h02);
+    pix_wait(4);
+    if (match_irq !== 1'b1) begin
+      fail("match_irq low with MATCH_DONE enabled");
+    end
+    write_reg(ADDR_IRQ_STATUS, 32'hFD);
+    check_reg(ADDR_IRQ_STATUS, 32'hFF, IRQ_MATCH_DONE, "IRQ_STATUS after clearing other bits");
+    write_reg(ADDR_IRQ_STATUS, IRQ_MATCH_DONE);
+    check_reg(ADDR_IRQ_STATUS, 32'hFF, 32'h0, "IRQ_STATUS after clearing MATCH_DONE");
+    pix_wait(4);
+    if (match_irq !== 1'b0) begin
+      fail("match_irq high after its bit was cleared");
+    end
+
+    // merger owns the list
+    write_reg(ADDR_IRQ_ENABLE, IRQ_FRAME_DONE);
+    image = new(128, 96);
+    image.crater_field(4, 3, 0, 95);
+    program_frame(128, 96, 16, 0);
+    fork
+      begin
+        send_lines(image, 0, 95, 128, 1, 1, null);
+
+        // start inside the gap
+        wait_gap(last_pixel_cycle, 300);
+        send_lines(image, 0, 3, 128, 1, 0, null);
+      end
+      begin
+        wait (current_line == 40);
+        check_reg(ADDR_STATUS, 32'h3F, STATUS_FRAME_OPEN, "STATUS in a frame");
+        read_reg(LIST_BASE, data);
+        wait (current_line == 80);
+        check_reg(ADDR_STATUS, STATUS_FRAME_OPEN | STATUS_LIST_MERGER, STATUS_FRAME_OPEN | STATUS_LIST_MERGER,
+                  "STATUS after the first emitting pass");
+        read_reg(LIST_BASE, data, 1);
+        write_reg(ADDR_LIST_COUNT, 32'd1, 1);
+        write_reg(ADDR_COMMAND, COMMAND_MATCH_START, 1);
+        check_reg(ADDR_IRQ_STATUS, 32'hFF, 32'h0, "IRQ_STATUS in a frame");
+        if (match_irq !== 1'b0) begin
+          fail("match_irq high in a frame");
+        end
+        wait (match_irq === 1'b1 || pix_cycle > watchdog_cycles);
+        check_reg(ADDR_IRQ_STATUS, IRQ_FRAME_DONE, IRQ_FRAME_DONE, "FRAME_DONE behind match_irq");
+      end
+    join
+    wait_irq(IRQ_FRAME_DONE | IRQ_MATCH_DONE | IRQ_FRAME_OVERRUN, 100000, "MATCH_DONE and FRAME_OVERRUN");
+    drain_east();
+    check_reg(ADDR_IRQ_STATUS, 32'hFF, IRQ_FRAME_DONE | IRQ_MATCH_DONE | IRQ_FRAME_OVERRUN, "IRQ_STATUS after a start inside the gap");
+
+    // FRAME_OVERRUN interrupt
+    write_reg(ADDR_IRQ_ENABLE, IRQ_FRAME_OVERRUN);
+    write_reg(ADDR_IRQ_STATUS, IRQ_FRAME_DONE | IRQ_MATCH_DONE);
+    pix_wait(4);
+    if (match_irq !== 1'b1) begin
+      fail("match_irq low with FRAME_OVERRUN enabled");
+    end
+    write_reg(ADDR_IRQ_STATUS, IRQ_FRAME_OVERRUN);
+    pix_wait(4);
+    if (match_irq !== 1'b0) begin
+      fail("match_irq high after FRAME_OVERRUN was cleared");
+    end
+
+    // refused during BIST
+    write_reg(ADDR_CTRL, 32'h0);
+    write_reg(ADDR_IRQ_ENABLE, 32'h0);
+    write_reg(ADDR_COMMAND, COMMAND_BIST_START);
+    write_reg(ADDR_COMMAND, COMMAND_BIST_START, 1);
+    write_reg(table_addr(3, 63, 1), 32'h1, 1);
+    wait_irq(IRQ_BIST_DONE, 300000, "BIST_DONE");
+    check_reg(ADDR_BIST_STATUS, 32'hFFFF_0003, 32'h1, "BIST_STATUS");
+  endtask
+
+  initial begin
+    frame_model = new();
+    match_model = new();
+    tables[0] = new();
+    tables[1] = new();
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "frames";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    void'($urandom(seed));
+    $display("test %s seed %0d clk_pix period %0.3f ns", test_name, seed, pix_period);
+    reset_both_at_start();
+    if (!(test_name inside {"frames", "workload", "bist", "reset_pix", "reset_apb", "reset_both", "frame_rules", "list_match", "catalog", "retire_cases", "banks", "apb_errors"})) begin
+      fail({"unknown test ", test_name});
+    end
+    started = 1;
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "frames") begin
+      test_frames();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "workload") begin
+      test_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "bist") begin
+      test_bist();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "reset_pix") begin
+      test_reset_pix();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "reset_apb") begin
+      test_reset_apb();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "reset_both") begin
+      test_reset_both();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "frame_rules") begin
+      test_frame_rules();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "list_match") begin
+      test_list_match();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "catalog") begin
+      test_catalog();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "retire_cases") begin
+      test_retire_cases();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "banks") begin
+      test_banks();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "apb_errors") begin
+      test_apb_errors();
+      finish_run();
+    end
+  end
+
+endmodule
