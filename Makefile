@@ -48,7 +48,7 @@ ci: $(CI_STEPS)
 ci-steps:
 	@echo $(CI_STEPS)
 ci-voter-bench:
-	$(SIGNOFF) run signoff/cdm_voter.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/cdm_voter.toml --only lock,design,bench,mutants -j $(THREADS)
 ci-top-bench:
 	$(SIGNOFF) run signoff/cdm_top.toml --only lock,design,bench
 ci-voter-flow:

@@ -12,11 +12,21 @@ export FLOW_SDC := $(VOTER_SDC)
 export CELL_LEF TECH_LEF CELL_LIB_SLOW
 export MACRO_LEFS := $(call sram_lef,$(VOTER_MACROS))
 export MACRO_LIBS := $(call sram_lib_slow,$(VOTER_MACROS))
+
+# After placement the SRAMs are timed by the kit's own views. The flow's copy of the offset table's gives
+# the capacitance limit of its read data in farads, which no driver meets, and differs in nothing else.
+kit_sram_lib = $(foreach macro,$(1),$(SRAM_DIR)/lib/$(macro)_$(2).lib)
+export CELL_LIB_FAST
+export SRAM_LIBS_SLOW := $(call kit_sram_lib,$(VOTER_MACROS),slow_1p08V_125C)
+export SRAM_LIBS_FAST := $(call kit_sram_lib,$(VOTER_MACROS),fast_1p32V_m55C)
+export PLATFORM_RC := $(PLATFORM)/setRC.tcl
+export RCX_RULES := $(PLATFORM)/rcx_patterns.rules
 voter_pnr = mkdir -p $(VOTER)/reports && $(call run_pnr,$(VOTER_SCRIPTS)/$(1).tcl,$(VOTER)/logs/$(1).log)
 voter_stage_inputs = $(call sums,$(VOTER_SCRIPTS)/$(1).tcl $(VOTER_SCRIPTS)/libraries.tcl $(VOTER_SDC) $(2))
 
 .PHONY: voter-synth voter-floorplan voter-scan voter-grid voter-global-placement voter-stitch voter-place voter-picture \
-	voter-ci-flow voter-equivalence voter-check-floorplan
+	voter-ci-flow voter-equivalence voter-check-floorplan voter-clock-tree voter-global-route voter-detailed-route \
+	voter-final voter-gds voter-views voter-routed-picture voter-route voter-signoff
 
 voter-synth: $(VOTER)/synth/synth.v
 voter-floorplan: $(VOTER)/floorplan.odb
@@ -55,6 +65,72 @@ $(VOTER)/stitch.odb: $(call voter_stage_inputs,stitch,$(VOTER)/global_placement.
 
 $(VOTER)/detailed_placement.odb: $(call voter_stage_inputs,detailed_placement,$(VOTER)/stitch.odb)
 	$(call voter_pnr,detailed_placement)
+
+# stages after placement, timed at the slow and the fast corner
+voter_routed_inputs = $(call voter_stage_inputs,$(1),$(VOTER_SCRIPTS)/corners.tcl $(VOTER_SCRIPTS)/settings.tcl $(2))
+voter_figures = grep -E "^(worst slack|tns|Design area|antenna|router)" $(VOTER)/logs/$(1).log
+
+$(VOTER)/clock_tree.odb: $(call voter_routed_inputs,clock_tree,$(VOTER)/detailed_placement.odb)
+	$(call voter_pnr,clock_tree)
+	$(call voter_figures,clock_tree)
+
+$(VOTER)/global_route.odb: $(call voter_routed_inputs,global_route,$(VOTER)/clock_tree.odb)
+	$(call voter_pnr,global_route)
+	$(call voter_figures,global_route)
+
+$(VOTER)/detailed_route.odb: $(call voter_routed_inputs,detailed_route,$(VOTER)/global_route.odb)
+	$(call voter_pnr,detailed_route)
+	$(call voter_figures,detailed_route)
+
+# fill, the final database, its netlist and its parasitics
+$(VOTER)/final.def: $(call voter_routed_inputs,final,$(VOTER)/detailed_route.odb)
+	$(call voter_pnr,final)
+	$(call voter_figures,final)
+$(VOTER)/final.odb $(VOTER)/final.v: $(VOTER)/final.def
+
+# layout by KLayout from the final DEF, with the cells' own layouts merged in
+VOTER_GDS_CELLS := $(PLATFORM)/gds/sg13g2_stdcell.gds \
+	$(foreach macro,$(VOTER_MACROS),$(firstword $(wildcard $(PLATFORM)/gds/$(macro).gds) $(SRAM_DIR)/gds/$(macro).gds))
+$(VOTER)/final.gds: $(call sums,$(VOTER_SCRIPTS)/gds.py $(VOTER)/final.def)
+	klayout -b -zz -r $(VOTER_SCRIPTS)/gds.py \
+	  -rd def_file=$(VOTER)/final.def -rd gds_file=$@ -rd top=cdm_voter \
+	  -rd tech=$(PLATFORM)/sg13g2.lyt -rd layer_map=$(PLATFORM)/sg13g2.map \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" -rd cells="$(VOTER_GDS_CELLS)" \
+	  > $(VOTER)/logs/gds.log 2>&1 || { tail -20 $(VOTER)/logs/gds.log; exit 1; }
+	tail -3 $(VOTER)/logs/gds.log
+
+# abstract and timing views of the routed partition, one corner a session
+VOTER_VIEWS := $(VOTER)/views
+voter_view_libs_slow = $(CELL_LIB_SLOW) $(SRAM_LIBS_SLOW)
+voter_view_libs_typ = $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(call kit_sram_lib,$(VOTER_MACROS),typ_1p20V_25C)
+voter_view_libs_fast = $(CELL_LIB_FAST) $(SRAM_LIBS_FAST)
+$(VOTER_VIEWS)/cdm_voter_%.lib: export VIEW_CORNER = $*
+$(VOTER_VIEWS)/cdm_voter_%.lib: export VIEW_LIBS = $(voter_view_libs_$*)
+$(VOTER_VIEWS)/cdm_voter_%.lib: export VIEW_DIR = $(VOTER_VIEWS)
+$(VOTER_VIEWS)/cdm_voter_%.lib: $(call sums,$(VOTER_SCRIPTS)/views.tcl $(VOTER_SDC) $(VOTER)/final.def)
+	$(call run_pnr,$(VOTER_SCRIPTS)/views.tcl,$(VOTER)/logs/views_$*.log)
+$(VOTER_VIEWS)/cdm_voter.lef: $(VOTER_VIEWS)/cdm_voter_slow.lib
+
+# picture of the routed layout
+runs/cdm_voter_routed.png: $(call sums,$(VOTER_SCRIPTS)/routed_picture.tcl $(VOTER)/final.def)
+	$(call run_picture,$(VOTER_SCRIPTS)/routed_picture.tcl,$(VOTER)/logs/routed_picture.log)
+
+voter-clock-tree: $(VOTER)/clock_tree.odb
+voter-global-route: $(VOTER)/global_route.odb
+voter-detailed-route: $(VOTER)/detailed_route.odb
+voter-final: $(VOTER)/final.def
+voter-gds: $(VOTER)/final.gds
+voter-views: $(VOTER_VIEWS)/cdm_voter_fast.lib $(VOTER_VIEWS)/cdm_voter_typ.lib $(VOTER_VIEWS)/cdm_voter_slow.lib \
+	$(VOTER_VIEWS)/cdm_voter.lef
+voter-routed-picture: runs/cdm_voter_routed.png
+voter-route: voter-final voter-gds voter-views voter-routed-picture
+
+# whole sign-off of the partition, which takes 20 to 60 minutes; VOTER_SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv after a change that moves the figures
+VOTER_SIGNOFF_FLAGS ?=
+voter-signoff: voter-route
+	$(SIGNOFF) run signoff/cdm_voter.toml -j 4 $(VOTER_SIGNOFF_FLAGS) > $(VOTER)/logs/signoff.log 2>&1; \
+	  status=$$?; tail -60 $(VOTER)/logs/signoff.log; exit $$status
 
 # picture of the placed layout
 runs/cdm_voter_placed.png: $(call sums,$(VOTER_SCRIPTS)/picture.tcl $(VOTER)/detailed_placement.odb)

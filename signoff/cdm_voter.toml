@@ -44,3 +44,8 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops replace the flops after the floorplan, and the chains are stitched after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["ctl_row[4]", "ctl_row[5]", "ctl_row[6]"]
+reason = "the command row is the center row modulo 128, and the accumulator window holds 16 rows, so the partition reads its low four bits"

@@ -122,7 +122,7 @@ foreach name [concat $accumulators $tables] {
 set halo 10.0
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
-# pins on the north edge in one group a prefix, the clock near the middle
+# pins on the north edge in one group a prefix, the clock near the middle of the run
 set groups {scan_ bist_ rst_pix_n tbl_ pix_ clk_pix ctl_ sts_ ret_}
 set ordered {}
 foreach prefix $groups {
@@ -137,9 +137,14 @@ foreach prefix $groups {
 if {[llength $ordered] != [llength [$block getBTerms]]} {
   error "[expr {[llength [$block getBTerms]] - [llength $ordered]}] ports belong to no pin group"
 }
-set pin_span [expr {0.8 * $die_width}]
-set pin_step [expr {floor($pin_span / [llength $ordered] / $site_width) * $site_width}]
-set pin_x [on_grid [expr {($die_width - $pin_step * ([llength $ordered] - 1)) / 2}] 0 $site_width]
+
+# The pins stand over the free rows west of the northeast accumulator. Above that macro only its halo and the
+# margin are left, too few tracks for the wires from the edge to reach the logic around it.
+set accumulator_west [expr {[[[$block findInst [lindex $accumulators 1]] getBBox] xMin] / double($micron)}]
+set pin_west [expr {$core_x0 + 2 * $halo}]
+set pin_east [expr {$accumulator_west - 2 * $halo}]
+set pin_step [expr {floor(($pin_east - $pin_west) / [llength $ordered] / $site_width) * $site_width}]
+set pin_x [on_grid [expr {($pin_west + $pin_east - $pin_step * ([llength $ordered] - 1)) / 2}] 0 $site_width]
 foreach name $ordered {
   place_pin -pin_name $name -layer Metal4 -location [list $pin_x $die_height] -force_to_die_boundary
   set pin_x [expr {$pin_x + $pin_step}]

@@ -44,7 +44,15 @@ for {set chain 0} {$chain < 2} {incr chain} {
     set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
   }
 
-  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  # the chain starts at a buffer beside its scan_in pin, as every other input does
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  set port_box [$port getBBox]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "input_scan_in_$chain"]
+  $buffer setLocation [expr {([$port_box xMin] + [$port_box xMax]) / 2}] [expr {[$port_box yMin] - round(10.0 * $micron)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [$port getNet]
+  set previous [odb::dbNet_create $block "scan_in_${chain}_buffered"]
+  [$buffer findITerm X] connect $previous
   foreach inst $order {
     [$inst findITerm SCD] connect $previous
     set previous [output_net $block $inst]
@@ -91,7 +99,8 @@ if {[llength $unconstrained]} {
   error "unconstrained endpoints: [lrange $unconstrained 0 9]"
 }
 
-# every supply pin on its net
+# every supply pin on its net, the new buffers' too
+global_connect
 set unconnected 0
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {

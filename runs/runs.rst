@@ -1,0 +1,100 @@
+Runs
+====
+
+Flow runs give the flow's own figures at the stage reached, on estimated wires before routing and on its
+extraction after. Sign-off runs give the worst figure over both modes and all corners. Area is that of the
+cells and the macros, with the utilization of the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC count
+     - Area
+     - Commit or note
+   * - cdm_voter_01_pins_over_accumulator
+     - cdm_voter
+     - global route, stopped
+     - +0.72 ns
+     - 0
+     - +0.10 ns
+     - 335 tracks over 115%
+     - not routed
+     - 658,532 um2, 54%
+     - pins moved west of the northeast accumulator
+   * - cdm_voter_02_sram_clock_branch
+     - cdm_voter
+     - clock tree
+     - +1.42 ns
+     - 0
+     - +0.10 ns
+     - not routed
+     - not routed
+     - 658,022 um2, 54%
+     - SRAMs clocked from a branch of their own
+   * - cdm_voter_03_first_signoff
+     - cdm_voter
+     - sign-off, whole
+     - +1.397 ns
+     - 0
+     - +0.022 ns
+     - 0
+     - 0
+     - 658,880 um2, 54.3%
+     - SIGNOFF FAIL: stale pending rows, unread ``ctl_row`` bits, unbuffered ``scan_in``
+   * - cdm_voter_04_signoff_pass
+     - cdm_voter
+     - sign-off, whole
+     - +0.946 ns
+     - 0
+     - +0.015 ns
+     - 0
+     - 0
+     - 657,467 um2, 54.2%
+     - SIGNOFF PASS; routed hold margin raised to 0.12 ns after it
+   * - cdm_top_01_read_registers_at_pins
+     - cdm_top
+     - clock tree
+     - +0.198 ns
+     - 0
+     - +0.100 ns
+     - not routed
+     - not routed
+     - 5,858,593 um2, 79%
+     - read registers held in 60 um bands at the memory pins, record queue at the match pins
+   * - cdm_top_02_clock_gate_copies
+     - cdm_top
+     - clock tree
+     - +0.198 ns
+     - 0
+     - +0.100 ns
+     - not routed
+     - not routed
+     - 5,858,593 um2, 79%
+     - matcher clock gate copied per 500 um tile; registers 2.46 to 2.60 ns
+   * - cdm_top_03_routing_column
+     - cdm_top
+     - global route
+     - +0.933 ns
+     - 0
+     - +0.101 ns
+     - 0.1% of the die over 100%, 114% at most
+     - not routed
+     - 5,875,131 um2, 72%
+     - margins 280 um, memories to the west, east strip 100 um
+   * - cdm_voter_05_routed_hold_margin
+     - cdm_voter
+     - sign-off, whole
+     - +0.946 ns
+     - 0
+     - +0.065 ns
+     - 0
+     - 0
+     - 661,858 um2, 54.6%
+     - SIGNOFF PASS; 601 hold buffers from the routed repair at 0.12 ns
