@@ -167,3 +167,32 @@ four more cases.
      - The address and data stay in holding registers without reset, which load only
        while the handshake is idle.
      - ``reset_pix``; ``reset_apb``; ``reset_both``
+
+Findings of later work
+----------------------
+
+The bench's ``catalog`` run found one more case, which an analysis of the reference model on
+400 scenes of 16 craters explained. It is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - L1
+     - Crater fields drawn with sub-cell centers match only 18 to 37% of their craters
+       against a catalog built from the true geometry. A perfect rim puts its votes within
+       one cell, so the sub-cell position carries no information and a detection is off by
+       up to 3 px on each axis. The squared-distance ratio doubles that error, so the ratio
+       key lies outside the probed window for 57% of the triangles whose neighbors are
+       right. Off-bin rings below a threshold of 24 also displaced true neighbors.
+     - high
+     - Open. The bench runs at a threshold of 24. Keying on 16 ratio steps by 32 angle steps
+       raised the model's rate from 35% to 52% at no cost in cycles, and a ratio of
+       distances instead of squared distances to 65%. Both change the Matcher rules of the
+       Interface and need the plan's review first.
+     - ``catalog`` (figure ``match_rate_pct``)

@@ -285,7 +285,8 @@ A full list always finishes when T(256) <= A(W), which gives
 
    W_min = ceil( (16,922 - 9,088) / 72 ) = 109
 
-Below 109 pixels the overrun flag is the defined outcome. A full list needs at least seven
+Below 109 pixels a full list may not finish, and the overrun flag is then the defined
+outcome; the bound leaves out the flush's margin, so widths just below it can still finish. A full list needs at least seven
 cell columns, since detections are at least two cells apart in both directions, so no frame
 narrower than 49 pixels fills the list. At full width the matcher has 82,816 cycles, about
 4.9 times its worst case.

@@ -18,6 +18,26 @@ cells and the macros, with the utilization of the core.
      - DRC count
      - Area
      - Commit or note
+   * - cdm_voter_00_first_placement
+     - cdm_voter
+     - detailed placement
+     - +1.200 ns
+     - 0
+     - -0.74 ns before repair
+     - not routed
+     - not routed
+     - 53.2%
+     - 005d7a5
+   * - cdm_top_00_first_placement
+     - cdm_top
+     - detailed placement
+     - +0.051 ns
+     - 0
+     - not repaired
+     - not routed
+     - not routed
+     - 80% with macros
+     - 7230c59
    * - cdm_voter_01_pins_over_accumulator
      - cdm_voter
      - global route, stopped

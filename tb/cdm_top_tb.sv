@@ -1685,7 +1685,10 @@ module cdm_top_tb;
     image = new(512, 128);
     image.crater_field(16, 5, 0, 127);
     crater_catalog(image);
-    program_frame(512, 128, 16, 0);
+
+    // the circle tables make each crater vote in every bin as a ring of 6 px per bin apart, and a
+    // threshold of 24 keeps those rings out of the list
+    program_frame(512, 128, 24, 0);
     checked_frame(image, 1024, list);
     matched = matched_craters(image, list);
     $display("FIGURE match_rate_pct %0d", image.craters.size() == 0 ? 0 : 100 * matched / image.craters.size());
