@@ -41,7 +41,7 @@ include flow/voter.mk
 
 # continuous integration, one target a step, run in order
 TOP_NETLIST ?= $(BUILD)/cdm_top/synth/synth.v
-CI_STEPS := ci-voter-bench ci-top-bench ci-voter-flow ci-voter-equivalence ci-voter-early ci-top-early \
+CI_STEPS := ci-voter-bench ci-top-bench ci-voter-flow ci-voter-equivalence ci-voter-scan ci-voter-early ci-top-early \
 	ci-voter-floorplan ci-top-xcheck
 .PHONY: ci ci-steps $(CI_STEPS)
 ci: $(CI_STEPS)
@@ -55,6 +55,8 @@ ci-voter-flow:
 	$(MAKE) voter-ci-flow
 ci-voter-equivalence:
 	$(MAKE) voter-equivalence
+ci-voter-scan:
+	$(MAKE) check-voter-scan
 ci-voter-early:
 	$(SIGNOFF) run signoff/cdm_voter.toml --early $(VOTER)/stitch.def
 ci-top-early:

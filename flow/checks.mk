@@ -21,7 +21,7 @@ mkdir -p $(1)
 python3 scripts/scan_chains.py --liberty $(CELL_LIB_SLOW) --top $(2) --plusargs $(1)/chains.f $(3) > $(1)/trace.log || \
   { cat $(1)/trace.log; exit 1; }
 cat $(1)/trace.log
-printf '%s\n' rtl/cdm_pkg.sv $(3) $(call scan_models,$(4)) tb/$(2)_scan_tb.sv > $(1)/files.f
+printf '%s\n' rtl/cdm_pkg.sv $(3) $(call scan_models,$(4)) tb/scan_shift_check.sv tb/$(2)_scan_tb.sv > $(1)/files.f
 cat $(1)/chains.f >> $(1)/files.f
 $(call run_sim,$(1)/files.f,$(2)_scan_tb,$(1)/sim.log)
 grep -E "^chain|SCAN|ERROR" $(1)/sim.log
