@@ -815,6 +815,40 @@ module cdm_top_tb;
     end
   endtask
 
+  // first and last words of every memory
+  function automatic void memory_ends(ref logic [15:0] addresses[$]);
+    int words[6];
+    words = '{0, 1, 255, 256, CATALOG_WORDS - 2, CATALOG_WORDS - 1};
+    addresses.delete();
+    foreach (words[index]) begin
+      addresses.push_back(TRI_LO_BASE + 16'(4 * words[index]));
+      addresses.push_back(TRI_HI_BASE + 16'(4 * words[index]));
+      addresses.push_back(CRATER_BASE + 16'(4 * words[index]));
+    end
+    addresses.push_back(LIST_BASE);
+    addresses.push_back(LIST_BASE + 16'(4 * (LIST_WORDS - 1)));
+    for (int part = 0; part < NUM_PARTS; part++) begin
+      addresses.push_back(table_addr(part, 0, 1));
+      addresses.push_back(table_addr(part, DIRECTIONS - 1, 1));
+    end
+  endfunction
+
+  task automatic fill_memory_ends();
+    logic [15:0] addresses[$];
+    memory_ends(addresses);
+    foreach (addresses[index]) begin
+      write_reg(addresses[index], 32'h8000_0000 | 32'(addresses[index]));
+    end
+  endtask
+
+  task automatic check_memory_ends(string when);
+    logic [15:0] addresses[$];
+    memory_ends(addresses);
+    foreach (addresses[index]) begin
+      check_reg(addresses[index], 32'hFFFF_FFFF, 0, $sformatf("word at 0x%04h %s", addresses[index], when));
+    end
+  endtask
+
   // random full list
   task automatic random_full_list(output logic [31:0] list[$]);
     int x;
@@ -1067,14 +1101,23 @@ module cdm_top_tb;
     logic [31:0] full[$];
     logic [31:0] list[$];
     logic [31:0] data;
+    longint started_cycle;
     watchdog_cycles = 800000;
     write_reg(ADDR_IRQ_STATUS, 32'hFF);
     write_reg(ADDR_COMMAND, COMMAND_BIST_START);
+    started_cycle = pix_cycle;
     check_reg(ADDR_STATUS, STATUS_BIST_BUSY, STATUS_BIST_BUSY, "STATUS.BIST_BUSY after BIST_START");
     write_reg(ADDR_COMMAND, COMMAND_BIST_START, 1);
     read_reg(TRI_LO_BASE, data, 1);
     write_reg(table_addr(1, 7, 0), 32'h1234, 1);
+
+    // March C- takes ten accesses a word before the sweep, and the margin covers the
+    // crossings of the command and the read
+    pix_wait(int'(started_cycle + 10 * CATALOG_WORDS + SWEEP_CYCLES - 64 - pix_cycle));
+    check_reg(ADDR_IRQ_STATUS, IRQ_BIST_DONE, 32'h0, "BIST_DONE before March C- over 512 words and the sweep");
+    check_reg(ADDR_STATUS, STATUS_BIST_BUSY, STATUS_BIST_BUSY, "STATUS.BIST_BUSY before March C- and the sweep end");
     wait_irq(IRQ_BIST_DONE, 300000, "BIST_DONE");
+    $display("BIST_DONE seen %0d cycles after BIST_START", pix_cycle - started_cycle);
     check_reg(ADDR_BIST_STATUS, 32'hFFFF_0003, 32'h1, "BIST_STATUS after an idle BIST");
     check_reg(ADDR_STATUS, 32'h3F, 32'h0, "STATUS after BIST");
     sample_memories_zero("after BIST");
@@ -1144,6 +1187,7 @@ module cdm_top_tb;
         image.set_edge(x, y, $urandom_range(63));
       end
     end
+    fill_memory_ends();
     program_frame(1024, 24, 16, 0);
     write_reg(ADDR_COMMAND, COMMAND_MATCH_START);
     fork
@@ -1175,6 +1219,7 @@ module cdm_top_tb;
         wait_sweep_end();
         check_reset_values(first_error ? 32'h10 : 32'h55);
         sample_memories_zero("after a pixel reset");
+        check_memory_ends("after a pixel reset");
       end
     join
 
@@ -1410,6 +1455,41 @@ module cdm_top_tb;
     check_counters(frame_model);
     check_records(list, list.size());
     check_reg(ADDR_IRQ_STATUS, 32'hFF, IRQ_FRAME_DONE | IRQ_MATCH_DONE, "IRQ_STATUS after an early end");
+
+    // longest flush, with votes below the last line
+    image = new(32, 64);
+    image.add_crater(16.0, 74.0, 2);
+    image.crater_field(3, 1, 0, 40);
+    program_frame(32, 1024, 16, 0);
+    wait_gap(last_pixel_cycle, 1024);
+    send_lines(image, 0, 63, 32, 1, 1, null);
+
+    // next frame at the minimum gap
+    image = new(128, 96);
+    image.crater_field(4, 3, 0, 95);
+    program_frame(128, 96, 8, 0);
+    write_reg(ADDR_IRQ_STATUS, 32'hFF);
+    model_frame_start();
+    fork
+      begin
+        wait_gap(last_pixel_cycle, 1024);
+        send_lines(image, 0, 95, 128, 1, 1, frame_model);
+      end
+      begin
+        wait (current_line == 30);
+        check_reg(ADDR_IRQ_STATUS, 32'hFF, IRQ_FRAME_DONE | IRQ_MATCH_DONE, "IRQ_STATUS after the longest flush");
+        check_reg(ADDR_STATUS, 32'h3F, STATUS_FRAME_OPEN, "STATUS in a frame at the minimum gap");
+        write_reg(ADDR_IRQ_STATUS, 32'hFF);
+        records_seen.delete();
+      end
+    join
+    frame_model.finish(95);
+    wait_irq(IRQ_FRAME_DONE | IRQ_MATCH_DONE, 300000, "end of a frame at the minimum gap");
+    drain_east();
+    check_list(frame_model, list);
+    check_counters(frame_model);
+    check_records(list, list.size());
+    check_reg(ADDR_IRQ_STATUS, 32'hFF, IRQ_FRAME_DONE | IRQ_MATCH_DONE, "IRQ_STATUS after a frame at the minimum gap");
 
     // clean frame, then early start
     image = new(128, 96);
@@ -1679,6 +1759,9 @@ module cdm_top_tb;
     int found;
     int decoys;
     bit real_in[int];
+    logic [31:0] expected[$];
+    longint start;
+    int length;
     watchdog_cycles = 600000;
     circle_tables(0);
     set_tolerance(255, 255);
@@ -1747,13 +1830,74 @@ module cdm_top_tb;
     if (found != inserted || inserted < 30) begin
       fail($sformatf("%0d of %0d stored triangles found among colliding keys", found, inserted));
     end
+
+    // every slot holds a valid triangle keyed by its own address and within the
+    // tolerances, so that adjacent slots give different records
+    match_model.clear();
+    for (int slot = 0; slot < CATALOG_WORDS; slot++) begin
+      match_model.tri_hi[slot] = {1'b1, 9'(slot), 9'(slot % 8), 9'd0, 4'd0};
+      match_model.tri_lo[slot] = {9'd0, 11'((slot >> 4) * 64 + 32), 11'((slot % 16) * 128 + 64), 1'b0};
+    end
+    for (int index = 0; index < 8; index++) begin
+      match_model.set_crater(index, 0);
+    end
+    load_catalog();
+    points.delete();
+    while (points.size() < 24) begin
+      points.push_back(entry_at(100 + $urandom_range(400), 100 + $urandom_range(400), 0, 40));
+    end
+    set_tolerance(255, 255);
+    load_list(points);
+    match_model.run(points, points.size(), tolerance_ratio, tolerance_angle, expected);
+    ready_mode = READY_HIGH;
+    write_reg(ADDR_IRQ_STATUS, 32'hFF);
+    records_seen.delete();
+    start = pix_cycle;
+    write_reg(ADDR_COMMAND, COMMAND_MATCH_START);
+    wait_irq(IRQ_MATCH_DONE, 100000, "MATCH_DONE of a full catalog");
+    length = int'(pix_cycle - start);
+    drain_east();
+    check_records(points, points.size());
+    $display("full catalog: %0d records in about %0d cycles", records_seen.size(), length);
+
+    // aborts while the matcher probes, after which only records already found may leave,
+    // in every other round with records waiting in the east FIFO
+    for (int round = 0; round < 32; round++) begin
+      ready_mode = READY_HIGH;
+      records_seen.delete();
+      write_reg(ADDR_COMMAND, COMMAND_MATCH_START);
+      pix_wait($urandom_range(length));
+      if (round % 2 == 1) begin
+        ready_mode = READY_LOW;
+        pix_wait($urandom_range(40));
+      end
+      write_reg(ADDR_COMMAND, COMMAND_MATCH_ABORT);
+      pix_wait($urandom_range(20));
+      ready_mode = READY_HIGH;
+      wait_status_clear(STATUS_MATCH_BUSY, 2000, "aborted matcher");
+      drain_east();
+      if (records_seen.size() > expected.size()) begin
+        fail($sformatf("%0d records after an abort, more than the %0d of a whole run", records_seen.size(), expected.size()));
+      end
+      for (int index = 0; index < records_seen.size() && index < expected.size(); index++) begin
+        if (records_seen[index] !== expected[index]) begin
+          fail($sformatf("abort %0d: record %0d is 0x%08h, model 0x%08h", round, index, records_seen[index], expected[index]));
+          break;
+        end
+      end
+      check_reg(ADDR_MATCH_COUNT, 32'hFFFF_FFFF, records_seen.size(), "MATCH_COUNT after an abort");
+    end
+    ready_mode = READY_RANDOM;
   endtask
 
   // retire_cases
   task automatic test_retire_cases();
     top_image image;
     logic [31:0] list[$];
+    int lower_cells[4][2];
+    bit found;
     watchdog_cycles = 500000;
+    lower_cells = '{'{4, 16}, '{4, 24}, '{4, 28}, '{6, 16}};
 
     // direction d votes for bin d
     tables[0].drop_all();
@@ -1802,12 +1946,34 @@ module cdm_top_tb;
     void'(image.paint_cell(9, 14, 12, 64));
     void'(image.paint_cell(11, 14, 13, 64));
 
+    // stronger hits of the row above two and three columns away
+    void'(image.paint_cell(3, 14, 2, 30));
+    void'(image.paint_cell(4, 16, 5, 20));
+    void'(image.paint_cell(3, 21, 1, 30));
+    void'(image.paint_cell(4, 24, 3, 20));
+    void'(image.paint_cell(3, 30, 0, 28));
+    void'(image.paint_cell(4, 28, 4, 18));
+    void'(image.paint_cell(5, 19, 6, 30));
+    void'(image.paint_cell(6, 16, 7, 22));
+
     // frame corners
     void'(image.paint_cell(0, 0, 7, 20));
     void'(image.paint_cell(11, 31, 7, 22));
     void'(image.paint_cell(11, 0, 0, 15));
     program_frame(256, 96, 8, 0);
     checked_frame(image, 1024, list);
+    foreach (lower_cells[place]) begin
+      found = 0;
+      foreach (list[index]) begin
+        if (list[index][31:25] == 7'(lower_cells[place][0]) && list[index][24:18] == 7'(lower_cells[place][1])) begin
+          found = 1;
+        end
+      end
+      if (!found) begin
+        fail($sformatf("no detection at row %0d column %0d beside a stronger hit of the row above", lower_cells[place][0],
+                       lower_cells[place][1]));
+      end
+    end
 
     // random sparse fields
     for (int frame = 0; frame < 2; frame++) begin
@@ -1818,6 +1984,22 @@ module cdm_top_tb;
       program_frame(256, 96, frame == 0 ? 6 : 0, 0);
       checked_frame(image, 1024, list);
     end
+
+    // lines of one pixel, where the first pixel also ends its line
+    image = new(1, 40);
+    for (int y = 0; y < 40; y++) begin
+      image.set_edge(0, y, (y / 8 + y % 2) % TOTAL_BINS);
+    end
+    program_frame(1, 40, 2, 0);
+    checked_frame(image, 1024, list);
+
+    // a frame of one line
+    image = new(48, 1);
+    for (int x = 0; x < 48; x++) begin
+      image.set_edge(x, 0, x / 8);
+    end
+    program_frame(48, 1, 1, 0);
+    checked_frame(image, 1024, list);
   endtask
 
   // previous frame's results
