@@ -23,32 +23,60 @@ FLOW_HOME ?= /opt/orfs/flow
 export TOP_RESULTS := $(TOP)
 export TOP_NETLIST
 export TOP_SDC := $(TOP_FUNC_SDC)
+export TOP_SHIFT_SDC := constraints/cdm_top.shift.sdc
 export TOP_VIEWS
 export TOP_RC := $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+export TOP_RCX_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 export TOP_LIBS := $(CELL_LIB_SLOW) $(call sram_lib_slow,$(TOP_MACROS)) $(TOP_VIEWS)/cdm_voter_slow.lib
+export TOP_LIBS_FAST := $(CELL_LIB_FAST) $(call sram_lib_fast,$(TOP_MACROS)) $(TOP_VIEWS)/cdm_voter_fast.lib
 export TOP_MACRO_LEFS := $(call sram_lef,$(TOP_MACROS)) $(TOP_VIEWS)/cdm_voter.lef
 export TOP_DONT_USE := sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 \
 	sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
-top_stage_inputs = $(call sums,$(TOP_SCRIPTS)/$(1).tcl $(TOP_SCRIPTS)/load.tcl $(TOP_FUNC_SDC) $(2))
+top_stage_inputs = $(call sums,$(TOP_SCRIPTS)/$(1).tcl $(TOP_SCRIPTS)/load.tcl $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(2))
+top_routed_inputs = $(call top_stage_inputs,$(1),$(TOP_SCRIPTS)/corners.tcl $(TOP_SCRIPTS)/settings.tcl \
+	$(TOP_VIEWS)/cdm_voter_fast.lib $(2))
+top_figures = grep -E "^(worst slack|tns|Design area|mean register|port registers|antenna|router|wiring|overflow)" \
+	$(TOP)/logs/$(1).log
 
-.PHONY: top-views top-synth top-floorplan top-scan top-grid top-gpl top-place top-picture
+.PHONY: top-views top-synth top-floorplan top-scan top-grid top-regions top-gpl top-place top-picture
 
 top-views: $(TOP_VIEWS)/cdm_voter_slow.lib $(TOP_VIEWS)/cdm_voter_typ.lib $(TOP_VIEWS)/cdm_voter_fast.lib
 top-synth: $(TOP_NETLIST)
 top-floorplan: $(TOP)/floorplan.odb
 top-scan: $(TOP)/scan.odb
 top-grid: $(TOP)/grid.odb
+top-regions: $(TOP)/regions.odb
 top-gpl: $(TOP)/gpl.odb
 top-place: $(TOP)/dpl.odb top-picture
 top-picture: runs/cdm_top_placed.png
 
 # partition abstract and timing views, one corner a session
+# The routed partition's own views are taken once they exist; until then they are written here from its
+# placed database.
+ROUTED_VOTER_VIEWS := $(VOTER)/views
+
+# Content sums of the partition's own results, taken as they stand, so that no target of the top remakes
+# the partition's flow.
+partition_sums = $(patsubst $(VOTER)/%,$(TOP)/partition_sums/%.md5,$(1))
+$(TOP)/partition_sums/%.md5: FORCE
+	@mkdir -p $(@D)
+	@md5sum $(VOTER)/$* | cmp -s - $@ || md5sum $(VOTER)/$* > $@
+.SECONDARY: $(call partition_sums,$(foreach corner,slow typ fast,$(ROUTED_VOTER_VIEWS)/cdm_voter_$(corner).lib) \
+	$(ROUTED_VOTER_VIEWS)/cdm_voter.lef $(VOTER)/final.gds)
+
+ifneq ($(wildcard $(ROUTED_VOTER_VIEWS)/cdm_voter_slow.lib),)
+$(TOP_VIEWS)/cdm_voter_%.lib: $(call partition_sums,$(ROUTED_VOTER_VIEWS)/cdm_voter_%.lib $(ROUTED_VOTER_VIEWS)/cdm_voter.lef)
+	mkdir -p $(TOP_VIEWS)
+	cp $(ROUTED_VOTER_VIEWS)/cdm_voter_$*.lib $(ROUTED_VOTER_VIEWS)/cdm_voter_$*.sdc $(TOP_VIEWS)/
+	cp $(ROUTED_VOTER_VIEWS)/cdm_voter.lef $(TOP_VIEWS)/
+else
 $(TOP_VIEWS)/cdm_voter_%.lib: export VIEW_CORNER = $*
 $(TOP_VIEWS)/cdm_voter_%.lib: export VIEW_LIBS = $(view_libs_$*)
 $(TOP_VIEWS)/cdm_voter_%.lib: export VIEW_DB = $(VOTER_VIEW_DB)
 $(TOP_VIEWS)/cdm_voter_%.lib: export VIEW_SDC = $(VOTER_SDC)
 $(TOP_VIEWS)/cdm_voter_%.lib: $(call sums,$(TOP_SCRIPTS)/views.tcl $(VOTER_SDC) $(VOTER_VIEW_DB))
 	$(call run_pnr,$(TOP_SCRIPTS)/views.tcl,$(TOP)/logs/views_$*.log)
+endif
 $(TOP_VIEWS)/cdm_voter.lef: $(TOP_VIEWS)/cdm_voter_slow.lib
 
 # synthesis of the top's own logic
@@ -67,7 +95,11 @@ $(TOP)/scan.odb: $(call top_stage_inputs,scan,$(TOP)/floorplan.odb)
 $(TOP)/grid.odb: $(call top_stage_inputs,grid,$(TOP)/scan.odb)
 	$(call run_pnr,$(TOP_SCRIPTS)/grid.tcl,$(TOP)/logs/grid.log)
 
-$(TOP)/gpl.odb: $(call top_stage_inputs,gpl,$(TOP)/grid.odb)
+$(TOP)/regions.odb: $(call top_stage_inputs,regions,$(TOP)/grid.odb)
+	$(call run_pnr,$(TOP_SCRIPTS)/regions.tcl,$(TOP)/logs/regions.log)
+	grep "^region" $(TOP)/logs/regions.log
+
+$(TOP)/gpl.odb: $(call top_stage_inputs,gpl,$(TOP)/regions.odb)
 	$(call run_pnr,$(TOP_SCRIPTS)/gpl.tcl,$(TOP)/logs/gpl.log)
 
 $(TOP)/dpl.odb: $(call top_stage_inputs,dpl,$(TOP)/gpl.odb)
@@ -79,3 +111,60 @@ runs/cdm_top_placed.png: export PICTURE_DEF = $(TOP)/dpl.def
 runs/cdm_top_placed.png: export PICTURE_FILE = $@
 runs/cdm_top_placed.png: $(call sums,$(TOP_SCRIPTS)/picture.tcl $(TOP)/dpl.odb)
 	$(call run_picture,$(TOP_SCRIPTS)/picture.tcl,$(TOP)/logs/picture.log)
+
+# stages after placement, timed at the slow and the fast corner
+.PHONY: top-clock-tree top-global-route top-detailed-route top-final top-gds top-routed-picture top-route top-signoff
+
+top-clock-tree: $(TOP)/clock_tree.odb
+top-global-route: $(TOP)/global_route.odb
+top-detailed-route: $(TOP)/detailed_route.odb
+top-final: $(TOP)/final.def
+
+$(TOP)/clock_tree.odb: $(call top_routed_inputs,clock_tree,$(TOP)/dpl.odb)
+	$(call run_pnr,$(TOP_SCRIPTS)/clock_tree.tcl,$(TOP)/logs/clock_tree.log)
+	$(call top_figures,clock_tree)
+
+$(TOP)/global_route.odb: $(call top_routed_inputs,global_route,$(TOP)/clock_tree.odb)
+	$(call run_pnr,$(TOP_SCRIPTS)/global_route.tcl,$(TOP)/logs/global_route.log)
+	$(call top_figures,global_route)
+
+# detailed routing may take more threads where the machine has them free
+TOP_ROUTE_THREADS ?= $(THREADS)
+$(TOP)/detailed_route.odb: private THREADS = $(TOP_ROUTE_THREADS)
+$(TOP)/detailed_route.odb: $(call top_routed_inputs,detailed_route,$(TOP)/global_route.odb)
+	$(call run_pnr,$(TOP_SCRIPTS)/detailed_route.tcl,$(TOP)/logs/detailed_route.log)
+	$(call top_figures,detailed_route)
+
+$(TOP)/final.def: $(call top_routed_inputs,final,$(TOP)/detailed_route.odb)
+	$(call run_pnr,$(TOP_SCRIPTS)/final.tcl,$(TOP)/logs/final.log)
+	$(call top_figures,final)
+$(TOP)/final.odb $(TOP)/final.v: $(TOP)/final.def
+
+# layout by KLayout from the final DEF, with the cells', memories' and partition's own layouts merged in
+TOP_GDS_CELLS = $(PLATFORM)/gds/sg13g2_stdcell.gds \
+	$(foreach macro,$(TOP_MACROS),$(firstword $(wildcard $(PLATFORM)/gds/$(macro).gds) $(SRAM_DIR)/gds/$(macro).gds)) \
+	$(VOTER)/final.gds
+$(TOP)/final.gds: $(call sums,$(TOP_SCRIPTS)/gds.py $(TOP)/final.def) $(call partition_sums,$(VOTER)/final.gds)
+	klayout -b -zz -r $(TOP_SCRIPTS)/gds.py \
+	  -rd def_file=$(TOP)/final.def -rd gds_file=$@ -rd top=cdm_top -rd blocks=cdm_voter \
+	  -rd tech=$(PLATFORM)/sg13g2.lyt -rd layer_map=$(PLATFORM)/sg13g2.map \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEF) $(TOP_MACRO_LEFS)" -rd cells="$(TOP_GDS_CELLS)" \
+	  > $(TOP)/logs/gds.log 2>&1 || { tail -20 $(TOP)/logs/gds.log; exit 1; }
+	tail -3 $(TOP)/logs/gds.log
+
+# picture of the routed top
+runs/cdm_top_routed.png: export PICTURE_DEF = $(TOP)/final.def
+runs/cdm_top_routed.png: export PICTURE_FILE = $@
+runs/cdm_top_routed.png: $(call sums,$(TOP_SCRIPTS)/routed_picture.tcl $(TOP)/final.def)
+	$(call run_picture,$(TOP_SCRIPTS)/routed_picture.tcl,$(TOP)/logs/routed_picture.log)
+
+top-gds: $(TOP)/final.gds
+top-routed-picture: runs/cdm_top_routed.png
+top-route: top-final top-gds top-routed-picture
+
+# whole sign-off of the top, after the partition's own; it takes about half an hour
+# TOP_SIGNOFF_FLAGS=--record renews the top's figures in runs/signoff.csv
+TOP_SIGNOFF_FLAGS ?=
+top-signoff: top-route top-views
+	$(SIGNOFF) run signoff/cdm_top.toml -j 4 $(TOP_SIGNOFF_FLAGS) > $(TOP)/logs/signoff.log 2>&1; \
+	  status=$$?; tail -80 $(TOP)/logs/signoff.log; exit $$status

@@ -118,3 +118,23 @@ cells and the macros, with the utilization of the core.
      - 0
      - 661,858 um2, 54.6%
      - SIGNOFF PASS; 601 hold buffers from the routed repair at 0.12 ns
+   * - cdm_top_04_first_signoff
+     - cdm_top
+     - sign-off, whole
+     - +0.388 ns
+     - 0
+     - -0.050 ns
+     - 0
+     - 16
+     - 5,865,960 um2, 72%
+     - SIGNOFF FAIL: stale pending rows, off-grid tap pins, bracketed names, shift hold, two long slews, bench does not build
+   * - cdm_top_05_second_signoff
+     - cdm_top
+     - sign-off, whole
+     - +0.668 ns
+     - 0
+     - +0.042 ns
+     - 0
+     - 0
+     - 5,868,955 um2, 72%
+     - SIGNOFF FAIL: slew on five wires through the channel, gatesim from random starts, mutants 25 of 30, stale pending rows

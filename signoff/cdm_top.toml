@@ -1,6 +1,13 @@
 include = "signoff/cdm_top.limits.toml"
 design = "designs/cdm_top.json"
 
+# the top's decks and flat timing take several times the partition's
+patience = 3
+
+# Over 10,000 cells the release also leaves out the kit's extra rules, which run on one core.
+[decks]
+extra_rules = false
+
 [files]
 synth = "build/cdm_top/synth/synth.v"
 def = "build/cdm_top/final.def"
@@ -72,11 +79,13 @@ from = ["rst_pix_n", "rst_apb_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each released through a two-flop synchronizer in its own clock"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_pix_n", "rst_apb_n"]
-modes = ["shift"]
-reason = "scan_mode bypasses the reset synchronizers, and both resets are held released while the chains shift"
+# The shift mode holds both resets released, so no reset crosses there and it needs no entry.
+
+# the APB address is a byte address whose two low bits the slave ignores, as the interface specifies
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers and memory windows are word-addressed, so bits 1:0 of the byte address are not read"
 
 # scan of the top's own flops
 [[inserted]]

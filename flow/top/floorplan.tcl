@@ -36,10 +36,17 @@ foreach memory $memories {
   set memory_width [expr {max($memory_width, [microns [[$memory getMaster] getWidth]])}]
 }
 
-# outline from the partition group; the east strip holds the TopMetal1 pair along the east edge
-set margin [snap_down 220.0 $row_height]
+# Outline from the partition group; the east strip holds the TopMetal1 pair along the east edge. The
+# partitions block every signal layer and the memories Metal1 to Metal4, so the margins and a column beside
+# the memories carry every wire between the west strip and the buses. Margins of 280 um, above the plan's
+# 220, widen the die at 1.4:1, and the memories stand against the west edge so that the width forms that
+# column.
+set margin [snap_down 280.0 $row_height]
 set channel 30.0
-set east_strip 20.0
+
+# Some 220 wires of the merger run between the north and south margins in the east half, more than the
+# 30 um channel between the partitions holds, so the east strip is 100 um wide as another way between them.
+set east_strip 100.0
 set memory_halo 10.0
 set partition_halo 5.0
 set core_space_x [expr {24 * $site_width}]
@@ -98,9 +105,9 @@ odb::dbBlockage_create $block \
   [ord::microns_to_dbu $core_right] \
   [ord::microns_to_dbu [expr {$group_top + $partition_halo}]]
 
-# memories in the west strip, in two back-to-back pairs around a middle band of about a third of the
-# group height; both halves of the triangle index face that band, the list faces the bus and register
-# logic to the south and the crater table faces north
+# memories against the west edge of the strip, in two back-to-back pairs around a middle band of about a
+# third of the group height; both halves of the triangle index face that band, the list faces the bus and
+# register logic to the south and the crater table faces north
 proc memory_named {memories pattern} {
   foreach memory $memories {
     if {[string match $pattern [$memory getName]]} {
@@ -110,7 +117,7 @@ proc memory_named {memories pattern} {
   error "no memory matches $pattern"
 }
 
-set memory_x [snap_down [expr {$core_left + ($west_strip - $memory_width) / 2}] $site_width]
+set memory_x [snap_up [expr {$core_left + $memory_halo}] $site_width]
 set middle [expr {($core_bottom + $core_top) / 2}]
 set middle_band [expr {0.35 * ($group_height - 2 * $partition_halo)}]
 

@@ -1,12 +1,16 @@
 source [file dirname [info script]]/load.tcl
 
-load_stage grid
+load_stage regions
 
 set block [ord::get_db_block]
 set_dont_use $::env(TOP_DONT_USE)
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 
 global_placement -timing_driven -density 0.6
+
+# a buffer at every port; the chain ports, which the constraints hold constant, get theirs when the chains
+# are stitched
+buffer_ports
 
 # flops of each clock, found by walking its net through buffers and clock gates
 proc clock_flops {port} {
@@ -55,7 +59,7 @@ proc serpentine {flops} {
 proc output_net {inst} {
   set q [$inst findITerm Q]
   if {[$q getNet] eq "NULL"} {
-    $q connect [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_q"]
+    $q connect [odb::dbNet_create [ord::get_db_block] "[string map {[ _ ] {}} [$inst getName]]_scan_q"]
   }
   $q getNet
 }
@@ -91,7 +95,8 @@ proc keep_synchronizers_whole {flops} {
   return $ordered
 }
 
-proc port_net {name} {
+# a chain starts at a buffer beside its scan_in pin, as every other input does
+proc port_input {name} {
   set block [ord::get_db_block]
   set port [$block findBTerm $name]
   set net [$port getNet]
@@ -99,16 +104,35 @@ proc port_net {name} {
     set net [odb::dbNet_create $block $name]
     $port connect $net
   }
-  return $net
+  # plain names, since a bracket inside a name does not survive the netlist and parasitics files
+  set plain [string map {[ _ ] {}} $name]
+  set box [$port getBBox]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "input_$plain"]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set buffered [odb::dbNet_create $block "${plain}_buffered"]
+  [$buffer findITerm X] connect $buffered
+  return $buffered
 }
 
-# the output port leaves its constant for the last flop of the chain; the buffers and tie cell that
-# drove only that constant go with it
+# The output port keeps its port buffer, whose input leaves the constant for the last flop of the chain;
+# the tie cell and buffers that drove only that constant go with it.
 proc drive_port {name net} {
   set port [[ord::get_db_block] findBTerm $name]
-  set old [$port getNet]
-  $port disconnect
-  $port connect $net
+  set port_buffer "NULL"
+  foreach iterm [[$port getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^sg13g2_buf_} [[[$iterm getInst] getMaster] getName]]} {
+      set port_buffer [$iterm getInst]
+    }
+  }
+  if {$port_buffer eq "NULL"} {
+    error "$name has no port buffer to drive"
+  }
+  set input [$port_buffer findITerm A]
+  set old [$input getNet]
+  $input disconnect
+  $input connect $net
   while {$old ne "NULL" && ![llength [$old getBTerms]]} {
     set loads 0
     set driver "NULL"
@@ -127,9 +151,9 @@ proc drive_port {name net} {
       if {![regexp {^sg13g2_(tie|buf_)} [[$driver getMaster] getName]]} {
         error "$name was driven by [$driver getName], which is no constant"
       }
-      set input [$driver findITerm A]
-      if {$input ne "NULL"} {
-        set next [$input getNet]
+      set driver_input [$driver findITerm A]
+      if {$driver_input ne "NULL"} {
+        set next [$driver_input getNet]
       }
       odb::dbInst_destroy $driver
     }
@@ -139,7 +163,7 @@ proc drive_port {name net} {
 }
 
 proc stitch {chain flops} {
-  set previous [port_net "scan_in\[$chain\]"]
+  set previous [port_input "scan_in\[$chain\]"]
   foreach flop $flops {
     set data [$flop findITerm SCD]
     $data disconnect
@@ -157,6 +181,17 @@ set half [expr {[llength $pixel_flops] / 2}]
 if {[string match *stage1* [[lindex $pixel_flops [expr {$half - 1}]] getName]]} {
   incr half
 }
+
+# chains 0 to 7 run straight from their pins into the partitions, and take a buffer beside the pin too
+for {set chain 0} {$chain < 8} {incr chain} {
+  set loads [[[$block findBTerm "scan_in\[$chain\]"] getNet] getITerms]
+  set buffered [port_input "scan_in\[$chain\]"]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+}
+
 stitch 8 [lrange $pixel_flops 0 [expr {$half - 1}]]
 stitch 9 [lrange $pixel_flops $half end]
 stitch 10 $bus_flops

@@ -78,7 +78,8 @@ foreach net_name {VDD VSS} signal {POWER GROUND} {
   foreach {strap share} [list [lindex $straps end] 0.1667 [lindex $straps end] 0.5 [lindex $straps end] 0.8333 \
                               [lindex $straps 0] 0.25 [lindex $straps 0] 0.75] {
     lassign $strap bottom top
-    set x [expr {$share * $die_width}]
+    # on a 10 nm step, since the kit wants every shape on its 5 nm grid
+    set x [expr {round($share * $die_width * 100) / 100.0}]
     set pin [odb::dbBPin_create $term]
     odb::dbBox_create $pin $tap_layer \
       [ord::microns_to_dbu [expr {$x - $tap_size / 2}]] [ord::microns_to_dbu $bottom] \

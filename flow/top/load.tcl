@@ -41,3 +41,12 @@ proc instances_of_master {pattern} {
 proc compare_instance_names {a b} {
   string compare [$a getName] [$b getName]
 }
+
+# Hold repair in the shift mode, whose chain inputs the functional constraints hold constant. The functional
+# constraints are read again after it, with the resets, which only the shift mode holds, set free.
+proc repair_shift_hold {margin} {
+  read_sdc $::env(TOP_SHIFT_SDC)
+  repair_timing -hold -hold_margin $margin
+  unset_case_analysis [get_ports {rst_pix_n rst_apb_n}]
+  read_sdc $::env(TOP_SDC)
+}
