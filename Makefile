@@ -40,6 +40,8 @@ include flow/voter.mk
 -include flow/checks.mk
 
 # continuous integration, one target a step, run in order
+# the bench steps run alone on the machine, so their mutant runs take most of its cores
+BENCH_JOBS ?= 12
 TOP_NETLIST ?= $(BUILD)/cdm_top/synth/synth.v
 CI_STEPS := ci-voter-bench ci-top-bench ci-voter-flow ci-voter-equivalence ci-voter-scan ci-voter-early ci-top-early \
 	ci-voter-floorplan ci-top-xcheck
@@ -48,9 +50,9 @@ ci: $(CI_STEPS)
 ci-steps:
 	@echo $(CI_STEPS)
 ci-voter-bench:
-	$(SIGNOFF) run signoff/cdm_voter.toml --only lock,design,bench,mutants -j $(THREADS)
+	$(SIGNOFF) run signoff/cdm_voter.toml --only lock,design,bench,mutants -j $(BENCH_JOBS)
 ci-top-bench:
-	$(SIGNOFF) run signoff/cdm_top.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/cdm_top.toml --only lock,design,bench,mutants -j $(BENCH_JOBS)
 ci-voter-flow:
 	$(MAKE) voter-ci-flow
 ci-voter-equivalence:
