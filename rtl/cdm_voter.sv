@@ -156,23 +156,25 @@ module cdm_voter
     .rst_out_n(rst_n)
   );
 
+  // The gates stay open while the partition is in reset. A reset that is already low when the
+  // simulation starts gives no falling edge, and flops behind a closed gate would keep their start state.
   cdm_clock_gate u_retire_gate (
     .clk(clk_pix),
-    .enable(retire_clock_enable),
+    .enable(retire_clock_enable | ~rst_n),
     .test_enable(scan_mode),
     .gated_clk(retire_clk)
   );
 
   cdm_clock_gate u_shift_gate (
     .clk(clk_pix),
-    .enable(beat_compute | frame_start),
+    .enable(beat_compute | frame_start | ~rst_n),
     .test_enable(scan_mode),
     .gated_clk(shift_clk)
   );
 
   cdm_clock_gate u_bist_gate (
     .clk(clk_pix),
-    .enable(bist_clock_enable),
+    .enable(bist_clock_enable | ~rst_n),
     .test_enable(scan_mode),
     .gated_clk(bist_clk)
   );
