@@ -1,8 +1,8 @@
 package top_scene_pkg;
 
   import cdm_pkg::*;
+  import cdm_model_pkg::DIRECTIONS;
 
-  localparam int DIRECTIONS = 64;
   localparam real PI = 3.14159265358979;
 
   // dropped offset
