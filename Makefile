@@ -69,6 +69,13 @@ ci-voter-floorplan:
 ci-top-xcheck:
 	$(MAKE) top-xcheck
 
+# every level from the RTL to GDS with its whole sign-off run, then the project's own checks
+.PHONY: signoff
+signoff:
+	$(MAKE) voter-signoff
+	$(MAKE) top-signoff
+	$(MAKE) checks
+
 clean:
 	rm -rf $(BUILD)/cdm_voter $(BUILD)/sums $(BUILD)/xcheck
 

@@ -1,0 +1,84 @@
+# Fredericia-CDM
+
+Fredericia-CDM is the crater detector and matcher of a lunar lander's navigation processor. It
+takes an edge-filtered image at one pixel per cycle, votes for crater centers over eight radius
+bins, keeps the best radius for each center, and matches triangles of neighboring craters
+against a catalog loaded by firmware. It is built in IHP SG13G2 for a 115 MHz pixel clock as the
+top level `cdm_top` with four instances of the hardened partition `cdm_voter`.
+
+<img src="runs/cdm_top_routed.png" width="480" alt="cdm_top after detailed routing">
+
+The design is not signed off. The partition passes its whole sign-off run. The top is routed,
+merged to GDS and has had whole sign-off runs; its remaining misses stand in `signoff/pending`
+and in the table below. The RTL is not frozen yet.
+
+## Targets and results
+
+Figures from the sign-off command name its run record under `runs/`; `runs/runs.rst` lists every
+run.
+
+| Target | Limit | Measured | Commit, run |
+| --- | --- | --- | --- |
+| Votes per active pixel cycle, power virus | 8 | 8 | 77c3f85, top bench `+test=workload` |
+| Setup, slow corner, `cdm_voter` | slack >= 0 | +0.946 ns | 5125963, `cdm_voter_05_routed_hold_margin` |
+| Hold, all corners, `cdm_voter` | slack >= 0 | +0.065 ns | 5125963, `cdm_voter_05_routed_hold_margin` |
+| Whole sign-off, `cdm_voter` | SIGNOFF PASS | SIGNOFF PASS | 5125963, `cdm_voter_05_routed_hold_margin` |
+| Setup, slow corner, `cdm_top` (partition by its views) | slack >= 0 | +0.668 ns | 3105b3b, `cdm_top_05_second_signoff` |
+| Hold, all corners, `cdm_top` (partition by its views) | slack >= 0 | +0.042 ns | 3105b3b, `cdm_top_05_second_signoff` |
+| Slew, `cdm_top` | <= 2.51 ns | 4.00 ns on five channel wires (miss) | 3105b3b, `cdm_top_05_second_signoff` |
+| Setup and hold, flat across the levels | slack >= 0 | not yet run (`make check-flat-timing`) | |
+| Pixel-clock insertion delay, flat | <= 5.1 ns | top's own registers 2.24 ns; flat not yet run | 3105b3b, `cdm_top_05_second_signoff` |
+| Pixel-clock skew, flat | <= 0.7 ns | top's own registers 0.164 ns; flat not yet run | 3105b3b, `cdm_top_05_second_signoff` |
+| Static IR drop, top grid | <= 0.7% | 0.68% (VSS), 0.59% (VDD) at the measured power | 3105b3b, `cdm_top_05_second_signoff` |
+| Static IR drop, partition | <= 0.9% | 0.035%, fed over all its TopMetal1 pins | 5125963, `cdm_voter_05_routed_hold_margin` |
+| IR drop summed over the levels at 1.25 x power | <= 24 mV | not yet run (`make check-ir-sum`) | |
+| Memory BIST on every SRAM, final netlist | pass | passes in the partition's netlist runs; the top's netlist runs fail from two random starts | 3105b3b, `cdm_top_05_second_signoff` |
+| Mutants, `cdm_voter` | 85% and 70% | 26 of 30, 18 of 20 | c3f775f |
+| Mutants, `cdm_top` | 85% and 70% | 25 of 30 (miss), 17 of 20 | 08e60fe |
+| Retire pass | <= 128 cycles | 74 to 82 cycles | 3f6cf23, partition bench |
+| Matcher, full list of 256 | | 16,869 cycles measured, 16,922 worst case | 77c3f85, top bench `+test=list_match` |
+| Catalog match rate | | 18 to 37% over three seeds (open finding L1) | b80abf7, top bench `+test=catalog` |
+| Cells at synthesis, `cdm_voter` | 16,000 planned | 8,857 | 005d7a5 |
+| Cells at synthesis, `cdm_top` own logic | 14,000 planned | 25,952 | 3105b3b |
+
+## Open items
+
+- The top's netlist runs from random start states failed because flops behind the partition's
+  closed clock gates missed a reset that was already low; the gates now stay open in reset,
+  and the layouts and sign-off runs are being rebuilt on that RTL.
+- Five wires through the channel between the partitions break the slew limit at sign-off.
+- The top bench catches 25 of the 30 drawn mutants over all modules, one short of the bar; the
+  survivors change no port.
+- The catalog match rate is low (design review, finding L1); the fix changes the matcher's key.
+- Flat timing across the levels and the summed IR drop wait for their first run on the routed
+  databases. The partition's own drop is computed with every TopMetal1 pin as a source, not only
+  where the top's TopMetal2 straps cross them.
+- The locked planned sizes (32,000 and 28,000 cells) are twice the estimates of the
+  Requirements; this is listed in `signoff/pending`.
+
+## Layout of the repository
+
+| Folder | Contents |
+| --- | --- |
+| `rtl/` | SystemVerilog RTL, one module per file; `cdm_pkg.sv` holds the sizes |
+| `model/` | the untimed reference model used by both benches |
+| `tb/` | the top bench, the partition bench, the four-state run and the scan shift benches |
+| `constraints/` | SDC for each level and mode (`func`, `shift`) |
+| `flow/` | one Tcl script per layout stage, and the make rules of each level and of the own checks |
+| `tools/` | every call of the synthesis, layout, simulation and equivalence tools, with their versions |
+| `signoff/`, `designs/` | sign-off configuration of each level and the list of open items |
+| `doc/` | specification, interface, design review and integration notes |
+| `runs/` | layout pictures, the table of runs and a record of each run that decided something |
+| `scripts/` | the project's own checks: floorplan rules, scan chains, flat timing, IR sum |
+
+## Building and testing
+
+The test command is `.ci/run`, which runs every step of `make ci` in order: the sign-off
+command's lock, design, bench and mutant checks on both levels, the partition flow through
+global placement, equivalence of its netlist with the RTL, a scan shift through both of its
+chains, the early sign-off of both levels, the floorplan check and the four-state run of the
+top. `make signoff` builds each level from the RTL to GDS, runs the whole sign-off on the
+partition and then on the top, and then the project's own scan, flat timing and IR checks.
+
+The project needs the installed `signoff` command, the tools named in `tools/README.rst`,
+OpenROAD and KLayout, and the IHP SG13G2 kit under `$PDK_ROOT`.
