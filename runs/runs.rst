@@ -138,3 +138,13 @@ cells and the macros, with the utilization of the core.
      - 0
      - 5,868,955 um2, 72%
      - SIGNOFF FAIL: slew on five wires through the channel, gatesim from random starts, mutants 25 of 30, stale pending rows
+   * - cdm_voter_06_gates_open_in_reset
+     - cdm_voter
+     - sign-off, whole
+     - +1.508 ns
+     - 0
+     - +0.064 ns
+     - 0
+     - 0
+     - 312,050 um2 of cells, 54.7%
+     - 5169020; SIGNOFF FAIL on the mutants alone (24 of 30)

@@ -8,7 +8,8 @@ top level `cdm_top` with four instances of the hardened partition `cdm_voter`.
 
 <img src="runs/cdm_top_routed.png" width="480" alt="cdm_top after detailed routing">
 
-The design is not signed off. The partition passes its whole sign-off run. The top is routed,
+The design is not signed off. The partition passes every check of its whole sign-off run but
+the mutant score. The top is routed,
 merged to GDS and has had whole sign-off runs; its remaining misses stand in `signoff/pending`
 and in the table below. The RTL is not frozen yet.
 
@@ -20,9 +21,9 @@ run.
 | Target | Limit | Measured | Commit, run |
 | --- | --- | --- | --- |
 | Votes per active pixel cycle, power virus | 8 | 8 | 77c3f85, top bench `+test=workload` |
-| Setup, slow corner, `cdm_voter` | slack >= 0 | +0.946 ns | 5125963, `cdm_voter_05_routed_hold_margin` |
-| Hold, all corners, `cdm_voter` | slack >= 0 | +0.065 ns | 5125963, `cdm_voter_05_routed_hold_margin` |
-| Whole sign-off, `cdm_voter` | SIGNOFF PASS | SIGNOFF PASS | 5125963, `cdm_voter_05_routed_hold_margin` |
+| Setup, slow corner, `cdm_voter` | slack >= 0 | +1.508 ns | 5169020, `cdm_voter_06_gates_open_in_reset` |
+| Hold, all corners, `cdm_voter` | slack >= 0 | +0.064 ns | 5169020, `cdm_voter_06_gates_open_in_reset` |
+| Whole sign-off, `cdm_voter` | SIGNOFF PASS | every check passes but mutants (SIGNOFF PASS at 5125963, before the reset fix) | 5169020, `cdm_voter_06_gates_open_in_reset` |
 | Setup, slow corner, `cdm_top` (partition by its views) | slack >= 0 | +0.668 ns | 3105b3b, `cdm_top_05_second_signoff` |
 | Hold, all corners, `cdm_top` (partition by its views) | slack >= 0 | +0.042 ns | 3105b3b, `cdm_top_05_second_signoff` |
 | Slew, `cdm_top` | <= 2.51 ns | 4.00 ns on five channel wires (miss) | 3105b3b, `cdm_top_05_second_signoff` |
@@ -30,10 +31,10 @@ run.
 | Pixel-clock insertion delay, flat | <= 5.1 ns | top's own registers 2.24 ns; flat not yet run | 3105b3b, `cdm_top_05_second_signoff` |
 | Pixel-clock skew, flat | <= 0.7 ns | top's own registers 0.164 ns; flat not yet run | 3105b3b, `cdm_top_05_second_signoff` |
 | Static IR drop, top grid | <= 0.7% | 0.68% (VSS), 0.59% (VDD) at the measured power | 3105b3b, `cdm_top_05_second_signoff` |
-| Static IR drop, partition | <= 0.9% | 0.035%, fed over all its TopMetal1 pins | 5125963, `cdm_voter_05_routed_hold_margin` |
+| Static IR drop, partition | <= 0.9% | 0.037%, fed over all its TopMetal1 pins | 5169020, `cdm_voter_06_gates_open_in_reset` |
 | IR drop summed over the levels at 1.25 x power | <= 24 mV | not yet run (`make check-ir-sum`) | |
 | Memory BIST on every SRAM, final netlist | pass | passes in the partition's netlist runs; the top's netlist runs fail from two random starts | 3105b3b, `cdm_top_05_second_signoff` |
-| Mutants, `cdm_voter` | 85% and 70% | 26 of 30, 18 of 20 | c3f775f |
+| Mutants, `cdm_voter` | 85% and 70% | 24 of 30 (miss), 18 of 20 | 5169020, `cdm_voter_06_gates_open_in_reset` |
 | Mutants, `cdm_top` | 85% and 70% | 25 of 30 (miss), 17 of 20 | 08e60fe |
 | Retire pass | <= 128 cycles | 74 to 82 cycles | 3f6cf23, partition bench |
 | Matcher, full list of 256 | | 16,869 cycles measured, 16,922 worst case | 77c3f85, top bench `+test=list_match` |
