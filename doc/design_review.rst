@@ -66,7 +66,7 @@ Findings of the plan's review
      - Vertical TopMetal1 straps in the west strip, both margins, the vertical channel and
        the east edge, tied by TopMetal2. A partition's IR run is fed only where the top's
        TopMetal2 crosses its pins.
-     - IR runs of both levels and the sum for each partition (later work, not yet run)
+     - IR runs of both levels and the sum for each partition (run cdm_top_06, 10.93 mV of 24)
    * - R6
      - BIST started in mid-frame raised ``BIST_EN`` right after active cycles, and votes
        still in flight overwrote the March data, so a good SRAM failed.
@@ -118,7 +118,7 @@ Findings of the plan's review
        1.0 ns buffered) has about 6.7 ns, while a flop stage costs about 470 scan flops.
      - low
      - One registered hop, with flops at both ends only.
-     - top timing after routing (not yet run)
+     - top timing after routing (run cdm_top_06, setup +0.498 ns)
    * - R13
      - A full-list match takes about 18,000 cycles of the 36,864 in 32 lines, so the power
        virus kept the matcher busy only half the time.

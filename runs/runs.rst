@@ -148,3 +148,13 @@ cells and the macros, with the utilization of the core.
      - 0
      - 312,050 um2 of cells, 54.7%
      - 5169020; SIGNOFF FAIL on the mutants alone (24 of 30)
+   * - cdm_top_06_reset_fix_signoff
+     - cdm_top
+     - sign-off, whole
+     - +0.498 ns
+     - 0
+     - +0.041 ns
+     - 0
+     - 0
+     - 621,180 um2 of cells, 71.8%
+     - 5169020; SIGNOFF FAIL on a stale pending row and the partition's mutants; flat skew 1.376 ns

@@ -5,19 +5,19 @@ cdm_top,bench_match_rate_pct,18
 cdm_top,bench_votes_per_cycle,8
 cdm_top,bench_workload_end_ns,566337
 cdm_top,bench_workload_start_ns,245805
-cdm_top,cell_area_um2,613380
+cdm_top,cell_area_um2,621178
 cdm_top,core_area_um2,8.18885e+06
 cdm_top,die_area_um2,8.32192e+06
 cdm_top,excepted_endpoints,976
 cdm_top,exceptions,14
-cdm_top,hold_slack_ns,0.042221
+cdm_top,hold_slack_ns,0.040759
 cdm_top,max_delays_ns,8.695
 cdm_top,period_ns,8.695
-cdm_top,power_mw,112.312
-cdm_top,setup_slack_ns,0.667852
-cdm_top,synth_cells,25952
-cdm_top,timed_endpoints,29058
-cdm_top,wire_length_um,3.57139e+06
+cdm_top,power_mw,112.301
+cdm_top,setup_slack_ns,0.497887
+cdm_top,synth_cells,25886
+cdm_top,timed_endpoints,29052
+cdm_top,wire_length_um,3.60988e+06
 cdm_voter,bench_bist_cycles,10762
 cdm_voter,bench_flush_cycles,689
 cdm_voter,bench_pass_cycles,82
@@ -25,15 +25,15 @@ cdm_voter,bench_sweep_cycles,515
 cdm_voter,bench_virus_end_ns,652439
 cdm_voter,bench_virus_start_ns,331870
 cdm_voter,bench_votes_per_cycle,2
-cdm_voter,cell_area_um2,310068
+cdm_voter,cell_area_um2,312051
 cdm_voter,core_area_um2,1.21257e+06
 cdm_voter,die_area_um2,1.24173e+06
 cdm_voter,excepted_endpoints,0
 cdm_voter,exceptions,3
-cdm_voter,hold_slack_ns,0.0647
+cdm_voter,hold_slack_ns,0.063787
 cdm_voter,period_ns,8.695
-cdm_voter,power_mw,19.07
-cdm_voter,setup_slack_ns,0.945706
-cdm_voter,synth_cells,8854
+cdm_voter,power_mw,19.0176
+cdm_voter,setup_slack_ns,1.50839
+cdm_voter,synth_cells,8810
 cdm_voter,timed_endpoints,22024
-cdm_voter,wire_length_um,766591
+cdm_voter,wire_length_um,792601

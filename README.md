@@ -8,10 +8,10 @@ top level `cdm_top` with four instances of the hardened partition `cdm_voter`.
 
 <img src="runs/cdm_top_routed.png" width="480" alt="cdm_top after detailed routing">
 
-The design is not signed off. The partition passes every check of its whole sign-off run but
-the mutant score. The top is routed,
-merged to GDS and has had whole sign-off runs; its remaining misses stand in `signoff/pending`
-and in the table below. The RTL is not frozen yet.
+The design is not signed off. Both levels are routed to GDS. The partition passes every check
+of its whole sign-off run but the mutant score, and the top every check but the mutant score
+and the level check that depends on the partition. Flat skew misses its target. Every miss
+stands in `signoff/pending` and in the table below.
 
 ## Targets and results
 
@@ -24,36 +24,36 @@ run.
 | Setup, slow corner, `cdm_voter` | slack >= 0 | +1.508 ns | 5169020, `cdm_voter_06_gates_open_in_reset` |
 | Hold, all corners, `cdm_voter` | slack >= 0 | +0.064 ns | 5169020, `cdm_voter_06_gates_open_in_reset` |
 | Whole sign-off, `cdm_voter` | SIGNOFF PASS | every check passes but mutants (SIGNOFF PASS at 5125963, before the reset fix) | 5169020, `cdm_voter_06_gates_open_in_reset` |
-| Setup, slow corner, `cdm_top` (partition by its views) | slack >= 0 | +0.668 ns | 3105b3b, `cdm_top_05_second_signoff` |
-| Hold, all corners, `cdm_top` (partition by its views) | slack >= 0 | +0.042 ns | 3105b3b, `cdm_top_05_second_signoff` |
-| Slew, `cdm_top` | <= 2.51 ns | 4.00 ns on five channel wires (miss) | 3105b3b, `cdm_top_05_second_signoff` |
-| Setup and hold, flat across the levels | slack >= 0 | not yet run (`make check-flat-timing`) | |
-| Pixel-clock insertion delay, flat | <= 5.1 ns | top's own registers 2.24 ns; flat not yet run | 3105b3b, `cdm_top_05_second_signoff` |
-| Pixel-clock skew, flat | <= 0.7 ns | top's own registers 0.164 ns; flat not yet run | 3105b3b, `cdm_top_05_second_signoff` |
-| Static IR drop, top grid | <= 0.7% | 0.68% (VSS), 0.59% (VDD) at the measured power | 3105b3b, `cdm_top_05_second_signoff` |
+| Setup, slow corner, `cdm_top` (partition by its views) | slack >= 0 | +0.498 ns | 5169020, `cdm_top_06_reset_fix_signoff` |
+| Hold, all corners, `cdm_top` (partition by its views) | slack >= 0 | +0.041 ns | 5169020, `cdm_top_06_reset_fix_signoff` |
+| Slew, capacitance, fanout, `cdm_top` | Liberty's limits | met | 5169020, `cdm_top_06_reset_fix_signoff` |
+| Setup and hold, flat across the levels | slack >= 0 | setup +0.273 ns, hold +0.041 ns | 5169020, `cdm_top_06_reset_fix_signoff` |
+| Pixel-clock insertion delay, flat | <= 5.1 ns | 2.89 ns | 5169020, `cdm_top_06_reset_fix_signoff` |
+| Pixel-clock skew, flat | <= 0.7 ns | 1.376 ns over registers and SRAM clock pins (miss) | 5169020, `cdm_top_06_reset_fix_signoff` |
+| Static IR drop, top grid | <= 0.7% | 0.698% at the measured power | 5169020, `cdm_top_06_reset_fix_signoff` |
 | Static IR drop, partition | <= 0.9% | 0.037%, fed over all its TopMetal1 pins | 5169020, `cdm_voter_06_gates_open_in_reset` |
-| IR drop summed over the levels at 1.25 x power | <= 24 mV | not yet run (`make check-ir-sum`) | |
-| Memory BIST on every SRAM, final netlist | pass | passes in the partition's netlist runs; the top's netlist runs fail from two random starts | 3105b3b, `cdm_top_05_second_signoff` |
+| IR drop summed over the levels at 1.25 x power | <= 24 mV | 10.93 mV (u_voter3, VSS) | 5169020, `cdm_top_06_reset_fix_signoff` |
+| Memory BIST on every SRAM, final netlist | pass | passes, from random starts and all ones | 5169020, `cdm_top_06_reset_fix_signoff` |
 | Mutants, `cdm_voter` | 85% and 70% | 24 of 30 (miss), 18 of 20 | 5169020, `cdm_voter_06_gates_open_in_reset` |
-| Mutants, `cdm_top` | 85% and 70% | 25 of 30 (miss), 17 of 20 | 08e60fe |
+| Mutants, `cdm_top` | 85% and 70% | 25 of 30 (miss), 17 of 20 | 5169020, `cdm_top_06_reset_fix_signoff` |
 | Retire pass | <= 128 cycles | 74 to 82 cycles | 3f6cf23, partition bench |
 | Matcher, full list of 256 | | 16,869 cycles measured, 16,922 worst case | 77c3f85, top bench `+test=list_match` |
 | Catalog match rate | | 18 to 37% over three seeds (open finding L1) | b80abf7, top bench `+test=catalog` |
 | Cells at synthesis, `cdm_voter` | 16,000 planned | 8,857 | 005d7a5 |
-| Cells at synthesis, `cdm_top` own logic | 14,000 planned | 25,952 | 3105b3b |
+| Cells at synthesis, `cdm_top` own logic | 14,000 planned | 25,886 | 5169020, `cdm_top_06_reset_fix_signoff` |
 
 ## Open items
 
-- The top's netlist runs from random start states failed because flops behind the partition's
-  closed clock gates missed a reset that was already low; the gates now stay open in reset,
-  and the layouts and sign-off runs are being rebuilt on that RTL.
-- Five wires through the channel between the partitions break the slew limit at sign-off.
-- The top bench catches 25 of the 30 drawn mutants over all modules, one short of the bar; the
-  survivors change no port.
+- Both benches miss the mutant bar of 26 of 30 over all modules (partition 24, top 25). The
+  survivors are lost resets of registers that the clock loads during the minimum reset, and
+  BIST write enables that only a faulty memory shows; none changes a port. The top's levels
+  check fails with the partition's run.
+- The flat pixel-clock skew is 1.376 ns against 0.7 ns, because the partition clocks its SRAMs
+  about 0.8 ns ahead of its registers.
 - The catalog match rate is low (design review, finding L1); the fix changes the matcher's key.
-- Flat timing across the levels and the summed IR drop wait for their first run on the routed
-  databases. The partition's own drop is computed with every TopMetal1 pin as a source, not only
-  where the top's TopMetal2 straps cross them.
+- The partition's own IR drop is computed with every TopMetal1 pin as a source, not only where
+  the top's TopMetal2 straps cross them.
+- The RTL is not frozen.
 - The locked planned sizes (32,000 and 28,000 cells) are twice the estimates of the
   Requirements; this is listed in `signoff/pending`.
 
