@@ -76,8 +76,34 @@ signoff:
 	$(MAKE) top-signoff
 	$(MAKE) checks
 
+# hand-off views of both levels, from each level's final results
+# The parasitics of each corner come from the extraction in that corner's views session. The kit's
+# extraction rules have a single corner, so the three files carry nearly the same values.
+HANDOFF := $(BUILD)/handoff
+handoff_views = $(1).lef $(foreach corner,slow typ fast,$(1)_$(corner).lib $(1)_$(corner).spef)
+handoff_files = $(addprefix $(HANDOFF)/$(1)/,$(1).gds $(1).v $(1).func.sdc $(1).shift.sdc $(call handoff_views,$(1)))
+copy_file = mkdir -p $(@D) && cp $< $@
+
+# $(call handoff_level,LEVEL,FINAL,VIEWS)
+define handoff_level
+$(HANDOFF)/$(1)/$(1).gds: $(2)/final.gds
+	$$(copy_file)
+$(HANDOFF)/$(1)/$(1).v: $(2)/final.v
+	$$(copy_file)
+$(addprefix $(HANDOFF)/$(1)/,$(1).func.sdc $(1).shift.sdc): $(HANDOFF)/$(1)/%: constraints/%
+	$$(copy_file)
+$(addprefix $(HANDOFF)/$(1)/,$(call handoff_views,$(1))): $(HANDOFF)/$(1)/%: $(3)/%
+	$$(copy_file)
+endef
+$(eval $(call handoff_level,cdm_voter,$(VOTER_FINAL),$(VOTER_VIEWS)))
+$(eval $(call handoff_level,cdm_top,$(TOP_FINAL),$(TOP_OWN_VIEWS)))
+
+.PHONY: handoff
+handoff: $(call handoff_files,cdm_voter) $(call handoff_files,cdm_top)
+	ls -l $(HANDOFF)/cdm_voter $(HANDOFF)/cdm_top
+
 clean:
-	rm -rf $(BUILD)/cdm_voter $(BUILD)/sums $(BUILD)/xcheck
+	rm -rf $(BUILD)/cdm_voter $(BUILD)/handoff $(BUILD)/sums $(BUILD)/xcheck
 
 # four-state run of the top, in which no control output may be unknown after reset
 XCHECK_DESIGN := designs/cdm_top.json

@@ -9,8 +9,8 @@ checks: check-scan check-flat-timing check-ir-sum
 # The chains are traced in the netlist for their lengths, then shifted in the simulator with the kit's
 # cell models, scan_mode and scan_en high.
 SCAN_VOTER_NETLIST ?= $(VOTER)/stitch.v
-SCAN_TOP_NETLIST ?= $(TOP)/dpl.v
-SCAN_TOP_PARTITION_NETLIST ?= $(VOTER_VIEW_DB:.odb=.v)
+SCAN_TOP_NETLIST ?= $(TOP_FINAL)/final.v
+SCAN_TOP_PARTITION_NETLIST ?= $(VOTER_FINAL)/final.v
 scan_models = $(call sram_model,$(1)) $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(CELL_MODELS) $(dir $(CELL_MODELS))sg13g2_udp.v
 

@@ -70,12 +70,8 @@ $(TOP_VIEWS)/cdm_voter_%.lib: $(call partition_sums,$(ROUTED_VOTER_VIEWS)/cdm_vo
 	cp $(ROUTED_VOTER_VIEWS)/cdm_voter_$*.lib $(ROUTED_VOTER_VIEWS)/cdm_voter_$*.sdc $(TOP_VIEWS)/
 	cp $(ROUTED_VOTER_VIEWS)/cdm_voter.lef $(TOP_VIEWS)/
 else
-$(TOP_VIEWS)/cdm_voter_%.lib: export VIEW_CORNER = $*
-$(TOP_VIEWS)/cdm_voter_%.lib: export VIEW_LIBS = $(view_libs_$*)
-$(TOP_VIEWS)/cdm_voter_%.lib: export VIEW_DB = $(VOTER_VIEW_DB)
-$(TOP_VIEWS)/cdm_voter_%.lib: export VIEW_SDC = $(VOTER_SDC)
-$(TOP_VIEWS)/cdm_voter_%.lib: $(call sums,$(TOP_SCRIPTS)/views.tcl $(VOTER_SDC) $(VOTER_VIEW_DB))
-	$(call run_pnr,$(TOP_SCRIPTS)/views.tcl,$(TOP)/logs/views_$*.log)
+$(TOP_VIEWS)/cdm_voter_%.lib: $(call sums,flow/views.tcl $(VOTER_SDC) $(VOTER_VIEW_DB))
+	$(call run_views,cdm_voter,$*,$(VOTER_VIEW_DB),$(VOTER_SDC),$(view_libs_$*),$(TOP_VIEWS),,$(TOP)/logs/views_$*.log)
 endif
 $(TOP_VIEWS)/cdm_voter.lef: $(TOP_VIEWS)/cdm_voter_slow.lib
 
@@ -89,7 +85,7 @@ $(TOP_NETLIST): $(call sums,$(TOP_RTL) $(TOP_FUNC_SDC) tools/synth.tcl $(TOP_VIE
 $(TOP)/floorplan.odb: $(call top_stage_inputs,floorplan,$(TOP_NETLIST) $(TOP_VIEWS)/cdm_voter.lef)
 	$(call run_pnr,$(TOP_SCRIPTS)/floorplan.tcl,$(TOP)/logs/floorplan.log)
 
-$(TOP)/scan.odb: $(call top_stage_inputs,scan,$(TOP)/floorplan.odb)
+$(TOP)/scan.odb: $(call top_stage_inputs,scan,flow/scan_flops.tcl $(TOP)/floorplan.odb)
 	$(call run_pnr,$(TOP_SCRIPTS)/scan.tcl,$(TOP)/logs/scan.log)
 
 $(TOP)/grid.odb: $(call top_stage_inputs,grid,$(TOP)/scan.odb)
@@ -144,13 +140,9 @@ $(TOP)/final.odb $(TOP)/final.v: $(TOP)/final.def
 TOP_GDS_CELLS = $(PLATFORM)/gds/sg13g2_stdcell.gds \
 	$(foreach macro,$(TOP_MACROS),$(firstword $(wildcard $(PLATFORM)/gds/$(macro).gds) $(SRAM_DIR)/gds/$(macro).gds)) \
 	$(VOTER)/final.gds
-$(TOP)/final.gds: $(call sums,$(TOP_SCRIPTS)/gds.py $(TOP)/final.def) $(call partition_sums,$(VOTER)/final.gds)
-	klayout -b -zz -r $(TOP_SCRIPTS)/gds.py \
-	  -rd def_file=$(TOP)/final.def -rd gds_file=$@ -rd top=cdm_top -rd blocks=cdm_voter \
-	  -rd tech=$(PLATFORM)/sg13g2.lyt -rd layer_map=$(PLATFORM)/sg13g2.map \
-	  -rd lefs="$(TECH_LEF) $(CELL_LEF) $(TOP_MACRO_LEFS)" -rd cells="$(TOP_GDS_CELLS)" \
-	  > $(TOP)/logs/gds.log 2>&1 || { tail -20 $(TOP)/logs/gds.log; exit 1; }
-	tail -3 $(TOP)/logs/gds.log
+$(TOP)/final.gds: $(call sums,flow/gds.py $(TOP)/final.def) $(call partition_sums,$(VOTER)/final.gds)
+	$(call run_gds,$(TOP)/final.def,$@,cdm_top,cdm_voter,$(TECH_LEF) $(CELL_LEF) $(TOP_MACRO_LEFS),$(TOP_GDS_CELLS), \
+	  $(TOP)/logs/gds.log)
 
 # picture of the routed top
 runs/cdm_top_routed.png: export PICTURE_DEF = $(TOP)/final.def
@@ -168,3 +160,35 @@ TOP_SIGNOFF_FLAGS ?=
 top-signoff: top-route top-views
 	$(SIGNOFF) run signoff/cdm_top.toml -j 4 $(TOP_SIGNOFF_FLAGS) > $(TOP)/logs/signoff.log 2>&1; \
 	  status=$$?; tail -80 $(TOP)/logs/signoff.log; exit $$status
+
+# abstract, timing views and parasitics of the routed top for chip integration, one corner a session,
+# with the routed partition's own views of that corner
+# They and the hand-off read the final results in TOP_FINAL, which may name another build's folder.
+TOP_FINAL ?= $(TOP)
+TOP_OWN_VIEWS := $(TOP)/own_views
+top_view_libs_slow = $(CELL_LIB_SLOW) $(call kit_sram_lib,$(TOP_MACROS),slow_1p08V_125C) $(VOTER_VIEWS)/cdm_voter_slow.lib
+top_view_libs_typ = $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(call kit_sram_lib,$(TOP_MACROS),typ_1p20V_25C) \
+	$(VOTER_VIEWS)/cdm_voter_typ.lib
+top_view_libs_fast = $(CELL_LIB_FAST) $(call kit_sram_lib,$(TOP_MACROS),fast_1p32V_m55C) $(VOTER_VIEWS)/cdm_voter_fast.lib
+$(TOP_OWN_VIEWS)/cdm_top_%.lib: $(call sums,flow/views.tcl $(TOP_FUNC_SDC) $(TOP_FINAL)/final.def $(VOTER_VIEWS)/cdm_voter_%.lib)
+	$(call run_views,cdm_top,$*,$(TOP_FINAL)/final.odb,$(TOP_FUNC_SDC),$(top_view_libs_$*),$(TOP_OWN_VIEWS),$(TOP_RCX_RULES), \
+	  $(TOP)/logs/views_cdm_top_$*.log)
+# the sums of the partition's views are kept, or each run would remake the top's views
+.SECONDARY: $(call sums,$(foreach corner,slow typ fast,$(VOTER_VIEWS)/cdm_voter_$(corner).lib))
+$(TOP_OWN_VIEWS)/cdm_top.lef: $(TOP_OWN_VIEWS)/cdm_top_slow.lib
+$(foreach corner,slow typ fast,$(TOP_OWN_VIEWS)/cdm_top_$(corner).spef): $(TOP_OWN_VIEWS)/%.spef: $(TOP_OWN_VIEWS)/%.lib
+
+.PHONY: top-own-views
+top-own-views: $(foreach corner,slow typ fast,$(TOP_OWN_VIEWS)/cdm_top_$(corner).lib $(TOP_OWN_VIEWS)/cdm_top_$(corner).spef) \
+	$(TOP_OWN_VIEWS)/cdm_top.lef
+
+# feed points of the partition's own IR run, where the top's grid reaches its supply pins, written into
+# its sign-off configuration
+.PHONY: voter-ir-sources
+voter-ir-sources: export SOURCES_DB = $(TOP_FINAL)/final.odb
+voter-ir-sources: export SOURCES_PARTITION = cdm_voter
+voter-ir-sources: export SOURCES_CONFIG = signoff/cdm_voter.toml
+voter-ir-sources: export SOURCES_COMMAND = make voter-ir-sources
+voter-ir-sources: $(TOP_FINAL)/final.def
+	$(call run_pnr,scripts/partition_sources.tcl,$(TOP)/logs/partition_sources.log)
+	grep "feed points" $(TOP)/logs/partition_sources.log

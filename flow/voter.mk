@@ -51,7 +51,7 @@ $(VOTER)/synth/synth.v: $(call sums,$(VOTER_RTL) $(VOTER_SDC) tools/synth.tcl)
 $(VOTER)/floorplan.odb: $(call voter_stage_inputs,floorplan,$(VOTER)/synth/synth.v)
 	$(call voter_pnr,floorplan)
 
-$(VOTER)/scan.odb: $(call voter_stage_inputs,scan,$(VOTER)/floorplan.odb)
+$(VOTER)/scan.odb: $(call voter_stage_inputs,scan,flow/scan_flops.tcl $(VOTER)/floorplan.odb)
 	$(call voter_pnr,scan)
 
 $(VOTER)/grid.odb: $(call voter_stage_inputs,grid,$(VOTER)/scan.odb)
@@ -89,27 +89,35 @@ $(VOTER)/final.def: $(call voter_routed_inputs,final,$(VOTER)/detailed_route.odb
 $(VOTER)/final.odb $(VOTER)/final.v: $(VOTER)/final.def
 
 # layout by KLayout from the final DEF, with the cells' own layouts merged in
+# $(call run_gds,DEF,GDS,TOP,BLOCKS,LEFS,CELLS,LOG)
+run_gds = klayout -b -zz -r flow/gds.py -rd def_file=$(1) -rd gds_file=$(2) -rd top=$(3) -rd blocks="$(4)" \
+	  -rd tech=$(PLATFORM)/sg13g2.lyt -rd layer_map=$(PLATFORM)/sg13g2.map -rd lefs="$(5)" -rd cells="$(6)" \
+	  > $(7) 2>&1 || { tail -20 $(7); exit 1; }; \
+	tail -3 $(7)
 VOTER_GDS_CELLS := $(PLATFORM)/gds/sg13g2_stdcell.gds \
 	$(foreach macro,$(VOTER_MACROS),$(firstword $(wildcard $(PLATFORM)/gds/$(macro).gds) $(SRAM_DIR)/gds/$(macro).gds))
-$(VOTER)/final.gds: $(call sums,$(VOTER_SCRIPTS)/gds.py $(VOTER)/final.def)
-	klayout -b -zz -r $(VOTER_SCRIPTS)/gds.py \
-	  -rd def_file=$(VOTER)/final.def -rd gds_file=$@ -rd top=cdm_voter \
-	  -rd tech=$(PLATFORM)/sg13g2.lyt -rd layer_map=$(PLATFORM)/sg13g2.map \
-	  -rd lefs="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" -rd cells="$(VOTER_GDS_CELLS)" \
-	  > $(VOTER)/logs/gds.log 2>&1 || { tail -20 $(VOTER)/logs/gds.log; exit 1; }
-	tail -3 $(VOTER)/logs/gds.log
+$(VOTER)/final.gds: $(call sums,flow/gds.py $(VOTER)/final.def)
+	$(call run_gds,$(VOTER)/final.def,$@,cdm_voter,,$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS),$(VOTER_GDS_CELLS), \
+	  $(VOTER)/logs/gds.log)
 
-# abstract and timing views of the routed partition, one corner a session
+# abstract, timing views and parasitics of the routed partition, one corner a session
+# The views and the hand-off read the final results in VOTER_FINAL, which may name another build's
+# folder to take its results as they stand.
+VOTER_FINAL ?= $(VOTER)
 VOTER_VIEWS := $(VOTER)/views
 voter_view_libs_slow = $(CELL_LIB_SLOW) $(SRAM_LIBS_SLOW)
 voter_view_libs_typ = $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(call kit_sram_lib,$(VOTER_MACROS),typ_1p20V_25C)
 voter_view_libs_fast = $(CELL_LIB_FAST) $(SRAM_LIBS_FAST)
-$(VOTER_VIEWS)/cdm_voter_%.lib: export VIEW_CORNER = $*
-$(VOTER_VIEWS)/cdm_voter_%.lib: export VIEW_LIBS = $(voter_view_libs_$*)
-$(VOTER_VIEWS)/cdm_voter_%.lib: export VIEW_DIR = $(VOTER_VIEWS)
-$(VOTER_VIEWS)/cdm_voter_%.lib: $(call sums,$(VOTER_SCRIPTS)/views.tcl $(VOTER_SDC) $(VOTER)/final.def)
-	$(call run_pnr,$(VOTER_SCRIPTS)/views.tcl,$(VOTER)/logs/views_$*.log)
+
+# $(call run_views,CELL,CORNER,DATABASE,SDC,LIBS,FOLDER,RCX_RULES,LOG), without RCX_RULES for a placed database
+run_views = export VIEW_CELL=$(1) VIEW_CORNER=$(2) VIEW_DB=$(3) VIEW_SDC=$(4) VIEW_LIBS="$(5)" VIEW_DIR=$(6) \
+	VIEW_RC=$(PLATFORM)/setRC.tcl VIEW_RCX_RULES=$(7) && $(call run_pnr,flow/views.tcl,$(8))
+
+$(VOTER_VIEWS)/cdm_voter_%.lib: $(call sums,flow/views.tcl $(VOTER_SDC) $(VOTER_FINAL)/final.def)
+	$(call run_views,cdm_voter,$*,$(VOTER_FINAL)/final.odb,$(VOTER_SDC),$(voter_view_libs_$*),$(VOTER_VIEWS),$(RCX_RULES), \
+	  $(VOTER)/logs/views_$*.log)
 $(VOTER_VIEWS)/cdm_voter.lef: $(VOTER_VIEWS)/cdm_voter_slow.lib
+$(foreach corner,slow typ fast,$(VOTER_VIEWS)/cdm_voter_$(corner).spef): $(VOTER_VIEWS)/%.spef: $(VOTER_VIEWS)/%.lib
 
 # picture of the routed layout
 runs/cdm_voter_routed.png: $(call sums,$(VOTER_SCRIPTS)/routed_picture.tcl $(VOTER)/final.def)
@@ -120,7 +128,7 @@ voter-global-route: $(VOTER)/global_route.odb
 voter-detailed-route: $(VOTER)/detailed_route.odb
 voter-final: $(VOTER)/final.def
 voter-gds: $(VOTER)/final.gds
-voter-views: $(VOTER_VIEWS)/cdm_voter_fast.lib $(VOTER_VIEWS)/cdm_voter_typ.lib $(VOTER_VIEWS)/cdm_voter_slow.lib \
+voter-views: $(foreach corner,fast typ slow,$(VOTER_VIEWS)/cdm_voter_$(corner).lib $(VOTER_VIEWS)/cdm_voter_$(corner).spef) \
 	$(VOTER_VIEWS)/cdm_voter.lef
 voter-routed-picture: runs/cdm_voter_routed.png
 voter-route: voter-final voter-gds voter-views voter-routed-picture

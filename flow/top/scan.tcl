@@ -1,44 +1,9 @@
 source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/../scan_flops.tcl
 
 load_stage floorplan
 
-set block [ord::get_db_block]
-set library [[ord::get_db] findLib sg13g2_stdcell]
-
-set enable_port [$block findBTerm scan_en]
-set enable_net [$enable_port getNet]
-if {$enable_net eq "NULL"} {
-  set enable_net [odb::dbNet_create $block scan_en]
-  $enable_port connect $enable_net
-}
-
-# every flop becomes the scan flop of the same size, its enable on the scan enable port; the scan
-# flop has more pins, so it is made anew under the same name and nets
-set swapped 0
-foreach inst [$block getInsts] {
-  set master_name [[$inst getMaster] getName]
-  if {![regexp {^sg13g2_(dfrbpq?_\d)$} $master_name -> flop]} {
-    continue
-  }
-  set twin [$library findMaster sg13g2_s$flop]
-  if {$twin eq "NULL"} {
-    error "[$inst getName]: no scan twin for $master_name"
-  }
-  set name [$inst getName]
-  set connections {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL"} {
-      lappend connections [[$iterm getMTerm] getName] [$iterm getNet]
-    }
-  }
-  odb::dbInst_destroy $inst
-  set scan_flop [odb::dbInst_create $block $twin $name]
-  dict for {pin net} $connections {
-    [$scan_flop findITerm $pin] connect $net
-  }
-  [$scan_flop findITerm SCE] connect $enable_net
-  incr swapped
-}
+set swapped [swap_scan_flops [ord::get_db_block]]
 puts "scan flops swapped: $swapped"
 
 # scan data inputs stay open until the chains are stitched after global placement

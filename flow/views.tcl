@@ -1,0 +1,40 @@
+set cell $::env(VIEW_CELL)
+set corner $::env(VIEW_CORNER)
+set views $::env(VIEW_DIR)
+file mkdir $views
+
+# one corner a session, or every view gets the slow corner's clock-to-output
+foreach lib $::env(VIEW_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(VIEW_DB)
+
+# the level's constraints without the drivers of its inputs, which would be counted into every arc
+set source [open $::env(VIEW_SDC)]
+set kept [lsearch -all -inline -not -regexp [split [read $source] \n] {^\s*set_driving_cell}]
+close $source
+set sdc $views/${cell}_$corner.sdc
+set sink [open $sdc w]
+puts $sink [join $kept \n]
+close $sink
+
+# a routed database is extracted and timed on its clock tree; a placed one has neither yet
+set routed [expr {$::env(VIEW_RCX_RULES) ne ""}]
+if {$routed} {
+  set ::clock_tree_built 1
+}
+read_sdc $sdc
+source $::env(VIEW_RC)
+if {$routed} {
+  extract_parasitics -ext_model_file $::env(VIEW_RCX_RULES)
+} else {
+  estimate_parasitics -placement
+}
+
+write_timing_model -library_name ${cell}_$corner -cell_name $cell $views/${cell}_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/$cell.lef
+}
+if {$routed} {
+  write_spef $views/${cell}_$corner.spef
+}
