@@ -18,7 +18,8 @@ set sink [open $sdc w]
 puts $sink [join $kept \n]
 close $sink
 
-# a routed database is extracted and timed on its clock tree; a placed one has neither yet
+# A routed database is extracted and timed on its clock tree, a placed one has neither yet. Timing sees
+# the extracted wires only once they are read back.
 set routed [expr {$::env(VIEW_RCX_RULES) ne ""}]
 if {$routed} {
   set ::clock_tree_built 1
@@ -27,6 +28,8 @@ read_sdc $sdc
 source $::env(VIEW_RC)
 if {$routed} {
   extract_parasitics -ext_model_file $::env(VIEW_RCX_RULES)
+  write_spef $views/${cell}_$corner.spef
+  read_spef $views/${cell}_$corner.spef
 } else {
   estimate_parasitics -placement
 }
@@ -34,7 +37,4 @@ if {$routed} {
 write_timing_model -library_name ${cell}_$corner -cell_name $cell $views/${cell}_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$cell.lef
-}
-if {$routed} {
-  write_spef $views/${cell}_$corner.spef
 }

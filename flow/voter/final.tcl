@@ -19,6 +19,7 @@ write_verilog $::env(FLOW_DIR)/final.v
 # timing on the extracted wires
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(FLOW_DIR)/final.spef
+read_spef $::env(FLOW_DIR)/final.spef
 report_worst_slack -max -digits 3
 report_tns -digits 3
 report_worst_slack -min -digits 3
