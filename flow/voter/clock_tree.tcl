@@ -22,15 +22,17 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15
 set_propagated_clock [all_clocks]
 
-# The SRAMs are clocked from a branch of their own at the clock port, well ahead of the registers. That
-# hands the lead to the read path into the capture flops and takes it off the 0.97 ns hold time at their
-# inputs, whose setup paths have over 3 ns to spare. A buffer at the port keeps the branch's wire off the
-# register tree.
+# The SRAMs are clocked from a branch of their own at the clock port, led through delay cells so that they
+# run a little ahead of the registers. The lead helps the read path into the capture flops and lowers the
+# 0.97 ns hold time at their inputs, while the flat skew over registers and SRAM clock pins stays within
+# its 0.7 ns. A buffer at the port keeps the branch's wire off the register tree.
 set micron [$block getDbUnitsPerMicron]
 set port_net [[$block findBTerm clk_pix] getNet]
 set port_box [[$block findBTerm clk_pix] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set port_y [expr {[$port_box yMin] - 20 * $micron}]
 set root [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clkbuf_sram_root]
-$root setLocation [expr {([$port_box xMin] + [$port_box xMax]) / 2}] [expr {[$port_box yMin] - 20 * $micron}]
+$root setLocation $port_x $port_y
 $root setPlacementStatus PLACED
 [$root findITerm A] connect $port_net
 set branch [odb::dbNet_create $block clk_sram]
@@ -60,6 +62,52 @@ dict for {inst iterms} $sram_clocks {
 }
 global_connect
 detailed_placement
+
+# delay cells ahead of the branch's root until the SRAMs lead the earliest register by about 0.3 ns
+proc clock_arrivals {} {
+  set registers {}
+  set memories {}
+  foreach pin [all_registers -clock clk_pix -rise_clock clk_pix -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[get_property [get_lib_cells -of_objects [get_property $pin instance]] is_memory]} {
+      lappend memories $arrival
+    } else {
+      lappend registers $arrival
+    }
+  }
+  list [tcl::mathfunc::min {*}$registers] [tcl::mathfunc::max {*}$memories]
+}
+
+set lead 0.3
+set delays 0
+while {1} {
+  estimate_parasitics -placement
+  lassign [clock_arrivals] first_register last_memory
+  set short [expr {$first_register - $lead - $last_memory}]
+  puts [format "SRAM clock lead %.3f ns over the earliest register at %.3f ns, %d delay cells" \
+    [expr {$first_register - $last_memory}] $first_register $delays]
+  if {$short >= 0.65} {
+    set master sg13g2_dlygate4sd3_1
+  } elseif {$short >= 0.35} {
+    set master sg13g2_dlygate4sd2_1
+  } elseif {$short >= 0.2} {
+    set master sg13g2_dlygate4sd1_1
+  } else {
+    break
+  }
+  set delay [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkdly_sram_[incr delays]]
+  $delay setLocation $port_x $port_y
+  $delay setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clk_sram_delay_$delays]
+  $net setSigType CLOCK
+  [$root findITerm A] disconnect
+  [$delay findITerm A] connect $port_net
+  [$delay findITerm X] connect $net
+  [$root findITerm A] connect $net
+  set root $delay
+  global_connect
+  detailed_placement
+}
 
 # port budgets against the registers' mean arrival, now that the tree stands
 set ::clock_tree_built 1
