@@ -172,7 +172,8 @@ Findings of later work
 ----------------------
 
 The bench's ``catalog`` run found one more case, which an analysis of the reference model on
-400 scenes of 16 craters explained. It is open.
+400 scenes of 16 craters explained. A review of the key change that the analysis proposed
+found two more. All three are open, and the RTL was frozen without a change to the matcher.
 
 .. list-table::
    :header-rows: 1
@@ -191,8 +192,40 @@ The bench's ``catalog`` run found one more case, which an analysis of the refere
        key lies outside the probed window for 57% of the triangles whose neighbors are
        right. Off-bin rings below a threshold of 24 also displaced true neighbors.
      - high
-     - Open. The bench runs at a threshold of 24. Keying on 16 ratio steps by 32 angle steps
-       raised the model's rate from 35% to 52% at no cost in cycles, and a ratio of
-       distances instead of squared distances to 65%. Both change the Matcher rules of the
-       Interface and need the plan's review first.
+     - Open. A key of 16 ratio steps by 32 angle steps was proposed and failed its review
+       (K1 to K3). A ratio of distances instead of squared distances, with a probe window
+       sized from the error bound, needs its own review.
      - ``catalog`` (figure ``match_rate_pct``)
+   * - K1
+     - Proposed key, 32 angle steps. With i = (500,500), n1 = (560,500) and n2 = (545,545),
+       n2 detected at (542,548) moves fa from 1536 to 1468, so the angle key moves from 24 to
+       22 and leaves the probed window, where the present key moves from 12 to 11 and stays.
+       Triangles with the right neighbors inside the angle window fall from 97% to 83% in
+       dense fields.
+     - medium
+     - The proposal was not taken.
+     - review cases only
+   * - K2
+     - Proposed key, ratio window. With i = (500,500), n1 = (560,500) and n2 = (500,566),
+       i detected at (497,500) moves fr from 1692 to 1862. The proposed key holds it, but at
+       64 px sides the typical fr error is 144 to 228 and the worst 415 to 552, against the
+       128 that one step on each side guarantees, so the matcher does not probe every key
+       within the remaining error as R3's fix states.
+     - high
+     - Open with L1.
+     - review cases only
+   * - L2
+     - A dense catalog of 256 triangles, in fields of 256 craters of radius 8 to 56 px,
+       leaves 10.8% of its triangles without a free slot among K to K+3, so they can never
+       match. Keys gather in a few angle columns. A home slot of (37 * K) mod 512 in place of
+       K cut the loss to 5.8% in the review's model, at no cost in cycles.
+     - high
+     - Open. The home slot is part of the catalog format that firmware writes, so it
+       changes with the key rules of L1. The bench stores only triangles that found a slot
+       and checks that each of those is found.
+     - ``catalog`` (colliding keys)
+
+The review also recomputed the cases recorded for R3 and R4 under the Matcher rules of the
+Interface. They came from a linear side ratio and 16 linear angle steps. Under the
+Interface's rules R3's centers key to (20,8) and their quantized copies to (21,8), inside
+the probed window, and R4's two triangles still share a key, (25,8).
