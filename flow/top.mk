@@ -33,7 +33,7 @@ export TOP_MACRO_LEFS := $(call sram_lef,$(TOP_MACROS)) $(TOP_VIEWS)/cdm_voter.l
 export TOP_DONT_USE := sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 \
 	sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
 top_stage_inputs = $(call sums,$(TOP_SCRIPTS)/$(1).tcl $(TOP_SCRIPTS)/load.tcl $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(2))
-top_routed_inputs = $(call top_stage_inputs,$(1),$(TOP_SCRIPTS)/corners.tcl $(TOP_SCRIPTS)/settings.tcl \
+top_routed_inputs = $(call top_stage_inputs,$(1),$(TOP_SCRIPTS)/corners.tcl $(TOP_SCRIPTS)/settings.tcl flow/stage_timing.tcl \
 	$(TOP_VIEWS)/cdm_voter_fast.lib $(2))
 top_figures = grep -E "^(worst slack|tns|Design area|mean register|port registers|antenna|router|wiring|overflow)" \
 	$(TOP)/logs/$(1).log

@@ -67,7 +67,8 @@ $(VOTER)/detailed_placement.odb: $(call voter_stage_inputs,detailed_placement,$(
 	$(call voter_pnr,detailed_placement)
 
 # stages after placement, timed at the slow and the fast corner
-voter_routed_inputs = $(call voter_stage_inputs,$(1),$(VOTER_SCRIPTS)/corners.tcl $(VOTER_SCRIPTS)/settings.tcl $(2))
+voter_routed_inputs = $(call voter_stage_inputs,$(1),$(VOTER_SCRIPTS)/corners.tcl $(VOTER_SCRIPTS)/settings.tcl \
+	flow/stage_timing.tcl $(2))
 voter_figures = grep -E "^(worst slack|tns|Design area|antenna|router)" $(VOTER)/logs/$(1).log
 
 $(VOTER)/clock_tree.odb: $(call voter_routed_inputs,clock_tree,$(VOTER)/detailed_placement.odb)

@@ -4,6 +4,7 @@ source [file dirname [info script]]/corners.tcl
 read_db $::env(TOP_RESULTS)/dpl.odb
 read_sdc $::env(TOP_SDC)
 source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/../stage_timing.tcl
 
 set block [ord::get_db_block]
 set reports $::env(TOP_RESULTS)/reports
@@ -181,17 +182,7 @@ dict for {unit values} $units {
 }
 
 # timing on the tree
-report_worst_slack -max -digits 3
-report_tns -digits 3
-report_worst_slack -min -digits 3
-report_tns -min -digits 3
-report_clock_latency -include_internal_latency -digits 3
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {fanout cap slew} -digits 3 \
-  > $reports/clock_tree_setup.rpt
-report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 3 \
-  > $reports/clock_tree_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/clock_tree_limits.rpt
-report_design_area
+report_stage_timing $reports clock_tree
 
 save_stage clock_tree
 write_verilog $::env(TOP_RESULTS)/clock_tree.v

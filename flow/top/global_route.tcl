@@ -5,6 +5,7 @@ read_db $::env(TOP_RESULTS)/clock_tree.odb
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/../stage_timing.tcl
 
 set block [ord::get_db_block]
 set reports $::env(TOP_RESULTS)/reports
@@ -100,16 +101,6 @@ puts "antenna violations after repair: $antenna_nets"
 
 # timing as detailed routing will start from it
 estimate_parasitics -global_routing
-report_worst_slack -max -digits 3
-report_tns -digits 3
-report_worst_slack -min -digits 3
-report_tns -min -digits 3
-report_clock_latency -include_internal_latency -digits 3
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {fanout cap slew} -digits 3 \
-  > $reports/global_route_setup.rpt
-report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 3 \
-  > $reports/global_route_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/global_route_limits.rpt
-report_design_area
+report_stage_timing $reports global_route
 
 save_stage global_route

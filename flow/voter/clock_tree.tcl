@@ -2,6 +2,7 @@ source flow/voter/corners.tcl
 read_db $::env(FLOW_DIR)/detailed_placement.odb
 read_sdc $::env(FLOW_SDC)
 source flow/voter/settings.tcl
+source flow/stage_timing.tcl
 
 # SRAM clock pins leave the tree, to be clocked from a branch of their own after it is built
 set block [ord::get_db_block]
@@ -127,16 +128,7 @@ global_connect
 
 # timing on the tree
 estimate_parasitics -placement
-report_worst_slack -max -digits 3
-report_tns -digits 3
-report_worst_slack -min -digits 3
-report_tns -min -digits 3
-report_clock_latency -digits 3
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {fanout cap slew} -digits 3 \
-  > $::env(FLOW_DIR)/reports/clock_tree_setup.rpt
-report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 3 \
-  > $::env(FLOW_DIR)/reports/clock_tree_hold.rpt
-report_design_area
+report_stage_timing $::env(FLOW_DIR)/reports clock_tree
 
 write_db $::env(FLOW_DIR)/clock_tree.odb
 write_def $::env(FLOW_DIR)/clock_tree.def

@@ -3,6 +3,7 @@ read_db $::env(FLOW_DIR)/detailed_route.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 source flow/voter/settings.tcl
+source flow/stage_timing.tcl
 
 # plain fill in every gap of the rows; decap cells break the kit's Metal1 spacing rule M1.b beside some cells
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -20,14 +21,4 @@ write_verilog $::env(FLOW_DIR)/final.v
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(FLOW_DIR)/final.spef
 read_spef $::env(FLOW_DIR)/final.spef
-report_worst_slack -max -digits 3
-report_tns -digits 3
-report_worst_slack -min -digits 3
-report_tns -min -digits 3
-report_clock_latency -digits 3
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {fanout cap slew} -digits 3 \
-  > $::env(FLOW_DIR)/reports/final_setup.rpt
-report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 3 \
-  > $::env(FLOW_DIR)/reports/final_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(FLOW_DIR)/reports/final_limits.rpt
-report_design_area
+report_stage_timing $::env(FLOW_DIR)/reports final

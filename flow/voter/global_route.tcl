@@ -3,6 +3,7 @@ read_db $::env(FLOW_DIR)/clock_tree.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 source flow/voter/settings.tcl
+source flow/stage_timing.tcl
 
 # Capacity held back for the detailed router: most on Metal2, which the cells' pins crowd and which slows
 # detailed routing most, less on Metal3, little on Metal4 and Metal5.
@@ -36,16 +37,7 @@ puts "antenna violations after repair: $antenna_nets"
 
 # timing as detailed routing will start from it
 estimate_parasitics -global_routing
-report_worst_slack -max -digits 3
-report_tns -digits 3
-report_worst_slack -min -digits 3
-report_tns -min -digits 3
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {fanout cap slew} -digits 3 \
-  > $::env(FLOW_DIR)/reports/global_route_setup.rpt
-report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 3 \
-  > $::env(FLOW_DIR)/reports/global_route_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(FLOW_DIR)/reports/global_route_limits.rpt
-report_design_area
+report_stage_timing $::env(FLOW_DIR)/reports global_route
 
 write_db $::env(FLOW_DIR)/global_route.odb
 write_def $::env(FLOW_DIR)/global_route.def
