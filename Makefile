@@ -50,9 +50,9 @@ ci: $(CI_STEPS)
 ci-steps:
 	@echo $(CI_STEPS)
 ci-voter-bench:
-	$(SIGNOFF) run signoff/cdm_voter.toml --only lock,design,bench,mutants -j $(BENCH_JOBS)
+	$(SIGNOFF) run signoff/cdm_voter.toml --only lock,design,bench,mutants,coverage -j $(BENCH_JOBS)
 ci-top-bench:
-	$(SIGNOFF) run signoff/cdm_top.toml --only lock,design,bench,mutants -j $(BENCH_JOBS)
+	$(SIGNOFF) run signoff/cdm_top.toml --only lock,design,bench,mutants,coverage -j $(BENCH_JOBS)
 ci-voter-flow:
 	$(MAKE) voter-ci-flow
 ci-voter-equivalence:
