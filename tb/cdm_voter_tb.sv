@@ -17,6 +17,14 @@ module cdm_voter_tb;
   localparam int SYNC_STAGES = 2;
   localparam int MARCH_OPERATIONS = 10;
 
+  // bist_start and bist_done each pass a pin register, with the done flag between them
+  localparam int BIST_DONE_LATENCY = 3;
+
+  // bist_done states
+  localparam int BIST_NONE = 0;
+  localparam int BIST_RUNNING = 1;
+  localparam int BIST_HELD = 2;
+
   // pixel patterns
   localparam int PATTERN_PLAN = 0;
   localparam int PATTERN_RANDOM = 1;
@@ -157,6 +165,11 @@ module cdm_voter_tb;
   bit pass_busy_seen = 1'b0;
   longint pass_pixel_cycle = 0;
 
+  // bist_done expected from the starts and sts_busy
+  int bist_phase = BIST_NONE;
+  int bist_age = 0;
+  bit bist_busy_seen = 1'b0;
+
   // workload window
   bit virus_window = 1'b0;
   longint virus_votes = 0;
@@ -250,6 +263,26 @@ module cdm_voter_tb;
         end
       end
 
+      // bist_done is low after reset and through a BIST, and high from the end of its sweep
+      if (bist_start) begin
+        bist_phase = BIST_RUNNING;
+        bist_age = 0;
+        bist_busy_seen = 1'b0;
+      end else if (bist_phase == BIST_RUNNING) begin
+        bist_age++;
+        if (sts_busy) begin
+          bist_busy_seen = 1'b1;
+        end else if (bist_busy_seen) begin
+          bist_phase = BIST_HELD;
+        end
+      end
+      if ((bist_phase == BIST_NONE || (bist_phase == BIST_RUNNING && bist_age >= BIST_DONE_LATENCY)) && bist_done !== 1'b0) begin
+        fail($sformatf("bist_done is %b with no finished BIST since the last reset or start", bist_done));
+      end
+      if (bist_phase == BIST_HELD && bist_done !== 1'b1) begin
+        fail($sformatf("bist_done is %b after the BIST's sweep ended", bist_done));
+      end
+
       // pixels never meet a running pass
       if (pix_valid && sts_busy) begin
         fail($sformatf("pixel (%0d,%0d) sent while sts_busy is high", pix_x, pix_y));
@@ -314,6 +347,7 @@ module cdm_voter_tb;
     #(period_ns / 4.0);
     rst_pix_n <= 1'b1;
     clear_tracking();
+    bist_phase = BIST_NONE;
     for (int dir = 0; dir < 64; dir++) begin
       table_copy[dir][0] = '0;
       table_copy[dir][1] = '0;
@@ -565,6 +599,7 @@ module cdm_voter_tb;
   localparam int STEP_SCAN_RESET = 16;
   localparam int STEP_EMPTY_PASS = 17;
   localparam int STEP_PENDING_LINE = 18;
+  localparam int STEP_BIST_RESET = 19;
 
   // table contents
   localparam int TABLE_RANDOM = 0;
@@ -1062,6 +1097,20 @@ module cdm_voter_tb;
     end
   endtask
 
+  // a reset in the middle of March C-, after which the sweep empties the table again
+  task automatic bist_reset(int cycles);
+    bist_start <= 1'b1;
+    cycle();
+    bist_start <= 1'b0;
+    repeat (cycles) cycle();
+    check(sts_busy === 1'b1, "BIST runs when the reset comes");
+    reset_and_sweep(RESET_CYCLES);
+    for (int dir = 0; dir < 64; dir++) begin
+      model.set_table_word(PART, dir, 0, '0);
+      model.set_table_word(PART, dir, 1, '0);
+    end
+  endtask
+
   // the first access after a sweep, read back and undone
   task automatic table_poke();
     table_write(5, 1, 32'h1234_5678);
@@ -1095,6 +1144,7 @@ module cdm_voter_tb;
         STEP_SCAN_RESET: scan_reset();
         STEP_EMPTY_PASS: empty_pass();
         STEP_PENDING_LINE: pending_line();
+        STEP_BIST_RESET: bist_reset(steps[i].count);
         default: begin
           check(virus_word_repeats == 0, $sformatf("%0d consecutive votes shared a word", virus_word_repeats));
           check(virus_pixels == 32 * 1024, $sformatf("%0d pixels in the workload window", virus_pixels));
@@ -1212,9 +1262,12 @@ module cdm_voter_tb;
         add_frame(24, 60, 1, 0, 13, PATTERN_RANDOM, 40);
       end
 
-      // BIST after reset, then with votes in flight and a table write, then a clean frame
+      // BIST after reset, a reset in BIST, then BIST with votes in flight and a table write, then a clean frame
       "bist": begin
         add(STEP_BIST);
+        add(STEP_TABLE_CHECK);
+        add_table(TABLE_RANDOM, 40, 56);
+        add(STEP_BIST_RESET, 200 + $urandom % 9000);
         add(STEP_TABLE_CHECK);
         add_table(TABLE_RANDOM, 40, 56);
         add_partial(200, 100, 0, 12, 120);
