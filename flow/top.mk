@@ -28,13 +28,15 @@ export TOP_VIEWS
 export TOP_RC := $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 export TOP_RCX_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 export TOP_LIBS := $(CELL_LIB_SLOW) $(call sram_lib_slow,$(TOP_MACROS)) $(TOP_VIEWS)/cdm_voter_slow.lib
+export TOP_LIBS_TYP := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(call sram_lib_typ,$(TOP_MACROS)) \
+	$(TOP_VIEWS)/cdm_voter_typ.lib
 export TOP_LIBS_FAST := $(CELL_LIB_FAST) $(call sram_lib_fast,$(TOP_MACROS)) $(TOP_VIEWS)/cdm_voter_fast.lib
 export TOP_MACRO_LEFS := $(call sram_lef,$(TOP_MACROS)) $(TOP_VIEWS)/cdm_voter.lef
 export TOP_DONT_USE := sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 \
 	sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
 top_stage_inputs = $(call sums,$(TOP_SCRIPTS)/$(1).tcl $(TOP_SCRIPTS)/load.tcl $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(2))
 top_routed_inputs = $(call top_stage_inputs,$(1),$(TOP_SCRIPTS)/corners.tcl $(TOP_SCRIPTS)/settings.tcl flow/stage_timing.tcl \
-	$(TOP_VIEWS)/cdm_voter_fast.lib $(2))
+	$(TOP_VIEWS)/cdm_voter_typ.lib $(TOP_VIEWS)/cdm_voter_fast.lib $(2))
 top_figures = grep -E "^(worst slack|tns|Design area|mean register|port registers|antenna|router|wiring|overflow)" \
 	$(TOP)/logs/$(1).log
 

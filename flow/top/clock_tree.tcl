@@ -82,9 +82,9 @@ detailed_placement
 # The pixel clock enters at the southwest corner and reaches the partitions in the east over about 4 mm.
 # The tree takes each partition's own insertion from the clock tree path of its timing view, so that the
 # top's registers are balanced against the partitions' registers and not against their clock pins. The skew
-# bound leaves room in the 0.7 ns flat limit for the partitions' own spread. Both clocks get their own tree,
-# eight sinks a leaf for the kit's fanout limit.
-clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.3
+# bound leaves room in the 0.7 ns flat limit for the partitions' own spread and the lead of their SRAMs.
+# Both clocks get their own tree, eight sinks a leaf for the kit's fanout limit.
+clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.2
 set_propagated_clock [all_clocks]
 detailed_placement
 check_placement -verbose
