@@ -158,3 +158,13 @@ cells and the macros, with the utilization of the core.
      - 0
      - 621,180 um2 of cells, 71.8%
      - 5169020; SIGNOFF FAIL on a stale pending row and the partition's mutants; flat skew 1.376 ns
+   * - cdm_voter_07_sram_clock_lead
+     - cdm_voter
+     - sign-off, whole
+     - +1.224 ns
+     - 0
+     - +0.056 ns
+     - 0
+     - 0
+     - 316,651 um2 of cells, 55.1%
+     - 0554d15; SIGNOFF OPEN, mutants alone (24 of 30); IR fed at the strap crossings
