@@ -439,22 +439,30 @@ The requirement is 5.1 ns, so the budget keeps 0.6 ns of margin.
 Skew
 ~~~~
 
-Every ``clk_pix`` register of the flat design must arrive within one 0.7 ns window. The
-top's own registers lie near the clock pin, so its tree delays them to the partitions'
-arrival. It balances them against the partitions' internal insertion, which it takes from
-the partitions' timing views.
+Every ``clk_pix`` register and SRAM clock pin of the flat design must arrive within one
+0.7 ns window. The top's own registers lie near the clock pin, so its tree delays them to
+the partitions' arrival. It balances them against the partitions' internal insertion, which
+it takes from the clock tree paths of the partitions' timing views.
+
+Inside a partition the SRAMs are clocked from a branch of their own, which starts at the
+clock pin and leads the earliest register by about 0.3 ns. The lead gives the read path
+into the capture flops more time and lowers the SRAMs' 0.97 ns hold time at their inputs.
+Delay cells at the start of the branch set the lead, since the branch alone would run
+about 1 ns ahead of the register tree.
 
 .. list-table::
    :header-rows: 1
 
    * - Share of the window
      - Spread
-   * - registers of one partition
-     - 0.25 ns
-   * - the four partition clock pins
-     - 0.15 ns
-   * - the top's registers against the partitions'
+   * - SRAMs ahead of a partition's registers
      - 0.30 ns
+   * - registers of one partition
+     - 0.20 ns
+   * - the four partition clock pins
+     - 0.10 ns
+   * - margin, which the top's registers fall within
+     - 0.10 ns
    * - total
      - 0.70 ns
 
@@ -638,3 +646,11 @@ Each bin applies one vote a cycle, so the design applies eight votes per active 
 cycle. The testbench's workload run measures this over the power virus of the
 Requirements, section Floorplan and power, with the matcher restarted by command whenever
 it ends, and gives the activity for the power and IR runs.
+
+RTL freeze
+----------
+
+The RTL and the reference model are frozen at commit 5169020, the last change to ``rtl/``
+and ``model/``. A later change to either is made only for a reason from a sign-off report,
+a design review or a failing test, and its commit message gives that reason. The matcher's
+open findings L1 and L2 of the design review would be such changes.
