@@ -83,9 +83,10 @@ report_tns -min -digits 3
 # Repair of what the routes broke, with the routes of the changed nets made again. Wires between the
 # margins cross the partition group where no buffer can stand, and on one of them a small driver reached
 # 3.2 ns of slew at sign-off while the global routes showed it under the 2.5 ns limit, so slews are
-# repaired to 1 ns here.
+# repaired to 1 ns here. Sign-off's slow corner also takes 1.12 times the extracted capacitance, which put
+# two long scan inputs 4% and 13% over their drivers' limits, so capacitance keeps a fifth in hand.
 global_route -start_incremental
-repair_design -slew_margin 60
+repair_design -slew_margin 60 -cap_margin 20
 repair_timing -setup
 repair_timing -hold -hold_margin 0.1
 repair_shift_hold 0.1
