@@ -168,3 +168,13 @@ cells and the macros, with the utilization of the core.
      - 0
      - 316,651 um2 of cells, 55.1%
      - 0554d15; SIGNOFF OPEN, mutants alone (24 of 30); IR fed at the strap crossings
+   * - cdm_top_07_views_with_wires
+     - cdm_top
+     - sign-off, whole
+     - +0.119 ns
+     - 0
+     - +0.014 ns
+     - 0
+     - 0
+     - 614,704 um2 of cells, 71.7%
+     - cbfa854; SIGNOFF OPEN, mutants (25 of 30) and levels; flat skew 0.585 ns
