@@ -173,7 +173,8 @@ Findings of later work
 
 The bench's ``catalog`` run found one more case, which an analysis of the reference model on
 400 scenes of 16 craters explained. A review of the key change that the analysis proposed
-found two more. All three are open, and the RTL was frozen without a change to the matcher.
+broke it (K1 and K2), so it was not taken, and found one more case in the catalog (L2). L1
+and L2 are open, and the RTL was frozen without a change to the matcher.
 
 .. list-table::
    :header-rows: 1

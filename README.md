@@ -8,52 +8,58 @@ top level `cdm_top` with four instances of the hardened partition `cdm_voter`.
 
 <img src="runs/cdm_top_routed.png" width="480" alt="cdm_top after detailed routing">
 
-The design is not signed off. Both levels are routed to GDS. The partition passes every check
-of its whole sign-off run but the mutant score, and the top every check but the mutant score
-and the level check that depends on the partition. Flat skew misses its target. Every miss
-stands in `signoff/pending` and in the table below.
+The design is not signed off. Both levels are routed to GDS, and the RTL is frozen at commit
+5169020. Each level's whole sign-off run gives SIGNOFF OPEN: every check passes but the mutant
+score, and at the top the level check that waits on the partition's run. The project's own flat
+timing, scan shift and IR sum checks pass. Every miss stands in `signoff/pending` and in the
+table below.
 
 ## Targets and results
 
 Figures from the sign-off command name its run record under `runs/`; `runs/runs.rst` lists every
-run.
+run. The partition's run `cdm_voter_07_sram_clock_lead` was made at commit 0554d15 and the top's
+run `cdm_top_07_views_with_wires` at cbfa854, with the project's own checks on the same databases.
 
 | Target | Limit | Measured | Commit, run |
 | --- | --- | --- | --- |
-| Votes per active pixel cycle, power virus | 8 | 8 | 77c3f85, top bench `+test=workload` |
-| Setup, slow corner, `cdm_voter` | slack >= 0 | +1.508 ns | 5169020, `cdm_voter_06_gates_open_in_reset` |
-| Hold, all corners, `cdm_voter` | slack >= 0 | +0.064 ns | 5169020, `cdm_voter_06_gates_open_in_reset` |
-| Whole sign-off, `cdm_voter` | SIGNOFF PASS | every check passes but mutants (SIGNOFF PASS at 5125963, before the reset fix) | 5169020, `cdm_voter_06_gates_open_in_reset` |
-| Setup, slow corner, `cdm_top` (partition by its views) | slack >= 0 | +0.498 ns | 5169020, `cdm_top_06_reset_fix_signoff` |
-| Hold, all corners, `cdm_top` (partition by its views) | slack >= 0 | +0.041 ns | 5169020, `cdm_top_06_reset_fix_signoff` |
-| Slew, capacitance, fanout, `cdm_top` | Liberty's limits | met | 5169020, `cdm_top_06_reset_fix_signoff` |
-| Setup and hold, flat across the levels | slack >= 0 | setup +0.273 ns, hold +0.041 ns | 5169020, `cdm_top_06_reset_fix_signoff` |
-| Pixel-clock insertion delay, flat | <= 5.1 ns | 2.89 ns | 5169020, `cdm_top_06_reset_fix_signoff` |
-| Pixel-clock skew, flat | <= 0.7 ns | 1.376 ns over registers and SRAM clock pins (miss) | 5169020, `cdm_top_06_reset_fix_signoff` |
-| Static IR drop, top grid | <= 0.7% | 0.698% at the measured power | 5169020, `cdm_top_06_reset_fix_signoff` |
-| Static IR drop, partition | <= 0.9% | 0.037%, fed over all its TopMetal1 pins | 5169020, `cdm_voter_06_gates_open_in_reset` |
-| IR drop summed over the levels at 1.25 x power | <= 24 mV | 10.93 mV (u_voter3, VSS) | 5169020, `cdm_top_06_reset_fix_signoff` |
-| Memory BIST on every SRAM, final netlist | pass | passes, from random starts and all ones | 5169020, `cdm_top_06_reset_fix_signoff` |
-| Mutants, `cdm_voter` | 85% and 70% | 24 of 30 (miss), 18 of 20 | 5169020, `cdm_voter_06_gates_open_in_reset` |
-| Mutants, `cdm_top` | 85% and 70% | 25 of 30 (miss), 17 of 20 | 5169020, `cdm_top_06_reset_fix_signoff` |
-| Retire pass | <= 128 cycles | 74 to 82 cycles | 3f6cf23, partition bench |
-| Matcher, full list of 256 | | 16,869 cycles measured, 16,922 worst case | 77c3f85, top bench `+test=list_match` |
-| Catalog match rate | | 18 to 37% over three seeds (open finding L1) | b80abf7, top bench `+test=catalog` |
-| Cells at synthesis, `cdm_voter` | 16,000 planned | 8,857 | 005d7a5 |
-| Cells at synthesis, `cdm_top` own logic | 14,000 planned | 25,886 | 5169020, `cdm_top_06_reset_fix_signoff` |
+| Votes per active pixel cycle, power virus | 8 | 8 | cbfa854, `cdm_top_07_views_with_wires` (bench `+test=workload`) |
+| Setup, all modes and corners, `cdm_voter` | slack >= 0 | +1.224 ns | 0554d15, `cdm_voter_07_sram_clock_lead` |
+| Hold, all modes and corners, `cdm_voter` | slack >= 0 | +0.056 ns | 0554d15, `cdm_voter_07_sram_clock_lead` |
+| Whole sign-off, `cdm_voter` | SIGNOFF PASS | SIGNOFF OPEN, 27 checks pass, mutants open | 0554d15, `cdm_voter_07_sram_clock_lead` |
+| Setup, all modes and corners, `cdm_top` (partition by its views) | slack >= 0 | +0.119 ns | cbfa854, `cdm_top_07_views_with_wires` |
+| Hold, all modes and corners, `cdm_top` (partition by its views) | slack >= 0 | +0.014 ns | cbfa854, `cdm_top_07_views_with_wires` |
+| Slew, capacitance, fanout, `cdm_top` | Liberty's limits | met | cbfa854, `cdm_top_07_views_with_wires` |
+| Whole sign-off, `cdm_top` | SIGNOFF PASS | SIGNOFF OPEN, 28 checks pass, mutants and levels open | cbfa854, `cdm_top_07_views_with_wires` |
+| Setup and hold, flat across the levels | slack >= 0 | setup +0.194 ns, hold +0.014 ns | cbfa854, `cdm_top_07_views_with_wires` |
+| Pixel-clock insertion delay, flat | <= 5.1 ns | 2.72 ns | cbfa854, `cdm_top_07_views_with_wires` |
+| Pixel-clock skew, flat, registers and SRAM clock pins | <= 0.7 ns | 0.585 ns | cbfa854, `cdm_top_07_views_with_wires` |
+| Static IR drop, top grid | <= 0.7% | 0.700% (8.40 mV) at the measured power | cbfa854, `cdm_top_07_views_with_wires` |
+| Static IR drop, partition, fed where the top's straps cross its pins | <= 0.9% | 0.033% | 0554d15, `cdm_voter_07_sram_clock_lead` |
+| IR drop summed over the levels at 1.25 x power | <= 24 mV | 10.99 mV (u_voter3, VSS) | cbfa854, `cdm_top_07_views_with_wires` |
+| Memory BIST on every SRAM, final netlist | pass | passes, from random starts and all ones | cbfa854, `cdm_top_07_views_with_wires` |
+| Scan shift through every chain, final netlists | pass | 2 chains in the partition, 11 at the top | cbfa854, `cdm_top_07_views_with_wires` |
+| Coverage, lines and branches | 90% | partition 98.7% and 98.1%, top 98.9% and 97.8% | both runs 07 |
+| Mutants, `cdm_voter` | 26 of 30 and 14 of 20 | 24 of 30 (miss), 19 of 20 | 0554d15, `cdm_voter_07_sram_clock_lead` |
+| Mutants, `cdm_top` | 26 of 30 and 14 of 20 | 25 of 30 (miss), 17 of 20 | cbfa854, `cdm_top_07_views_with_wires` |
+| Power, power-virus workload | | partition 19.08 mW, top with four partitions 112.7 mW | both runs 07 |
+| Retire pass | <= 128 cycles | 77 to 82 cycles | 0554d15, `cdm_voter_07_sram_clock_lead` (partition bench) |
+| Matcher, full list of 256 | | 16,869 cycles measured, 16,922 worst case | cbfa854, `cdm_top_07_views_with_wires` (bench `+test=list_match`) |
+| Catalog match rate | | 18 to 37% over three seeds (open findings L1 and L2) | b80abf7, top bench `+test=catalog` |
+| Cells at synthesis, `cdm_voter` | 16,000 planned | 8,810 | 0554d15, `cdm_voter_07_sram_clock_lead` |
+| Cells at synthesis, `cdm_top` own logic | 14,000 planned | 25,879 | cbfa854, `cdm_top_07_views_with_wires` |
 
 ## Open items
 
-- Both benches miss the mutant bar of 26 of 30 over all modules (partition 24, top 25). The
-  survivors are lost resets of registers that the clock loads during the minimum reset, and
-  BIST write enables that only a faulty memory shows; none changes a port. The top's levels
-  check fails with the partition's run.
-- The flat pixel-clock skew is 1.376 ns against 0.7 ns, because the partition clocks its SRAMs
-  about 0.8 ns ahead of its registers.
-- The catalog match rate is low (design review, finding L1); the fix changes the matcher's key.
-- The partition's own IR drop is computed with every TopMetal1 pin as a source, not only where
-  the top's TopMetal2 straps cross them.
-- The RTL is not frozen.
+- Both benches miss the mutant bar of 26 of 30 over all modules (partition 24, top 25). Each
+  survivor was traced: lost resets of registers that reload from reset-held logic while the clock
+  runs in reset, a merger condition that only alters a flag of an empty entry, and BIST write
+  enables stuck high, which only a faulty memory shows. None changes a port under any stimulus
+  that the Interface allows. The top's level check fails with the partition's run.
+- The catalog match rate is low, and a dense catalog loses about a tenth of its triangles to full
+  probe runs (design review, findings L1 and L2). A proposed key change was reviewed and not taken,
+  so the matcher is unchanged in the frozen RTL.
+- The top's setup and hold margins at sign-off are thin (+0.119 ns and +0.014 ns), and its own IR
+  drop sits at the limit of its 0.7% share.
 - The locked planned sizes (32,000 and 28,000 cells) are twice the estimates of the
   Requirements; this is listed in `signoff/pending`.
 
@@ -75,11 +81,13 @@ run.
 ## Building and testing
 
 The test command is `.ci/run`, which runs every step of `make ci` in order: the sign-off
-command's lock, design, bench and mutant checks on both levels, the partition flow through
+command's lock, design, bench, mutant and coverage checks on both levels, the partition flow through
 global placement, equivalence of its netlist with the RTL, a scan shift through both of its
 chains, the early sign-off of both levels, the floorplan check and the four-state run of the
 top. `make signoff` builds each level from the RTL to GDS, runs the whole sign-off on the
 partition and then on the top, and then the project's own scan, flat timing and IR checks.
+`make handoff` collects for each level, under `build/handoff/`, the GDS, the LEF abstract, Liberty
+and SPEF for the slow, typical and fast corners, the final netlist and the SDC of each mode.
 
 The project needs the installed `signoff` command, the tools named in `tools/README.rst`,
 OpenROAD and KLayout, and the IHP SG13G2 kit under `$PDK_ROOT`.
