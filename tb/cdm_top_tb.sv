@@ -466,16 +466,7 @@ module cdm_top_tb;
 
   // state after reset
   function automatic void forget_design_state();
-    foreach (table_shadow[part, dir, bank]) begin
-      table_shadow[part][dir][bank] = '0;
-      frame_model.set_table_word(part, dir, bank, '0);
-    end
-    foreach (tri_lo_shadow[slot]) begin
-      tri_lo_shadow[slot] = '0;
-      tri_hi_shadow[slot] = '0;
-      crater_shadow[slot] = '0;
-    end
-    match_model.clear();
+    forget_memories();
     frame_width = 1024;
     frame_height = 1024;
     frame_threshold = 16;
@@ -595,6 +586,17 @@ module cdm_top_tb;
     frame_model.configure(frame_width, frame_height, frame_threshold, frame_bank);
     frame_model.start_frame();
   endfunction
+
+  task automatic start_frame_check();
+    write_reg(ADDR_IRQ_STATUS, 32'hFF);
+    model_frame_start();
+    records_seen.delete();
+  endtask
+
+  task automatic send_frame(top_image image, cdm_frame_model model);
+    wait_gap(last_pixel_cycle, 1024);
+    send_lines(image, 0, image.height - 1, image.width, 1, 1, model);
+  endtask
 
   task automatic set_tolerance(int ratio, int angle);
     write_reg(ADDR_TOLERANCE, {16'd0, 8'(angle), 8'(ratio)});
@@ -744,25 +746,27 @@ module cdm_top_tb;
     check_reg(ADDR_MATCH_COUNT, 32'hFFFF_FFFF, records_seen.size(), "MATCH_COUNT");
   endtask
 
-  // whole checked frame
-  task automatic checked_frame(top_image image, int gap, output logic [31:0] list[$], input logic [31:0] extra_irq = 0);
-    logic [31:0] expected_irq;
-    write_reg(ADDR_IRQ_STATUS, 32'hFF);
-    model_frame_start();
-    records_seen.delete();
-    wait_gap(last_pixel_cycle, gap);
-    send_lines(image, 0, frame_height - 1, image.width, 1, 1, frame_model);
-    frame_model.finish(frame_height - 1);
-    wait_irq(IRQ_FRAME_DONE | IRQ_MATCH_DONE, 400000, "end of frame and match");
+  task automatic check_frame(input logic [31:0] irq, input string what, output logic [31:0] list[$]);
     drain_east();
     check_list(frame_model, list);
     check_counters(frame_model);
     check_records(list, list.size());
+    check_reg(ADDR_IRQ_STATUS, 32'hFF, irq, {"IRQ_STATUS after ", what});
+  endtask
+
+  // whole checked frame
+  task automatic checked_frame(top_image image, int gap, output logic [31:0] list[$], input logic [31:0] extra_irq = 0);
+    logic [31:0] expected_irq;
+    start_frame_check();
+    wait_gap(last_pixel_cycle, gap);
+    send_lines(image, 0, frame_height - 1, image.width, 1, 1, frame_model);
+    frame_model.finish(frame_height - 1);
+    wait_irq(IRQ_FRAME_DONE | IRQ_MATCH_DONE, 400000, "end of frame and match");
     expected_irq = IRQ_FRAME_DONE | IRQ_MATCH_DONE | extra_irq;
     if (frame_model.detections_dropped() > 0) begin
       expected_irq |= IRQ_LIST_FULL;
     end
-    check_reg(ADDR_IRQ_STATUS, 32'hFF, expected_irq, "IRQ_STATUS after a frame");
+    check_frame(expected_irq, "a frame", list);
     $display("frame %0d x %0d: %0d votes, %0d dropped, %0d detections, %0d records", frame_width, frame_height,
              frame_model.votes_applied, frame_model.votes_dropped, frame_model.detections.size(), records_seen.size());
   endtask
@@ -795,12 +799,21 @@ module cdm_top_tb;
     return matched;
   endfunction
 
+  task automatic catalog_for(logic [31:0] list[$]);
+    match_model.clear();
+    void'(catalog_from_list(list));
+    load_catalog();
+  endtask
+
   task automatic crater_catalog(top_image image);
     logic [31:0] truth[$];
     truth_list(image, truth);
-    match_model.clear();
-    void'(catalog_from_list(truth));
-    load_catalog();
+    catalog_for(truth);
+  endtask
+
+  task automatic load_matcher(logic [31:0] list[$]);
+    catalog_for(list);
+    load_list(list);
   endtask
 
   task automatic sample_memories_zero(string when);
@@ -961,8 +974,7 @@ module cdm_top_tb;
     for (int frame = 0; frame < 3; frame++) begin
 
       // pixels beyond the width
-      image = new(widths[frame] + (frame == 1 ? 24 : 0), 96);
-      image.crater_field(7, 4, 0, 95);
+      image = crater_image(widths[frame] + (frame == 1 ? 24 : 0), 96, 7, 4, 0, 95);
       crater_catalog(image);
       program_frame(widths[frame], 96, thresholds[frame], 0);
       checked_frame(image, 1024 + $urandom_range(300), list);
@@ -1018,17 +1030,12 @@ module cdm_top_tb;
 
     // full list and catalog
     random_full_list(full);
-    match_model.clear();
-    void'(catalog_from_list(full));
-    load_catalog();
-    load_list(full);
+    load_matcher(full);
     set_tolerance(255, 255);
     match_model.run(full, full.size(), tolerance_ratio, tolerance_angle, expected);
     program_frame(1024, 32, 16, 0);
     write_reg(ADDR_IRQ_ENABLE, IRQ_MATCH_DONE);
-    write_reg(ADDR_IRQ_STATUS, 32'hFF);
-    model_frame_start();
-    records_seen.delete();
+    start_frame_check();
     write_reg(ADDR_COMMAND, COMMAND_MATCH_START);
     restarts = 0;
     lines_done = 0;
@@ -1126,13 +1133,9 @@ module cdm_top_tb;
     circle_tables(0);
     random_full_list(full);
     full = full[0:63];
-    match_model.clear();
-    void'(catalog_from_list(full));
-    load_catalog();
-    load_list(full);
+    load_matcher(full);
     set_tolerance(255, 255);
-    image = new(256, 96);
-    image.crater_field(7, 4, 0, 95);
+    image = crater_image(256, 96, 7, 4, 0, 95);
     program_frame(256, 96, 16, 0);
     write_reg(ADDR_IRQ_STATUS, 32'hFF);
     ready_mode = READY_LOW;
@@ -1158,8 +1161,7 @@ module cdm_top_tb;
     // a clean frame afterwards
     ready_mode = READY_RANDOM;
     circle_tables(0);
-    image = new(256, 96);
-    image.crater_field(7, 4, 0, 95);
+    image = crater_image(256, 96, 7, 4, 0, 95);
     crater_catalog(image);
     checked_frame(image, 1024, list);
   endtask
@@ -1175,13 +1177,9 @@ module cdm_top_tb;
     watchdog_cycles = 500000;
     circle_tables(0);
     random_full_list(full);
-    match_model.clear();
-    void'(catalog_from_list(full));
-    load_catalog();
-    load_list(full);
+    load_matcher(full);
     set_tolerance(255, 255);
-    image = new(1024, 24);
-    image.crater_field(6, 0, 0, 23);
+    image = crater_image(1024, 24, 6, 0, 0, 23);
     for (int y = 3; y <= 4; y++) begin
       for (int x = 0; x < 1024; x++) begin
         image.set_edge(x, y, $urandom_range(63));
@@ -1239,8 +1237,7 @@ module cdm_top_tb;
 
     // frame before enable
     circle_tables(0);
-    image = new(128, 72);
-    image.crater_field(4, 3, 0, 71);
+    image = crater_image(128, 72, 4, 3, 0, 71);
     program_frame(128, 72, 16, 0, 0);
     send_lines(image, 0, 71, 128, 1, 1, null);
     pix_wait(2000);
@@ -1303,19 +1300,13 @@ module cdm_top_tb;
     logic [31:0] list[$];
     watchdog_cycles = 400000;
     circle_tables(0);
-    image = new(256, 96);
-    image.crater_field(7, 4, 0, 95);
+    image = crater_image(256, 96, 7, 4, 0, 95);
     crater_catalog(image);
     set_tolerance(96, 96);
     program_frame(256, 96, 16, 0);
-    write_reg(ADDR_IRQ_STATUS, 32'hFF);
-    model_frame_start();
-    records_seen.delete();
+    start_frame_check();
     fork
-      begin
-        wait_gap(last_pixel_cycle, 1024);
-        send_lines(image, 0, 95, 256, 1, 1, frame_model);
-      end
+      send_frame(image, frame_model);
       begin
         for (int point = 0; point < 28; point++) begin
           apb_reset_in_transfer(point);
@@ -1325,11 +1316,7 @@ module cdm_top_tb;
     join
     frame_model.finish(95);
     wait_irq(IRQ_FRAME_DONE | IRQ_MATCH_DONE, 300000, "end of frame and match");
-    drain_east();
-    check_list(frame_model, list);
-    check_counters(frame_model);
-    check_records(list, list.size());
-    check_reg(ADDR_IRQ_STATUS, 32'hFF, IRQ_FRAME_DONE | IRQ_MATCH_DONE, "IRQ_STATUS after apb resets");
+    check_frame(IRQ_FRAME_DONE | IRQ_MATCH_DONE, "apb resets", list);
   endtask
 
   // reset_both
@@ -1343,13 +1330,9 @@ module cdm_top_tb;
     watchdog_cycles = 400000;
     circle_tables(0);
     random_full_list(full);
-    match_model.clear();
-    void'(catalog_from_list(full));
-    load_catalog();
-    load_list(full);
+    load_matcher(full);
     set_tolerance(255, 255);
-    image = new(256, 96);
-    image.crater_field(7, 4, 0, 95);
+    image = crater_image(256, 96, 7, 4, 0, 95);
     program_frame(256, 96, 16, 0);
     write_reg(ADDR_COMMAND, COMMAND_MATCH_START);
     fork
@@ -1390,8 +1373,7 @@ module cdm_top_tb;
 
     // a clean frame
     circle_tables(0);
-    image = new(256, 96);
-    image.crater_field(7, 4, 0, 95);
+    image = crater_image(256, 96, 7, 4, 0, 95);
     crater_catalog(image);
     set_tolerance(96, 96);
     program_frame(256, 96, 16, 0);
@@ -1408,30 +1390,20 @@ module cdm_top_tb;
     set_tolerance(96, 96);
 
     // truncated frame
-    image = new(256, 96);
-    image.crater_field(5, 2, 8, 62);
+    image = crater_image(256, 96, 5, 2, 8, 62);
     crater_catalog(image);
     program_frame(256, 96, 16, 0);
-    write_reg(ADDR_IRQ_STATUS, 32'hFF);
-    model_frame_start();
-    records_seen.delete();
+    start_frame_check();
     wait_gap(last_pixel_cycle, 1024);
     send_lines(image, 0, 49, 256, 1, 0, frame_model);
-    dropped = new(256, 96);
-    dropped.crater_field(5, 2, 0, 95);
+    dropped = crater_image(256, 96, 5, 2, 0, 95);
     send_lines(dropped, 0, 19, 256, 1, 0, null);
     frame_model.finish(49);
     wait_irq(IRQ_FRAME_DONE | IRQ_MATCH_DONE | IRQ_TRUNCATED | IRQ_FRAME_OVERRUN, 300000, "end of a truncated frame");
-    drain_east();
-    check_list(frame_model, list);
-    check_counters(frame_model);
-    check_records(list, list.size());
-    check_reg(ADDR_IRQ_STATUS, 32'hFF, IRQ_FRAME_DONE | IRQ_MATCH_DONE | IRQ_TRUNCATED | IRQ_FRAME_OVERRUN,
-              "IRQ_STATUS after a truncated frame");
+    check_frame(IRQ_FRAME_DONE | IRQ_MATCH_DONE | IRQ_TRUNCATED | IRQ_FRAME_OVERRUN, "a truncated frame", list);
 
     // clean frame
-    image = new(256, 96);
-    image.crater_field(6, 3, 0, 95);
+    image = crater_image(256, 96, 6, 3, 0, 95);
     crater_catalog(image);
     checked_frame(image, 1024, list);
 
@@ -1443,38 +1415,26 @@ module cdm_top_tb;
     image.crater_field(8, 0, 0, 430);
     crater_catalog(image);
     program_frame(32, 1024, 16, 0);
-    write_reg(ADDR_IRQ_STATUS, 32'hFF);
-    model_frame_start();
-    records_seen.delete();
-    wait_gap(last_pixel_cycle, 1024);
-    send_lines(image, 0, 503, 32, 1, 1, frame_model);
+    start_frame_check();
+    send_frame(image, frame_model);
     frame_model.finish(503);
     wait_irq(IRQ_FRAME_DONE | IRQ_MATCH_DONE, 300000, "end of an early-ended frame");
-    drain_east();
-    check_list(frame_model, list);
-    check_counters(frame_model);
-    check_records(list, list.size());
-    check_reg(ADDR_IRQ_STATUS, 32'hFF, IRQ_FRAME_DONE | IRQ_MATCH_DONE, "IRQ_STATUS after an early end");
+    check_frame(IRQ_FRAME_DONE | IRQ_MATCH_DONE, "an early end", list);
 
     // longest flush, with votes below the last line
     image = new(32, 64);
     image.add_crater(16.0, 74.0, 2);
     image.crater_field(3, 1, 0, 40);
     program_frame(32, 1024, 16, 0);
-    wait_gap(last_pixel_cycle, 1024);
-    send_lines(image, 0, 63, 32, 1, 1, null);
+    send_frame(image, null);
 
     // next frame at the minimum gap
-    image = new(128, 96);
-    image.crater_field(4, 3, 0, 95);
+    image = crater_image(128, 96, 4, 3, 0, 95);
     program_frame(128, 96, 8, 0);
     write_reg(ADDR_IRQ_STATUS, 32'hFF);
     model_frame_start();
     fork
-      begin
-        wait_gap(last_pixel_cycle, 1024);
-        send_lines(image, 0, 95, 128, 1, 1, frame_model);
-      end
+      send_frame(image, frame_model);
       begin
         wait (current_line == 30);
         check_reg(ADDR_IRQ_STATUS, 32'hFF, IRQ_FRAME_DONE | IRQ_MATCH_DONE, "IRQ_STATUS after the longest flush");
@@ -1485,43 +1445,28 @@ module cdm_top_tb;
     join
     frame_model.finish(95);
     wait_irq(IRQ_FRAME_DONE | IRQ_MATCH_DONE, 300000, "end of a frame at the minimum gap");
-    drain_east();
-    check_list(frame_model, list);
-    check_counters(frame_model);
-    check_records(list, list.size());
-    check_reg(ADDR_IRQ_STATUS, 32'hFF, IRQ_FRAME_DONE | IRQ_MATCH_DONE, "IRQ_STATUS after a frame at the minimum gap");
+    check_frame(IRQ_FRAME_DONE | IRQ_MATCH_DONE, "a frame at the minimum gap", list);
 
     // clean frame, then early start
-    image = new(128, 96);
-    image.crater_field(4, 3, 0, 95);
+    image = crater_image(128, 96, 4, 3, 0, 95);
     crater_catalog(image);
     program_frame(128, 96, 8, 0);
-    write_reg(ADDR_IRQ_STATUS, 32'hFF);
-    model_frame_start();
-    records_seen.delete();
-    wait_gap(last_pixel_cycle, 1024);
-    send_lines(image, 0, 95, 128, 1, 1, frame_model);
+    start_frame_check();
+    send_frame(image, frame_model);
     frame_model.finish(95);
-    dropped = new(128, 24);
-    dropped.crater_field(2, 0, 0, 23);
+    dropped = crater_image(128, 24, 2, 0, 0, 23);
     wait_gap(last_pixel_cycle, 700);
     send_lines(dropped, 0, 23, 128, 1, 1, null);
     wait_irq(IRQ_FRAME_DONE | IRQ_MATCH_DONE | IRQ_FRAME_OVERRUN, 300000, "end of a frame followed by an early start");
-    drain_east();
-    check_list(frame_model, list);
-    check_counters(frame_model);
-    check_records(list, list.size());
-    check_reg(ADDR_IRQ_STATUS, 32'hFF, IRQ_FRAME_DONE | IRQ_MATCH_DONE | IRQ_FRAME_OVERRUN, "IRQ_STATUS after an early start");
+    check_frame(IRQ_FRAME_DONE | IRQ_MATCH_DONE | IRQ_FRAME_OVERRUN, "an early start", list);
 
     // accepted start
-    image = new(128, 96);
-    image.crater_field(4, 3, 0, 95);
+    image = crater_image(128, 96, 4, 3, 0, 95);
     crater_catalog(image);
     checked_frame(image, 1024, list);
 
     // short blanking
-    image = new(128, 96);
-    image.crater_field(4, 3, 0, 95);
+    image = crater_image(128, 96, 4, 3, 0, 95);
     write_reg(ADDR_IRQ_STATUS, 32'hFF);
     wait_gap(last_pixel_cycle, 1024);
     send_lines(image, 0, 95, 128, 1, 1, null, 63, 4);
@@ -1529,8 +1474,7 @@ module cdm_top_tb;
     drain_east();
 
     // clean frame
-    image = new(128, 96);
-    image.crater_field(4, 3, 0, 95);
+    image = crater_image(128, 96, 4, 3, 0, 95);
     crater_catalog(image);
     checked_frame(image, 1024, list);
   endtask
@@ -1543,12 +1487,9 @@ module cdm_top_tb;
     logic [31:0] list[$];
     logic [31:0] irq;
     load_list(full);
-    image = new(width, 72);
-    image.crater_field(3, 2, 0, 71);
+    image = crater_image(width, 72, 3, 2, 0, 71);
     program_frame(width, 72, 16, 1);
-    write_reg(ADDR_IRQ_STATUS, 32'hFF);
-    model_frame_start();
-    records_seen.delete();
+    start_frame_check();
     match_model.run(full, full.size(), tolerance_ratio, tolerance_angle, first);
     write_reg(ADDR_COMMAND, COMMAND_MATCH_START);
     send_lines(image, 0, 71, width, 1, 1, frame_model);
@@ -1603,16 +1544,13 @@ module cdm_top_tb;
     end
     scratch.finish(583);
     full = scratch.detections[0:LIST_WORDS - 1];
-    match_model.clear();
-    void'(catalog_from_list(full));
-    load_catalog();
+    catalog_for(full);
     match_model.run(full, full.size(), tolerance_ratio, tolerance_angle, first);
     ready_mode = READY_HIGH;
     write_reg(ADDR_IRQ_STATUS, 32'hFF);
     records_seen.delete();
     first_model = model_with_tables();
-    wait_gap(last_pixel_cycle, 1024);
-    send_lines(image, 0, 583, width, 1, 1, first_model);
+    send_frame(image, first_model);
     first_model.finish(583);
     if (first_model.detections_dropped() == 0) begin
       fail("the narrow frame did not fill the list");
@@ -1621,8 +1559,7 @@ module cdm_top_tb;
     // short next frame
     program_frame(width, 72, 4, 0);
     second_model = model_with_tables();
-    wait_gap(last_pixel_cycle, 1024);
-    send_lines(next, 0, 71, width, 1, 1, second_model);
+    send_frame(next, second_model);
     second_model.finish(71);
     wait_irq(IRQ_FRAME_DONE | IRQ_MATCH_DONE, 300000, "end of the frame after a narrow full list");
     wait_status_clear(STATUS_MATCH_BUSY | STATUS_FLUSH | STATUS_FRAME_OPEN, 100000, "matcher after the narrow frames");
@@ -1708,10 +1645,7 @@ module cdm_top_tb;
 
     // stalled matcher
     short_list = full[0:23];
-    match_model.clear();
-    void'(catalog_from_list(short_list));
-    load_catalog();
-    load_list(short_list);
+    load_matcher(short_list);
     match_model.run(short_list, short_list.size(), tolerance_ratio, tolerance_angle, expected);
     ready_mode = READY_LOW;
     write_reg(ADDR_IRQ_STATUS, 32'hFF);
@@ -1765,8 +1699,7 @@ module cdm_top_tb;
     watchdog_cycles = 600000;
     circle_tables(0);
     set_tolerance(255, 255);
-    image = new(512, 128);
-    image.crater_field(16, 5, 0, 127);
+    image = crater_image(512, 128, 16, 5, 0, 127);
     crater_catalog(image);
 
     // the circle tables make each crater vote in every bin as a ring of 6 px per bin apart, and a
@@ -2029,8 +1962,7 @@ module cdm_top_tb;
     load_table(tables[0], 0);
     set_tolerance(96, 96);
     for (int frame = 0; frame < 3; frame++) begin
-      images[frame] = new(256, 96);
-      images[frame].crater_field(6, 4, 0, 95);
+      images[frame] = crater_image(256, 96, 6, 4, 0, 95);
     end
     crater_catalog(images[0]);
     program_frame(256, 96, 16, 0);
@@ -2040,10 +1972,7 @@ module cdm_top_tb;
 
     // bank 0, bank 1 written
     fork
-      begin
-        wait_gap(last_pixel_cycle, 1024);
-        send_lines(images[0], 0, 95, 256, 1, 1, models[0]);
-      end
+      send_frame(images[0], models[0]);
       begin
         load_table(tables[1], 1);
         write_reg(ADDR_CTRL, 32'h3);
@@ -2055,10 +1984,7 @@ module cdm_top_tb;
 
     // bank 1 at minimum gap
     fork
-      begin
-        wait_gap(last_pixel_cycle, 1024);
-        send_lines(images[1], 0, 95, 256, 1, 1, models[1]);
-      end
+      send_frame(images[1], models[1]);
       begin
         check_overlapped(models[0]);
         tables[0].circles(1);
@@ -2072,10 +1998,7 @@ module cdm_top_tb;
 
     // back to bank 0
     fork
-      begin
-        wait_gap(last_pixel_cycle, 1024);
-        send_lines(images[2], 0, 95, 256, 1, 1, models[2]);
-      end
+      send_frame(images[2], models[2]);
       check_overlapped(models[1]);
     join
     models[2].finish(95);
@@ -2251,8 +2174,7 @@ module cdm_top_tb;
 
     // merger owns the list
     write_reg(ADDR_IRQ_ENABLE, IRQ_FRAME_DONE);
-    image = new(128, 96);
-    image.crater_field(4, 3, 0, 95);
+    image = crater_image(128, 96, 4, 3, 0, 95);
     program_frame(128, 96, 16, 0);
     fork
       begin
@@ -2327,6 +2249,8 @@ module cdm_top_tb;
     started = 1;
   end
 
+  // Each run has a process of its own, since one procedure that calls all twelve took the simulator's
+  // compiler half again as long to build the bench.
   initial begin
     wait (started);
     if (test_name == "frames") begin

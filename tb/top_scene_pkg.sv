@@ -178,6 +178,12 @@ package top_scene_pkg;
 
   endclass
 
+  function automatic top_image crater_image(int width, int height, int count, int max_bin, int first_line, int last_line);
+    top_image image = new(width, height);
+    image.crater_field(count, max_bin, first_line, last_line);
+    return image;
+  endfunction
+
   // list entry at a position
   function automatic logic [31:0] entry_at(int x, int y, int bin, int count);
     logic [31:0] entry;
