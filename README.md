@@ -9,8 +9,8 @@ top level `cdm_top` with four instances of the hardened partition `cdm_voter`.
 <img src="runs/cdm_top_routed.png" width="480" alt="cdm_top after detailed routing">
 
 The design is not signed off. Both levels are routed to GDS, and the RTL is frozen at commit
-5169020. Each level's whole sign-off run gives SIGNOFF OPEN: every check passes but the mutant
-score, and at the top the level check that waits on the partition's run. The project's own flat
+5169020. Each level's whole sign-off run gives SIGNOFF OPEN, with every check passed but the
+mutant score, and at the top also the level check that waits on the partition's run. The project's own flat
 timing, scan shift and IR sum checks pass. Every miss stands in `signoff/pending` and in the
 table below.
 
