@@ -7,14 +7,14 @@ west edge and APB from the navigation processor on its south edge, and it sends 
 records and an interrupt to the processor on its east edge. Its ports and registers are
 given in the Interface, and its floorplan and budgets in the specification.
 
-The design is not signed off. The section Not yet done below lists what is missing.
+The design is not signed off. The section Open items below lists what is missing.
 
 Hand-off views
 --------------
 
-The views are to be built by ``make views`` from a clean checkout, into ``build/views/cdm_top/``
-and ``build/views/cdm_voter/``. The partition's views are needed only to rebuild or time
-the top by level.
+``make handoff`` collects the views into ``build/handoff/cdm_top/`` and
+``build/handoff/cdm_voter/`` once ``make signoff`` has built both levels and run their sign-off.
+The partition's views are needed only to rebuild or time the top by level.
 
 .. list-table::
    :header-rows: 1
@@ -36,12 +36,12 @@ the top by level.
      - one
    * - SPEF
      - extracted parasitics
-     - maximum RC with slow, minimum RC with fast
+     - one for each Liberty corner, from the kit's nominal extraction rules
    * - SDC
      - constraints
      - ``func`` and ``shift``
    * - IR maps
-     - static drop under the power virus
+     - voltage at every supply pin and wire under the power virus, as CSV
      - one for each rail and level
 
 The block uses every metal layer up to TopMetal2, so the chip routes nothing over it.
@@ -195,19 +195,11 @@ During operation firmware writes new offsets into the idle bank and switches
 ``CTRL.BANK``, which acts from the next frame start. An ``rst_apb_n`` alone leaves the pixel
 domain running, with its tables and settings kept.
 
-Not yet done
-------------
+Open items
+----------
 
-The design is not signed off, and none of these has been done:
-
-* routing of either level, and so sign-off timing, DRC, LVS and antenna checks,
-* the IR-drop runs of both levels under the power virus,
-* the memory BIST simulation of the final netlist,
-* the hand-off views, whose Makefile target is not yet written,
-* the matcher's worst-case cycle count, and with it the narrowest frame width for a full
-  list,
-* scan test patterns, since only the chains are delivered.
-
-Until these runs exist, the figures in the specification are estimates. Each open item
-stands in ``signoff/pending`` with its latest figure, and the README's table of targets
-gives the measured state.
+Both levels pass every check of their sign-off runs but the mutant scores of their testbenches,
+so the design is not signed off. Scan test patterns are not delivered, only the chains. The
+matcher's catalog match rate and the capacity of its triangle index are open findings of the
+design review (L1 and L2). Each open item stands in ``signoff/pending`` with its figure, and
+the README's table of targets gives the measured state.
