@@ -601,9 +601,9 @@ macros.
 Size
 ----
 
-The plan sized the partition at 16,000 cells and the top's own logic at 14,000. The first
-synthesis of the full RTL, with every register kept, gives the counts below, which replace
-those estimates. The partition came out smaller because its pipeline holds fewer registers
+The plan sized the partition at 16,000 cells and the top's own logic at 14,000. Synthesis of
+the frozen RTL, with every register kept, gives the counts below, which replace those
+estimates. The partition came out smaller because its pipeline holds fewer registers
 than the estimate assumed. The top came out larger because the merger holds one row of kept
 hits and the matcher's neighbor search and arithmetic are wider than planned.
 
@@ -618,19 +618,19 @@ hits and the matcher's neighbor search and arithmetic are wider than planned.
      - Votes per cycle
    * - ``cdm_voter``
      - 16,000
-     - 8,857
+     - 8,810
      - 3,622
      - 2
      - 2
    * - ``cdm_top``, own logic
      - 14,000
-     - 26,968
+     - 25,879
      - 5,645
      -
      -
    * - all, with four partitions
      - 78,000
-     - 62,396
+     - 61,119
      - 20,133
      - 8
      - 8
