@@ -178,3 +178,13 @@ cells and the macros, with the utilization of the core.
      - 0
      - 614,704 um2 of cells, 71.7%
      - cbfa854; SIGNOFF OPEN, mutants (25 of 30) and levels; flat skew 0.585 ns
+   * - make_signoff_01_clean_checkout
+     - both
+     - sign-off, whole, both levels
+     - +1.224 ns, +0.119 ns
+     - 0
+     - +0.056 ns, +0.014 ns
+     - 0
+     - 0
+     - as runs 07
+     - 42b56e3; make signoff from a clean clone, SIGNOFF OPEN at both levels, figures equal to runs 07

@@ -19,6 +19,8 @@ table below.
 Figures from the sign-off command name its run record under `runs/`; `runs/runs.rst` lists every
 run. The partition's run `cdm_voter_07_sram_clock_lead` was made at commit 0554d15 and the top's
 run `cdm_top_07_views_with_wires` at cbfa854, with the project's own checks on the same databases.
+`make signoff` from a clean checkout of 42b56e3 reproduced every figure of both runs
+(`make_signoff_01_clean_checkout`).
 
 | Target | Limit | Measured | Commit, run |
 | --- | --- | --- | --- |
