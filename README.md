@@ -10,9 +10,9 @@ top level `cdm_top` with four instances of the hardened partition `cdm_voter`.
 
 The design is not signed off. Both levels are routed to GDS, and the RTL is frozen at commit
 5169020. Each level's whole sign-off run gives SIGNOFF OPEN, with every check passed but the
-mutant score, and at the top also the level check that waits on the partition's run. The project's own flat
-timing, scan shift and IR sum checks pass. Every miss stands in `signoff/pending` and in the
-table below.
+mutant score, and at the top also the level check that waits on the partition's run. The
+project's own flat timing, scan shift and IR sum checks pass. Every miss stands in
+`signoff/pending` and in the table below.
 
 ## Targets and results
 
@@ -63,7 +63,7 @@ run `cdm_top_07_views_with_wires` at cbfa854, with the project's own checks on t
 - The top's setup and hold margins at sign-off are thin (+0.119 ns and +0.014 ns), and its own IR
   drop sits at the limit of its 0.7% share.
 - The locked planned sizes (32,000 and 28,000 cells) are twice the estimates of the
-  Requirements; this is listed in `signoff/pending`.
+  Requirements, which `signoff/pending` lists.
 
 ## Layout of the repository
 
