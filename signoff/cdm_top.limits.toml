@@ -67,3 +67,8 @@ load_ff = 20
 [[goal]]
 figure = "bench_votes_per_cycle"
 min = 8.0
+
+# outline of the 2x2 partition group, 30 um channels, margins and west strip at 1.4:1
+[[goal]]
+figure = "die_area_um2"
+max = 8740000

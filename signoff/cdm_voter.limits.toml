@@ -20,3 +20,9 @@ name = "clk_pix"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
+
+# outline at 52% utilization and 1.5:1, from the frozen RTL
+[[goal]]
+figure = "die_area_um2"
+min = 1180000
+max = 1300000

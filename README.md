@@ -47,8 +47,8 @@ run `cdm_top_07_views_with_wires` at cbfa854, with the project's own checks on t
 | Retire pass | <= 128 cycles | 77 to 82 cycles | 0554d15, `cdm_voter_07_sram_clock_lead` (partition bench) |
 | Matcher, full list of 256 | | 16,869 cycles measured, 16,922 worst case | cbfa854, `cdm_top_07_views_with_wires` (bench `+test=list_match`) |
 | Catalog match rate | | 18 to 37% over three seeds (open findings L1 and L2) | b80abf7, top bench `+test=catalog` |
-| Cells at synthesis, `cdm_voter` | 16,000 planned | 8,810 | 0554d15, `cdm_voter_07_sram_clock_lead` |
-| Cells at synthesis, `cdm_top` own logic | 14,000 planned | 25,879 | cbfa854, `cdm_top_07_views_with_wires` |
+| Cells at synthesis, `cdm_voter` | 16,000 estimated | 8,810 | 0554d15, `cdm_voter_07_sram_clock_lead` |
+| Cells at synthesis, `cdm_top` own logic | 14,000 estimated | 25,879 | cbfa854, `cdm_top_07_views_with_wires` |
 
 ## Open items
 
@@ -62,8 +62,6 @@ run `cdm_top_07_views_with_wires` at cbfa854, with the project's own checks on t
   so the matcher is unchanged in the frozen RTL.
 - The top's setup and hold margins at sign-off are thin (+0.119 ns and +0.014 ns), and its own IR
   drop sits at the limit of its 0.7% share.
-- The locked planned sizes (32,000 and 28,000 cells) are twice the estimates of the
-  Requirements, which `signoff/pending` lists.
 
 ## Layout of the repository
 
