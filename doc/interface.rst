@@ -587,6 +587,24 @@ its own clock. ``scan_mode`` bypasses the synchronizers.
 After ``rst_pix_n`` the sweep clears all 16 SRAMs, and frames are ignored until it ends
 and ``CTRL.ENABLE`` is set. An all-zero catalog entry is empty.
 
+From the assertion of a reset on, before any clock edge, every output of its domain holds
+its reset value. For ``rst_pix_n`` these are ``match_valid``, ``match_data`` and
+``match_irq``, all 0, and at each partition every output is 0 but ``sts_busy``, which is 1.
+For ``rst_apb_n`` they are ``apb_prdata``, ``apb_pready`` and ``apb_pslverr``, all 0.
+
+A reset may be asserted and released while its clock is stopped. This is the normal case
+for ``rst_pix_n`` at power-up, since ``clk_pix`` comes from the camera. The minimum length
+then holds in time: at least 140 ns for ``rst_pix_n`` and 80 ns for ``rst_apb_n``. While
+the clock runs, the length in cycles must be met as well. The top's pixel domain leaves
+reset at the second rising edge of ``clk_pix`` after both the release and the start of the
+clock, and the partitions at the fourth. From then on every port behaves exactly as after
+a reset with the clock running. Until the pixel domain has left reset, APB transfers end
+with PSLVERR.
+
+With ``scan_mode`` high and ``scan_en`` low the synchronizers are bypassed: each domain
+enters and leaves reset with its pin, with no clock edge needed, and a release takes
+effect at the next rising edge.
+
 Memory BIST
 -----------
 

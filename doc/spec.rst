@@ -506,6 +506,14 @@ slave always samples it and ends a waiting transfer. An APB reset of four ``clk_
 (80 ns) spans more than three ``clk_pix`` cycles, so the pixel side always sees the request
 fall.
 
+Either reset may also come while its clock is stopped, as ``rst_pix_n`` does at power-up
+before the camera starts ``clk_pix``. Every register that a reset must clear therefore has
+an asynchronous reset, and no state that a port can show depends on the clock running
+during the reset. The minimum lengths are then set in time, 140 ns for ``rst_pix_n`` and
+80 ns for ``rst_apb_n``, so that the other domain still samples each reset. The pixel
+domain leaves reset two ``clk_pix`` edges after the clock starts, and the partitions two
+edges later.
+
 Scan
 ----
 
