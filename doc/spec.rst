@@ -602,9 +602,13 @@ measured power. It is shared as follows.
      - 2.0% (24 mV)
 
 A partition's own IR run is fed only where the top's TopMetal2 straps cross its pins, so
-the drop along its pins is counted in its share. Inside the partition the drop gathers at
-the accumulators' read-modify-write logic, among the clock buffers that cluster at the
-macros.
+the drop along its pins is counted in its share. In run ``cdm_voter_07_sram_clock_lead`` the
+partition's worst drop is 0.40 mV, on VSS at the north edge near x = 350 um. The root buffer
+of the SRAM clock branch, the first clock buffers and the pixel inputs' port registers sit
+there, beyond the last row of VSS feed points, which lies 53 um inside the edge. The bands in
+front of the accumulators' pins come next, with 0.37 mV before bin 0's pins (y = 242 um)
+and 0.34 mV before bin 1's (y = 665 um), where the read-modify-write logic is placed. The
+drop stays under a twentieth of the partition's share everywhere.
 
 Size
 ----
