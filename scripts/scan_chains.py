@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
 import argparse
+import collections
+import json
 import os
 import re
 import sys
@@ -141,13 +143,24 @@ def braced(text, start):
     return len(text)
 
 
+class Library:
+    """Buffers and inverters as passing {cell: (input, output, inverting)}, scan flops as scan {cell: (data pin,
+    {output: inverting})}, clock gates and flop clocks as clocks {cell: (clock pin, output or None, inverting)}."""
+
+    def __init__(self):
+        self.passing = {}
+        self.scan = {}
+        self.clocks = {}
+        self.outputs = {}
+
+
 def parse_liberty(path):
-    """Buffers and inverters as {cell: (input, output, inverting)}, scan flops as {cell: (data pin, {output: inverting})}."""
     text = open(path).read()
-    passing, scan = {}, {}
+    library = Library()
     for cell in re.finditer(r"\bcell\s*\(\s*\"?(\w+)\"?\s*\)\s*\{", text):
+        name = cell.group(1)
         body = text[cell.end() - 1:braced(text, cell.end() - 1)]
-        directions, functions = {}, {}
+        directions, functions, flags = {}, {}, {}
         for pin in re.finditer(r"\bpin\s*\(\s*\"?(\w+)\"?\s*\)\s*\{", body):
             pin_body = body[pin.end() - 1:braced(body, pin.end() - 1)]
             direction = re.search(r"\bdirection\s*:\s*\"?(\w+)", pin_body)
@@ -155,29 +168,46 @@ def parse_liberty(path):
             directions[pin.group(1)] = direction.group(1) if direction else ""
             if function:
                 functions[pin.group(1)] = function.group(1).replace(" ", "")
-        inputs = [name for name, direction in directions.items() if direction == "input"]
-        outputs = [name for name, direction in directions.items() if direction == "output"]
-        if re.search(r"\bff\s*\(", body) and "SCD" in inputs and "SCE" in inputs:
-            scan[cell.group(1)] = ("SCD", {name: functions.get(name) == "IQN" for name in outputs if name in functions})
+            flags.setdefault(pin.group(1), set()).update(
+                re.findall(r"\b(clock|clock_gate_clock_pin|clock_gate_out_pin)\s*:\s*true", pin_body))
+        inputs = [pin for pin, direction in directions.items() if direction == "input"]
+        outputs = [pin for pin, direction in directions.items() if direction == "output"]
+        library.outputs[name] = outputs
+        flop = re.search(r"\bff\s*\(", body)
+        if flop:
+            clocked_on = re.search(r"\bclocked_on\s*:\s*\"([^\"]*)\"", body)
+            edge = clocked_on.group(1).replace(" ", "") if clocked_on else ""
+            clock_pins = [pin for pin in inputs if "clock" in flags[pin]]
+            if clock_pins:
+                library.clocks[name] = (clock_pins[0], None, edge.startswith("!") or edge.endswith("'"))
+        gate_in = [pin for pin in inputs if "clock_gate_clock_pin" in flags[pin]]
+        gate_out = [pin for pin in outputs if "clock_gate_out_pin" in flags[pin]]
+        if gate_in and gate_out:
+            library.clocks[name] = (gate_in[0], gate_out[0], False)
+        if flop and "SCD" in inputs and "SCE" in inputs:
+            library.scan[name] = ("SCD", {pin: functions.get(pin) == "IQN" for pin in outputs if pin in functions})
         elif len(inputs) == 1 and len(outputs) == 1 and outputs[0] in functions:
             function = functions[outputs[0]].replace("(", "").replace(")", "")
             if function == inputs[0]:
-                passing[cell.group(1)] = (inputs[0], outputs[0], False)
+                library.passing[name] = (inputs[0], outputs[0], False)
             elif function in (f"!{inputs[0]}", f"{inputs[0]}'"):
-                passing[cell.group(1)] = (inputs[0], outputs[0], True)
-    return passing, scan
+                library.passing[name] = (inputs[0], outputs[0], True)
+    return library
 
 
 class Tracer:
-    def __init__(self, modules, passing, scan, scan_in, scan_out):
+    def __init__(self, modules, library, scan_in, scan_out):
         self.modules = modules
         self.scan_in = scan_in
         self.scan_out = scan_out
-        self.passing = passing
-        self.scan = scan
+        self.library = library
+        self.passing = library.passing
+        self.scan = library.scan
         self.views = {}
         self.totals = {}
         self.traced = {}
+        self.drivers = {}
+        self.sources = {}
 
     def view(self, name):
         """Loads of each net, and the nets of each instance, with assigned nets joined."""
@@ -219,9 +249,89 @@ class Tracer:
             self.totals[name] = count
         return self.totals[name]
 
-    def pin_bit(self, module, pins, pin, index):
-        bits = pins.get(pin, [])
+    def outer_net(self, name, instance, inner_bit):
+        """The net of module name on a port bit of one of its instances, or None."""
+        master, pins = self.view(name)[3][instance]
+        port, _, index = inner_bit.partition("[")
+        index = int(index.rstrip("]")) if index else 0
+        bits = pins.get(port, [])
+        index -= min(self.modules[master].ranges.get(port, (0, 0)))
         return bits[len(bits) - 1 - index] if 0 <= index < len(bits) else None
+
+    def driver_map(self, name):
+        """The driving instance pin or input port bit of each net, with assigned nets joined."""
+        if name not in self.drivers:
+            find, _, _, nets = self.view(name)
+            module = self.modules[name]
+            drivers = {}
+            for instance, (master, pins) in nets.items():
+                if master in self.modules:
+                    outputs = [port for port in self.modules[master].ports if self.modules[master].direction[port] == "output"]
+                else:
+                    outputs = self.library.outputs.get(master, [])
+                for pin in outputs:
+                    for bit in pins.get(pin, []):
+                        drivers[find(bit)] = (instance, pin)
+            for port in module.ports:
+                if module.direction[port] == "input":
+                    for bit in module.bits(port):
+                        drivers[find(bit)] = (None, bit)
+            self.drivers[name] = drivers
+        return self.drivers[name]
+
+    def clock_source(self, name, net):
+        """(input port bit or None, instance pin where the clock starts, inverted) for a clock net of module name."""
+        find, _, _, nets = self.view(name)
+        key = (name, find(net))
+        if key in self.sources:
+            return self.sources[key]
+        drivers = self.driver_map(name)
+        net, inverted, seen = find(net), False, set()
+        while net not in seen:
+            seen.add(net)
+            if net not in drivers:
+                result = (None, f"{net} (undriven)", inverted)
+                break
+            instance, pin = drivers[net]
+            if instance is None:
+                result = (pin, None, inverted)
+                break
+            master, pins = nets[instance]
+            if master in self.passing and pin == self.passing[master][1]:
+                inverted ^= self.passing[master][2]
+                bits = pins.get(self.passing[master][0], [])
+            elif master in self.library.clocks and pin == self.library.clocks[master][1]:
+                bits = pins.get(self.library.clocks[master][0], [])
+            else:
+                bits = []
+            if not bits:
+                result = (None, f"{instance}/{pin}", inverted)
+                break
+            net = find(bits[0])
+        else:
+            result = (None, f"a loop at {net}", inverted)
+        self.sources[key] = result
+        return result
+
+    def flop_clock(self, top, path):
+        """(clock port of the top or where the clock starts, falling edge) of the flop at an instance path."""
+        names = [top]
+        for instance in path[:-1]:
+            names.append(self.view(names[-1])[3][instance][0])
+        master, pins = self.view(names[-1])[3][path[-1]]
+        clock_pin, _, falling = self.library.clocks[master]
+        net = (pins.get(clock_pin) or [None])[0]
+        for depth in range(len(path) - 1, -1, -1):
+            if net is None:
+                return "/".join(path[:depth + 1]) + " (clock open)", falling
+            port, start, inverted = self.clock_source(names[depth], net)
+            falling ^= inverted
+            if port is None:
+                return "/".join(path[:depth] + (start,)), falling
+            if depth == 0:
+                return port, falling
+            net = self.outer_net(names[depth - 1], path[depth - 1], port)
+        return None, falling
 
     def next_links(self, name, net, inverted):
         """What the chain meets next from a net, through buffers and inverters: scan flops, partitions and ports."""
@@ -248,17 +358,18 @@ class Tracer:
         return found
 
     def trace(self, name, port_bit):
-        """(flops, output port bit, inverted) of the chain that enters module name at port_bit."""
+        """(flops as (instance path, cell, inverted), output port bit, inverted) of the chain that enters module
+        name at port_bit."""
         key = (name, port_bit)
         if key in self.traced:
             return self.traced[key]
         find, loads, outputs, nets = self.view(name)
-        net, inverted, flops, visited = port_bit, False, 0, set()
+        net, inverted, flops, visited = port_bit, False, [], set()
         last = f"{name}/{port_bit}"
         while True:
             links = self.next_links(name, net, inverted)
             if not links:
-                raise ValueError(f"the chain ends after {last} in {name}, {flops} flops from {port_bit}")
+                raise ValueError(f"the chain ends after {last} in {name}, {len(flops)} flops from {port_bit}")
             if len(links) > 1:
                 shown = ", ".join(str(link[1]) for link in links[:4])
                 raise ValueError(f"the chain forks after {last} in {name}: {shown}")
@@ -270,9 +381,9 @@ class Tracer:
                 if target in visited:
                     raise ValueError(f"the chain loops at {target} in {name}")
                 visited.add(target)
-                flops += 1
-                last = target
                 master, pins = nets[target]
+                flops.append(((target,), master, inverted))
+                last = target
                 sources = [(bits[0], inverted ^ inverting) for pin, inverting in self.scan[master][1].items()
                            if (bits := pins.get(pin))]
                 if not sources:
@@ -288,12 +399,9 @@ class Tracer:
             master, pins = nets[instance]
             inner_port = self.modules[master].bits(pin)[len(self.modules[master].bits(pin)) - 1 - index]
             inner_flops, inner_exit, inner_inverted = self.trace(master, inner_port)
-            flops += inner_flops
+            flops += [((instance,) + path, cell, inverted ^ flop_inverted) for path, cell, flop_inverted in inner_flops]
             inverted ^= inner_inverted
-            exit_name, _, exit_index = inner_exit.partition("[")
-            exit_index = int(exit_index.rstrip("]")) if exit_index else 0
-            low = min(self.modules[master].ranges.get(exit_name, (0, 0)))
-            net = self.pin_bit(self.modules[name], pins, exit_name, exit_index - low)
+            net = self.outer_net(name, instance, inner_exit)
             if net is None:
                 raise ValueError(f"{instance}/{inner_exit} in {name} is not connected")
             last = f"{instance}/{inner_exit}"
@@ -301,24 +409,85 @@ class Tracer:
         return result
 
 
+def test_setup(sdc, design, scan_enable):
+    """Ports held in test mode, the scan enable in shift and capture, and the shift clocks' periods."""
+    text = open(sdc).read()
+    held = {}
+    for value, ports in re.findall(r"^\s*set_case_analysis\s+(\S+)\s+\[get_ports\s+\{?([^]}]*)\}?\]", text, re.MULTILINE):
+        for port in ports.split():
+            held[port] = int(value)
+    clocks = {}
+    for period, port in re.findall(r"^\s*create_clock\s.*-period\s+(\S+)\s+\[get_ports\s+\{?(\S+?)\}?\]", text, re.MULTILINE):
+        clocks[port] = float(period)
+
+    # resets stay released, since test mode takes them straight from their pins
+    description = json.load(open(design))
+    for reset in [description.get("reset")] + (description.get("more_resets") or []):
+        if not reset:
+            continue
+        released = int(reset["active"] == "low")
+        if held.setdefault(reset["port"], released) != released:
+            raise ValueError(f"{sdc} holds the reset {reset['port']} active while shifting")
+    if scan_enable not in held:
+        raise ValueError(f"{sdc} sets no value on {scan_enable}")
+    shift = held.pop(scan_enable)
+    return held, {"port": scan_enable, "shift": shift, "capture": 1 - shift}, clocks
+
+
+def describe(tracer, top, chains, sdc, design, scan_enable):
+    """The chains with their clocks and ordered flops, and the test-mode set-up, or the failures that prevent it."""
+    held, enable, clocks = test_setup(sdc, design, scan_enable)
+    failures = []
+    described = []
+    for chain, scan_in, scan_out, flops, inverted in chains:
+        edges = collections.Counter(tracer.flop_clock(top.name, path) for path, _, _ in flops)
+        if len(edges) > 1:
+            shown = ", ".join(f"{clock} {'falling' if falling else 'rising'} ({count})" for (clock, falling), count in edges.items())
+            failures.append(f"chain {chain} shifts on more than one clock: {shown}")
+            continue
+        (clock, falling), = edges
+        if clock not in clocks:
+            failures.append(f"chain {chain} is clocked from {clock}, which is no clock of {sdc}")
+            continue
+        described.append({
+            "chain": chain, "scan_in": scan_in, "scan_out": scan_out, "clock": clock,
+            "edge": "falling" if falling else "rising", "length": len(flops), "inverting": inverted,
+            "flops": [{"position": position, "instance": "/".join(path), "cell": cell, "inverted": flop_inverted}
+                      for position, (path, cell, flop_inverted) in enumerate(flops, 1)]})
+    setup = {
+        "held": held,
+        "scan_enable": enable,
+        "shift_clocks": [{"port": port, "period_ns": period, "frequency_mhz": round(1e3 / period, 3)}
+                         for port, period in clocks.items()]}
+    return {"design": top.name, "test_mode": setup, "flop_order": "position 1 follows scan_in", "chains": described}, failures
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--top", required=True)
-    parser.add_argument("--plusargs", required=True)
+    parser.add_argument("--plusargs", help="chain lengths for the shift bench")
     parser.add_argument("--scan-in", default="scan_in")
     parser.add_argument("--scan-out", default="scan_out")
+    parser.add_argument("--description", help="JSON file of the chains and the test-mode set-up for test")
+    parser.add_argument("--shift-sdc", help="constraints of the shift mode, for the description")
+    parser.add_argument("--design", help="design description with the resets, for the description")
+    parser.add_argument("--scan-enable", default="scan_en")
     parser.add_argument("netlists", nargs="+")
     arguments = parser.parse_args()
+    if not arguments.plusargs and not arguments.description:
+        parser.error("give --plusargs, --description or both")
+    if arguments.description and not (arguments.shift_sdc and arguments.design):
+        parser.error("--description needs --shift-sdc and --design")
 
     modules = {}
-    for path in arguments.netlists + [arguments.liberty]:
+    for path in arguments.netlists + [arguments.liberty] + [path for path in (arguments.shift_sdc, arguments.design) if path]:
         if not os.path.isfile(path):
             print(f"FAIL: missing input {path}")
             return 1
     for path in arguments.netlists:
         parse_netlist(open(path).read(), modules)
-    passing, scan = parse_liberty(arguments.liberty)
+    library = parse_liberty(arguments.liberty)
     if arguments.top not in modules:
         print(f"FAIL: no module {arguments.top} in {' '.join(arguments.netlists)}")
         return 1
@@ -329,7 +498,7 @@ def main():
             return 1
 
     # each chain from its input to the output of the same index
-    tracer = Tracer(modules, passing, scan, arguments.scan_in, arguments.scan_out)
+    tracer = Tracer(modules, library, arguments.scan_in, arguments.scan_out)
     inputs = top.bits(arguments.scan_in)
     failures = 0
     lengths = []
@@ -344,24 +513,57 @@ def main():
             print(f"FAIL: chain {chain} enters at {port} and leaves at {exit_port}")
             failures += 1
             continue
-        if flops == 0:
+        if not flops:
             print(f"FAIL: chain {chain} holds no flop")
             failures += 1
             continue
-        print(f"chain {chain}: {flops} flops{', inverting' if inverted else ''}")
-        lengths.append((chain, flops, inverted))
+        print(f"chain {chain}: {len(flops)} flops{', inverting' if inverted else ''}")
+        lengths.append((chain, port, exit_port, flops, inverted))
 
     # every scan flop on some chain, each once
     total = tracer.total(top.name)
-    on_chains = sum(flops for _, flops, _ in lengths)
+    on_chains = sum(len(flops) for _, _, _, flops, _ in lengths)
     if not failures and on_chains != total:
         print(f"FAIL: {total} scan flops in {top.name}, {on_chains} of them on the chains")
         failures += 1
     print(f"{total} scan flops, {on_chains} traced on {len(lengths)} of {len(inputs)} chains")
 
-    with open(arguments.plusargs, "w") as stream:
-        for chain, flops, inverted in lengths:
-            stream.write(f"+chain_length_{chain}={flops}\n+chain_inverted_{chain}={int(inverted)}\n")
+    # one clock domain a chain, and no chain that ends on a synchronizer's first stage, which the wrappers
+    # cdm_sync and cdm_reset_sync name stage1
+    for chain, _, _, flops, _ in lengths:
+        clocks = collections.Counter(tracer.flop_clock(top.name, path)[0] for path, _, _ in flops)
+        if len(clocks) > 1:
+            shown = ", ".join(f"{count} on {clock}" for clock, count in clocks.most_common())
+            print(f"FAIL: chain {chain} has flops in more than one clock domain: {shown}")
+            failures += 1
+        last = "/".join(flops[-1][0])
+        if re.search(r"(^|[./])stage1(\$|$)", last):
+            print(f"FAIL: chain {chain} ends on the first stage of a synchronizer, {last}")
+            failures += 1
+
+    if arguments.plusargs:
+        with open(arguments.plusargs, "w") as stream:
+            for chain, _, _, flops, inverted in lengths:
+                stream.write(f"+chain_length_{chain}={len(flops)}\n+chain_inverted_{chain}={int(inverted)}\n")
+
+    # the description for test, written only for whole chains
+    if arguments.description and not failures:
+        try:
+            description, problems = describe(tracer, top, lengths, arguments.shift_sdc, arguments.design,
+                                             arguments.scan_enable)
+        except (ValueError, KeyError) as error:
+            problems = [str(error)]
+        for problem in problems:
+            print(f"FAIL: {problem}")
+        failures += len(problems)
+        if not problems:
+            description["netlists"] = [os.path.basename(path) for path in arguments.netlists]
+            with open(arguments.description, "w") as stream:
+                json.dump(description, stream, indent=1)
+                stream.write("\n")
+            for chain in description["chains"]:
+                print(f"chain {chain['chain']}: {chain['scan_in']} to {chain['scan_out']} on {chain['clock']}"
+                      f" ({chain['edge']} edge)")
     print("SCAN TRACE FAIL" if failures else "SCAN TRACE PASS")
     return 1 if failures else 0
 
