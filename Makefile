@@ -76,36 +76,8 @@ signoff:
 	$(MAKE) top-signoff
 	$(MAKE) checks
 
-# hand-off views of both levels, from each level's final results
-# The parasitics of each corner come from the extraction in that corner's views session. The kit's
-# extraction rules have a single corner, so the three files carry nearly the same values. The IR maps
-# are the voltages at every supply pin and wire from the level's sign-off run under the power virus.
-HANDOFF := $(BUILD)/handoff
-handoff_views = $(1).lef $(foreach corner,slow typ fast,$(1)_$(corner).lib $(1)_$(corner).spef)
-handoff_maps = $(foreach rail,VDD VSS,ir/$(rail).voltage.csv)
-handoff_files = $(addprefix $(HANDOFF)/$(1)/,$(1).gds $(1).v $(1).func.sdc $(1).shift.sdc $(call handoff_views,$(1)) \
-	$(handoff_maps))
-copy_file = mkdir -p $(@D) && cp $< $@
-
-# $(call handoff_level,LEVEL,FINAL,VIEWS)
-define handoff_level
-$(HANDOFF)/$(1)/$(1).gds: $(2)/final.gds
-	$$(copy_file)
-$(HANDOFF)/$(1)/$(1).v: $(2)/final.v
-	$$(copy_file)
-$(addprefix $(HANDOFF)/$(1)/,$(1).func.sdc $(1).shift.sdc): $(HANDOFF)/$(1)/%: constraints/%
-	$$(copy_file)
-$(addprefix $(HANDOFF)/$(1)/,$(call handoff_views,$(1))): $(HANDOFF)/$(1)/%: $(3)/%
-	$$(copy_file)
-$(addprefix $(HANDOFF)/$(1)/,$(handoff_maps)): $(HANDOFF)/$(1)/%: $(SIGNOFF_RUNS)/$(1)/%
-	$$(copy_file)
-endef
-$(eval $(call handoff_level,cdm_voter,$(VOTER_FINAL),$(VOTER_VIEWS)))
-$(eval $(call handoff_level,cdm_top,$(TOP_FINAL),$(TOP_OWN_VIEWS)))
-
-.PHONY: handoff
-handoff: $(call handoff_files,cdm_voter) $(call handoff_files,cdm_top)
-	ls -l $(HANDOFF)/cdm_voter $(HANDOFF)/cdm_top $(HANDOFF)/cdm_voter/ir $(HANDOFF)/cdm_top/ir
+# hand-off views of both levels
+include flow/handoff.mk
 
 clean:
 	rm -rf $(BUILD)/cdm_voter $(BUILD)/handoff $(BUILD)/sums $(BUILD)/xcheck

@@ -34,9 +34,12 @@ def main():
     parser.add_argument("--rail", action="append", required=True, help="NET=VOLTS, the nominal voltage of a rail")
     parser.add_argument("--scale", type=float, default=1.25, help="factor on the measured power")
     parser.add_argument("--limit-mv", type=float, required=True)
+    parser.add_argument("--table", help="CSV file of the sums, written when every rail and instance was read")
     arguments = parser.parse_args()
 
     failures = 0
+    unread = 0
+    rows = []
     try:
         instances = partition_instances(arguments.top_netlist, arguments.partition)
     except OSError as error:
@@ -55,6 +58,7 @@ def main():
         except (OSError, KeyError, ValueError) as error:
             print(f"FAIL: {net}: {error}")
             failures += 1
+            unread += 1
             continue
         inner_drop, inner_x, inner_y = max(inside.values())
         inner_at = next(name for name, value in inside.items() if value[0] == inner_drop)
@@ -64,6 +68,7 @@ def main():
             if instance not in top:
                 print(f"FAIL: {net}: the top's analysis has no node on {instance}")
                 failures += 1
+                unread += 1
                 continue
             outer_drop, outer_x, outer_y = top[instance]
             measured = 1e3 * (outer_drop + inner_drop)
@@ -74,6 +79,17 @@ def main():
                   f" + {1e3 * inner_drop:.2f} mV inside at {inner_at} ({inner_x}, {inner_y})"
                   f" = {measured:.2f} mV at the measured power, {scaled:.2f} mV at {arguments.scale:g} times it"
                   f" (limit {arguments.limit_mv:g} mV)")
+            rows.append([instance, net, f"{1e3 * outer_drop:.3f}", outer_x, outer_y, f"{1e3 * inner_drop:.3f}", inner_at,
+                         inner_x, inner_y, f"{measured:.3f}", f"{scaled:.3f}", f"{arguments.limit_mv:g}",
+                         "pass" if ok else "FAIL"])
+
+    if arguments.table and not unread:
+        with open(arguments.table, "w", newline="") as stream:
+            table = csv.writer(stream)
+            table.writerow(["instance", "rail", "top_drop_mv", "top_x_um", "top_y_um", "partition_drop_mv",
+                            "partition_worst_at", "partition_x_um", "partition_y_um", "sum_mv",
+                            f"sum_at_{arguments.scale:g}_times_mv", "limit_mv", "verdict"])
+            table.writerows(rows)
 
     print("IR SUM FAIL" if failures else "IR SUM PASS")
     return 1 if failures else 0
