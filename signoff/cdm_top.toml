@@ -93,3 +93,47 @@ hold = { scan_en = 0 }
 ports = ["scan_in[8]", "scan_in[9]", "scan_in[10]", "scan_out[8]", "scan_out[9]", "scan_out[10]"]
 stage = "layout"
 reason = "the top's flops become scan flops after the floorplan, and chains 8 to 10 are stitched through them after global placement"
+
+# faults for the project's own checks
+# The top's own run empties build/signoff/cdm_top, so these read the flows' results or small cases and
+# damage them in the copy before the check runs.
+[[fault]]
+name = "scan_enable_lost"
+build = "python3 tests/cases/scan/tie_scan_enable.py build/cdm_top/final.v"
+command = "make check-top-scan THREADS=1"
+says = "SCAN FAIL"
+needs = ["build/cdm_top/final.v", "build/cdm_voter/final.v"]
+
+[[fault]]
+name = "chain_across_clocks"
+build = "python3 tests/cases/scan/cross_clock_domains.py build/cdm_top/final.v"
+command = "make check-top-scan THREADS=1"
+says = "in more than one clock domain"
+needs = ["build/cdm_top/final.v", "build/cdm_voter/final.v"]
+
+[[fault]]
+name = "chain_ends_on_synchronizer"
+build = "python3 tests/cases/scan/end_on_synchronizer.py build/cdm_top/final.v"
+command = "make check-top-scan THREADS=1"
+says = "ends on the first stage of a synchronizer"
+needs = ["build/cdm_top/final.v", "build/cdm_voter/final.v"]
+
+[[fault]]
+name = "partition_pin_slowed"
+build = "python3 tests/cases/flat_timing/load_partition_pin.py build/cdm_voter/final.spef"
+command = """make check-flat-timing THREADS=1 FLAT_NETLISTS="build/cdm_top/final.v build/cdm_voter/final.v" \
+  FLAT_TOP_SPEF_slow=build/cdm_top/final.spef FLAT_TOP_SPEF_fast=build/cdm_top/final.spef \
+  FLAT_VOTER_SPEF_slow=build/cdm_voter/final.spef FLAT_VOTER_SPEF_fast=build/cdm_voter/final.spef"""
+says = "FAIL: setup func slow_1p08V_125C"
+needs = ["build/cdm_top/final.v", "build/cdm_voter/final.v", "build/cdm_top/final.spef", "build/cdm_voter/final.spef"]
+
+[[fault]]
+name = "drop_over_limit"
+build = "python3 tests/cases/ir_sum/raise_drop.py tests/cases/ir_sum/top/ir/VSS.voltage.csv u_voter2 0.020"
+command = "make check-ir-sum IR_TOP_RUN=tests/cases/ir_sum/top IR_VOTER_RUN=tests/cases/ir_sum/partition"
+says = "FAIL: u_voter2 VSS"
+
+[[fault]]
+patch = "tests/cases/xcheck/fill_without_reset.patch"
+command = "make top-xcheck"
+says = "XCHECK FAIL"

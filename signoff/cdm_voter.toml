@@ -50,6 +50,23 @@ what = "unread_input"
 names = ["ctl_row[4]", "ctl_row[5]", "ctl_row[6]"]
 reason = "the command row is the center row modulo 128, and the accumulator window holds 16 rows, so the partition reads its low four bits"
 
+# faults for the project's own checks, on the partition's flow results as damaged in the copy
+# The checked database is taken as it stands (make -o), since the copy lacks the databases that make
+# would otherwise remake it from.
+[[fault]]
+name = "accumulator_moved"
+build = "python3 tests/cases/floorplan/move_macro.py build/cdm_voter/stitch.def"
+command = "make -o build/cdm_voter/stitch.odb voter-check-floorplan VOTER_CHECKED=stitch THREADS=1"
+says = "sits in no corner"
+needs = ["build/cdm_voter/stitch.def"]
+
+[[fault]]
+name = "partition_scan_enable_lost"
+build = "python3 tests/cases/scan/tie_scan_enable.py build/cdm_voter/stitch.v"
+command = "make check-voter-scan"
+says = "SCAN FAIL"
+needs = ["build/cdm_voter/stitch.v"]
+
 # Feed points of the partition's supply pins, in its own coordinates. The top's grid reaches each
 # instance's pins only through the vias where its TopMetal2 straps cross them, and these are the
 # crossings that every instance has. Written by 'make voter-ir-sources' from the top's final database.
