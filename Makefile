@@ -38,13 +38,14 @@ include tools/tools.mk
 include flow/voter.mk
 -include flow/top.mk
 -include flow/checks.mk
+include flow/bist_faults.mk
 
 # continuous integration, one target a step, run in order
 # the bench steps run alone on the machine, so their mutant runs take most of its cores
 BENCH_JOBS ?= 12
 TOP_NETLIST ?= $(BUILD)/cdm_top/synth/synth.v
 CI_STEPS := ci-voter-bench ci-top-bench ci-voter-flow ci-voter-equivalence ci-voter-scan ci-voter-early ci-top-early \
-	ci-voter-floorplan ci-top-xcheck
+	ci-voter-floorplan ci-top-xcheck ci-bist-faults
 .PHONY: ci ci-steps $(CI_STEPS)
 ci: $(CI_STEPS)
 ci-steps:
@@ -68,6 +69,8 @@ ci-voter-floorplan:
 	$(MAKE) voter-check-floorplan VOTER_CHECKED=stitch
 ci-top-xcheck:
 	$(MAKE) top-xcheck
+ci-bist-faults:
+	$(MAKE) bist-faults
 
 # every level from the RTL to GDS with its whole sign-off run, then the project's own checks
 .PHONY: signoff

@@ -3,7 +3,7 @@ CHECKS := $(BUILD)/checks
 SIGNOFF_RUNS := $(BUILD)/signoff
 
 .PHONY: checks check-scan check-voter-scan check-top-scan check-flat-timing check-flat-timing-placed check-ir-sum
-checks: check-scan check-flat-timing check-ir-sum
+checks: check-scan check-flat-timing check-ir-sum check-bist-faults
 
 # scan shift through every chain
 # The chains are traced in the netlist for their lengths, then shifted in the simulator with the kit's
