@@ -146,7 +146,9 @@ Power
 
 The block has one supply, VDD at 1.2 V, and ground, VSS. The chip's core grid feeds each
 rail at five taps, three on the north edge and two on the south, which the LEF gives as
-supply pins.
+supply pins. Each tap is a TopMetal2 pin 10 um long and 17 um wide on the outermost strap of
+its rail. The taps were 10 um wide up to run ``cdm_top_07_views_with_wires``, and widened
+with the straps.
 The block's own grid holds its static drop to 1.6% at the measured power-virus power, so
 any drop of the chip's grid ahead of the taps comes on top of that.
 

@@ -574,6 +574,13 @@ feeds each rail at five taps, three on the north edge and two on the south. TopM
 cannot carry the current from those edges to the partitions, which is why the top has its
 own vertical TopMetal1 straps, sized for the current.
 
+Each partition's current reaches its middle along the horizontal TopMetal2 straps, from the
+TopMetal1 straps of the vertical channel, the east edge and the west strip. The top's drop
+is therefore highest at the partitions and in the middle of the west strip, and lowest along
+the north and south strips that hold the taps. The TopMetal2 straps are 17 um wide on a
+50 um pitch for each rail, so they cover 68% of the layer, under its 70% density limit. Each
+tap is a 10 um piece of the outermost strap of its rail, 17 um wide.
+
 IR drop
 ~~~~~~~
 

@@ -39,7 +39,9 @@ define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -spacing $strap_gap \
   -pitch $strap_pitch -offset $strap_offset
-add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -pitch 50.0 -offset 5.0
+# Each partition's current reaches its middle along the TopMetal2 straps, which set the top's drop. At
+# 17 um a rail they cover 68% of the layer, under its 70% density limit.
+add_pdn_stripe -grid core -layer TopMetal2 -width 17.0 -pitch 50.0 -offset 5.0
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
