@@ -137,3 +137,8 @@ says = "FAIL: u_voter2 VSS"
 patch = "tests/cases/xcheck/fill_without_reset.patch"
 command = "make top-xcheck"
 says = "XCHECK FAIL"
+
+[[fault]]
+patch = "tests/cases/bist/compare_never_fires.patch"
+command = "make bist-faults"
+says = "BIST FAULTS FAIL"
