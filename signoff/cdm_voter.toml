@@ -398,24 +398,24 @@ sources.VDD = [
   ["TopMetal1", 1310.000, 886.770],
 ]
 sources.VSS = [
-  ["TopMetal1", 62.600, 11.770],
-  ["TopMetal1", 138.200, 11.770],
-  ["TopMetal1", 213.800, 11.770],
-  ["TopMetal1", 289.400, 11.770],
-  ["TopMetal1", 365.000, 11.770],
-  ["TopMetal1", 440.600, 11.770],
-  ["TopMetal1", 516.200, 11.770],
-  ["TopMetal1", 591.800, 11.770],
-  ["TopMetal1", 667.400, 11.770],
-  ["TopMetal1", 743.000, 11.770],
-  ["TopMetal1", 818.600, 11.770],
-  ["TopMetal1", 894.200, 11.770],
-  ["TopMetal1", 969.800, 11.770],
-  ["TopMetal1", 1045.400, 11.770],
-  ["TopMetal1", 1121.000, 11.770],
-  ["TopMetal1", 1196.600, 11.770],
-  ["TopMetal1", 1272.200, 11.770],
-  ["TopMetal1", 1347.800, 11.770],
+  ["TopMetal1", 743.000, 12.245],
+  ["TopMetal1", 818.600, 12.245],
+  ["TopMetal1", 894.200, 12.245],
+  ["TopMetal1", 969.800, 12.245],
+  ["TopMetal1", 1045.400, 12.245],
+  ["TopMetal1", 1121.000, 12.245],
+  ["TopMetal1", 1196.600, 12.245],
+  ["TopMetal1", 1272.200, 12.245],
+  ["TopMetal1", 1347.800, 12.245],
+  ["TopMetal1", 62.600, 12.450],
+  ["TopMetal1", 138.200, 12.450],
+  ["TopMetal1", 213.800, 12.450],
+  ["TopMetal1", 289.400, 12.450],
+  ["TopMetal1", 365.000, 12.450],
+  ["TopMetal1", 440.600, 12.450],
+  ["TopMetal1", 516.200, 12.450],
+  ["TopMetal1", 591.800, 12.450],
+  ["TopMetal1", 667.400, 12.450],
   ["TopMetal1", 62.600, 61.770],
   ["TopMetal1", 138.200, 61.770],
   ["TopMetal1", 213.800, 61.770],
