@@ -603,7 +603,8 @@ with PSLVERR.
 
 With ``scan_mode`` high and ``scan_en`` low the synchronizers are bypassed: each domain
 enters and leaves reset with its pin, with no clock edge needed, and a release takes
-effect at the next rising edge.
+effect at the next rising edge. ``scan_mode`` may fall from the second rising edge after
+such a release on, and the block then goes on exactly as after a functional reset.
 
 Memory BIST
 -----------
@@ -699,4 +700,4 @@ after the votes of every pixel sent before it. After reset, and after BIST, the 
 runs its own clear sweep with ``sts_busy`` high. A reset clears every pending flag, as a
 frame-start command does. ``bist_done`` is 0 after reset and from ``bist_start`` until
 ``sts_busy`` falls, and ``bist_fail`` is valid from that fall until the next
-``bist_start``.
+``bist_start``. After a reset ``bist_fail`` stays 0 until the next ``bist_start``.
