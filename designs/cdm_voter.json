@@ -39,6 +39,8 @@
     "seconds": 40,
     "plusargs": [
       "+test=reset",
+      "+test=clock_stop",
+      "+test=scan_stop",
       "+test=peaks",
       "+test=merge",
       "+test=random +seed=1",

@@ -14,6 +14,7 @@ module cdm_voter_tb;
   localparam int TABLE_ACK_LIMIT = 1024 + BLANK_CYCLES + 16;
   localparam int BIST_LIMIT = 400000;
   localparam int RESET_CYCLES = 16;
+  localparam real RESET_MIN_NS = 140.0;
   localparam int SYNC_STAGES = 2;
   localparam int MARCH_OPERATIONS = 10;
 
@@ -116,12 +117,16 @@ module cdm_voter_tb;
     .scan_out(scan_out)
   );
 
-  // clock from the period plusarg
+  // clock from the period plusarg, held low from a falling edge on while clock_stopped is set
+  bit clock_stopped = 1'b0;
+
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     forever begin
       #(period_ns / 2.0);
-      clk_pix = ~clk_pix;
+      if (!clock_stopped || clk_pix) begin
+        clk_pix = ~clk_pix;
+      end
     end
   end
 
@@ -148,9 +153,10 @@ module cdm_voter_tb;
   int beat_pairs[$];
   logic [RET_DATA_W-1:0] beat_data[$];
 
-  // vote strobes seen in the current frame
+  // vote strobes seen in the current frame, and whether a pixel came since the last reset
   int votes_seen[NUM_BINS];
   int drops_seen[NUM_BINS];
+  bit pixel_seen = 1'b0;
 
   // command and table handshake tracking
   int busy_deadline = 0;
@@ -164,6 +170,10 @@ module cdm_voter_tb;
   bit pass_measure = 1'b0;
   bit pass_busy_seen = 1'b0;
   longint pass_pixel_cycle = 0;
+
+  // resets with the clock stopped
+  int stopped_resets = 0;
+  int scan_resets = 0;
 
   // bist_done expected from the starts and sts_busy
   int bist_phase = BIST_NONE;
@@ -203,7 +213,13 @@ module cdm_voter_tb;
         fail("control output unknown");
       end
 
-      // vote strobes
+      // vote strobes, none before the first pixel after a reset
+      if (!pixel_seen && (sts_vote != '0 || sts_drop != '0)) begin
+        fail($sformatf("sts_vote %b, sts_drop %b with no pixel since the reset", sts_vote, sts_drop));
+      end
+      if (pix_valid) begin
+        pixel_seen = 1'b1;
+      end
       for (int b = 0; b < NUM_BINS; b++) begin
         if (sts_vote[b] && sts_drop[b]) begin
           fail($sformatf("bin %0d shows a vote and a drop in one cycle", b));
@@ -337,23 +353,85 @@ module cdm_voter_tb;
     end
   endfunction
 
+  // every output at its reset value, which is 0 but for sts_busy
+  function automatic void check_reset_outputs(string when);
+    check(tbl_ack === 1'b0 && tbl_rdata === '0 && ret_valid === 1'b0 && ret_pair === '0 && ret_data === '0
+          && sts_vote === '0 && sts_drop === '0 && sts_busy === 1'b1 && bist_done === 1'b0 && bist_fail === '0,
+          $sformatf("%s: tbl_ack %b, tbl_rdata %h, ret_valid %b, ret_pair %0d, ret_data %h, sts_vote %b, sts_drop %b, sts_busy %b, bist_done %b, bist_fail %b",
+                    when, tbl_ack, tbl_rdata, ret_valid, ret_pair, ret_data, sts_vote, sts_drop, sts_busy, bist_done, bist_fail));
+  endfunction
+
+  // Tracking starts again from the reset values. tbl_rdata keeps its 0 until the next access,
+  // and the sweep empties the table.
+  function automatic void reset_released();
+    clear_tracking();
+    bist_phase = BIST_NONE;
+    pixel_seen = 1'b0;
+    table_last_rdata = '0;
+    table_rdata_held = 1'b1;
+    for (int dir = 0; dir < 64; dir++) begin
+      for (int bank = 0; bank < 2; bank++) begin
+        table_copy[dir][bank] = '0;
+        model.set_table_word(PART, dir, bank, '0);
+      end
+    end
+  endfunction
+
+  // The outputs are checked a quarter period after the assertion, before the next edge. The
+  // first reset of a run has no assertion, since rst_pix_n starts low.
   task automatic apply_reset(int cycles);
+    bit asserted;
+    asserted = rst_pix_n;
     in_reset = 1'b1;
     rst_pix_n <= 1'b0;
     idle_inputs();
+    #(period_ns / 4.0);
+    if (asserted) begin
+      check_reset_outputs("reset asserted, before the next edge");
+    end
     repeat (cycles) cycle();
 
     // released between edges, so that the bypass in scan_mode has no race with the clock
     #(period_ns / 4.0);
+    check_reset_outputs("end of the reset");
     rst_pix_n <= 1'b1;
-    clear_tracking();
-    bist_phase = BIST_NONE;
-    for (int dir = 0; dir < 64; dir++) begin
-      table_copy[dir][0] = '0;
-      table_copy[dir][1] = '0;
-    end
+    reset_released();
     cycle();
     in_reset = 1'b0;
+  endtask
+
+  // clk_pix is held low from its next falling edge until clock_stopped is cleared
+  task automatic stop_clock();
+    clock_stopped = 1'b1;
+    if (clk_pix) begin
+      @(negedge clk_pix);
+    end
+  endtask
+
+  // A reset with clk_pix stopped is asserted a period after the clock stops, held for hold_ns and
+  // released, and the clock starts start_ns later. The partition leaves reset at the second edge
+  // after that, or in scan_mode with the pin, so that the first edge is already a functional one.
+  task automatic stopped_reset(real hold_ns, real start_ns, bit scan);
+    stop_clock();
+    in_reset = 1'b1;
+    idle_inputs();
+    scan_mode <= scan;
+    #(period_ns);
+    rst_pix_n <= 1'b0;
+    #1;
+    check_reset_outputs("reset asserted with the clock stopped");
+    #(hold_ns - 1.0);
+    check_reset_outputs("reset released with the clock stopped");
+    rst_pix_n <= 1'b1;
+    reset_released();
+    #(start_ns);
+    clock_stopped = 1'b0;
+    cycle();
+    in_reset = 1'b0;
+    if (!scan) begin
+      #(period_ns / 4.0);
+      check_reset_outputs("first edge after the clock starts");
+    end
   endtask
 
   // sts_busy rises after a reset or BIST and falls when the clear sweep ends
@@ -380,13 +458,17 @@ module cdm_voter_tb;
 
   // The partition leaves reset through its two-flop synchronizer, which scan_mode bypasses,
   // then sweeps every accumulator word and shows the end at its sts_busy register.
+  task automatic sweep_check(bit bypass, output int length);
+    int expected;
+    wait_busy_pulse(SWEEP_RISE_LIMIT, SWEEP_LIMIT, "clear sweep after reset", length);
+    expected = (bypass ? 0 : SYNC_STAGES) + ACC_WORDS + 1;
+    check(length == expected, $sformatf("sts_busy fell at edge %0d after the reset ended, expected edge %0d", length, expected));
+  endtask
+
   task automatic reset_and_sweep(int cycles);
     int length;
-    int expected;
     apply_reset(cycles);
-    wait_busy_pulse(SWEEP_RISE_LIMIT, SWEEP_LIMIT, "clear sweep after reset", length);
-    expected = (scan_mode ? 0 : SYNC_STAGES) + ACC_WORDS + 1;
-    check(length == expected, $sformatf("sts_busy fell at edge %0d after the reset ended, expected edge %0d", length, expected));
+    sweep_check(scan_mode, length);
     $display("FIGURE sweep_cycles %0d", length);
   endtask
 
@@ -600,6 +682,17 @@ module cdm_voter_tb;
   localparam int STEP_EMPTY_PASS = 17;
   localparam int STEP_PENDING_LINE = 18;
   localparam int STEP_BIST_RESET = 19;
+  localparam int STEP_BUSY_RESET = 20;
+
+  // busy states for a reset with the clock stopped
+  localparam int BUSY_VOTES = 0;
+  localparam int BUSY_PENDING = 1;
+  localparam int BUSY_PASS = 2;
+  localparam int BUSY_CLEAR = 3;
+  localparam int BUSY_TABLE_WRITE = 4;
+  localparam int BUSY_TABLE_READ = 5;
+  localparam int BUSY_BIST = 6;
+  localparam int BUSY_SWEEP = 7;
 
   // table contents
   localparam int TABLE_RANDOM = 0;
@@ -626,6 +719,10 @@ module cdm_voter_tb;
     int row;
     int col;
     int count;
+    bit scan;
+    int scan_edges;
+    real hold_ns;
+    real start_ns;
   } step_t;
 
   step_t steps[$];
@@ -651,6 +748,10 @@ module cdm_voter_tb;
     step.row = 0;
     step.col = 0;
     step.count = 0;
+    step.scan = 1'b0;
+    step.scan_edges = 0;
+    step.hold_ns = RESET_MIN_NS;
+    step.start_ns = 0.0;
     return step;
   endfunction
 
@@ -698,6 +799,22 @@ module cdm_voter_tb;
     step.edge_percent = 40;
     step.count = lines;
     step.col = stop_x;
+    steps.push_back(step);
+  endfunction
+
+  // Every other reset has the minimum length, and the others are up to 3 us longer. A reset in
+  // scan_mode ends it between edges 2 and 8 after the release, when the synchronizer has seen it.
+  function automatic void add_busy_reset(int state, int offset, bit scan);
+    step_t step;
+    step = blank_step(STEP_BUSY_RESET);
+    step.select = state;
+    step.count = offset;
+    step.scan = scan;
+    step.scan_edges = SYNC_STAGES + int'($urandom % 7);
+    if (steps.size() % 2 == 1) begin
+      step.hold_ns = RESET_MIN_NS + real'($urandom % 3000);
+    end
+    step.start_ns = real'(1 + $urandom % 500);
     steps.push_back(step);
   endfunction
 
@@ -1111,6 +1228,87 @@ module cdm_voter_tb;
     end
   endtask
 
+  // Brings the partition into a busy state and runs it on for offset more edges. Votes come from
+  // an edge in every pixel, so that each pipeline stage holds the last vote at one offset.
+  task automatic enter_busy(int state, int offset);
+    step_t frame;
+    int dir;
+    int bank;
+    case (state)
+      BUSY_VOTES: begin
+        frame = blank_step(STEP_PARTIAL);
+        frame.width = 64;
+        frame.height = 64;
+        frame.threshold = 2;
+        frame.edge_percent = 100;
+        frame.count = 2;
+        frame.col = 40;
+        partial_frame(frame);
+      end
+      BUSY_PENDING: pending_line();
+      BUSY_PASS: begin
+        pending_line();
+        send_pass(1, 1'b1);
+        cycle();
+        ctl_cmd_valid <= 1'b0;
+      end
+      BUSY_CLEAR: begin
+        set_command(CMD_CLEAR_ROW, $urandom % 16, 1'b0, 1'b0);
+        cycle();
+        ctl_cmd_valid <= 1'b0;
+      end
+      BUSY_TABLE_WRITE,
+      BUSY_TABLE_READ: begin
+        dir = $urandom % 64;
+        bank = $urandom % 2;
+        if (state == BUSY_TABLE_READ) begin
+          table_write(dir, 0, $urandom | 32'h1);
+          table_write(dir, 1, $urandom | 32'h1);
+        end
+        tbl_req <= 1'b1;
+        tbl_write <= state == BUSY_TABLE_WRITE;
+        tbl_addr <= 7'({6'(dir), 1'(bank)});
+        tbl_wdata <= $urandom;
+        cycle();
+        tbl_req <= 1'b0;
+      end
+      BUSY_BIST: begin
+        bist_start <= 1'b1;
+        cycle();
+        bist_start <= 1'b0;
+      end
+      BUSY_SWEEP: apply_reset(RESET_CYCLES);
+      default: fail($sformatf("bench error: unknown busy state %0d", state));
+    endcase
+    repeat (offset) cycle();
+  endtask
+
+  // A reset with the clock stopped from a busy state. After it the sweep must take its normal
+  // length, a pass must find no pending flag, and the table must read as cleared.
+  task automatic busy_reset(step_t step);
+    int length;
+    enter_busy(step.select, step.count);
+    stopped_reset(step.hold_ns, step.start_ns, step.scan);
+
+    // scan_mode falls between edges, so that the partition stays out of reset and its clock gates close again
+    if (step.scan) begin
+      fork
+        begin
+          repeat (step.scan_edges - 1) cycle();
+          #(period_ns / 4.0);
+          scan_mode <= 1'b0;
+        end
+      join_none
+    end
+    sweep_check(step.scan, length);
+    empty_pass();
+    for (int access = 0; access < 4; access++) begin
+      table_check($urandom % 64, $urandom % 2);
+    end
+    stopped_resets++;
+    scan_resets += int'(step.scan);
+  endtask
+
   // the first access after a sweep, read back and undone
   task automatic table_poke();
     table_write(5, 1, 32'h1234_5678);
@@ -1145,6 +1343,7 @@ module cdm_voter_tb;
         STEP_EMPTY_PASS: empty_pass();
         STEP_PENDING_LINE: pending_line();
         STEP_BIST_RESET: bist_reset(steps[i].count);
+        STEP_BUSY_RESET: busy_reset(steps[i]);
         default: begin
           check(virus_word_repeats == 0, $sformatf("%0d consecutive votes shared a word", virus_word_repeats));
           check(virus_pixels == 32 * 1024, $sformatf("%0d pixels in the workload window", virus_pixels));
@@ -1156,6 +1355,10 @@ module cdm_voter_tb;
   endtask
 
   // tests
+
+  // BIST cycles for a reset: the start, each element of both runs, and the sweep after them
+  int bist_offsets[] = '{0, 1, 2, 3, 4, 5, 7, 10, 517, 1700, 3500, 5300, 7100, 8900, 10100, 10245, 10300, 10760};
+  int sweep_offsets[] = '{0, 1, 2, 3, 64, 300, 511, 512, 513};
 
   function automatic void build_steps(string name);
     int bank;
@@ -1278,6 +1481,73 @@ module cdm_voter_tb;
         add(STEP_EXPECT_BIST);
       end
 
+      // resets with the clock stopped from busy states, in each cycle of a pass, a row clear and
+      // a table access, then a frame and a BIST
+      "clock_stop": begin
+        for (int offset = 0; offset < 8; offset++) begin
+          add_busy_reset(BUSY_VOTES, offset, 1'b0);
+        end
+        add_table(TABLE_RANDOM, 40, 56);
+        add_frame(48, 40, 2, 0, 39, PATTERN_RANDOM, 40);
+        for (int offset = 0; offset < 6; offset++) begin
+          add_busy_reset(BUSY_TABLE_WRITE, offset, 1'b0);
+          add_busy_reset(BUSY_TABLE_READ, offset, 1'b0);
+        end
+        for (int offset = 0; offset < 4; offset++) begin
+          add_busy_reset(BUSY_PENDING, offset, 1'b0);
+        end
+        for (int offset = 0; offset < 86; offset++) begin
+          add_busy_reset(BUSY_PASS, offset, 1'b0);
+        end
+        for (int offset = 0; offset < 40; offset += 3) begin
+          add_busy_reset(BUSY_CLEAR, offset, 1'b0);
+        end
+        foreach (bist_offsets[i]) begin
+          add_busy_reset(BUSY_BIST, bist_offsets[i], 1'b0);
+        end
+        foreach (sweep_offsets[i]) begin
+          add_busy_reset(BUSY_SWEEP, sweep_offsets[i], 1'b0);
+        end
+        add(STEP_TABLE_POKE);
+        add(STEP_TABLE_CHECK);
+        add_table(TABLE_RANDOM, 40, 56);
+        add_frame(48, 40, 2, 1, 39, PATTERN_RANDOM, 40);
+        add(STEP_BIST);
+      end
+
+      // the same in scan_mode, which the partition leaves with the pin
+      "scan_stop": begin
+        for (int offset = 0; offset < 8; offset++) begin
+          add_busy_reset(BUSY_VOTES, offset, 1'b1);
+        end
+        for (int offset = 0; offset < 6; offset++) begin
+          add_busy_reset(BUSY_TABLE_WRITE, offset, 1'b1);
+          add_busy_reset(BUSY_TABLE_READ, offset, 1'b1);
+        end
+        for (int offset = 0; offset < 4; offset++) begin
+          add_busy_reset(BUSY_PENDING, offset, 1'b1);
+        end
+        for (int offset = 0; offset < 86; offset += 5) begin
+          add_busy_reset(BUSY_PASS, offset, 1'b1);
+        end
+        for (int offset = 0; offset < 40; offset += 8) begin
+          add_busy_reset(BUSY_CLEAR, offset, 1'b1);
+        end
+        foreach (bist_offsets[i]) begin
+          if (i % 2 == 0) begin
+            add_busy_reset(BUSY_BIST, bist_offsets[i], 1'b1);
+          end
+        end
+        foreach (sweep_offsets[i]) begin
+          add_busy_reset(BUSY_SWEEP, sweep_offsets[i], 1'b1);
+        end
+        add(STEP_TABLE_POKE);
+        add(STEP_TABLE_CHECK);
+        add_table(TABLE_RANDOM, 40, 56);
+        add_frame(48, 40, 2, 0, 39, PATTERN_RANDOM, 40);
+        add(STEP_BIST);
+      end
+
       // every pixel an edge, lines 32 to 63 measured
       "workload": begin
         add_table(TABLE_VIRUS);
@@ -1316,6 +1586,9 @@ module cdm_voter_tb;
     if (pass_cycles_max > 0) begin
       check(pass_cycles_max <= BLANK_CYCLES, $sformatf("a pass kept sts_busy high %0d cycles after the last pixel", pass_cycles_max));
       $display("FIGURE pass_cycles %0d", pass_cycles_max);
+    end
+    if (stopped_resets > 0) begin
+      $display("%0d resets with the clock stopped, %0d of them in scan_mode", stopped_resets, scan_resets);
     end
     $display("%0d frames checked, %0d hits, %0d checks, %0d errors, %0d cycles", frames_checked, hits_checked, checks,
              errors, cycle_count);
