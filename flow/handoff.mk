@@ -49,6 +49,13 @@ $(HANDOFF_IR_SUM): $(foreach level,cdm_voter cdm_top,$(foreach rail,VDD VSS,$(HA
 	  --top-netlist $(HANDOFF)/cdm_top/cdm_top.v --partition cdm_voter \
 	  $(foreach rail,VDD VSS,--rail $(rail)=$(handoff_rail_$(rail))) --scale 1.25 --limit-mv 24 --table $@ || test -f $@
 
+# current into each of the top's supply taps under the power virus, from the IR run's branch currents
+HANDOFF_TAPS := $(foreach rail,VDD VSS,$(HANDOFF)/cdm_top/ir/$(rail).taps.csv)
+$(HANDOFF)/cdm_top/ir/%.taps.csv: $(SIGNOFF_RUNS)/cdm_top/ir/%.current.csv $(HANDOFF)/cdm_top/cdm_top.def scripts/tap_currents.py
+	mkdir -p $(@D)
+	python3 scripts/tap_currents.py --def $(HANDOFF)/cdm_top/cdm_top.def --currents $< --net $* \
+	  --report $(SIGNOFF_RUNS)/cdm_top/report.json --volts $(handoff_rail_VDD) --output $@
+
 # scan chains for test, each with its ports, clock, length and flops in order, and the test-mode set-up
 # $(call handoff_scan,LEVEL,NETLISTS)
 define handoff_scan
@@ -121,7 +128,7 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 	$(eval $(call handoff_flat_timing,$(mode),$(corner)))))
 
 # manifest of every file handed off, with the commit of the tree that made them
-HANDOFF_ALL := $(call handoff_files,cdm_voter) $(call handoff_files,cdm_top) $(HANDOFF_IR_SUM) \
+HANDOFF_ALL := $(call handoff_files,cdm_voter) $(call handoff_files,cdm_top) $(HANDOFF_IR_SUM) $(HANDOFF_TAPS) \
 	$(call handoff_timing_files,$(HANDOFF_FLAT))
 $(HANDOFF)/manifest.txt: $(HANDOFF_ALL) scripts/handoff_manifest.py
 	python3 scripts/handoff_manifest.py --root $(HANDOFF) --output $@ $(HANDOFF_ALL)

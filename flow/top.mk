@@ -127,7 +127,10 @@ $(TOP)/global_route.odb: $(call top_routed_inputs,global_route,$(TOP)/clock_tree
 	$(call top_figures,global_route)
 
 # detailed routing may take more threads where the machine has them free
-TOP_ROUTE_THREADS ?= $(THREADS)
+# expanded at once, since the rule's own THREADS would otherwise refer to itself
+ifndef TOP_ROUTE_THREADS
+TOP_ROUTE_THREADS := $(THREADS)
+endif
 $(TOP)/detailed_route.odb: private THREADS = $(TOP_ROUTE_THREADS)
 $(TOP)/detailed_route.odb: $(call top_routed_inputs,detailed_route,$(TOP)/global_route.odb)
 	$(call run_pnr,$(TOP_SCRIPTS)/detailed_route.tcl,$(TOP)/logs/detailed_route.log)
