@@ -328,6 +328,26 @@ module cdm_voter_tb;
     end
   end
 
+  // bist_fail is 0 from the assertion of a reset until the next bist_start. A run starts with
+  // rst_pix_n low, so the first edge arms the check without judging the start state.
+  bit bist_fail_quiet = 1'b0;
+
+  always @(negedge rst_pix_n) begin
+    bist_fail_quiet = 1'b1;
+  end
+
+  always @(posedge clk_pix) begin
+    if (bist_fail_quiet && bist_fail !== '0) begin
+      fail($sformatf("bist_fail is %b after a reset with no bist_start since", bist_fail));
+      bist_fail_quiet = 1'b0;
+    end
+    if (!rst_pix_n) begin
+      bist_fail_quiet = 1'b1;
+    end else if (bist_start) begin
+      bist_fail_quiet = 1'b0;
+    end
+  end
+
   // reset and sweep
 
   function automatic void idle_inputs();
@@ -1360,6 +1380,23 @@ module cdm_voter_tb;
   int bist_offsets[] = '{0, 1, 2, 3, 4, 5, 7, 10, 517, 1700, 3500, 5300, 7100, 8900, 10100, 10245, 10300, 10760};
   int sweep_offsets[] = '{0, 1, 2, 3, 64, 300, 511, 512, 513};
 
+  // A March C- run takes 5,120 cycles, and a read in cycle k of a run is compared from edge k + 6
+  // after the start. The table reads ones in cycles 1,536 to 1,662 and 4,480 to 4,606 of each run.
+  // Resets around the first and last of these reads leave a compare of ones pending.
+  localparam int MARCH_RUN_CYCLES = 5120;
+  localparam int BIST_CHECK_EDGE = 6;
+  int table_ones_reads[] = '{1536, 1662, 4480, 4606};
+
+  function automatic void add_bist_read_resets(bit scan);
+    for (int run = 0; run < 2; run++) begin
+      foreach (table_ones_reads[i]) begin
+        for (int offset = -2; offset < 4; offset++) begin
+          add_busy_reset(BUSY_BIST, run * MARCH_RUN_CYCLES + table_ones_reads[i] + BIST_CHECK_EDGE + offset, scan);
+        end
+      end
+    end
+  endfunction
+
   function automatic void build_steps(string name);
     int bank;
     int height;
@@ -1505,6 +1542,7 @@ module cdm_voter_tb;
         foreach (bist_offsets[i]) begin
           add_busy_reset(BUSY_BIST, bist_offsets[i], 1'b0);
         end
+        add_bist_read_resets(1'b0);
         foreach (sweep_offsets[i]) begin
           add_busy_reset(BUSY_SWEEP, sweep_offsets[i], 1'b0);
         end
@@ -1534,10 +1572,9 @@ module cdm_voter_tb;
           add_busy_reset(BUSY_CLEAR, offset, 1'b1);
         end
         foreach (bist_offsets[i]) begin
-          if (i % 2 == 0) begin
-            add_busy_reset(BUSY_BIST, bist_offsets[i], 1'b1);
-          end
+          add_busy_reset(BUSY_BIST, bist_offsets[i], 1'b1);
         end
+        add_bist_read_resets(1'b1);
         foreach (sweep_offsets[i]) begin
           add_busy_reset(BUSY_SWEEP, sweep_offsets[i], 1'b1);
         end
