@@ -188,3 +188,13 @@ cells and the macros, with the utilization of the core.
      - 0
      - as runs 07
      - 42b56e3; make signoff from a clean clone, SIGNOFF OPEN at both levels, figures equal to runs 07
+   * - cdm_voter_08_stopped_clock_resets
+     - cdm_voter
+     - sign-off, whole
+     - +1.224 ns
+     - 0
+     - +0.056 ns
+     - 0
+     - 0
+     - 316,651 um2 of cells, 55.1%
+     - 1116b07; SIGNOFF PASS; mutants 27 of 30 with resets taken with the clock stopped and in scan mode

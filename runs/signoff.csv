@@ -18,7 +18,7 @@ cdm_top,setup_slack_ns,0.11899
 cdm_top,synth_cells,25879
 cdm_top,timed_endpoints,29050
 cdm_top,wire_length_um,3.59622e+06
-cdm_voter,bench_bist_cycles,10762
+cdm_voter,bench_bist_cycles,10760
 cdm_voter,bench_flush_cycles,689
 cdm_voter,bench_pass_cycles,82
 cdm_voter,bench_sweep_cycles,515
