@@ -174,6 +174,7 @@ module cdm_top_tb;
 
   bit apb_busy = 0;
   int current_line = -1;
+  bit traffic_started = 0;
 
   function automatic void fail(string message);
     errors++;
@@ -192,7 +193,10 @@ module cdm_top_tb;
     return value > 65535 ? 65535 : value;
   endfunction
 
-  // clocks
+  // clocks, held low while stopped; a started clock rises after its low phase
+  bit pix_stopped = 0;
+  bit apb_stopped = 0;
+
   initial begin
     real high_time;
     if (!$value$plusargs("period_ns=%f", pix_period)) begin
@@ -202,6 +206,10 @@ module cdm_top_tb;
     drive_delay = pix_period / 8.0;
     forever begin
       #(pix_period - high_time);
+      if (pix_stopped) begin
+        wait (!pix_stopped);
+        #(pix_period - high_time);
+      end
       clk_pix = 1'b1;
       pix_cycle++;
       #(high_time);
@@ -212,6 +220,10 @@ module cdm_top_tb;
   initial begin
     #(APB_PHASE);
     forever begin
+      if (apb_stopped) begin
+        wait (!apb_stopped);
+        #(APB_PERIOD / 2.0);
+      end
       clk_apb = 1'b1;
       #(APB_PERIOD / 2.0);
       clk_apb = 1'b0;
@@ -932,30 +944,360 @@ module cdm_top_tb;
     end
   endfunction
 
-  task automatic pulse_pix_reset(int cycles);
+  // outputs of a domain from the assertion of its reset on, before any clock edge
+  task automatic check_pix_outputs_reset(string when);
+    if (match_valid !== 1'b0 || match_data !== 32'd0 || match_irq !== 1'b0) begin
+      fail($sformatf("match_valid %b, match_data 0x%08h, match_irq %b %s, expected all 0", match_valid, match_data,
+                     match_irq, when));
+    end
+  endtask
+
+  task automatic check_apb_outputs_reset(string when);
+    if (apb_prdata !== 32'd0 || apb_pready !== 1'b0 || apb_pslverr !== 1'b0) begin
+      fail($sformatf("apb_prdata 0x%08h, apb_pready %b, apb_pslverr %b %s, expected all 0", apb_prdata, apb_pready,
+                     apb_pslverr, when));
+    end
+  endtask
+
+  task automatic assert_pix_reset(string when);
     rst_pix_n = 1'b0;
+    east_valid = 1'b0;
+    east_stalled = 0;
     forget_design_state();
+    #(0.01);
+    check_pix_outputs_reset({"at the assertion of rst_pix_n ", when});
+  endtask
+
+  task automatic assert_apb_reset(string when);
+    rst_apb_n = 1'b0;
+    #(0.01);
+    check_apb_outputs_reset({"at the assertion of rst_apb_n ", when});
+  endtask
+
+  task automatic pulse_pix_reset(int cycles);
+    assert_pix_reset("with the clock running");
     #(pix_period * real'(cycles) + 0.2);
     rst_pix_n = 1'b1;
   endtask
 
-  task automatic check_reset_values(logic [31:0] threshold = 32'h10);
-    check_reg(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
-    check_reg(ADDR_CTRL, 32'h3, 32'h0, "CTRL after reset");
-    check_reg(ADDR_FRAME_SIZE, 32'h03FF_03FF, 32'h03FF_03FF, "FRAME_SIZE after reset");
-    check_reg(ADDR_THRESHOLD, 32'hFF, threshold, "THRESHOLD after reset");
-    check_reg(ADDR_TOLERANCE, 32'hFFFF, 32'h0808, "TOLERANCE after reset");
-    check_reg(ADDR_COMMAND, 32'hFFFF_FFFF, 32'h0, "COMMAND");
-    check_reg(ADDR_IRQ_STATUS, 32'hFF, 32'h0, "IRQ_STATUS after reset");
-    check_reg(ADDR_IRQ_ENABLE, 32'hFF, 32'h0, "IRQ_ENABLE after reset");
-    check_reg(ADDR_LIST_COUNT, 32'h1FF, 32'h0, "LIST_COUNT after reset");
-    check_reg(ADDR_VOTE_COUNT, 32'hFFFF_FFFF, 32'h0, "VOTE_COUNT after reset");
-    check_reg(ADDR_DROP_COUNT, 32'hFFFF_FFFF, 32'h0, "DROP_COUNT after reset");
-    check_reg(ADDR_MATCH_COUNT, 32'hFFFF_FFFF, 32'h0, "MATCH_COUNT after reset");
-    check_reg(ADDR_BIST_STATUS, 32'hFFFF_0003, 32'h0, "BIST_STATUS after reset");
-    check_reg(ADDR_STATUS, 32'h3F, 32'h0, "STATUS after the sweep");
+  // clock stops take effect at the next rising edge, with the clock held low
+  task automatic stop_pix_clock();
+    pix_stopped = 1;
+    wait (clk_pix === 1'b0);
+  endtask
+
+  task automatic stop_apb_clock();
+    apb_stopped = 1;
+    wait (clk_apb === 1'b0);
+  endtask
+
+  // stopped-clock reset lengths, the minimum in time or longer, and the wait before the clock starts
+  function automatic real stopped_length(int point, real minimum);
+    return point % 3 == 0 ? minimum : minimum + real'($urandom_range(1200));
+  endfunction
+
+  function automatic real restart_delay(int point);
+    return point % 4 == 1 ? 0.6 : 5.0 + real'($urandom_range(600));
+  endfunction
+
+  // rst_pix_n asserted and released with clk_pix stopped, and the clock started later. A transfer in the
+  // reset and one after its release end with PSLVERR.
+  task automatic stopped_pix_reset(real length, real restart, string when);
+    logic [31:0] data;
+    stop_pix_clock();
+    #(0.6 + real'($urandom_range(30)) / 10.0);
+    assert_pix_reset(when);
+    fork
+      #(length);
+      read_reg(ADDR_STATUS, data, 1);
+    join
+    check_pix_outputs_reset({"while rst_pix_n is held with the clock stopped ", when});
+    rst_pix_n = 1'b1;
+    fork
+      #(restart);
+      if (restart > 100.0) begin
+        read_reg(ADDR_CTRL, data, 1);
+      end
+    join
+    check_pix_outputs_reset({"after the release of rst_pix_n with the clock stopped ", when});
+    pix_stopped = 0;
+  endtask
+
+  task automatic check_reset_values(logic [31:0] threshold = 32'h10, string when = "");
+    check_reg(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, {"ID", when});
+    check_reg(ADDR_CTRL, 32'h3, 32'h0, {"CTRL after reset", when});
+    check_reg(ADDR_FRAME_SIZE, 32'h03FF_03FF, 32'h03FF_03FF, {"FRAME_SIZE after reset", when});
+    check_reg(ADDR_THRESHOLD, 32'hFF, threshold, {"THRESHOLD after reset", when});
+    check_reg(ADDR_TOLERANCE, 32'hFFFF, 32'h0808, {"TOLERANCE after reset", when});
+    check_reg(ADDR_COMMAND, 32'hFFFF_FFFF, 32'h0, {"COMMAND", when});
+    check_reg(ADDR_IRQ_STATUS, 32'hFF, 32'h0, {"IRQ_STATUS after reset", when});
+    check_reg(ADDR_IRQ_ENABLE, 32'hFF, 32'h0, {"IRQ_ENABLE after reset", when});
+    check_reg(ADDR_LIST_COUNT, 32'h1FF, 32'h0, {"LIST_COUNT after reset", when});
+    check_reg(ADDR_VOTE_COUNT, 32'hFFFF_FFFF, 32'h0, {"VOTE_COUNT after reset", when});
+    check_reg(ADDR_DROP_COUNT, 32'hFFFF_FFFF, 32'h0, {"DROP_COUNT after reset", when});
+    check_reg(ADDR_MATCH_COUNT, 32'hFFFF_FFFF, 32'h0, {"MATCH_COUNT after reset", when});
+    check_reg(ADDR_BIST_STATUS, 32'hFFFF_0003, 32'h0, {"BIST_STATUS after reset", when});
+    check_reg(ADDR_STATUS, 32'h3F, 32'h0, {"STATUS after the sweep", when});
     if (match_irq !== 1'b0) begin
-      fail("match_irq high after reset");
+      fail({"match_irq high after reset", when});
+    end
+  endtask
+
+  // ports after a pixel reset from a busy state, from the first access on: no record leaves, every
+  // register reads its reset value, and the sweep clears the memories
+  task automatic check_after_pix_reset(string when, int records);
+    logic [31:0] data;
+    bit error;
+    int index;
+    apb_read_status(ADDR_ID, data, error);
+    if (!error && data !== ID_VALUE) begin
+      fail($sformatf("ID read in the first cycle after a reset %s gave 0x%08h", when, data));
+    end
+    wait_sweep_end();
+    check_reset_values(32'h10, {" ", when});
+    index = $urandom_range(CATALOG_WORDS - 1);
+    check_reg(TRI_LO_BASE + 16'(4 * index), 32'hFFFF_FFFF, 0, {"TRI_LO after a reset ", when});
+    check_reg(CRATER_BASE + 16'(4 * index), 32'hFFFF_FFFF, 0, {"crater table after a reset ", when});
+    check_reg(LIST_BASE + 16'(4 * (index % LIST_WORDS)), 32'hFFFF_FFFF, 0, {"detection list after a reset ", when});
+    check_reg(table_addr(index % NUM_PARTS, index % DIRECTIONS, index % 2), 32'hFFFF_FFFF, 0,
+              {"offset table after a reset ", when});
+    if (records_seen.size() != records || match_valid !== 1'b0) begin
+      fail($sformatf("%0d match records after a reset %s", records_seen.size() - records, when));
+    end
+  endtask
+
+  // A short frame of four peaks runs its flush, the merger writes the list and the matcher starts on
+  // it. The stopped-clock reset is swept from the frame's last lines to the end of the match.
+  localparam int FRAME_POINTS = 20;
+
+  task automatic stopped_resets_in_frame();
+    top_image image;
+    int records;
+    int offset;
+    image = new(64, 8);
+    for (int col = 0; col < 8; col += 2) begin
+      void'(image.paint_cell(0, col, col, 10 + 3 * col));
+    end
+    for (int point = 0; point < FRAME_POINTS; point++) begin
+      program_frame(64, 8, 4, point % 2);
+      set_tolerance(200, 100);
+      write_reg(ADDR_IRQ_ENABLE, 32'hFF);
+      records = records_seen.size();
+      offset = point < 6 ? 192 * (5 + point / 2) + 3 + $urandom_range(60) : 1400 + 45 * (point - 6) + $urandom_range(44);
+      traffic_started = 0;
+      fork
+        begin
+          wait_gap(last_pixel_cycle, 1024);
+          traffic_started = 1;
+          send_lines(image, 0, 7, 64, 1, 1, null);
+        end
+        begin
+          wait (traffic_started);
+          pix_wait(offset);
+          #(drive_delay);
+          stopped_pix_reset(stopped_length(point, 140.0), restart_delay(point),
+                            $sformatf("%0d cycles into a short frame", offset));
+        end
+      join
+      check_after_pix_reset($sformatf("%0d cycles into a short frame", offset), records);
+    end
+  endtask
+
+  // an offset table access, the reset swept over the cycles in which it crosses between the clocks
+  localparam int TABLE_POINTS = 30;
+
+  task automatic stopped_resets_in_table_access();
+    logic [31:0] word;
+    logic [31:0] data;
+    logic [15:0] addr;
+    bit write;
+    bit error;
+    bit aborted;
+    int records;
+    string when;
+    for (int point = 0; point < TABLE_POINTS; point++) begin
+      write = point % 2 == 1;
+      when = $sformatf("at cycle %0d of a table write", point);
+      if (!write) begin
+        when = $sformatf("at cycle %0d of a table read", point);
+      end
+      word = $urandom;
+      addr = table_addr(point % NUM_PARTS, point % DIRECTIONS, point / 4 % 2);
+      if (!write) begin
+        write_reg(addr, word);
+      end
+      records = records_seen.size();
+      @(posedge clk_apb);
+      fork
+        apb_access(write, addr, word, data, error, aborted);
+        begin
+          repeat (point) begin
+            @(posedge clk_pix);
+          end
+          #(drive_delay);
+          stopped_pix_reset(stopped_length(point, 140.0), restart_delay(point), when);
+        end
+      join
+      if (!write && !error && data !== word) begin
+        fail($sformatf("table read with a reset at its cycle %0d gave 0x%08h without pslverr, written 0x%08h", point, data,
+                       word));
+      end
+      check_after_pix_reset(when, records);
+    end
+  endtask
+
+  // memory BIST from its start to its clear sweep
+  task automatic stopped_resets_in_bist();
+    int points[5];
+    int records;
+    points = '{3, 40, 2600, 9000, 10500};
+    foreach (points[point]) begin
+      write_reg(ADDR_IRQ_ENABLE, 32'hFF);
+      write_reg(ADDR_COMMAND, COMMAND_BIST_START);
+      records = records_seen.size();
+      pix_wait(points[point]);
+      #(drive_delay);
+      stopped_pix_reset(stopped_length(point, 140.0), restart_delay(point), $sformatf("%0d cycles into BIST", points[point]));
+      check_after_pix_reset($sformatf("%0d cycles into BIST", points[point]), records);
+    end
+  endtask
+
+  // a match with records waiting at the east port, match_irq high
+  task automatic stopped_resets_in_match();
+    logic [31:0] full[$];
+    logic [31:0] short_list[$];
+    logic [31:0] expected[$];
+    int points[5];
+    int records;
+    int slot;
+    points = '{6, 180, 700, 1300, 2600};
+    random_full_list(full);
+    short_list = full[0:11];
+    foreach (points[point]) begin
+      load_matcher(short_list);
+      slot = 0;
+      while (tri_hi_shadow[slot] == '0) begin
+        slot++;
+      end
+      set_tolerance(255, 255);
+      match_model.run(short_list, short_list.size(), tolerance_ratio, tolerance_angle, expected);
+
+      // a match of two entries ends at once and raises match_irq
+      write_reg(ADDR_IRQ_ENABLE, 32'hFF);
+      write_reg(ADDR_LIST_COUNT, 32'd2);
+      write_reg(ADDR_COMMAND, COMMAND_MATCH_START);
+      write_reg(ADDR_LIST_COUNT, 32'(short_list.size()));
+
+      ready_mode = point % 2 == 0 ? READY_LOW : READY_RANDOM;
+      records = records_seen.size();
+      write_reg(ADDR_COMMAND, COMMAND_MATCH_START);
+      pix_wait(points[point]);
+      #(drive_delay);
+      stopped_pix_reset(stopped_length(point, 140.0), restart_delay(point), $sformatf("%0d cycles into a match", points[point]));
+      ready_mode = READY_RANDOM;
+
+      // records before the reset are the model's first ones
+      for (int index = records; index < records_seen.size(); index++) begin
+        if (index - records >= expected.size() || records_seen[index] !== expected[index - records]) begin
+          fail($sformatf("record %0d before a reset in a match is 0x%08h, not the model's", index - records, records_seen[index]));
+          break;
+        end
+      end
+      records = records_seen.size();
+      check_after_pix_reset($sformatf("%0d cycles into a match", points[point]), records);
+      check_reg(LIST_BASE, 32'hFFFF_FFFF, 0, "first list entry after a reset in a match");
+      check_reg(TRI_HI_BASE + 16'(4 * slot), 32'hFFFF_FFFF, 0, "a loaded TRI_HI slot after a reset in a match");
+    end
+  endtask
+
+  // Both resets with both clocks stopped, swept over the cycles of a MATCH_ABORT to a match with
+  // records waiting. With scan_mode high and scan_en low each domain enters and leaves reset with its
+  // pin, and only that is checked until scan_mode falls, two to five edges of each clock after the start.
+  localparam int BOTH_POINTS = 12;
+
+  task automatic stopped_both_resets(bit scan);
+    logic [31:0] full[$];
+    logic [31:0] short_list[$];
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    int records;
+    string mode;
+    string when;
+    mode = "with both clocks stopped";
+    if (scan) begin
+      mode = "in scan mode";
+    end
+    random_full_list(full);
+    short_list = full[0:15];
+    for (int point = 0; point < BOTH_POINTS; point++) begin
+      when = $sformatf("%s at cycle %0d of a MATCH_ABORT", mode, point);
+      load_matcher(short_list);
+      set_tolerance(255, 255);
+      write_reg(ADDR_IRQ_ENABLE, 32'hFF);
+      ready_mode = point % 2 == 0 ? READY_LOW : READY_RANDOM;
+      write_reg(ADDR_COMMAND, COMMAND_MATCH_START);
+      pix_wait(150 + 10 * point);
+
+      // apb_prdata or apb_pslverr left set by the access before
+      read_reg(point % 2 == 0 ? ADDR_ID : 16'h0100, data, point % 2);
+      @(posedge clk_apb);
+      fork
+        apb_access(1, ADDR_COMMAND, COMMAND_MATCH_ABORT, data, error, aborted);
+        begin
+          repeat (4 + point) begin
+            @(posedge clk_pix);
+          end
+          #(drive_delay);
+          stop_pix_clock();
+          stop_apb_clock();
+          #(0.8);
+          scan_mode = scan;
+          assert_pix_reset(when);
+          assert_apb_reset(when);
+          #(stopped_length(point, 140.0));
+          check_pix_outputs_reset({"while both resets are held ", when});
+          check_apb_outputs_reset({"while both resets are held ", when});
+
+          // releases and clock starts in either order
+          if (point % 2 == 0) begin
+            rst_pix_n = 1'b1;
+            #(restart_delay(point));
+            rst_apb_n = 1'b1;
+          end else begin
+            rst_apb_n = 1'b1;
+            #(restart_delay(point));
+            rst_pix_n = 1'b1;
+          end
+          check_pix_outputs_reset({"after both releases with the clocks stopped ", when});
+          check_apb_outputs_reset({"after both releases with the clocks stopped ", when});
+          #(restart_delay(point + 1));
+          if (point % 3 == 0) begin
+            pix_stopped = 0;
+            #(restart_delay(point + 2));
+            apb_stopped = 0;
+          end else begin
+            apb_stopped = 0;
+            #(restart_delay(point + 2));
+            pix_stopped = 0;
+          end
+        end
+      join
+      if (scan) begin
+        fork
+          repeat (2 + point % 4) begin
+            @(posedge clk_pix);
+          end
+          repeat (2 + point % 4) begin
+            @(posedge clk_apb);
+          end
+        join
+        #(0.3);
+        scan_mode = 1'b0;
+      end
+      ready_mode = READY_RANDOM;
+      records = records_seen.size();
+      check_after_pix_reset(when, records);
     end
   endtask
 
@@ -1221,6 +1563,12 @@ module cdm_top_tb;
       end
     join
 
+    // stopped-clock resets from busy states
+    stopped_resets_in_frame();
+    stopped_resets_in_table_access();
+    stopped_resets_in_bist();
+    stopped_resets_in_match();
+
     // accesses during reset
     fork
       pulse_pix_reset(120);
@@ -1251,8 +1599,8 @@ module cdm_top_tb;
     checked_frame(image, 1024, list);
   endtask
 
-  // apb reset in a transfer
-  task automatic apb_reset_in_transfer(int point);
+  // apb reset in a transfer, with the clock running or stopped
+  task automatic apb_reset_in_transfer(int point, bit stopped = 0);
     bit write;
     int cycle;
     real offset;
@@ -1266,14 +1614,31 @@ module cdm_top_tb;
     offset = 1.1 + real'((point * 7) % 17);
     old_value = {16'd0, 8'(tolerance_angle), 8'(tolerance_ratio)};
     new_value = {16'd0, 16'($urandom)};
+
+    // a refused transfer first leaves apb_pslverr high
+    if (stopped && point % 3 == 2) begin
+      read_reg(16'h0100, data, 1);
+    end
     @(posedge clk_apb);
     fork
       apb_access(write, write ? ADDR_TOLERANCE : ADDR_ID, new_value, data, error, aborted);
       begin
         #(APB_PERIOD * real'(cycle + 1) + offset - APB_PERIOD);
-        rst_apb_n = 1'b0;
-        #(APB_PERIOD * APB_RESET_CYCLES);
-        rst_apb_n = 1'b1;
+        if (stopped) begin
+          stop_apb_clock();
+          #(0.9);
+          assert_apb_reset($sformatf("with the clock stopped at cycle %0d of a transfer", cycle));
+          #(stopped_length(point, 80.0));
+          check_apb_outputs_reset("while rst_apb_n is held with the clock stopped");
+          rst_apb_n = 1'b1;
+          #(restart_delay(point));
+          check_apb_outputs_reset("after the release of rst_apb_n with the clock stopped");
+          apb_stopped = 0;
+        end else begin
+          assert_apb_reset($sformatf("at cycle %0d of a transfer", cycle));
+          #(APB_PERIOD * APB_RESET_CYCLES);
+          rst_apb_n = 1'b1;
+        end
       end
     join
     if (!aborted && !write && (error || data !== ID_VALUE)) begin
@@ -1311,6 +1676,9 @@ module cdm_top_tb;
         for (int point = 0; point < 28; point++) begin
           apb_reset_in_transfer(point);
         end
+        for (int point = 0; point < 28; point++) begin
+          apb_reset_in_transfer(point, 1);
+        end
         set_tolerance(96, 96);
       end
     join
@@ -1328,6 +1696,16 @@ module cdm_top_tb;
     bit error;
     bit aborted;
     watchdog_cycles = 400000;
+    stopped_both_resets(1);
+
+    // after scan_mode falls the block goes on as after a functional reset
+    image = new(64, 8);
+    for (int col = 0; col < 8; col += 2) begin
+      void'(image.paint_cell(0, col, col, 10 + 3 * col));
+    end
+    program_frame(64, 8, 4, 0);
+    checked_frame(image, 1024, list);
+    stopped_both_resets(0);
     circle_tables(0);
     random_full_list(full);
     load_matcher(full);
@@ -1344,9 +1722,8 @@ module cdm_top_tb;
           begin
             apb_wait(1);
             #(real'($urandom_range(60)) + 0.45);
-            rst_pix_n = 1'b0;
-            rst_apb_n = 1'b0;
-            forget_design_state();
+            assert_pix_reset("together with rst_apb_n");
+            assert_apb_reset("together with rst_pix_n");
             fork
               begin
                 #(APB_PERIOD * APB_RESET_CYCLES);
