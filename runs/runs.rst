@@ -198,3 +198,23 @@ cells and the macros, with the utilization of the core.
      - 0
      - 316,651 um2 of cells, 55.1%
      - 1116b07; SIGNOFF PASS; mutants 27 of 30 with resets taken with the clock stopped and in scan mode
+   * - cdm_top_08_wide_topmetal2
+     - cdm_top
+     - sign-off, whole
+     - +0.331 ns
+     - 0
+     - +0.041 ns
+     - 0
+     - 0
+     - 617,881 um2 of cells, 71.7%
+     - 1166589; SIGNOFF OPEN, mutants alone (25 of 30); IR 0.500%; flat skew 0.638 ns
+   * - make_signoff_02_release
+     - both
+     - sign-off, whole, both levels
+     - +1.224 ns, +0.331 ns
+     - 0
+     - +0.056 ns, +0.041 ns
+     - 0
+     - 0
+     - as runs 08
+     - dfaeca6; make signoff from a clean clone: cdm_voter SIGNOFF PASS, cdm_top SIGNOFF OPEN on mutants
