@@ -9,6 +9,29 @@ given in the Interface, and its floorplan and budgets in the specification.
 
 The design is not signed off. The section Open items below lists what is missing.
 
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outline
+     - Area
+     - Layers used
+   * - ``cdm_top``
+     - 3,413.28 um by 2,438.10 um
+     - 8,321,920 um2
+     - Metal1 to TopMetal2, signals up to TopMetal1
+   * - ``cdm_voter``
+     - 1,357.44 um by 914.76 um
+     - 1,241,730 um2
+     - Metal1 to TopMetal1, signals up to Metal5
+
+The partitions stand in a 2x2 group at the east of the top, with 30 um channels. The north
+pair is placed as drawn, with its pins facing the north margin, and the south pair is
+mirrored, with its pins facing the south margin.
+
 Hand-off views
 --------------
 
@@ -41,8 +64,23 @@ The partition's views are needed only to rebuild or time the top by level.
      - constraints
      - ``func`` and ``shift``
    * - IR maps
-     - voltage at every supply pin and wire under the power virus, as CSV
+     - voltage at every supply pin and wire under the power virus, as CSV and as a picture,
+       with the summed drop of each partition instance and the current of each tap
      - one for each rail and level
+   * - database
+     - routed database and DEF, rebuilt by make
+     - one
+   * - timing
+     - worst paths and a summary of setup, hold, slew, capacitance and fanout, with the pixel
+       clock's insertion delay and skew, for each level alone and flat
+     - ``func`` and ``shift`` at the slow, typical and fast corners
+   * - scan description
+     - each chain's scan-in and scan-out ports, clock, length and ordered flops, and the
+       test-mode set-up, as JSON, from the routed netlists
+     - one for each level
+   * - manifest
+     - size and SHA-256 checksum of every file, and the commit it was built from
+     - one
 
 The block uses every metal layer up to TopMetal2, so the chip routes nothing over it.
 
@@ -77,6 +115,13 @@ The two clocks need no phase or frequency relation. Both have 250 ps of setup an
 hold uncertainty. The block synchronizes the release of each reset in its own clock, so the
 chip may drive the resets from any source. What each reset does alone is given in the
 Interface, section Resets.
+
+A reset may be asserted and released while its clock is stopped, as happens at power-up
+before the camera starts ``clk_pix``. It must then last at least 140 ns for ``rst_pix_n`` and
+80 ns for ``rst_apb_n``, and while the clock runs it must also last the cycles given above.
+The outputs take their reset values at the assertion, without a clock edge. The pixel domain
+leaves reset at the second ``clk_pix`` edge after both the release and the clock's start, and
+APB transfers end with PSLVERR until then.
 
 Port budgets
 ------------
@@ -113,6 +158,17 @@ The APB slave is APB3 with wait states. A transfer lasts several ``clk_apb`` cyc
 it crosses into ``clk_pix``, so the master must wait for ``apb_pready``. ``match_valid`` and
 ``match_ready`` are a plain valid and ready pair, and ``match_irq`` is a level.
 
+Clock balance
+-------------
+
+``clk_pix`` enters at the southwest corner. Flat across both levels, in run
+``cdm_top_08_wide_topmetal2`` at the slow corner, its insertion delay is at most 2.80 ns and
+its skew over every register and SRAM clock pin 0.638 ns, both from the pin. The chip must
+balance its own registers that exchange data with the block against this insertion delay, and
+the port budgets count from the mean clock arrival at the block's port registers. Timed by
+level, with the partitions by their Liberty views, the top's own tree gives 2.59 ns of latency
+and 0.158 ns of skew, which are estimates for the partitions' part.
+
 Pin sides
 ---------
 
@@ -147,10 +203,56 @@ Power
 The block has one supply, VDD at 1.2 V, and ground, VSS. The chip's core grid feeds each
 rail at five taps, three on the north edge and two on the south, which the LEF gives as
 supply pins. Each tap is a TopMetal2 pin 10 um long and 17 um wide on the outermost strap of
-its rail. The taps were 10 um wide up to run ``cdm_top_07_views_with_wires``, and widened
-with the straps.
-The block's own grid holds its static drop to 1.6% at the measured power-virus power, so
-any drop of the chip's grid ahead of the taps comes on top of that.
+its rail. The taps were 10 um wide up to run ``cdm_top_07_views_with_wires`` and widened with
+the straps, which changed the pins that the chip's grid must meet. The currents below are
+those of the IR run of ``cdm_top_08_wide_topmetal2`` under the power virus, 112.6 mW at the
+typical corner (1.2 V, 25 C), and ``make handoff`` writes them for each rail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tap
+     - Centre (um)
+     - VDD centre y (um)
+     - VSS centre y (um)
+     - VDD current
+     - VSS current
+   * - north, west
+     - x = 568.99
+     - 2,416.34
+     - 2,391.34
+     - 21.2 mA
+     - 23.1 mA
+   * - north, middle
+     - x = 1,706.64
+     - 2,416.34
+     - 2,391.34
+     - 11.9 mA
+     - 11.4 mA
+   * - north, east
+     - x = 2,844.29
+     - 2,416.34
+     - 2,391.34
+     - 12.8 mA
+     - 11.5 mA
+   * - south, west
+     - x = 853.32
+     - 16.34
+     - 41.34
+     - 27.6 mA
+     - 28.3 mA
+   * - south, east
+     - x = 2,559.96
+     - 16.34
+     - 41.34
+     - 20.4 mA
+     - 19.6 mA
+
+The five taps of each rail carry 93.9 mA together. The block's own grid holds its static drop
+to 0.500% at the taps' ideal supply in that run, and the partition's own drop adds 0.033%, so
+any drop of the chip's grid ahead of the taps comes on top of that. These drops are static,
+with the SRAMs' typical power, and the partitions' power is given to the top as one figure
+each, so they are estimates.
 
 Scan
 ----
@@ -179,6 +281,39 @@ the resets come straight from their pins, so both resets must be held inactive d
 shift and capture. ``scan_mode`` must be low in functional use. The SRAMs are not on the
 chains and are tested by the block's memory BIST.
 
+Memory BIST
+-----------
+
+Every SRAM is tested by March C- from the block's own BIST controllers, one at the top and one
+in each partition, which run together. Firmware starts it over APB:
+
+1. Write ``COMMAND`` with bit 2 (``BIST_START``) set. An open frame is dropped and the
+   matcher aborted.
+2. Wait for ``IRQ_STATUS`` bit 6 (``BIST_DONE``), by polling or by ``match_irq`` with
+   ``IRQ_ENABLE`` bit 6 set. In the top bench's run ``bist`` it came 10,797 ``clk_pix``
+   cycles after the start (93.9 us at 115 MHz), clear sweep included.
+3. Read ``BIST_STATUS``, then write 1 to ``IRQ_STATUS`` bit 6 to clear it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``BIST_STATUS`` bits
+     - Meaning when set
+   * - 0
+     - BIST has ended (DONE)
+   * - 1
+     - at least one SRAM failed (FAIL)
+   * - 16, 17, 18
+     - partition 0: accumulator of bin 0, accumulator of bin 1, offset table
+   * - 19 to 27
+     - the same three SRAMs of partitions 1, 2 and 3
+   * - 28, 29, 30, 31
+     - detection list, ``TRI_LO``, ``TRI_HI``, crater table
+
+BIST ends with the clear sweep, so every SRAM is zero afterwards and the tables must be
+loaded again. The project's BIST fault bench plants a stuck-at, a transition and a coupling
+fault in each SRAM in turn and checks that exactly that SRAM's bit is set.
+
 Firmware after reset
 --------------------
 
@@ -200,8 +335,9 @@ domain running, with its tables and settings kept.
 Open items
 ----------
 
-Both levels pass every check of their sign-off runs but the mutant scores of their testbenches,
-so the design is not signed off. Scan test patterns are not delivered, only the chains. The
-matcher's catalog match rate and the capacity of its triangle index are open findings of the
-design review (L1 and L2). Each open item stands in ``signoff/pending`` with its figure, and
-the README's table of targets gives the measured state.
+The partition is signed off (run ``cdm_voter_08_stopped_clock_resets``). The top is not: its
+bench catches 25 of 30 mutants against a bar of 26, and its other 30 checks pass (run
+``cdm_top_08_wide_topmetal2``). Scan test patterns are not delivered, only the chains and their
+description. The matcher's catalog match rate and the capacity of its triangle index are open
+findings of the design review (L1 and L2). Each open item stands in ``signoff/pending`` with its
+figure, and the README's table of targets gives the measured state.
