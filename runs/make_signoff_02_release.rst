@@ -1,0 +1,27 @@
+Release 1.0 from a clean checkout
+=================================
+
+Commit dfaeca6 was cloned beside the locked limits into an empty folder, with an empty build
+folder and an empty HOME, and built with ``make signoff THREADS=8`` and then ``make handoff
+THREADS=4``. ``make signoff`` ended with exit 0 after 67 minutes. Both record checks passed, so
+every main figure lies within 2% of runs 08.
+
+.. code-block:: text
+
+   SIGNOFF PASS cdm_voter: 31 passed; not applicable: frozen, rebuilt, levels
+   OPEN  mutants      1 of 2 items passed, 2040 s
+   SIGNOFF OPEN cdm_top (not signed off): 31 passed; open: mutants; not applicable: frozen, rebuilt
+   SCAN PASS
+   pass: setup func slow_1p08V_125C: worst slack 0.270 ns, total negative 0.000 ns
+   pass: hold func fast_1p32V_m40C: worst slack 0.041 ns, total negative 0.000 ns
+   pass: clk_pix skew 0.638 ns from u_voter0/g_bin[0].u_accumulate.u_memory.u_macro/A_CLK to u_merger.tail_data[21]$_DFFE_PP0P_/CLK, func slow_1p08V_125C (limit 0.7 ns)
+   pass: u_voter3 VSS: 6.00 mV at its pins + 0.40 mV inside = 6.40 mV at the measured power, 8.00 mV at 1.25 times it (limit 24 mV)
+   BIST FAULTS PASS
+
+``make handoff`` took 2 minutes and collected 129 files, 589 MB, with the manifest naming
+commit dfaeca6 and a clean tree.
+
+The release run ``signoff run signoff/cdm_voter.toml --release`` was started on the same build.
+The top's release run was not made: the release bars allow no open item, and the top's mutant
+item is open. CI (``.ci/run`` on a clean clone with an empty HOME) passed at the same commit,
+10 steps in 802 s.

@@ -9,59 +9,70 @@ top level `cdm_top` with four instances of the hardened partition `cdm_voter`.
 <img src="runs/cdm_top_routed.png" width="480" alt="cdm_top after detailed routing">
 
 The design is not signed off. Both levels are routed to GDS, and the RTL is frozen at commit
-5169020. Each level's whole sign-off run gives SIGNOFF OPEN, with every check passed but the
-mutant score, and at the top also the level check that waits on the partition's run. The
-project's own flat timing, scan shift and IR sum checks pass. Every miss stands in
+5169020. The partition's whole sign-off run gives SIGNOFF PASS. The top's gives SIGNOFF OPEN,
+with every check passed but the mutant score of its bench, 25 of 30 against a bar of 26. The
+project's own scan, flat timing, IR sum and BIST fault checks pass. Every miss stands in
 `signoff/pending` and in the table below.
+
+Release 1.0 is commit dfaeca6, tagged `v1.0`. From a clean clone of it, with an empty build
+folder, `make signoff` rebuilt both levels and reproduced every figure of runs 08 in 67 minutes
+(`make_signoff_02_release`), and `make handoff` collected the hand-off views. The release is
+not signed off, for the reason above.
 
 ## Targets and results
 
 Figures from the sign-off command name its run record under `runs/`; `runs/runs.rst` lists every
-run. The partition's run `cdm_voter_07_sram_clock_lead` was made at commit 0554d15 and the top's
-run `cdm_top_07_views_with_wires` at cbfa854, with the project's own checks on the same databases.
-`make signoff` from a clean checkout of 42b56e3 reproduced every figure of both runs
-(`make_signoff_01_clean_checkout`).
+run. The partition's run `cdm_voter_08_stopped_clock_resets` was made at commit 1116b07 and the
+top's run `cdm_top_08_wide_topmetal2` at 1166589, with the project's own checks on the same
+databases. The release run `make_signoff_02_release` at dfaeca6 gave the same figures.
 
 | Target | Limit | Measured | Commit, run |
 | --- | --- | --- | --- |
-| Votes per active pixel cycle, power virus | 8 | 8 | cbfa854, `cdm_top_07_views_with_wires` (bench `+test=workload`) |
-| Setup, all modes and corners, `cdm_voter` | slack >= 0 | +1.224 ns | 0554d15, `cdm_voter_07_sram_clock_lead` |
-| Hold, all modes and corners, `cdm_voter` | slack >= 0 | +0.056 ns | 0554d15, `cdm_voter_07_sram_clock_lead` |
-| Whole sign-off, `cdm_voter` | SIGNOFF PASS | SIGNOFF OPEN, 27 checks pass, mutants open | 0554d15, `cdm_voter_07_sram_clock_lead` |
-| Setup, all modes and corners, `cdm_top` (partition by its views) | slack >= 0 | +0.119 ns | cbfa854, `cdm_top_07_views_with_wires` |
-| Hold, all modes and corners, `cdm_top` (partition by its views) | slack >= 0 | +0.014 ns | cbfa854, `cdm_top_07_views_with_wires` |
-| Slew, capacitance, fanout, `cdm_top` | Liberty's limits | met | cbfa854, `cdm_top_07_views_with_wires` |
-| Whole sign-off, `cdm_top` | SIGNOFF PASS | SIGNOFF OPEN, 28 checks pass, mutants and levels open | cbfa854, `cdm_top_07_views_with_wires` |
-| Setup and hold, flat across the levels | slack >= 0 | setup +0.194 ns, hold +0.014 ns | cbfa854, `cdm_top_07_views_with_wires` |
-| Pixel-clock insertion delay, flat | <= 5.1 ns | 2.72 ns | cbfa854, `cdm_top_07_views_with_wires` |
-| Pixel-clock skew, flat, registers and SRAM clock pins | <= 0.7 ns | 0.585 ns | cbfa854, `cdm_top_07_views_with_wires` |
-| Static IR drop, top grid | <= 0.7% | 0.700% (8.40 mV) at the measured power | cbfa854, `cdm_top_07_views_with_wires` |
-| Static IR drop, partition, fed where the top's straps cross its pins | <= 0.9% | 0.033% | 0554d15, `cdm_voter_07_sram_clock_lead` |
-| IR drop summed over the levels at 1.25 x power | <= 24 mV | 10.99 mV (u_voter3, VSS) | cbfa854, `cdm_top_07_views_with_wires` |
-| Memory BIST on every SRAM, final netlist | pass | passes, from random starts and all ones | cbfa854, `cdm_top_07_views_with_wires` |
-| Scan shift through every chain, final netlists | pass | 2 chains in the partition, 11 at the top | cbfa854, `cdm_top_07_views_with_wires` |
-| Coverage, lines and branches | 90% | partition 98.7% and 98.1%, top 98.9% and 97.8% | both runs 07 |
-| Mutants, `cdm_voter` | 26 of 30 and 14 of 20 | 24 of 30 (miss), 19 of 20 | 0554d15, `cdm_voter_07_sram_clock_lead` |
-| Mutants, `cdm_top` | 26 of 30 and 14 of 20 | 25 of 30 (miss), 17 of 20 | cbfa854, `cdm_top_07_views_with_wires` |
-| Power, power-virus workload | | partition 19.08 mW, top with four partitions 112.7 mW | both runs 07 |
-| Retire pass | <= 128 cycles | 77 to 82 cycles | 0554d15, `cdm_voter_07_sram_clock_lead` (partition bench) |
-| Matcher, full list of 256 | | 16,869 cycles measured, 16,922 worst case | cbfa854, `cdm_top_07_views_with_wires` (bench `+test=list_match`) |
+| Votes per active pixel cycle, power virus | 8 | 8 | 1166589, `cdm_top_08_wide_topmetal2` (bench `+test=workload`) |
+| Setup, all modes and corners, `cdm_voter` | slack >= 0 | +1.224 ns | 1116b07, `cdm_voter_08_stopped_clock_resets` |
+| Hold, all modes and corners, `cdm_voter` | slack >= 0 | +0.056 ns | 1116b07, `cdm_voter_08_stopped_clock_resets` |
+| Whole sign-off, `cdm_voter` | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass | 1116b07, `cdm_voter_08_stopped_clock_resets` |
+| Setup, all modes and corners, `cdm_top` (partition by its views, estimate) | slack >= 0 | +0.331 ns | 1166589, `cdm_top_08_wide_topmetal2` |
+| Hold, all modes and corners, `cdm_top` (partition by its views, estimate) | slack >= 0 | +0.041 ns | 1166589, `cdm_top_08_wide_topmetal2` |
+| Slew, capacitance, fanout, `cdm_top` | Liberty's limits | met | 1166589, `cdm_top_08_wide_topmetal2` |
+| Whole sign-off, `cdm_top` | SIGNOFF PASS | SIGNOFF OPEN, 30 checks pass, mutants open | 1166589, `cdm_top_08_wide_topmetal2` |
+| Setup and hold, flat across the levels | slack >= 0 | setup +0.270 ns, hold +0.041 ns | 1166589, `cdm_top_08_wide_topmetal2` |
+| Pixel-clock insertion delay, flat | <= 5.1 ns | 2.80 ns | 1166589, `cdm_top_08_wide_topmetal2` |
+| Pixel-clock skew, flat, registers and SRAM clock pins | <= 0.7 ns | 0.638 ns | 1166589, `cdm_top_08_wide_topmetal2` |
+| Static IR drop, top grid | <= 0.7% | 0.500% (6.00 mV) at the measured power | 1166589, `cdm_top_08_wide_topmetal2` |
+| Static IR drop, partition, fed where the top's straps cross its pins | <= 0.9% | 0.033% | 1116b07, `cdm_voter_08_stopped_clock_resets` |
+| IR drop summed over the levels at 1.25 x power | <= 24 mV | 8.00 mV (u_voter3, VSS) | 1166589, `cdm_top_08_wide_topmetal2` |
+| Memory BIST on every SRAM, final netlist | pass | passes, from random starts and all ones | 1166589, `cdm_top_08_wide_topmetal2` |
+| BIST names a faulty SRAM, final netlists, one stuck-at fault per SRAM | 16 of 16 | 16 of 16, fault-free run passes | 1166589, `make checks` |
+| BIST names a faulty SRAM, RTL, four fault kinds per SRAM | 64 of 64 | 64 of 64 | CI, `make bist-faults` |
+| Scan shift through every chain, final netlists | pass | 2 chains in the partition, 11 at the top | 1166589, `cdm_top_08_wide_topmetal2` |
+| Own checks seen to fail on planted faults | every check | 9 of 9 faults caught | both runs 08 (sign-off `faults`) |
+| Coverage, lines and branches | 90% | partition 98.7% and 98.1%, top 98.9% and 98.1% | both runs 08 |
+| Mutants, `cdm_voter` | 26 of 30 and 14 of 20 | 27 of 30, 19 of 20 | 1116b07, `cdm_voter_08_stopped_clock_resets` |
+| Mutants, `cdm_top` | 26 of 30 and 14 of 20 | 25 of 30 (miss), 17 of 20 | 1166589, `cdm_top_08_wide_topmetal2` |
+| Power, power-virus workload | | partition 19.08 mW, top with four partitions 112.6 mW | both runs 08 |
+| Retire pass | <= 128 cycles | 82 cycles | 1116b07, `cdm_voter_08_stopped_clock_resets` (partition bench) |
+| Memory BIST with its clear sweep, from `BIST_START` | | 10,797 cycles (93.9 us) | 1166589, top bench `+test=bist` |
+| Matcher, full list of 256 | | 16,869 cycles measured, 16,922 worst case | 1166589, `cdm_top_08_wide_topmetal2` (bench `+test=list_match`) |
 | Catalog match rate | | 18 to 37% over three seeds (open findings L1 and L2) | b80abf7, top bench `+test=catalog` |
-| Cells at synthesis, `cdm_voter` | 16,000 estimated | 8,810 | 0554d15, `cdm_voter_07_sram_clock_lead` |
-| Cells at synthesis, `cdm_top` own logic | 14,000 estimated | 25,879 | cbfa854, `cdm_top_07_views_with_wires` |
+| Outline, `cdm_voter` | 1,180,000 to 1,300,000 um2 | 1,241,730 um2 | 1116b07, `cdm_voter_08_stopped_clock_resets` |
+| Outline, `cdm_top` | <= 8,740,000 um2 | 8,321,918 um2 | 1166589, `cdm_top_08_wide_topmetal2` |
+| Cells at synthesis, `cdm_voter` | 16,000 estimated | 8,810 | 1116b07, `cdm_voter_08_stopped_clock_resets` |
+| Cells at synthesis, `cdm_top` own logic | 14,000 estimated | 25,879 | 1166589, `cdm_top_08_wide_topmetal2` |
 
 ## Open items
 
-- Both benches miss the mutant bar of 26 of 30 over all modules (partition 24, top 25). Each
-  survivor was traced: lost resets of registers that reload from reset-held logic while the clock
-  runs in reset, a merger condition that only alters a flag of an empty entry, and BIST write
-  enables stuck high, which only a faulty memory shows. None changes a port under any stimulus
-  that the Interface allows. The top's level check fails with the partition's run.
+- The top bench catches 25 of 30 mutants over all modules, one short of the bar. Resets with the
+  clocks stopped, outputs checked at each assertion and resets in scan mode caught none of its
+  five survivors, and equivalence runs from reset on three of them were inconclusive. Each
+  survivor was traced and none changes a port under stimulus the Interface allows
+  (`cdm_top_08_wide_topmetal2`). The equivalence runs are not yet a make target. The release
+  run `signoff run --release` was made on the partition only, since the top's open mutant item
+  fails a release by definition.
+- The flat pixel-clock skew rose from 0.585 ns to 0.638 ns when the top was rebuilt, within the
+  0.7 ns limit. No fix was tried.
 - The catalog match rate is low, and a dense catalog loses about a tenth of its triangles to full
-  probe runs (design review, findings L1 and L2). A proposed key change was reviewed and not taken,
-  so the matcher is unchanged in the frozen RTL.
-- The top's setup and hold margins at sign-off are thin (+0.119 ns and +0.014 ns), and its own IR
-  drop sits at the limit of its 0.7% share.
+  probe runs (design review, findings L1 and L2). These are known limitations of release 1.0.
 
 ## Layout of the repository
 
@@ -80,14 +91,18 @@ run `cdm_top_07_views_with_wires` at cbfa854, with the project's own checks on t
 
 ## Building and testing
 
-The test command is `.ci/run`, which runs every step of `make ci` in order: the sign-off
-command's lock, design, bench, mutant and coverage checks on both levels, the partition flow through
-global placement, equivalence of its netlist with the RTL, a scan shift through both of its
-chains, the early sign-off of both levels, the floorplan check and the four-state run of the
-top. `make signoff` builds each level from the RTL to GDS, runs the whole sign-off on the
-partition and then on the top, and then the project's own scan, flat timing and IR checks.
-`make handoff` collects for each level, under `build/handoff/`, the GDS, the LEF abstract, Liberty
-and SPEF for the slow, typical and fast corners, the final netlist and the SDC of each mode.
+The test command is `.ci/run`, which runs every step of `make ci` in order: the sign-off command's
+lock, design, bench, mutant and coverage checks on both levels, the partition flow through global
+placement, equivalence of its netlist with the RTL, a scan shift through both of its chains, the
+early sign-off of both levels, the floorplan check and the four-state run of the top, and the BIST
+fault bench on the RTL. `make signoff` builds each level from the RTL to GDS, runs the whole sign-
+off on the partition and then on the top, and then the project's own scan, flat timing and IR
+checks. `make handoff` collects for each level, under `build/handoff/`, the routed database and DEF,
+the GDS, the LEF abstract, Liberty and SPEF for the slow, typical and fast corners, the final
+netlist, the SDC of each mode, timing reports by level and flat in both modes, the IR maps as values
+and pictures with the drop per partition and the current of each tap, the scan description, and a
+manifest with checksums. `make bist-faults` and `make checks` run the BIST fault bench on the RTL
+and on the routed netlists.
 
 The project needs the installed `signoff` command, the tools named in `tools/README.rst`,
 OpenROAD and KLayout, and the IHP SG13G2 kit under `$PDK_ROOT`.
