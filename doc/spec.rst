@@ -609,7 +609,7 @@ measured power. It is shared as follows.
      - 2.0% (24 mV)
 
 A partition's own IR run is fed only where the top's TopMetal2 straps cross its pins, so
-the drop along its pins is counted in its share. In run ``cdm_voter_07_sram_clock_lead`` the
+the drop along its pins is counted in its share. In run ``cdm_voter_08_stopped_clock_resets`` the
 partition's worst drop is 0.40 mV, on VSS at the north edge near x = 350 um. The root buffer
 of the SRAM clock branch, the first clock buffers and the pixel inputs' port registers sit
 there, beyond the last row of VSS feed points, which lies 53 um inside the edge. The bands in
