@@ -22,6 +22,10 @@ every main figure lies within 2% of runs 08.
 commit dfaeca6 and a clean tree.
 
 On the same build, ``signoff run signoff/cdm_voter.toml --release`` gave
-``SIGNOFF PASS cdm_voter: 31 passed``. The top's release run was started after it. The release
-bars allow no open item, and the top's mutant item is open, so the top cannot pass them. CI (``.ci/run`` on a clean clone with an empty HOME) passed at the same commit,
+``SIGNOFF PASS cdm_voter: 31 passed``. The top's release run failed on its mutant score alone,
+since the release bars allow no open item:
+
+.. code-block:: text
+
+   SIGNOFF FAIL cdm_top (not signed off): 31 passed; failed: mutants; not applicable: frozen, rebuilt CI (``.ci/run`` on a clean clone with an empty HOME) passed at the same commit,
 10 steps in 802 s.

@@ -66,9 +66,8 @@ databases. The release run `make_signoff_02_release` at dfaeca6 gave the same fi
   clocks stopped, outputs checked at each assertion and resets in scan mode caught none of its
   five survivors, and equivalence runs from reset on three of them were inconclusive. Each
   survivor was traced and none changes a port under stimulus the Interface allows
-  (`cdm_top_08_wide_topmetal2`). The equivalence runs are not yet a make target. The release
-  run `signoff run --release` was made on the partition only, since the top's open mutant item
-  fails a release by definition.
+  (`cdm_top_08_wide_topmetal2`). The equivalence runs are not yet a make target. On release 1.0
+  `signoff run --release` passes on the partition and fails on the top's mutant score alone.
 - The flat pixel-clock skew rose from 0.585 ns to 0.638 ns when the top was rebuilt, within the
   0.7 ns limit. No fix was tried.
 - The catalog match rate is low, and a dense catalog loses about a tenth of its triangles to full
