@@ -14,7 +14,7 @@ with every check passed but the mutant score of its bench, 25 of 30 against a ba
 project's own scan, flat timing, IR sum and BIST fault checks pass. Every miss stands in
 `signoff/pending` and in the table below.
 
-Release 1.0 is commit dfaeca6, tagged `v1.0`. From a clean clone of it, with an empty build
+Release 1.0 is commit dfaeca6. From a clean clone of it, with an empty build
 folder, `make signoff` rebuilt both levels and reproduced every figure of runs 08 in 67 minutes
 (`make_signoff_02_release`), and `make handoff` collected the hand-off views. The release is
 not signed off, for the reason above.
