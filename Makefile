@@ -96,7 +96,7 @@ top-xcheck:
 	printf '%s\n' $(call design_files,$(XCHECK_DESIGN)) $(call sram_model,$(XCHECK_MACROS)) \
 	  $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	  $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-	  $(CELL_MODELS) $(dir $(CELL_MODELS))sg13g2_udp.v tb/cdm_top_xcheck_tb.sv > $(XCHECK)/files.f
+	  $(CELL_MODELS) $(dir $(CELL_MODELS))sg13g2_udp.v +incdir+tb tb/cdm_top_xcheck_tb.sv > $(XCHECK)/files.f
 	$(call run_sim,$(XCHECK)/files.f,cdm_top_xcheck_tb,$(XCHECK)/sim.log)
 	grep -E "checks|XCHECK" $(XCHECK)/sim.log
 	grep -q "XCHECK PASS" $(XCHECK)/sim.log

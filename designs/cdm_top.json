@@ -66,7 +66,9 @@
       "tb/top_scene_pkg.sv",
       "tb/cdm_top_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [

@@ -15,7 +15,7 @@ bist_fault_models = $(call sram_model,$(bist_fault_macros)) $(SRAM_DIR)/verilog/
 
 # $(call bist_fault_run,FOLDER,SOURCES,OPTIONS)
 define bist_fault_run
-printf '%s\n' $(2) $(bist_fault_models) tb/cdm_bist_fault_tb.sv $(3) $(BIST_FAULT_ARGS) > $(1)/files.f
+printf '%s\n' $(2) $(bist_fault_models) +incdir+tb tb/cdm_bist_fault_tb.sv $(3) $(BIST_FAULT_ARGS) > $(1)/files.f
 $(call run_sim,$(1)/files.f,cdm_bist_fault_tb,$(1)/sim.log)
 sed -n '/^memory /,$$p' $(1)/sim.log
 grep -q "BIST FAULTS PASS" $(1)/sim.log

@@ -56,75 +56,12 @@ module cdm_top_tb;
   localparam int SWEEP_CYCLES = 512;
   localparam int LINE_BLANK = 128;
 
-  // clocks and resets
-  logic clk_pix = 1'b0;
-  logic clk_apb = 1'b0;
-  logic rst_pix_n = 1'b0;
-  logic rst_apb_n = 1'b0;
+  // clock timing
   real pix_period = 8.695;
   real drive_delay = 1.0;
   longint pix_cycle = 0;
 
-  // pixel port
-  logic pix_valid = 1'b0;
-  logic pix_edge = 1'b0;
-  logic [5:0] pix_dir = '0;
-  logic pix_sol = 1'b0;
-  logic pix_eol = 1'b0;
-  logic pix_sof = 1'b0;
-  logic pix_eof = 1'b0;
-
-  // apb port
-  logic apb_psel = 1'b0;
-  logic apb_penable = 1'b0;
-  logic apb_pwrite = 1'b0;
-  logic [15:0] apb_paddr = '0;
-  logic [31:0] apb_pwdata = '0;
-  logic [31:0] apb_prdata;
-  logic apb_pready;
-  logic apb_pslverr;
-
-  // east port
-  logic match_valid;
-  logic match_ready = 1'b0;
-  logic [31:0] match_data;
-  logic match_irq;
-
-  // scan held off
-  logic scan_en = 1'b0;
-  logic scan_mode = 1'b0;
-  logic [TOP_CHAINS-1:0] scan_in = '0;
-  logic [TOP_CHAINS-1:0] scan_out;
-
-  cdm_top dut (
-    .clk_pix(clk_pix),
-    .rst_pix_n(rst_pix_n),
-    .pix_valid(pix_valid),
-    .pix_edge(pix_edge),
-    .pix_dir(pix_dir),
-    .pix_sol(pix_sol),
-    .pix_eol(pix_eol),
-    .pix_sof(pix_sof),
-    .pix_eof(pix_eof),
-    .clk_apb(clk_apb),
-    .rst_apb_n(rst_apb_n),
-    .apb_psel(apb_psel),
-    .apb_penable(apb_penable),
-    .apb_pwrite(apb_pwrite),
-    .apb_paddr(apb_paddr),
-    .apb_pwdata(apb_pwdata),
-    .apb_prdata(apb_prdata),
-    .apb_pready(apb_pready),
-    .apb_pslverr(apb_pslverr),
-    .match_valid(match_valid),
-    .match_ready(match_ready),
-    .match_data(match_data),
-    .match_irq(match_irq),
-    .scan_en(scan_en),
-    .scan_mode(scan_mode),
-    .scan_in(scan_in),
-    .scan_out(scan_out)
-  );
+  `include "cdm_top_ports.svh"
 
   // run state
   string test_name;

@@ -18,6 +18,17 @@ module cdm_voter_tb;
   localparam int SYNC_STAGES = 2;
   localparam int MARCH_OPERATIONS = 10;
 
+  // A March C- run does one operation a cycle on each accumulator word, and a read in cycle k of a run
+  // is compared from edge k + 6 after the start. The table reads ones in cycles 1,536 to 1,662 and
+  // 4,480 to 4,606 of each run.
+  localparam int MARCH_RUN_CYCLES = MARCH_OPERATIONS * ACC_WORDS;
+  localparam int BIST_CHECK_EDGE = 6;
+  int table_ones_reads[] = '{1536, 1662, 4480, 4606};
+
+  // reset points in BIST: the start, each element of both runs, and the sweep after them
+  int bist_offsets[] = '{0, 1, 2, 3, 4, 5, 7, 10, 517, 1700, 3500, 5300, 7100, 8900, 10100, 10245, 10300, 10760};
+  int sweep_offsets[] = '{0, 1, 2, 3, 64, 300, 511, 512, 513};
+
   // bist_start and bist_done each pass a pin register, with the done flag between them
   localparam int BIST_DONE_LATENCY = 3;
 
@@ -1222,7 +1233,7 @@ module cdm_voter_tb;
     $display("FIGURE bist_cycles %0d", length);
 
     // March C- through each accumulator port in turn, one operation a cycle, then the sweep
-    check(length >= 2 * MARCH_OPERATIONS * ACC_WORDS + ACC_WORDS,
+    check(length >= 2 * MARCH_RUN_CYCLES + ACC_WORDS,
           $sformatf("BIST and sweep took %0d cycles, too few for March C- through both accumulator ports", length));
     cycle();
     check(bist_done === 1'b1 && bist_fail === '0, $sformatf("BIST: bist_done %b, bist_fail %b", bist_done, bist_fail));
@@ -1376,24 +1387,35 @@ module cdm_voter_tb;
 
   // tests
 
-  // BIST cycles for a reset: the start, each element of both runs, and the sweep after them
-  int bist_offsets[] = '{0, 1, 2, 3, 4, 5, 7, 10, 517, 1700, 3500, 5300, 7100, 8900, 10100, 10245, 10300, 10760};
-  int sweep_offsets[] = '{0, 1, 2, 3, 64, 300, 511, 512, 513};
-
-  // A March C- run takes 5,120 cycles, and a read in cycle k of a run is compared from edge k + 6
-  // after the start. The table reads ones in cycles 1,536 to 1,662 and 4,480 to 4,606 of each run.
-  // Resets around the first and last of these reads leave a compare of ones pending.
-  localparam int MARCH_RUN_CYCLES = 5120;
-  localparam int BIST_CHECK_EDGE = 6;
-  int table_ones_reads[] = '{1536, 1662, 4480, 4606};
-
-  function automatic void add_bist_read_resets(bit scan);
+  // Resets with the clock stopped from every busy state but votes, with every pass_step-th edge of a
+  // pass and every clear_step-th edge of a row clear. Resets around the table reads of ones leave a
+  // compare of ones pending.
+  function automatic void add_stopped_resets(bit scan, int pass_step, int clear_step);
+    for (int offset = 0; offset < 6; offset++) begin
+      add_busy_reset(BUSY_TABLE_WRITE, offset, scan);
+      add_busy_reset(BUSY_TABLE_READ, offset, scan);
+    end
+    for (int offset = 0; offset < 4; offset++) begin
+      add_busy_reset(BUSY_PENDING, offset, scan);
+    end
+    for (int offset = 0; offset < 86; offset += pass_step) begin
+      add_busy_reset(BUSY_PASS, offset, scan);
+    end
+    for (int offset = 0; offset < 40; offset += clear_step) begin
+      add_busy_reset(BUSY_CLEAR, offset, scan);
+    end
+    foreach (bist_offsets[i]) begin
+      add_busy_reset(BUSY_BIST, bist_offsets[i], scan);
+    end
     for (int run = 0; run < 2; run++) begin
       foreach (table_ones_reads[i]) begin
         for (int offset = -2; offset < 4; offset++) begin
           add_busy_reset(BUSY_BIST, run * MARCH_RUN_CYCLES + table_ones_reads[i] + BIST_CHECK_EDGE + offset, scan);
         end
       end
+    end
+    foreach (sweep_offsets[i]) begin
+      add_busy_reset(BUSY_SWEEP, sweep_offsets[i], scan);
     end
   endfunction
 
@@ -1526,26 +1548,7 @@ module cdm_voter_tb;
         end
         add_table(TABLE_RANDOM, 40, 56);
         add_frame(48, 40, 2, 0, 39, PATTERN_RANDOM, 40);
-        for (int offset = 0; offset < 6; offset++) begin
-          add_busy_reset(BUSY_TABLE_WRITE, offset, 1'b0);
-          add_busy_reset(BUSY_TABLE_READ, offset, 1'b0);
-        end
-        for (int offset = 0; offset < 4; offset++) begin
-          add_busy_reset(BUSY_PENDING, offset, 1'b0);
-        end
-        for (int offset = 0; offset < 86; offset++) begin
-          add_busy_reset(BUSY_PASS, offset, 1'b0);
-        end
-        for (int offset = 0; offset < 40; offset += 3) begin
-          add_busy_reset(BUSY_CLEAR, offset, 1'b0);
-        end
-        foreach (bist_offsets[i]) begin
-          add_busy_reset(BUSY_BIST, bist_offsets[i], 1'b0);
-        end
-        add_bist_read_resets(1'b0);
-        foreach (sweep_offsets[i]) begin
-          add_busy_reset(BUSY_SWEEP, sweep_offsets[i], 1'b0);
-        end
+        add_stopped_resets(1'b0, 1, 3);
         add(STEP_TABLE_POKE);
         add(STEP_TABLE_CHECK);
         add_table(TABLE_RANDOM, 40, 56);
@@ -1558,26 +1561,7 @@ module cdm_voter_tb;
         for (int offset = 0; offset < 8; offset++) begin
           add_busy_reset(BUSY_VOTES, offset, 1'b1);
         end
-        for (int offset = 0; offset < 6; offset++) begin
-          add_busy_reset(BUSY_TABLE_WRITE, offset, 1'b1);
-          add_busy_reset(BUSY_TABLE_READ, offset, 1'b1);
-        end
-        for (int offset = 0; offset < 4; offset++) begin
-          add_busy_reset(BUSY_PENDING, offset, 1'b1);
-        end
-        for (int offset = 0; offset < 86; offset += 5) begin
-          add_busy_reset(BUSY_PASS, offset, 1'b1);
-        end
-        for (int offset = 0; offset < 40; offset += 8) begin
-          add_busy_reset(BUSY_CLEAR, offset, 1'b1);
-        end
-        foreach (bist_offsets[i]) begin
-          add_busy_reset(BUSY_BIST, bist_offsets[i], 1'b1);
-        end
-        add_bist_read_resets(1'b1);
-        foreach (sweep_offsets[i]) begin
-          add_busy_reset(BUSY_SWEEP, sweep_offsets[i], 1'b1);
-        end
+        add_stopped_resets(1'b1, 5, 8);
         add(STEP_TABLE_POKE);
         add(STEP_TABLE_CHECK);
         add_table(TABLE_RANDOM, 40, 56);
