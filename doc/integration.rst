@@ -82,7 +82,32 @@ The partition's views are needed only to rebuild or time the top by level.
      - size and SHA-256 checksum of every file, and the commit it was built from
      - one
 
-The block uses every metal layer up to TopMetal2, so the chip routes nothing over it.
+The block uses every metal layer up to TopMetal2, so the chip routes nothing over it. The table
+gives the share of the die that each layer covers in the top's GDS, partitions and memories
+included (``layer_use.csv`` of the hand-off, from the layout of ``cdm_top_08_wide_topmetal2``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Share of the die
+     - Use
+   * - Metal1
+     - 23.0%
+     - cell rails and pins, short signal wires
+   * - Metal2 to Metal5
+     - 11.9% to 14.0%
+     - signal and clock wires; partition and memory grids on Metal5
+   * - TopMetal1
+     - 17.4%
+     - supply straps in pairs of 6 um, and the longest signal and clock wires
+   * - TopMetal2
+     - 66.1%
+     - supply straps only, 17 um a rail at a 50 um pitch (68% of the core)
+
+TopMetal2 stays under the kit's maximum density of 70%. Density was not checked, because the
+block is not filled. The chip's fill over the block must therefore add no TopMetal2, and fill
+on the other layers must keep to the kit's density rules with the shares above.
 
 Clocks and resets
 -----------------

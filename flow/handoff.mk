@@ -56,6 +56,14 @@ $(HANDOFF)/cdm_top/ir/%.taps.csv: $(SIGNOFF_RUNS)/cdm_top/ir/%.current.csv $(HAN
 	python3 scripts/tap_currents.py --def $(HANDOFF)/cdm_top/cdm_top.def --currents $< --net $* \
 	  --report $(SIGNOFF_RUNS)/cdm_top/report.json --volts $(handoff_rail_VDD) --output $@
 
+# share of the die that each metal layer of the top covers, partitions and memories included
+# The block is not filled, so the chip's fill must keep every layer under the kit's density limits.
+HANDOFF_LAYERS := $(HANDOFF)/cdm_top/layer_use.csv
+$(HANDOFF_LAYERS): $(HANDOFF)/cdm_top/cdm_top.gds scripts/layer_use.py
+	mkdir -p $(HANDOFF_LOGS)
+	python3 scripts/layer_use.py $< --output $@ > $(HANDOFF_LOGS)/layer_use.log 2>&1 || { rm -f $@; tail -20 $(HANDOFF_LOGS)/layer_use.log; exit 1; }
+	cat $(HANDOFF_LOGS)/layer_use.log
+
 # scan chains for test, each with its ports, clock, length and flops in order, and the test-mode set-up
 # $(call handoff_scan,LEVEL,NETLISTS)
 define handoff_scan
@@ -128,7 +136,7 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 	$(eval $(call handoff_flat_timing,$(mode),$(corner)))))
 
 # manifest of every file handed off, with the commit of the tree that made them
-HANDOFF_ALL := $(call handoff_files,cdm_voter) $(call handoff_files,cdm_top) $(HANDOFF_IR_SUM) $(HANDOFF_TAPS) \
+HANDOFF_ALL := $(call handoff_files,cdm_voter) $(call handoff_files,cdm_top) $(HANDOFF_IR_SUM) $(HANDOFF_TAPS) $(HANDOFF_LAYERS) \
 	$(call handoff_timing_files,$(HANDOFF_FLAT))
 $(HANDOFF)/manifest.txt: $(HANDOFF_ALL) scripts/handoff_manifest.py
 	python3 scripts/handoff_manifest.py --root $(HANDOFF) --output $@ $(HANDOFF_ALL)

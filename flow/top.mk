@@ -166,6 +166,21 @@ top-signoff: top-route top-views
 	$(SIGNOFF) run signoff/cdm_top.toml -j 4 $(TOP_SIGNOFF_FLAGS) > $(TOP)/logs/signoff.log 2>&1; \
 	  status=$$?; tail -80 $(TOP)/logs/signoff.log; exit $$status
 
+# the kit's extra DRC rules on the top's GDS, which the sign-off configuration leaves out as its release
+# does over 10,000 cells; run by hand, outside CI and make signoff, since they take hours on one core
+TOP_EXTRA_RULES := $(BUILD)/top_extra_rules
+.PHONY: top-extra-rules
+top-extra-rules: top-gds top-views
+	rm -rf $(TOP_EXTRA_RULES) && mkdir -p $(TOP_EXTRA_RULES)
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/cdm_top.toml > $(TOP_EXTRA_RULES)/cdm_top.toml
+	grep -q '^extra_rules = true$$' $(TOP_EXTRA_RULES)/cdm_top.toml
+	start=$$(date +%s); \
+	$(SIGNOFF) run $(TOP_EXTRA_RULES)/cdm_top.toml --only drc --out $(TOP_EXTRA_RULES)/signoff > $(TOP_EXTRA_RULES)/signoff.log 2>&1; \
+	  status=$$?; echo "wall time $$(( $$(date +%s) - start )) s" >> $(TOP_EXTRA_RULES)/signoff.log; \
+	  tail -30 $(TOP_EXTRA_RULES)/signoff.log; exit $$status
+	grep -q '^SIGNOFF PARTIAL' $(TOP_EXTRA_RULES)/signoff.log
+	! grep -E '^ *(FAIL|ERROR)' $(TOP_EXTRA_RULES)/signoff.log
+
 # abstract, timing views and parasitics of the routed top for chip integration, one corner a session,
 # with the routed partition's own views of that corner
 # They and the hand-off read the final results in TOP_FINAL, which may name another build's folder.
