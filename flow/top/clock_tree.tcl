@@ -84,7 +84,15 @@ detailed_placement
 # top's registers are balanced against the partitions' registers and not against their clock pins. The skew
 # bound leaves room in the 0.7 ns flat limit for the partitions' own spread and the lead of their SRAMs.
 # Both clocks get their own tree, eight sinks a leaf for the kit's fanout limit.
-clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.2
+#
+# The partitions' SRAM clock pins lead their own registers by 0.36 ns, so the flat skew runs from those
+# pins to the top's latest register, and the top's registers came out 0.15 to 0.2 ns after the
+# partitions' registers. A latency of 0.15 ns on each partition clock pin, built by the tree and then
+# removed, moves the partitions after the top's registers, which then fall inside the partitions' own
+# spread.
+set partition_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == cdm_voter"] -filter "name == clk_pix"]
+set_clock_latency 0.15 $partition_clock_pins
+clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.2 -latency_as_skew
 set_propagated_clock [all_clocks]
 detailed_placement
 check_placement -verbose

@@ -87,7 +87,10 @@ report_tns -min -digits 3
 # two long scan inputs 4% and 13% over their drivers' limits, so capacitance keeps a fifth in hand.
 global_route -start_incremental
 repair_design -slew_margin 60 -cap_margin 20
-repair_timing -setup
+
+# The control registers' long wires to the far partitions came out of repair with chains of small
+# buffers near 0.3 ns of slack. A margin here makes repair work on them too.
+repair_timing -setup -setup_margin 0.4
 repair_timing -hold -hold_margin 0.1
 repair_shift_hold 0.1
 detailed_placement
