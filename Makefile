@@ -39,6 +39,7 @@ include flow/voter.mk
 -include flow/top.mk
 -include flow/checks.mk
 include flow/bist_faults.mk
+include flow/mutant_proofs.mk
 
 # continuous integration, one target a step, run in order
 # the bench steps run alone on the machine, so their mutant runs take most of its cores
@@ -72,11 +73,13 @@ ci-top-xcheck:
 ci-bist-faults:
 	$(MAKE) bist-faults
 
-# every level from the RTL to GDS with its whole sign-off run, then the project's own checks
+# every level from the RTL to GDS with its whole sign-off run, the proofs of the top's surviving mutants,
+# then the project's own checks
 .PHONY: signoff
 signoff:
 	$(MAKE) voter-signoff
 	$(MAKE) top-signoff
+	$(MAKE) mutant-proofs
 	$(MAKE) checks
 
 # hand-off views of both levels
