@@ -218,3 +218,33 @@ cells and the macros, with the utilization of the core.
      - 0
      - as runs 08
      - dfaeca6; make signoff from a clean clone: cdm_voter SIGNOFF PASS, cdm_top SIGNOFF OPEN on mutants
+   * - cdm_top_09_partition_clock_latency
+     - cdm_top
+     - sign-off, whole
+     - +0.459 ns
+     - 0
+     - +0.055 ns
+     - 0
+     - 0
+     - 621,840 um2 of cells, 72%
+     - 52c455f; SIGNOFF OPEN, mutants alone (25 of 30); IR 0.502%; flat skew 0.556 ns
+   * - cdm_top_extra_rules_01
+     - cdm_top
+     - DRC with the kit's extra rules
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 on both layouts
+     - as runs 08 and 09
+     - 52c455f; drc PASS on run 08's and run 09's GDS, 3824 s and 3573 s
+   * - mutant_proofs_01
+     - cdm_top
+     - equivalence of mutated regions
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not routed
+     - 5d0af08; survivors 5, 6, 8 and 15 proved equal, controls as expected, 98 s
