@@ -84,7 +84,7 @@ The partition's views are needed only to rebuild or time the top by level.
 
 The block uses every metal layer up to TopMetal2, so the chip routes nothing over it. The table
 gives the share of the die that each layer covers in the top's GDS, partitions and memories
-included (``layer_use.csv`` of the hand-off, from the layout of ``cdm_top_08_wide_topmetal2``).
+included (``layer_use.csv`` of the hand-off, from the layout of ``cdm_top_09_partition_clock_latency``).
 
 .. list-table::
    :header-rows: 1
@@ -99,7 +99,7 @@ included (``layer_use.csv`` of the hand-off, from the layout of ``cdm_top_08_wid
      - 11.9% to 14.0%
      - signal and clock wires; partition and memory grids on Metal5
    * - TopMetal1
-     - 17.4%
+     - 17.1%
      - supply straps in pairs of 6 um, and the longest signal and clock wires
    * - TopMetal2
      - 66.1%
@@ -187,12 +187,12 @@ Clock balance
 -------------
 
 ``clk_pix`` enters at the southwest corner. Flat across both levels, in run
-``cdm_top_08_wide_topmetal2`` at the slow corner, its insertion delay is at most 2.80 ns and
-its skew over every register and SRAM clock pin 0.638 ns, both from the pin. The chip must
+``cdm_top_09_partition_clock_latency`` at the slow corner, its insertion delay is at most 2.78 ns
+and its skew over every register and SRAM clock pin 0.556 ns, both from the pin. The chip must
 balance its own registers that exchange data with the block against this insertion delay, and
 the port budgets count from the mean clock arrival at the block's port registers. Timed by
-level, with the partitions by their Liberty views, the top's own tree gives 2.59 ns of latency
-and 0.158 ns of skew, which are estimates for the partitions' part.
+level, with the partitions by their Liberty views, the top's own tree gives 2.45 ns of latency
+and 0.184 ns of skew, which are estimates for the partitions' part.
 
 Pin sides
 ---------
@@ -230,7 +230,7 @@ rail at five taps, three on the north edge and two on the south, which the LEF g
 supply pins. Each tap is a TopMetal2 pin 10 um long and 17 um wide on the outermost strap of
 its rail. The taps were 10 um wide up to run ``cdm_top_07_views_with_wires`` and widened with
 the straps, which changed the pins that the chip's grid must meet. The currents below are
-those of the IR run of ``cdm_top_08_wide_topmetal2`` under the power virus, 112.6 mW at the
+those of the IR run of ``cdm_top_09_partition_clock_latency`` under the power virus, 113.6 mW at the
 typical corner (1.2 V, 25 C), and ``make handoff`` writes them for each rail.
 
 .. list-table::
@@ -252,29 +252,29 @@ typical corner (1.2 V, 25 C), and ``make handoff`` writes them for each rail.
      - x = 1,706.64
      - 2,416.34
      - 2,391.34
-     - 11.9 mA
-     - 11.4 mA
+     - 12.0 mA
+     - 11.5 mA
    * - north, east
      - x = 2,844.29
      - 2,416.34
      - 2,391.34
-     - 12.8 mA
-     - 11.5 mA
+     - 12.9 mA
+     - 11.6 mA
    * - south, west
      - x = 853.32
      - 16.34
      - 41.34
-     - 27.6 mA
-     - 28.3 mA
+     - 28.0 mA
+     - 28.7 mA
    * - south, east
      - x = 2,559.96
      - 16.34
      - 41.34
-     - 20.4 mA
-     - 19.6 mA
+     - 20.6 mA
+     - 19.9 mA
 
-The five taps of each rail carry 93.9 mA together. The block's own grid holds its static drop
-to 0.500% at the taps' ideal supply in that run, and the partition's own drop adds 0.033%, so
+The five taps of each rail carry 94.7 mA together. The block's own grid holds its static drop
+to 0.502% at the taps' ideal supply in that run, and the partition's own drop adds 0.033%, so
 any drop of the chip's grid ahead of the taps comes on top of that. These drops are static,
 with the SRAMs' typical power, and the partitions' power is given to the top as one figure
 each, so they are estimates.
