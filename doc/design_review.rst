@@ -50,7 +50,9 @@ Findings of the plan's review
        over about 11 key steps.
      - high
      - Each detection carries a sub-cell position from its 3x3 counts, and the matcher
-       probes the keys within the remaining error.
+       probes the keys within the remaining error. Findings L1 and K2 showed that the
+       probed window of release 1.0 does not hold that error, and the rules of release 1.1
+       hold about 95% of it (M2).
      - ``catalog`` (sub-cell centers, match rate against the model)
    * - R4
      - Ratio 0.790 at 80 degrees and 0.805 at 88 degrees share key (25,7). With one triangle
@@ -194,8 +196,8 @@ and L2 are open, and the RTL was frozen without a change to the matcher.
        right. Off-bin rings below a threshold of 24 also displaced true neighbors.
      - high
      - Open. A key of 16 ratio steps by 32 angle steps was proposed and failed its review
-       (K1 to K3). A ratio of distances instead of squared distances, with a probe window
-       sized from the error bound, needs its own review.
+       (K1 to K3). The matcher rules of release 1.1 address it in part, with a window that
+       holds about 95% of each code's errors but not the error bound (M2, M3).
      - ``catalog`` (figure ``match_rate_pct``)
    * - K1
      - Proposed key, 32 angle steps. With i = (500,500), n1 = (560,500) and n2 = (545,545),
@@ -213,7 +215,8 @@ and L2 are open, and the RTL was frozen without a change to the matcher.
        128 that one step on each side guarantees, so the matcher does not probe every key
        within the remaining error as R3's fix states.
      - high
-     - Open with L1.
+     - Open with L1. The matcher rules of release 1.1 address it in part. Its case passes
+       under them, but the window still does not hold the error bound (M2).
      - review cases only
    * - L2
      - A dense catalog of 256 triangles, in fields of 256 craters of radius 8 to 56 px,
@@ -230,3 +233,80 @@ The review also recomputed the cases recorded for R3 and R4 under the Matcher ru
 Interface. They came from a linear side ratio and 16 linear angle steps. Under the
 Interface's rules R3's centers key to (20,8) and their quantized copies to (21,8), inside
 the probed window, and R4's two triangles still share a key, (25,8).
+
+Review of the matcher rules of release 1.1
+------------------------------------------
+
+The matcher rules of release 1.1 (specification, section Matcher rules of release 1.1)
+change the matcher's architecture and were reviewed in the same way, with the model of
+that section. The codes at 0 and 2047, equal sides, the key range and row 0, the window at
+the smallest and largest tolerance, the record fields, runs that wrap past slot 511, an
+abort in mid-probe and the worst cases of 157,000 and 261,448 cycles were recomputed and
+held. Under the new rules K1's case moves fr by 4 and fa by 68, and K2's case by 91 and 2,
+so both pass at 0x80FF. The specification was fixed as the table says. The RTL and the
+testbench do not yet hold the rules, so the model and the review's cases are their only
+tests.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - M1
+     - The matcher-time formula left out the slot reads. The model's dense list of seed
+       1002 has 5,413 candidates and 41,252 slot reads, and the formula gave at most
+       19,156 cycles, while the reads alone take 41,580. A list of 256 with no candidate
+       and 51 keys a detection gave 16,708 cycles against at least 52,224 reads.
+     - medium
+     - The formula gains the term N + R + 72, with R the slot reads of the list. The worst
+       cases do not change, since R is at most the candidate bound.
+     - ``python3 model/matcher_keys.py`` (cycles of the dense lists, worst cases)
+   * - M2
+     - Craters at (307,302), (339,296) and (328,328) of bin 0, detected within 3 px at
+       (308,300), (340,299) and (331,331), move fr from 1995 to 1698 and the ratio row from
+       30 to 21. No ``TOLERANCE`` setting gives a record, because 255 is the largest ratio
+       tolerance. Only 88.6% of the right-neighbor triangles of the dense fields have both
+       codes within 0x80FF, so the window does not hold the remaining error as the fixes
+       of R3 and L1 state.
+     - medium
+     - The specification states the coverage reached, about 95% of each code's errors and
+       88.6% of the dense-field triangles for both codes, and that the window does not hold
+       the error bound. Open, because a wider ratio tolerance would change ``TOLERANCE``.
+     - ``python3 model/matcher_keys.py`` (shares within the tolerance); the case, review
+       cases only
+   * - M3
+     - Near-isosceles triangles can find their neighbors swapped. In bench field 38 the
+       detection at (28,68) has n1 = (28,108) of bin 0 and n2 = (20,28) of bin 2, and the
+       catalog has B = (23,25) of class 2 and C = (25,110) of class 0. fr is 2008 against
+       2004 and fa 39 against 9, within the tolerance, but the class check rejects the
+       triangle. This loses 13 of 545 detections in the bench fields and 16 of 671 in the
+       dense fields, as under release 1.0.
+     - medium
+     - When fr_slot >= 2047 - TR, a candidate also passes with the classes of B and C
+       compared with the bins of n2 and n1.
+     - ``python3 model/matcher_keys.py`` (the case of bench field 38, swapped neighbors)
+   * - M4
+     - The placement rule allowed one move, but the stated losses of 1.5% on average and
+       3.1% at most came from chains of moves. With one move the dense catalogs lose 10, 5,
+       3 and 3 triangles (2.1%) against 8, 3, 1 and 3. Key 472 of seed 1002 holds six
+       triangles against the stated four at most, and keys 505, 422 and 256 of seed 1001
+       put 10 triangles on slots 253 to 259, so 3 are lost. Without mod 512 the runs of
+       keys 83, 166 and 249 reach slot 512, which is ``TRI_HI`` slot 0 for a ``TRI_LO``
+       write and crater entry 0 for a ``TRI_HI`` write.
+     - low
+     - Firmware places a triangle through a chain of moves within each triangle's own four
+       slots, mod 512. A triangle that no chain places is not stored, in favor of those
+       written before it. The figures of triangles per key replace the limit of four.
+     - ``python3 model/matcher_keys.py`` (dense catalog losses, triangles per key)
+   * - M5
+     - The change was stated to touch only the geometry, probe and check units, but ``ID``
+       changes to 0x43444D32 with the Interface's register table, and the nearest-candidate
+       rule needs a 10-bit distance and an end-of-detection mark on the 59-bit candidate bus
+       between the probe and check units.
+     - low
+     - Both are listed among the changed parts. No memory, port, pin or partition changes.
+     - review cases only

@@ -291,6 +291,302 @@ cell columns, since detections are at least two cells apart in both directions, 
 narrower than 49 pixels fills the list. At full width the matcher has 82,816 cycles, about
 4.9 times its worst case.
 
+Matcher rules of release 1.1
+----------------------------
+
+Release 1.0 matches 18 to 37% of a field's craters and loses triangles of a dense catalog
+(Design review, section Findings of later work, L1 and L2). The rules below replace steps
+2 to 6 of the Matcher rules of the Interface, its triangle index slot, its match record
+and the value of ``ID`` in its register table for release 1.1. The neighbor search, the
+crater table and the memory ownership stay as they are. The matcher's geometry, probe and
+check units change, and so does the candidate bus between the probe and check units, which
+gains a 10-bit distance and a mark for the last candidate of a detection. No memory, port,
+pin or partition changes with them. The rules are not yet in the RTL, the reference model
+or the testbench.
+
+Codes
+~~~~~
+
+The fine side ratio becomes a ratio of distances instead of squared distances, which
+halves the effect of a position error:
+
+.. code-block:: text
+
+   fr = min(2047, isqrt(floor(2^22 * d1 / d2)))
+
+which equals floor(2048 * sqrt(d1 / d2)). fr is 2047 when d2 is 0, and fa keeps its
+definition. The ratio divider gives 23 quotient bits instead of 12, and an integer square
+root of 11 steps follows. That path takes about 36 cycles beside the four products and the
+angle division, so a triangle still takes 50 cycles.
+
+Key
+~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Key bits
+     - Field
+     - Value
+   * - 8:4
+     - ratio row
+     - max(0, (fr >> 5) - 32)
+   * - 3:0
+     - angle column
+     - fa >> 7
+
+Rows are 32 ratio codes wide from a ratio of 0.5 up, where 97% of the triangles of the
+model's dense catalogs lie. Every lower ratio shares row 0.
+
+Error bound and window
+~~~~~~~~~~~~~~~~~~~~~~
+
+A perfect rim puts its votes within one cell, so a detection can be off by up to 4 px on
+each axis and a side by up to 11.3 px. To first order, with rho = s1 / s2,
+
+.. code-block:: text
+
+   |dfr|  <=  2048 * (|ds1| + rho * |ds2|) / s2
+
+which reaches 724 for equal sides of 64 px. No window of affordable size holds that bound.
+The axis errors are independent and close to uniform, with a standard deviation of 2.3 px,
+so a side's error has one of 3.3 px and fr one of about 2048 * 3.3 * sqrt(1 + rho^2) / s2,
+which is 142 at s2 = 64 px and rho = 0.9. Over the triangles with the right neighbors in
+40 of the model's bench fields, the error of fr is 78 at the median, 237 at 95% and 323 at 99%
+(123, 377 and 564 for the code of release 1.0), and that of fa is 31, 123 and 180. In its
+dense fields they are 85, 254 and 392 for fr and 33, 147 and 203 for fa.
+
+The probed window is therefore the tolerance itself. With TR = ``TOLERANCE.RATIO`` and
+TA = ``TOLERANCE.ANGLE``, the matcher probes the keys of rows row(max(0, fr - TR)) to
+row(min(2047, fr + TR)) and columns max(0, fa - TA) >> 7 to min(2047, fa + TA) >> 7,
+rows in ascending order and columns in ascending order within a row. Every stored triangle
+that can pass the tolerance check is probed, but the window does not hold the error bound.
+A tolerance of 255 for the ratio and 128 for the angle (``TOLERANCE`` = 0x80FF) holds
+about 95% of the errors of each code: 96.4% of the ratio errors and 95.4% of the angle
+errors in the bench fields, and 95.1% and 92.8% in the dense fields. Both codes fall
+inside it for 92.0% of the triangles with the right neighbors in the bench fields and for
+88.6% in the dense fields.
+
+A triangle whose fr error exceeds 255, the largest ratio tolerance that the register holds,
+misses at every setting. Craters at (307,302), (339,296) and (328,328), all of bin 0,
+detected at (308,300), (340,299) and (331,331), each within 3 px, move fr from 1995 to
+1698 and the ratio row from 30 to 21, so no setting gives a record. A wider ratio
+tolerance would change ``TOLERANCE``, and the bound stays open.
+
+Slots and records
+~~~~~~~~~~~~~~~~~
+
+Key K has its home slot at h(K) = (37 * K) mod 512. For each probed key the four slots
+(h(K) + p) mod 512, p = 0 to 3, are read, and an invalid slot no longer ends the key.
+Because 37 is odd, h permutes the keys. It spreads adjacent keys over the index, and a
+crowded angle column no longer fills the runs of its neighbors. A valid slot whose key
+equals K is a candidate, which passes as in step 5 of the Matcher rules.
+
+A position error can reverse the order of two nearly equal distances, so the detection's
+n1 and n2 are the catalog's C and B. When fr_slot >= 2047 - TR, a candidate therefore
+also passes with the classes of B and C compared with the bins of n2 and n1 in that order.
+Without that rule, 13 of the 545 detections of 40 bench fields whose neighbors are right
+in either order, and 16 of 671 in the dense fields, are lost to the class check alone.
+
+Only the passing candidate with the smallest abs(fr - fr_slot) + 2 * abs(fa - fa_slot)
+sends a record, the first found on a tie, after the last probe of its detection. The angle
+difference counts twice because the angle code's error is about half the ratio code's. A
+detection therefore sends at most one record, and records leave in detection order. An
+abort drops the record held for the detection in progress, and records already in the east
+FIFO are still delivered.
+
+Catalog format
+~~~~~~~~~~~~~~
+
+The triangle index keeps its layout. The key and fr_slot follow the rules above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Bits
+     - Field
+   * - ``TRI_HI``
+     - 31
+     - valid
+   * - ``TRI_HI``
+     - 30:22
+     - key K of fr_slot and fa_slot
+   * - ``TRI_HI``
+     - 21:13
+     - crater A, at the vertex of the angle
+   * - ``TRI_HI``
+     - 12:4
+     - crater B, the nearer neighbor
+   * - ``TRI_HI``
+     - 3:0
+     - 0
+   * - ``TRI_LO``
+     - 31:23
+     - crater C, the farther neighbor
+   * - ``TRI_LO``
+     - 22:12
+     - fr_slot, ratio of distances
+   * - ``TRI_LO``
+     - 11:1
+     - fa_slot
+   * - ``TRI_LO``
+     - 0
+     - 0
+
+Firmware writes each triangle into a free slot among its own four, (h(K) + p) mod 512 for
+p = 0 to 3, so slot 0 follows slot 511. When all four are taken, firmware looks for a chain
+of moves: a triangle in one of them moves to another slot of its own four, whose triangle
+may move in the same way, until a move ends in a free slot. Firmware writes the triangles
+in order of priority. A triangle for which no chain exists is not stored and cannot match.
+A chain never removes a stored triangle, so a triangle is left out only in favor of those
+written before it, and no other placement stores more triangles.
+
+More than four triangles can share a key. The model's dense catalogs hold up to 5, 6, 5 and
+5 on one key. Four or fewer do not ensure a slot either. Keys 83, 166 and 249 apart have
+home slots 1, 2 and 3 apart, since 37 * 83 = 6 * 512 - 1, so their runs overlap.
+
+Match record:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:24
+     - detection index i
+   * - 23:15
+     - crater A
+   * - 14:6
+     - slot s
+   * - 5:3
+     - abs(fr - fr_slot) >> 5
+   * - 2:0
+     - abs(fa - fa_slot) >> 5
+
+``TOLERANCE`` keeps its fields and reset value and now also sets the window. ``ID`` reads
+0x43444D32, so that firmware can tell which catalog format to write. No other register
+changes.
+
+Matcher time of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A detection probes at most G = (ceil(2 * TR / 32) + 1) * (ceil(2 * TA / 128) + 1) keys of
+four slots, and every slot read can give one candidate, so H <= 4 * G * N. Release 1.0's
+144 slot reads of a batch hide behind the next list stream, but at 0x80FF a batch can need
+816 reads against 260 cycles of stream. The slot reads therefore form a bound of their own,
+with R the sum of 4 * G over the detections. The record held for the last detection adds
+two cycles to the bound of the section Work for a full list, an estimate until the RTL is
+measured:
+
+.. code-block:: text
+
+   T(N) = max( N + 3 * H + 72,  N + R + 72,  B * (N + 4) + 3 * H_last + 68 )
+
+Since R <= 4 * G * N, the worst cases below, in which every slot read gives a candidate,
+are set by the first term. A list of 256 whose detections each probe 51 keys takes 52,552
+cycles at 0x80FF even with no candidate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rules
+     - ``TOLERANCE``
+     - Keys
+     - Candidates per detection
+     - T(256), cycles
+     - Smallest square frame
+   * - release 1.0
+     - any
+     - 9
+     - 18
+     - 16,922
+     - 81 x 81
+   * - release 1.1
+     - 0x80FF
+     - 17 x 3
+     - 204
+     - 157,000
+     - 338 x 338
+   * - release 1.1
+     - 0xFFFF
+     - 17 x 5
+     - 340
+     - 261,448
+     - 452 x 452
+
+A full list at any tolerance thus ends within the 327,680 cycles of a 512 x 512 frame with
+its blanking. The last column gives the smallest square frame whose lines, with their
+blanking, last at least T(256). With frames back to back, however, the section Narrowest
+width gives W_min = ceil((157,000 - 9,088) / 72) = 2,055 at 0x80FF, so a worst-case
+catalog can overrun at every width. The dense lists of 256 in the model take 41,580 to
+42,728 cycles, set by their slot reads, which fit back-to-back frames from 468 pixels wide.
+
+Outcome in the model
+~~~~~~~~~~~~~~~~~~~~
+
+The figures that this section gives for the model come from the command
+``python3 model/matcher_keys.py``, which repeats them from a fixed list of seeds. It draws
+the fields of the bench's ``catalog`` run (512 x 128, 16 craters of bins 0 to 5, the circle
+tables, a threshold of 24) and votes, retires and merges them as the Interface states. It
+builds the catalog from the rounded true centers and looks up the detections at a
+tolerance of 255 for release 1.0, as the bench does, and at 0x80FF for release 1.1. Its
+dense fields hold 256 craters of radius 8 to 56 px in 1,024 x 1,024, which give the dense
+catalogs and are detected in the same way for the code errors. A record is wrong when its
+crater A is not the crater within 8 px of the detection.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - craters matched, eight bench fields
+     - 28.9%
+     - 65.6%
+   * - craters matched, worst field
+     - 18.8%
+     - 37.5%
+   * - records that name a wrong triangle, all fields
+     - 27.5% of 51
+     - 16.0% of 100
+   * - right-neighbor triangles probed and within the tolerance, 40 bench fields
+     - 40.2%
+     - 92.0%
+   * - right-neighbor triangles probed and within the tolerance, four dense fields
+     - 37.4%
+     - 88.6%
+   * - triangles lost in a dense catalog, mean of four
+     - 12.7%
+     - 1.5%
+   * - triangles lost in a dense catalog, worst
+     - 16.0%
+     - 3.1%
+
+The model reproduces release 1.0's recorded figures within their spread. Its fields match
+18.8 to 43.8% of their craters against 18 to 37% recorded, and 59.0% of the keys fall
+outside the window against 57%. It loses 12.7% of a dense catalog where the design review
+found 10.8%, and 5.1% with the home slot of 37 * K alone, where the review found 5.8%.
+Looked up with their own craters as the list, the dense catalogs give every stored
+triangle a record at distance 0. In one case that record names an equal triangle of
+another crater.
+
+Open points
+~~~~~~~~~~~
+
+* A worst-case catalog overruns back-to-back frames at every width, as shown above.
+  Bounding it needs the radius classes in the triangle slot, so that a candidate needs no
+  crater-table reads, or a limit on the candidates of a detection. Both change more than
+  the matcher's key, and neither is part of this release.
+* The window does not hold the error bound, and 11.4% of the right-neighbor triangles of
+  the dense fields fall outside 0x80FF. Widening the ratio tolerance beyond 255 changes
+  ``TOLERANCE``, which this release keeps.
+* About one detection in five of the bench fields has a wrong neighbor, from a position
+  error or a ring of another bin, and no key can match it. The threshold that keeps those
+  rings out of the list is left to firmware.
+* On four of the eight bench fields the share of wrong records is higher than under
+  release 1.0, with one to five wrong records a field. Over all eight it is lower.
+
 Floorplan
 ---------
 
