@@ -248,3 +248,13 @@ cells and the macros, with the utilization of the core.
      - not routed
      - not routed
      - 5d0af08; survivors 5, 6, 8 and 15 proved equal, controls as expected, 98 s
+   * - make_signoff_03_release_1_0_1
+     - both
+     - sign-off, whole, both levels
+     - +1.224 ns, +0.459 ns
+     - 0
+     - +0.056 ns, +0.055 ns
+     - 0
+     - 0
+     - as runs 08 and 09
+     - 5d0af08 (release 1.0.1); make signoff from a clean clone: cdm_voter SIGNOFF PASS, cdm_top SIGNOFF OPEN on the tool row for mutants

@@ -11,67 +11,78 @@ top level `cdm_top` with four instances of the hardened partition `cdm_voter`.
 The design is not signed off. Both levels are routed to GDS, and the RTL is frozen at commit
 5169020. The partition's whole sign-off run gives SIGNOFF PASS. The top's gives SIGNOFF OPEN,
 with every check passed but the mutant score of its bench, 25 of 30 against a bar of 26. The
-project's own scan, flat timing, IR sum and BIST fault checks pass. Every miss stands in
-`signoff/pending` and in the table below.
+sign-off command could not decide its five survivors on a design of this size. `make
+mutant-proofs` proves four of them equal from reset on the regions that mask them, and the fifth
+is argued, so the item stands in `signoff/pending` as a fault of the command. The project's own
+scan, flat timing, IR sum and BIST fault checks pass, and the top's GDS is clean under the kit's
+extra DRC rules. Every miss stands in `signoff/pending` and in the table below.
 
-Release 1.0 is commit dfaeca6. From a clean clone of it, with an empty build
-folder, `make signoff` rebuilt both levels and reproduced every figure of runs 08 in 67 minutes
-(`make_signoff_02_release`), and `make handoff` collected the hand-off views. The release is
-not signed off, for the reason above.
+Release 1.0.1 is commit 5d0af08. It differs from release 1.0 (commit dfaeca6) in the top's clock
+tree and timing repair, which cut the flat skew from 0.638 ns to 0.556 ns, and in the proofs of the
+surviving mutants that `make signoff` now runs after the top's sign-off. From a clean clone of it,
+with an empty build folder, `make signoff` rebuilt both levels to the same DEF as runs 08 and 09 in
+78 minutes, and `make handoff` collected the hand-off views (`make_signoff_03_release_1_0_1`).
+Release 1.0 (`make_signoff_02_release`) stays buildable from its own commit. Neither release is
+signed off, for the reason above.
 
 ## Targets and results
 
 Figures from the sign-off command name its run record under `runs/`; `runs/runs.rst` lists every
 run. The partition's run `cdm_voter_08_stopped_clock_resets` was made at commit 1116b07 and the
-top's run `cdm_top_08_wide_topmetal2` at 1166589, with the project's own checks on the same
-databases. The release run `make_signoff_02_release` at dfaeca6 gave the same figures.
+top's run `cdm_top_09_partition_clock_latency` at 52c455f, with the project's own checks on the
+same databases. The release run `make_signoff_03_release_1_0_1` at
+5d0af08 gave the same figures.
 
 | Target | Limit | Measured | Commit, run |
 | --- | --- | --- | --- |
-| Votes per active pixel cycle, power virus | 8 | 8 | 1166589, `cdm_top_08_wide_topmetal2` (bench `+test=workload`) |
+| Votes per active pixel cycle, power virus | 8 | 8 | 52c455f, `cdm_top_09_partition_clock_latency` (bench `+test=workload`) |
 | Setup, all modes and corners, `cdm_voter` | slack >= 0 | +1.224 ns | 1116b07, `cdm_voter_08_stopped_clock_resets` |
 | Hold, all modes and corners, `cdm_voter` | slack >= 0 | +0.056 ns | 1116b07, `cdm_voter_08_stopped_clock_resets` |
 | Whole sign-off, `cdm_voter` | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass | 1116b07, `cdm_voter_08_stopped_clock_resets` |
-| Setup, all modes and corners, `cdm_top` (partition by its views, estimate) | slack >= 0 | +0.331 ns | 1166589, `cdm_top_08_wide_topmetal2` |
-| Hold, all modes and corners, `cdm_top` (partition by its views, estimate) | slack >= 0 | +0.041 ns | 1166589, `cdm_top_08_wide_topmetal2` |
-| Slew, capacitance, fanout, `cdm_top` | Liberty's limits | met | 1166589, `cdm_top_08_wide_topmetal2` |
-| Whole sign-off, `cdm_top` | SIGNOFF PASS | SIGNOFF OPEN, 30 checks pass, mutants open | 1166589, `cdm_top_08_wide_topmetal2` |
-| Setup and hold, flat across the levels | slack >= 0 | setup +0.270 ns, hold +0.041 ns | 1166589, `cdm_top_08_wide_topmetal2` |
-| Pixel-clock insertion delay, flat | <= 5.1 ns | 2.80 ns | 1166589, `cdm_top_08_wide_topmetal2` |
-| Pixel-clock skew, flat, registers and SRAM clock pins | <= 0.7 ns | 0.638 ns | 1166589, `cdm_top_08_wide_topmetal2` |
-| Static IR drop, top grid | <= 0.7% | 0.500% (6.00 mV) at the measured power | 1166589, `cdm_top_08_wide_topmetal2` |
+| Setup, all modes and corners, `cdm_top` (partition by its views, estimate) | slack >= 0 | +0.459 ns | 52c455f, `cdm_top_09_partition_clock_latency` |
+| Hold, all modes and corners, `cdm_top` (partition by its views, estimate) | slack >= 0 | +0.055 ns | 52c455f, `cdm_top_09_partition_clock_latency` |
+| Slew, capacitance, fanout, `cdm_top` | Liberty's limits | met | 52c455f, `cdm_top_09_partition_clock_latency` |
+| Whole sign-off, `cdm_top` | SIGNOFF PASS | SIGNOFF OPEN, 31 checks pass, mutants open (tool row, see below) | 52c455f, `cdm_top_09_partition_clock_latency` |
+| Setup and hold, flat across the levels | slack >= 0 | setup +0.458 ns, hold +0.055 ns | 52c455f, `cdm_top_09_partition_clock_latency` |
+| Pixel-clock insertion delay, flat | <= 5.1 ns | 2.78 ns | 52c455f, `cdm_top_09_partition_clock_latency` |
+| Pixel-clock skew, flat, registers and SRAM clock pins | <= 0.7 ns | 0.556 ns | 52c455f, `cdm_top_09_partition_clock_latency` |
+| Static IR drop, top grid | <= 0.7% | 0.502% (6.02 mV) at the measured power | 52c455f, `cdm_top_09_partition_clock_latency` |
+| DRC with the kit's extra rules, top | no marker | 0 markers, drc PASS | 52c455f, `cdm_top_extra_rules_01` |
 | Static IR drop, partition, fed where the top's straps cross its pins | <= 0.9% | 0.033% | 1116b07, `cdm_voter_08_stopped_clock_resets` |
-| IR drop summed over the levels at 1.25 x power | <= 24 mV | 8.00 mV (u_voter3, VSS) | 1166589, `cdm_top_08_wide_topmetal2` |
-| Memory BIST on every SRAM, final netlist | pass | passes, from random starts and all ones | 1166589, `cdm_top_08_wide_topmetal2` |
-| BIST names a faulty SRAM, final netlists, one stuck-at fault per SRAM | 16 of 16 | 16 of 16, fault-free run passes | 1166589, `make checks` |
+| IR drop summed over the levels at 1.25 x power | <= 24 mV | 8.02 mV (u_voter3, VSS) | 52c455f, `cdm_top_09_partition_clock_latency` |
+| Memory BIST on every SRAM, final netlist | pass | passes, from random starts and all ones | 52c455f, `cdm_top_09_partition_clock_latency` |
+| BIST names a faulty SRAM, final netlists, one stuck-at fault per SRAM | 16 of 16 | 16 of 16, fault-free run passes | 52c455f, `make checks` |
 | BIST names a faulty SRAM, RTL, four fault kinds per SRAM | 64 of 64 | 64 of 64 | CI, `make bist-faults` |
-| Scan shift through every chain, final netlists | pass | 2 chains in the partition, 11 at the top | 1166589, `cdm_top_08_wide_topmetal2` |
-| Own checks seen to fail on planted faults | every check | 9 of 9 faults caught | both runs 08 (sign-off `faults`) |
-| Coverage, lines and branches | 90% | partition 98.7% and 98.1%, top 98.9% and 98.1% | both runs 08 |
+| Scan shift through every chain, final netlists | pass | 2 chains in the partition, 11 at the top | 52c455f, `cdm_top_09_partition_clock_latency` |
+| Own checks seen to fail on planted faults | every check | 9 of 9 faults caught | partition run 08, top run 09 (sign-off `faults`) |
+| Coverage, lines and branches | 90% | partition 98.7% and 98.1%, top 98.9% and 98.1% | partition run 08, top run 09 |
 | Mutants, `cdm_voter` | 26 of 30 and 14 of 20 | 27 of 30, 19 of 20 | 1116b07, `cdm_voter_08_stopped_clock_resets` |
-| Mutants, `cdm_top` | 26 of 30 and 14 of 20 | 25 of 30 (miss), 17 of 20 | 1166589, `cdm_top_08_wide_topmetal2` |
-| Power, power-virus workload | | partition 19.08 mW, top with four partitions 112.6 mW | both runs 08 |
+| Mutants, `cdm_top` | 26 of 30 and 14 of 20 | 25 of 30 (miss), 17 of 20 | 52c455f, `cdm_top_09_partition_clock_latency` |
+| Top survivors proved equal from reset on their regions | 5 of 5 | 4 of 5 (5, 6, 8, 15); 24 argued, not proved | 5d0af08, `mutant_proofs_01` |
+| Power, power-virus workload | | partition 19.08 mW, top with four partitions 113.6 mW | partition run 08, top run 09 |
 | Retire pass | <= 128 cycles | 82 cycles | 1116b07, `cdm_voter_08_stopped_clock_resets` (partition bench) |
 | Memory BIST with its clear sweep, from `BIST_START` | | 10,797 cycles (93.9 us) | 1166589, top bench `+test=bist` |
-| Matcher, full list of 256 | | 16,869 cycles measured, 16,922 worst case | 1166589, `cdm_top_08_wide_topmetal2` (bench `+test=list_match`) |
+| Matcher, full list of 256 | | 16,869 cycles measured, 16,922 worst case | 52c455f, `cdm_top_09_partition_clock_latency` (bench `+test=list_match`) |
 | Catalog match rate | | 18 to 37% over three seeds (open findings L1 and L2) | b80abf7, top bench `+test=catalog` |
 | Outline, `cdm_voter` | 1,180,000 to 1,300,000 um2 | 1,241,730 um2 | 1116b07, `cdm_voter_08_stopped_clock_resets` |
-| Outline, `cdm_top` | <= 8,740,000 um2 | 8,321,918 um2 | 1166589, `cdm_top_08_wide_topmetal2` |
+| Outline, `cdm_top` | <= 8,740,000 um2 | 8,321,918 um2 | 52c455f, `cdm_top_09_partition_clock_latency` |
 | Cells at synthesis, `cdm_voter` | 16,000 estimated | 8,810 | 1116b07, `cdm_voter_08_stopped_clock_resets` |
-| Cells at synthesis, `cdm_top` own logic | 14,000 estimated | 25,879 | 1166589, `cdm_top_08_wide_topmetal2` |
+| Cells at synthesis, `cdm_top` own logic | 14,000 estimated | 25,879 | 52c455f, `cdm_top_09_partition_clock_latency` |
 
 ## Open items
 
-- The top bench catches 25 of 30 mutants over all modules, one short of the bar. Resets with the
-  clocks stopped, outputs checked at each assertion and resets in scan mode caught none of its
-  five survivors, and equivalence runs from reset on three of them were inconclusive. Each
-  survivor was traced and none changes a port under stimulus the Interface allows
-  (`cdm_top_08_wide_topmetal2`). The equivalence runs are not yet a make target. On release 1.0
-  `signoff run --release` passes on the partition and fails on the top's mutant score alone.
-- The flat pixel-clock skew rose from 0.585 ns to 0.638 ns when the top was rebuilt, within the
-  0.7 ns limit. No fix was tried.
+- The top bench catches 25 of 30 mutants over all modules, one short of the bar. The sign-off
+  command's proof left its five survivors undecided. `make mutant-proofs` proves survivors 5, 6,
+  8 and 15 equal from reset on the regions that mask them (`mutant_proofs_01`). Survivor 15 is
+  proved with scan mode off, and survivor 24, in the partition's reset synchronizer, is argued
+  and not proved. The row in `signoff/pending` therefore starts with `tool:`, and the release
+  bars, which allow no open item, fail on the top.
 - The catalog match rate is low, and a dense catalog loses about a tenth of its triangles to full
-  probe runs (design review, findings L1 and L2). These are known limitations of release 1.0.
+  probe runs (design review, findings L1 and L2). These are known limitations of releases 1.0 and
+  1.0.1. The specification proposes new matcher rules for release 1.1 (section Matcher rules of
+  release 1.1), which are not yet in the RTL.
+- Density was not checked, because the block is not filled. The integration notes give each
+  metal layer's share for the chip's fill.
 
 ## Layout of the repository
 
@@ -95,12 +106,14 @@ lock, design, bench, mutant and coverage checks on both levels, the partition fl
 placement, equivalence of its netlist with the RTL, a scan shift through both of its chains, the
 early sign-off of both levels, the floorplan check and the four-state run of the top, and the BIST
 fault bench on the RTL. `make signoff` builds each level from the RTL to GDS, runs the whole sign-
-off on the partition and then on the top, and then the project's own scan, flat timing and IR
-checks. `make handoff` collects for each level, under `build/handoff/`, the routed database and DEF,
+off on the partition and then on the top, the proofs of the top's surviving mutants (`make
+mutant-proofs`), and then the project's own scan, flat timing and IR checks. `make
+top-extra-rules` runs the kit's extra DRC rules on the top's GDS, which take about an hour and stay
+out of both. `make handoff` collects for each level, under `build/handoff/`, the routed database and DEF,
 the GDS, the LEF abstract, Liberty and SPEF for the slow, typical and fast corners, the final
 netlist, the SDC of each mode, timing reports by level and flat in both modes, the IR maps as values
-and pictures with the drop per partition and the current of each tap, the scan description, and a
-manifest with checksums. `make bist-faults` and `make checks` run the BIST fault bench on the RTL
+and pictures with the drop per partition and the current of each tap, each metal layer's share of
+the top's die, the scan description, and a manifest with checksums. `make bist-faults` and `make checks` run the BIST fault bench on the RTL
 and on the routed netlists.
 
 The project needs the installed `signoff` command, the tools named in `tools/README.rst`,
