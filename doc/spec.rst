@@ -738,7 +738,10 @@ Skew
 Every ``clk_pix`` register and SRAM clock pin of the flat design must arrive within one
 0.7 ns window. The top's own registers lie near the clock pin, so its tree delays them to
 the partitions' arrival. It balances them against the partitions' internal insertion, which
-it takes from the clock tree paths of the partitions' timing views.
+it takes from the clock tree paths of the partitions' timing views. Those paths end at the
+partitions' registers, so each partition clock pin is given 0.15 ns of latency for the tree
+to build. The partitions' registers then arrive after the top's, and the top's registers fall
+between a partition's SRAM clock pins and its last register, inside the margin below.
 
 Inside a partition the SRAMs are clocked from a branch of their own, which starts at the
 clock pin and leads the earliest register by about 0.3 ns. The lead gives the read path
