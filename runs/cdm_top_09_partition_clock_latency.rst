@@ -2,7 +2,8 @@ Partition clock latency in the top's tree
 =========================================
 
 Run 08 left the flat pixel-clock skew at 0.638 ns, within the 0.7 ns limit but 53 ps above run 07.
-Flat timing of run 08 gives these clock arrivals at the slow corner, by unit:
+A scratch flat timing session on run 08's sign-off netlists and parasitics, which lists the clock
+arrivals by unit, gives these at the slow corner:
 
 .. code-block:: text
 
@@ -25,8 +26,9 @@ earliest SRAM pin moved by 22 ps and the latest top register by 75 ps, when the 
 the new placement. Run 07's arrivals by unit were not kept.
 
 The layout after placement was rebuilt in a scratch folder with each change, and timed flat with
-the partition's sign-off netlist and parasitics and the top extracted as sign-off extracts it. The
-base case gave 0.639 ns, against 0.638 ns at sign-off.
+the partition's sign-off netlist and parasitics and the top extracted with the kit's rules and via
+resistances that sign-off uses. These scratch scripts are not part of the project. The base case
+gave 0.639 ns, against 0.638 ns at sign-off.
 
 .. list-table::
    :header-rows: 1
