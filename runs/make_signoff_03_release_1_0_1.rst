@@ -77,5 +77,6 @@ out as expected.
 (TopMetal2 66.1%, TopMetal1 17.1% of the die).
 
 The top's DRC in ``make signoff`` ran the kit's main rules only, and density was not checked,
-since the block is not filled. ``signoff run --release`` was not run on this release; the top's
-would fail on its open mutant row, as on release 1.0.
+since the block is not filled. On the same build, ``signoff run signoff/cdm_voter.toml --release``
+gave ``SIGNOFF PASS cdm_voter: 31 passed``. The top's release run was not made, since the release
+bars allow no open item and its mutant row is open.
