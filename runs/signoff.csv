@@ -5,19 +5,19 @@ cdm_top,bench_match_rate_pct,18
 cdm_top,bench_votes_per_cycle,8
 cdm_top,bench_workload_end_ns,566337
 cdm_top,bench_workload_start_ns,245805
-cdm_top,cell_area_um2,617881
+cdm_top,cell_area_um2,621840
 cdm_top,core_area_um2,8.18885e+06
 cdm_top,die_area_um2,8.32192e+06
 cdm_top,excepted_endpoints,976
 cdm_top,exceptions,14
-cdm_top,hold_slack_ns,0.040734
+cdm_top,hold_slack_ns,0.054909
 cdm_top,max_delays_ns,8.695
 cdm_top,period_ns,8.695
-cdm_top,power_mw,112.631
-cdm_top,setup_slack_ns,0.331405
+cdm_top,power_mw,113.59
+cdm_top,setup_slack_ns,0.45882
 cdm_top,synth_cells,25879
 cdm_top,timed_endpoints,29050
-cdm_top,wire_length_um,3.62408e+06
+cdm_top,wire_length_um,3.6556e+06
 cdm_voter,bench_bist_cycles,10760
 cdm_voter,bench_flush_cycles,689
 cdm_voter,bench_pass_cycles,82
