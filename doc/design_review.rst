@@ -275,9 +275,11 @@ tests.
      - medium
      - The specification states the coverage reached, about 95% of each code's errors and
        88.6% of the dense-field triangles for both codes, and that the window does not hold
-       the error bound. Open, because a wider ratio tolerance would change ``TOLERANCE``.
-     - ``python3 model/matcher_keys.py`` (shares within the tolerance); the case, review
-       cases only
+       the error bound. Open, because a wider ratio tolerance would need a wider
+       ``TOLERANCE`` field, and at 319 to 511 the model's worst bench field stays at 37.5%,
+       where 9 of its 10 unmatched craters have a wrong neighbor.
+     - ``python3 model/matcher_keys.py`` (shares within the tolerance, ratio tolerances
+       up to 511); the case, review cases only
    * - M3
      - Near-isosceles triangles can find their neighbors swapped. In bench field 38 the
        detection at (28,68) has n1 = (28,108) of bin 0 and n2 = (20,28) of bin 2, and the

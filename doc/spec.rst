@@ -370,8 +370,49 @@ inside it for 92.0% of the triangles with the right neighbors in the bench field
 A triangle whose fr error exceeds 255, the largest ratio tolerance that the register holds,
 misses at every setting. Craters at (307,302), (339,296) and (328,328), all of bin 0,
 detected at (308,300), (340,299) and (331,331), each within 3 px, move fr from 1995 to
-1698 and the ratio row from 30 to 21, so no setting gives a record. A wider ratio
-tolerance would change ``TOLERANCE``, and the bound stays open.
+1698 and the ratio row from 30 to 21, so no setting gives a record.
+
+A wider ratio tolerance would need a wider field in ``TOLERANCE``, and it does not raise
+the worst bench field. The model gives these figures with the angle tolerance at 128:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ratio tolerance
+     - Worst field
+     - Eight fields
+     - Wrong records
+     - Worst list of 256, cycles
+   * - 255
+     - 37.5%
+     - 65.6%
+     - 16.0%
+     - 157,000
+   * - 319
+     - 37.5%
+     - 69.5%
+     - 16.0%
+     - 193,864
+   * - 383
+     - 37.5%
+     - 68.8%
+     - 17.0%
+     - 230,728
+   * - 447
+     - 37.5%
+     - 69.5%
+     - 16.8%
+     - 267,592
+   * - 511
+     - 37.5%
+     - 69.5%
+     - 17.6%
+     - 295,240
+
+In the worst field, 9 of the 10 craters left unmatched at 511 have a wrong neighbor,
+because four of its 20 detections belong to no crater. The tenth has the right neighbors
+and codes within the tolerance. ``TOLERANCE`` therefore keeps its fields, and the bound
+stays open.
 
 Slots and records
 ~~~~~~~~~~~~~~~~~
@@ -579,8 +620,9 @@ Open points
   crater-table reads, or a limit on the candidates of a detection. Both change more than
   the matcher's key, and neither is part of this release.
 * The window does not hold the error bound, and 11.4% of the right-neighbor triangles of
-  the dense fields fall outside 0x80FF. Widening the ratio tolerance beyond 255 changes
-  ``TOLERANCE``, which this release keeps.
+  the dense fields fall outside 0x80FF. A ratio tolerance beyond 255 needs a wider field in
+  ``TOLERANCE`` and does not raise the worst bench field, as shown above, so this release
+  keeps the register.
 * About one detection in five of the bench fields has a wrong neighbor, from a position
   error or a ring of another bin, and no key can match it. The threshold that keeps those
   rings out of the list is left to firmware.

@@ -472,6 +472,29 @@ def main():
         print(f"worst case of 256 detections: release 1.1 at tolerance {tolerance[0]}/{tolerance[1]} "
               f"{worst[tolerance]} cycles, {rows} by {columns} keys, {4 * keys} candidates each")
 
+    # wider ratio tolerances than the register holds, for finding M2
+    print("ratio tolerance  worst field  all fields  wrong records  worst list of 256")
+    widened = {}
+    for ratio in (255, 319, 383, 447, 511):
+        release = Release11()
+        release.tolerance = (ratio, 128)
+        field_rates = []
+        wrong = 0
+        found = 0
+        for seed in BENCH_SEEDS:
+            craters, detections, truth, owner = bench_field(seed)
+            catalog = Catalog(release)
+            catalog.build(truth)
+            records, _, _ = catalog.lookup(detections)
+            field_rates.append(len({a for i, a, _, _ in records if owner.get(i) == a}) / len(craters))
+            wrong += sum(1 for i, a, _, _ in records if owner.get(i) != a)
+            found += len(records)
+        rows = max(len({key >> 4 for key in release.probed_keys(fr, 1024)}) for fr in range(2048))
+        columns = max(len({key & 15 for key in release.probed_keys(1536, fa)}) for fa in range(2048))
+        widened[ratio] = min(field_rates)
+        print(f"{ratio:15}  {100 * min(field_rates):10.1f}%  {100 * sum(field_rates) / len(field_rates):9.1f}%  "
+              f"{100 * wrong / found:12.1f}%  {worst_cycles(256, 4 * rows * columns, 4 * rows * columns, 2):17}")
+
     # recorded and specified figures
     mean = sum(rates["1.0"]) / len(rates["1.0"])
     if not 0.18 <= mean <= 0.37:
@@ -485,6 +508,8 @@ def main():
         failures.append("release 1.0 worst case differs from the specification's 16,922 cycles")
     if worst != {(255, 128): 157000, (255, 255): 261448}:
         failures.append("release 1.1 worst cases differ from the specification's 157,000 and 261,448 cycles")
+    if any(rate > widened[255] for rate in widened.values()):
+        failures.append("a wider ratio tolerance raises the worst field, which the specification denies")
     for failure in failures:
         print("FAIL", failure)
     return 1 if failures else 0
