@@ -46,7 +46,7 @@ include flow/eco.mk
 # the bench steps run alone on the machine, so their mutant runs take most of its cores
 BENCH_JOBS ?= 12
 TOP_NETLIST ?= $(BUILD)/cdm_top/synth/synth.v
-CI_STEPS := ci-voter-bench ci-top-bench ci-voter-flow ci-voter-equivalence ci-voter-scan ci-voter-early ci-top-early \
+CI_STEPS := ci-voter-bench ci-top-bench ci-eco-bench ci-voter-flow ci-voter-equivalence ci-voter-scan ci-voter-early ci-top-early \
 	ci-voter-floorplan ci-top-xcheck ci-bist-faults
 .PHONY: ci ci-steps $(CI_STEPS)
 ci: $(CI_STEPS)
@@ -56,6 +56,8 @@ ci-voter-bench:
 	$(SIGNOFF) run signoff/cdm_voter.toml --only lock,design,bench,mutants,coverage -j $(BENCH_JOBS)
 ci-top-bench:
 	$(SIGNOFF) run signoff/cdm_top.toml --only lock,design,bench,mutants,coverage -j $(BENCH_JOBS)
+ci-eco-bench: eco-sources
+	$(SIGNOFF) run signoff/cdm_top_eco.toml --only lock,design,bench,mutants,coverage -j $(BENCH_JOBS)
 ci-voter-flow:
 	$(MAKE) voter-ci-flow
 ci-voter-equivalence:

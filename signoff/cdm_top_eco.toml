@@ -1,0 +1,94 @@
+include = "signoff/cdm_top.limits.toml"
+design = "designs/cdm_top_eco.json"
+
+# release 1.1, the matcher change as an ECO on the routed top of release 1.0.1
+patience = 3
+
+[decks]
+extra_rules = false
+
+[files]
+synth = "build/cdm_top_eco/eco.v"
+def = "build/cdm_top_eco/final.def"
+gds = "build/cdm_top_eco/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cdm_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cdm_top.shift.sdc"]
+
+# scan outputs carry nothing in the functional mode, but keep a nominal budget there so that every
+# output stays constrained
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 4.2]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# memories of the top
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+# memories inside the partition
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# the hardened partition, four instances
+[[macro]]
+name = "cdm_voter"
+lef = "build/cdm_top/views/cdm_voter.lef"
+gds = "build/cdm_voter/final.gds"
+lib = { slow = "build/cdm_top/views/cdm_voter_slow.lib", typical = "build/cdm_top/views/cdm_voter_typ.lib", fast = "build/cdm_top/views/cdm_voter_fast.lib" }
+
+# apb crossing
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_slave.request"]
+reason = "request of the four-phase handshake into clk_pix"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.ack", "u_registers.pixel_alive"]
+reason = "acknowledge, and the pixel domain leaving reset, back into clk_apb"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_slave.hold_address", "u_apb_slave.hold_write", "u_apb_slave.hold_wdata"]
+reason = "held from before the request rises until its acknowledge is seen, loaded only while the handshake is idle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.response_rdata", "u_registers.response_error"]
+reason = "written before the acknowledge rises and held until the request falls"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_pix_n", "rst_apb_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each released through a two-flop synchronizer in its own clock"
+
+# The shift mode holds both resets released, so no reset crosses there and it needs no entry.
+
+# the APB address is a byte address whose two low bits the slave ignores, as the interface specifies
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers and memory windows are word-addressed, so bits 1:0 of the byte address are not read"
+
+# scan of the top's own flops
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in[8]", "scan_in[9]", "scan_in[10]", "scan_out[8]", "scan_out[9]", "scan_out[10]"]
+stage = "layout"
+reason = "the top's flops become scan flops after the floorplan, and chains 8 to 10 are stitched through them after global placement"

@@ -102,7 +102,8 @@ same databases. The release run `make_signoff_03_release_1_0_1` at
 ## Building and testing
 
 The test command is `.ci/run`, which runs every step of `make ci` in order: the sign-off command's
-lock, design, bench, mutant and coverage checks on both levels, the partition flow through global
+lock, design, bench, mutant and coverage checks on both levels and on the top of release 1.1 (the
+sources with the patches of `eco/` applied, `make eco-sources`), the partition flow through global
 placement, equivalence of its netlist with the RTL, a scan shift through both of its chains, the
 early sign-off of both levels, the floorplan check and the four-state run of the top, and the BIST
 fault bench on the RTL. `make signoff` builds each level from the RTL to GDS, runs the whole sign-
