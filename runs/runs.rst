@@ -258,3 +258,13 @@ cells and the macros, with the utilization of the core.
      - 0
      - as runs 08 and 09
      - 5d0af08 (release 1.0.1); make signoff from a clean clone: cdm_voter SIGNOFF PASS, cdm_top SIGNOFF OPEN on the tool row for mutants
+   * - cdm_top_mutants_retry_01
+     - cdm_top
+     - mutants only, sign-off command 1.6d
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not routed
+     - b7604f6, release 1.0.1's sources; the same five survivors undecided, 25 of 30 and 17 of 20, 928 s
