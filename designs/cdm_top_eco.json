@@ -17,6 +17,7 @@
     "build/cdm_top_eco/src/rtl/matcher_multiplier.sv",
     "build/cdm_top_eco/src/rtl/matcher_neighbors.sv",
     "build/cdm_top_eco/src/rtl/matcher_probe.sv",
+    "build/cdm_top_eco/src/rtl/matcher_root.sv",
     "build/cdm_top_eco/src/rtl/merger_column_best.sv",
     "build/cdm_top_eco/src/rtl/top_apb_slave.sv",
     "build/cdm_top_eco/src/rtl/top_bist.sv",
