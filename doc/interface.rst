@@ -369,6 +369,88 @@ The matcher starts at the end of a flush when ``CTRL.ENABLE`` is 1, or by
 which also sets ``MATCH_OVERRUN``. Records already in the east FIFO are still delivered
 after an abort.
 
+Matcher of release 1.1
+----------------------
+
+Release 1.1 replaces steps 2 to 6 of the matcher with the rules of the Specification,
+section Matcher rules of release 1.1: a ratio of distances for fr, keys of 32 ratio codes
+by 128 angle codes, a probed window set by ``TOLERANCE``, a home slot of (37 * K) mod 512
+with four slots read for every key, and one record for each detection, from its nearest
+passing candidate. A catalog written for release 1.0 does not match under these rules, so
+firmware written for release 1.0 must change its catalog and its reading of the records.
+Firmware tells the releases apart by ``ID``.
+
+
+The triangle index keeps its layout, and the key and fr_slot follow the rules of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Bits
+     - Field
+   * - ``TRI_HI``
+     - 31
+     - valid
+   * - ``TRI_HI``
+     - 30:22
+     - key K of fr_slot and fa_slot
+   * - ``TRI_HI``
+     - 21:13
+     - crater A, at the vertex of the angle
+   * - ``TRI_HI``
+     - 12:4
+     - crater B, the nearer neighbor
+   * - ``TRI_HI``
+     - 3:0
+     - 0
+   * - ``TRI_LO``
+     - 31:23
+     - crater C, the farther neighbor
+   * - ``TRI_LO``
+     - 22:12
+     - fr_slot, ratio of distances
+   * - ``TRI_LO``
+     - 11:1
+     - fa_slot
+   * - ``TRI_LO``
+     - 0
+     - 0
+
+Firmware writes each triangle into a free slot among its own four, (h(K) + p) mod 512 for
+p = 0 to 3, so slot 0 follows slot 511. When all four are taken, firmware looks for a chain
+of moves: a triangle in one of them moves to another slot of its own four, whose triangle
+may move in the same way, until a move ends in a free slot. Firmware writes the triangles
+in order of priority. A triangle for which no chain exists is not stored and cannot match.
+A chain never removes a stored triangle, so a triangle is left out only in favor of those
+written before it, and no other placement stores more triangles.
+
+More than four triangles can share a key. The model's dense catalogs hold up to 5, 6, 5 and
+5 on one key. Four or fewer do not ensure a slot either. Keys 83, 166 and 249 apart have
+home slots 1, 2 and 3 apart, since 37 * 83 = 6 * 512 - 1, so their runs overlap.
+
+Match record:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:24
+     - detection index i
+   * - 23:15
+     - crater A
+   * - 14:6
+     - slot s
+   * - 5:3
+     - abs(fr - fr_slot) >> 5
+   * - 2:0
+     - abs(fa - fa_slot) >> 5
+
+``TOLERANCE`` keeps its fields and reset value and now also sets the window. ``ID`` reads
+0x43444D32, so that firmware can tell which catalog format to write. No other register
+changes.
+
 Memory ownership
 ----------------
 
@@ -416,7 +498,7 @@ All registers are in the ``clk_pix`` domain. Offsets are byte addresses.
    * - 0x000
      - ``ID``
      - RO
-     - 0x43444D31
+     - 0x43444D31, release 1.1 0x43444D32
      - 
    * - 0x004
      - ``CTRL``

@@ -299,10 +299,10 @@ Release 1.0 matches 18 to 37% of a field's craters and loses triangles of a dens
 2 to 6 of the Matcher rules of the Interface, its triangle index slot, its match record
 and the value of ``ID`` in its register table for release 1.1. The neighbor search, the
 crater table and the memory ownership stay as they are. The matcher's geometry, probe and
-check units change, and so does the candidate bus between the probe and check units, which
-gains a 10-bit distance and a mark for the last candidate of a detection. No memory, port,
-pin or partition changes with them. The rules are not yet in the RTL, the reference model
-or the testbench.
+check units change, a square root unit is added, and the candidate bus between the probe
+and check units changes as the section Candidate bus gives. No memory, port, pin or
+partition changes with them. The RTL, the reference model and the testbench of release
+1.1 are the sources of release 1.0.1 with the patches of ``eco/`` applied.
 
 Codes
 ~~~~~
@@ -436,78 +436,54 @@ detection therefore sends at most one record, and records leave in detection ord
 abort drops the record held for the detection in progress, and records already in the east
 FIFO are still delivered.
 
-Catalog format
-~~~~~~~~~~~~~~
+Candidate bus
+~~~~~~~~~~~~~
 
-The triangle index keeps its layout. The key and fr_slot follow the rules above.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Memory
-     - Bits
-     - Field
-   * - ``TRI_HI``
-     - 31
-     - valid
-   * - ``TRI_HI``
-     - 30:22
-     - key K of fr_slot and fa_slot
-   * - ``TRI_HI``
-     - 21:13
-     - crater A, at the vertex of the angle
-   * - ``TRI_HI``
-     - 12:4
-     - crater B, the nearer neighbor
-   * - ``TRI_HI``
-     - 3:0
-     - 0
-   * - ``TRI_LO``
-     - 31:23
-     - crater C, the farther neighbor
-   * - ``TRI_LO``
-     - 22:12
-     - fr_slot, ratio of distances
-   * - ``TRI_LO``
-     - 11:1
-     - fa_slot
-   * - ``TRI_LO``
-     - 0
-     - 0
-
-Firmware writes each triangle into a free slot among its own four, (h(K) + p) mod 512 for
-p = 0 to 3, so slot 0 follows slot 511. When all four are taken, firmware looks for a chain
-of moves: a triangle in one of them moves to another slot of its own four, whose triangle
-may move in the same way, until a move ends in a free slot. Firmware writes the triangles
-in order of priority. A triangle for which no chain exists is not stored and cannot match.
-A chain never removes a stored triangle, so a triangle is left out only in favor of those
-written before it, and no other placement stores more triangles.
-
-More than four triangles can share a key. The model's dense catalogs hold up to 5, 6, 5 and
-5 on one key. Four or fewer do not ensure a slot either. Keys 83, 166 and 249 apart have
-home slots 1, 2 and 3 apart, since 37 * 83 = 6 * 512 - 1, so their runs overlap.
-
-Match record:
+The probe unit writes one entry into its six-entry queue for each candidate, and one for
+the last slot read of every detection, whether or not that read is a candidate. That entry
+carries the last mark, so the check unit learns the end of a detection that found nothing
+in its last slot. An entry that is not a candidate pops in one cycle and makes no crater
+reads. A credit of the east FIFO is reserved when the last entry of a detection pops, and
+only a sent record takes one.
 
 .. list-table::
    :header-rows: 1
 
    * - Bits
      - Field
-   * - 31:24
+   * - 71:64
      - detection index i
-   * - 23:15
+   * - 63:55
      - crater A
-   * - 14:6
+   * - 54:46
+     - crater B
+   * - 45:37
+     - crater C
+   * - 36:28
      - slot s
-   * - 5:3
+   * - 27:25
      - abs(fr - fr_slot) >> 5
-   * - 2:0
+   * - 24:22
      - abs(fa - fa_slot) >> 5
+   * - 21:12
+     - distance abs(fr - fr_slot) + 2 * abs(fa - fa_slot)
+   * - 11
+     - swapped classes allowed, fr_slot >= 2047 - TR
+   * - 10
+     - last entry of the detection
+   * - 9
+     - candidate
+   * - 8:0
+     - bins of i, n1 and n2
 
-``TOLERANCE`` keeps its fields and reset value and now also sets the window. ``ID`` reads
-0x43444D32, so that firmware can tell which catalog format to write. No other register
-changes.
+The check unit compares the classes of A, B and C in both orders over the same three crater
+reads, and the swapped order counts only with bit 11 set.
+
+Catalog format
+~~~~~~~~~~~~~~
+
+The triangle index slot, the firmware's placement of triangles, the match record and the
+value of ``ID`` of release 1.1 are given in the Interface, section Matcher of release 1.1.
 
 Matcher time of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
