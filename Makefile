@@ -41,6 +41,7 @@ include flow/voter.mk
 include flow/bist_faults.mk
 include flow/mutant_proofs.mk
 include flow/eco.mk
+include flow/eco_compare.mk
 
 # continuous integration, one target a step, run in order
 # the bench steps run alone on the machine, so their mutant runs take most of its cores
