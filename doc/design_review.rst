@@ -247,6 +247,11 @@ so both pass at 0x80FF. The specification was fixed as the table says. The RTL a
 testbench do not yet hold the rules, so the model and the review's cases are their only
 tests.
 
+The RTL, model and testbench of release 1.1 followed. The measured lists showed that the
+time bound left out the end entry of each detection, the geometry's 50 cycles and the short
+queue between the probe and check units, and the specification's bound was corrected from
+157,000 to 157,768 cycles at 0x80FF (specification, section Matcher time of release 1.1).
+
 .. list-table::
    :header-rows: 1
    :widths: 5 37 8 30 20

@@ -370,7 +370,8 @@ inside it for 92.0% of the triangles with the right neighbors in the bench field
 A triangle whose fr error exceeds 255, the largest ratio tolerance that the register holds,
 misses at every setting. Craters at (307,302), (339,296) and (328,328), all of bin 0,
 detected at (308,300), (340,299) and (331,331), each within 3 px, move fr from 1995 to
-1698 and the ratio row from 30 to 21, so no setting gives a record.
+1698 and the ratio row from 30 to 21, so no setting gives the detection at (308,300) a
+record.
 
 A wider ratio tolerance would need a wider field in ``TOLERANCE``, and it does not raise
 the worst bench field. The model gives these figures with the angle tolerance at 128:
@@ -387,27 +388,27 @@ the worst bench field. The model gives these figures with the angle tolerance at
      - 37.5%
      - 65.6%
      - 16.0%
-     - 157,000
+     - 157,768
    * - 319
      - 37.5%
      - 69.5%
      - 16.0%
-     - 193,864
+     - 194,632
    * - 383
      - 37.5%
      - 68.8%
      - 17.0%
-     - 230,728
+     - 231,496
    * - 447
      - 37.5%
      - 69.5%
      - 16.8%
-     - 267,592
+     - 268,360
    * - 511
      - 37.5%
      - 69.5%
      - 17.6%
-     - 295,240
+     - 296,008
 
 In the worst field, 9 of the 10 craters left unmatched at 511 have a wrong neighbor,
 because four of its 20 detections belong to no crater. The tenth has the right neighbors
@@ -489,20 +490,23 @@ Matcher time of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A detection probes at most G = (ceil(2 * TR / 32) + 1) * (ceil(2 * TA / 128) + 1) keys of
-four slots, and every slot read can give one candidate, so H <= 4 * G * N. Release 1.0's
-144 slot reads of a batch hide behind the next list stream, but at 0x80FF a batch can need
-816 reads against 260 cycles of stream. The slot reads therefore form a bound of their own,
-with R the sum of 4 * G over the detections. The record held for the last detection adds
-two cycles to the bound of the section Work for a full list, an estimate until the RTL is
-measured:
+four slots, and every slot read can give one candidate. Release 1.0's 144 slot reads of a
+batch hide behind the next list stream, but at 0x80FF a batch can need 816 reads against
+260 cycles of stream. The probe unit's queue holds six entries, so slot reads and crater
+reads overlap within a detection and not across a list. With R_k slot reads and H_k
+candidates of detection k, and H_last the candidates of the last batch, a list takes at
+most
 
 .. code-block:: text
 
-   T(N) = max( N + 3 * H + 72,  N + R + 72,  B * (N + 4) + 3 * H_last + 68 )
+   C_k  = max( R_k + 2,  3 * H_k + 3,  52 )
+   T(N) = max( N + 72 + sum of C_k,  B * (N + 4) + 3 * H_last + 68 )
 
-Since R <= 4 * G * N, the worst cases below, in which every slot read gives a candidate,
-are set by the first term. A list of 256 whose detections each probe 51 keys takes 52,552
-cycles at 0x80FF even with no candidate.
+cycles. A detection's end entry takes one cycle of the check unit beyond its crater reads,
+and the geometry unit needs about 50 cycles a detection however little it probes. The
+testbench holds every list that it times to this bound: the worst list of 256 at 0x80FF
+took 156,993 cycles, the same list with no candidate 52,545 against 53,064, and a dense
+list 42,496 against 43,358.
 
 .. list-table::
    :header-rows: 1
@@ -523,21 +527,23 @@ cycles at 0x80FF even with no candidate.
      - 0x80FF
      - 17 x 3
      - 204
-     - 157,000
-     - 338 x 338
+     - 157,768
+     - 339 x 339
    * - release 1.1
      - 0xFFFF
      - 17 x 5
      - 340
-     - 261,448
-     - 452 x 452
+     - 262,216
+     - 453 x 453
 
 A full list at any tolerance thus ends within the 327,680 cycles of a 512 x 512 frame with
 its blanking. The last column gives the smallest square frame whose lines, with their
-blanking, last at least T(256). With frames back to back, however, the section Narrowest
-width gives W_min = ceil((157,000 - 9,088) / 72) = 2,055 at 0x80FF, so a worst-case
-catalog can overrun at every width. The dense lists of 256 in the model take 41,580 to
-42,728 cycles, set by their slot reads, which fit back-to-back frames from 468 pixels wide.
+blanking, last at least T(256). At 0xFFFF the 85 keys cover at most 268 distinct slots, so
+the bound of 340 candidates is not reached. With frames back to back, however, the section
+Narrowest width gives W_min = ceil((157,768 - 9,088) / 72) = 2,065 at 0x80FF, so a
+worst-case catalog can overrun at every width. The dense lists of 256 in the model take
+42,136 to 43,300 cycles, set by their slot reads, which fit back-to-back frames from 476
+pixels wide.
 
 Outcome in the model
 ~~~~~~~~~~~~~~~~~~~~

@@ -92,3 +92,21 @@ hold = { scan_en = 0 }
 ports = ["scan_in[8]", "scan_in[9]", "scan_in[10]", "scan_out[8]", "scan_out[9]", "scan_out[10]"]
 stage = "layout"
 reason = "the top's flops become scan flops after the floorplan, and chains 8 to 10 are stitched through them after global placement"
+
+# targets of release 1.1, from the catalog and list_match runs of the testbench
+# The wrong-record bound is release 1.0's share on the same fields, from make eco-compare.
+[[goal]]
+figure = "bench_match_rate_pct"
+min = 36
+
+[[goal]]
+figure = "bench_wrong_record_pct"
+max = 21.4
+
+[[goal]]
+figure = "bench_catalog_loss_pct"
+max = 6
+
+[[goal]]
+figure = "bench_full_list_match_cycles"
+max = 327680
