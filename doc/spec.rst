@@ -505,8 +505,9 @@ most
 cycles. A detection's end entry takes one cycle of the check unit beyond its crater reads,
 and the geometry unit needs about 50 cycles a detection however little it probes. The
 testbench holds every list that it times to this bound: the worst list of 256 at 0x80FF
-took 156,993 cycles, the same list with no candidate 52,545 against 53,064, and a dense
-list 42,496 against 43,358.
+took 156,993 cycles, the same list with no candidate 52,545 against 53,064, a dense list
+42,496 against 43,358, and 64 leaned corners whose angle windows end just below a column
+13,184 against 13,320.
 
 .. list-table::
    :header-rows: 1

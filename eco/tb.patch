@@ -1,6 +1,6 @@
 diff -ruN a/tb/cdm_top_tb.sv b/tb/cdm_top_tb.sv
---- a/tb/cdm_top_tb.sv	2026-12-24 04:07:33.498694704 +0000
-+++ b/tb/cdm_top_tb.sv	2026-12-24 04:07:33.501644276 +0000
+--- a/tb/cdm_top_tb.sv	2026-12-24 04:32:38.067756909 +0000
++++ b/tb/cdm_top_tb.sv	2026-12-24 04:32:53.440288348 +0000
 @@ -45,7 +45,7 @@
    localparam logic [31:0] COMMAND_MATCH_START = 32'h1;
    localparam logic [31:0] COMMAND_MATCH_ABORT = 32'h2;
@@ -210,7 +210,7 @@ diff -ruN a/tb/cdm_top_tb.sv b/tb/cdm_top_tb.sv
    // list_match
    task automatic test_list_match();
      top_image image;
-@@ -1904,7 +1984,11 @@
+@@ -1904,7 +1984,16 @@
      logic [31:0] data;
      longint start;
      longint length;
@@ -220,10 +220,15 @@ diff -ruN a/tb/cdm_top_tb.sv b/tb/cdm_top_tb.sv
 +    longint middle;
 +    int target;
 +    bit hold;
++    int n1;
++    int n2;
++    int fr;
++    int fa;
++    int edge_corners;
      watchdog_cycles = 1500000;
  
      // 320 isolated peaks
-@@ -1925,45 +2009,128 @@
+@@ -1925,45 +2014,156 @@
        fail("the full-list frame did not overfill the list");
      end
  
@@ -346,6 +351,34 @@ diff -ruN a/tb/cdm_top_tb.sv b/tb/cdm_top_tb.sv
 +    if (length > bound || bound != 53064) begin
 +      fail($sformatf("the full list without a candidate took %0d cycles against a bound of %0d, stated 53,064", length, bound));
 +    end
++
++    // Sixteen of those rectangles leaned by one pixel, still without a candidate. Their obtuse corners
++    // get the angle code 1023, so that at TA = 128 the window ends on code 1151, the last of column 8.
++    // A window that reached a few codes further would read all of column 9 as well, 68 slots a corner,
++    // and only the time shows it.
++    short_list.delete();
++    for (int corner = 0; corner < 64; corner++) begin
++      short_list.push_back(entry_at(128 * (corner / 4 % 8) + 20 + 32 * (corner % 2) + corner / 2 % 2,
++                                    128 * (corner / 32) + 20 + 50 * (corner / 2 % 2), 0, 40));
++    end
++    edge_corners = 0;
++    foreach (short_list[index]) begin
++      match_model.triangle(short_list, short_list.size(), index, n1, n2, fr, fa);
++      if ((fa + tolerance_angle) % 128 >= 124 && fa + tolerance_angle < 15 * 128) begin
++        edge_corners++;
++      end
++    end
++    if (edge_corners != 32 || tolerance_angle[2]) begin
++      fail($sformatf("the leaned list has %0d windows ending just below a column edge at TA %0d, 32 expected",
++                     edge_corners, tolerance_angle));
++    end
++    load_list(short_list);
++    checked_match(short_list, "the leaned list", length);
++    bound = match_model.cycle_bound(short_list.size());
++    $display("leaned list: %0d cycles, %0d slot reads, bound %0d", length, match_model.slot_reads, bound);
++    if (length > bound) begin
++      fail($sformatf("the leaned list took %0d cycles against a bound of %0d", length, bound));
++    end
 +`endif
      ready_mode = READY_RANDOM;
  
@@ -361,7 +394,7 @@ diff -ruN a/tb/cdm_top_tb.sv b/tb/cdm_top_tb.sv
      write_reg(ADDR_COMMAND, COMMAND_MATCH_START);
      pix_wait(4000);
      check_reg(ADDR_STATUS, STATUS_MATCH_BUSY, STATUS_MATCH_BUSY, "STATUS with match_ready held low");
-@@ -1992,12 +2159,86 @@
+@@ -1992,12 +2192,86 @@
      check_reg(ADDR_MATCH_COUNT, 32'hFFFF_FFFF, records_seen.size(), "MATCH_COUNT after an abort");
    endtask
  
@@ -448,7 +481,7 @@ diff -ruN a/tb/cdm_top_tb.sv b/tb/cdm_top_tb.sv
      int n1;
      int n2;
      int fr;
-@@ -2006,26 +2247,83 @@
+@@ -2006,26 +2280,83 @@
      int inserted;
      int found;
      int decoys;
@@ -519,7 +552,7 @@ diff -ruN a/tb/cdm_top_tb.sv b/tb/cdm_top_tb.sv
 +      if (match_model.position_x(list[entry]) == 28 && match_model.position_y(list[entry]) == 68 && list[entry][11:9] == 1) begin
 +        index = entry;
 +      end
-+    end
+     end
 +    if (index < 0) begin
 +      fail("field 38 has no detection at (28,68) of bin 1");
 +    end else begin
@@ -540,12 +573,12 @@ diff -ruN a/tb/cdm_top_tb.sv b/tb/cdm_top_tb.sv
 +        end
 +      end
 +      $display("swapped neighbors: detection %0d at (28,68) matched to its crater %0d", index, crater);
-     end
++    end
 +`endif
  
      // decoys ahead of true triangles
      points.delete();
-@@ -2033,25 +2331,25 @@
+@@ -2033,25 +2364,25 @@
        points.push_back(entry_at(100 + $urandom_range(400), 100 + $urandom_range(400), $urandom_range(7), 40));
      end
      match_model.clear();
@@ -584,7 +617,7 @@ diff -ruN a/tb/cdm_top_tb.sv b/tb/cdm_top_tb.sv
          inserted++;
        end
      end
-@@ -2059,15 +2357,15 @@
+@@ -2059,15 +2390,15 @@
      set_tolerance(4, 4);
      load_list(points);
      write_reg(ADDR_IRQ_STATUS, 32'hFF);
@@ -603,7 +636,7 @@ diff -ruN a/tb/cdm_top_tb.sv b/tb/cdm_top_tb.sv
            found++;
            break;
          end
-@@ -2078,15 +2376,29 @@
+@@ -2078,15 +2409,29 @@
        fail($sformatf("%0d of %0d stored triangles found among colliding keys", found, inserted));
      end
  
@@ -640,7 +673,7 @@ diff -ruN a/tb/cdm_top_tb.sv b/tb/cdm_top_tb.sv
      end
      load_catalog();
      points.delete();
-@@ -2096,24 +2408,16 @@
+@@ -2096,24 +2441,16 @@
      set_tolerance(255, 255);
      load_list(points);
      match_model.run(points, points.size(), tolerance_ratio, tolerance_angle, expected);
@@ -669,7 +702,7 @@ diff -ruN a/tb/cdm_top_tb.sv b/tb/cdm_top_tb.sv
        if (round % 2 == 1) begin
          ready_mode = READY_LOW;
          pix_wait($urandom_range(40));
-@@ -2126,15 +2430,106 @@
+@@ -2126,15 +2463,106 @@
        if (records_seen.size() > expected.size()) begin
          fail($sformatf("%0d records after an abort, more than the %0d of a whole run", records_seen.size(), expected.size()));
        end
@@ -779,7 +812,7 @@ diff -ruN a/tb/cdm_top_tb.sv b/tb/cdm_top_tb.sv
    endtask
  
    // retire_cases
-@@ -2258,7 +2653,7 @@
+@@ -2258,7 +2686,7 @@
      check_records(list, list.size());
      check_reg(ADDR_IRQ_STATUS, 32'hFF, IRQ_FRAME_DONE | IRQ_MATCH_DONE, "IRQ_STATUS between back-to-back frames");
      write_reg(ADDR_IRQ_STATUS, IRQ_FRAME_DONE | IRQ_MATCH_DONE);
@@ -788,7 +821,7 @@ diff -ruN a/tb/cdm_top_tb.sv b/tb/cdm_top_tb.sv
    endtask
  
    // banks
-@@ -2281,7 +2676,7 @@
+@@ -2281,7 +2709,7 @@
      crater_catalog(images[0]);
      program_frame(256, 96, 16, 0);
      write_reg(ADDR_IRQ_STATUS, 32'hFF);
@@ -798,8 +831,8 @@ diff -ruN a/tb/cdm_top_tb.sv b/tb/cdm_top_tb.sv
  
      // bank 0, bank 1 written
 diff -ruN a/tb/top_scene_pkg.sv b/tb/top_scene_pkg.sv
---- a/tb/top_scene_pkg.sv	2026-12-24 04:07:33.504739271 +0000
-+++ b/tb/top_scene_pkg.sv	2026-12-24 04:07:33.507425639 +0000
+--- a/tb/top_scene_pkg.sv	2026-12-24 04:32:38.068506405 +0000
++++ b/tb/top_scene_pkg.sv	2026-12-24 04:32:38.079199289 +0000
 @@ -32,6 +32,29 @@
      return offset_pair(round_real(-real'(radius) * $cos(angle)), round_real(-real'(radius) * $sin(angle)));
    endfunction

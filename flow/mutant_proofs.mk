@@ -63,53 +63,85 @@ expected_outcome.cdm_top_merger_column_valid := not equal
 expected_outcome.cdm_top_check_passed_first_high := not equal
 expected_outcome.cdm_top_list_hit_low := not equal
 
+# release 1.1: the same regions on the sources that make eco-sources patches
+# The matcher region also reads the square root unit that the patches add. The patches moved the lines
+# of both mutations in matcher_check.sv, so these have patches of their own, and the caught mutants are
+# the same mutations in the draw of release 1.1 (28, 93 and 101).
+ECO_MUTANT_PROOFS ?= $(BUILD)/cdm_top_eco/mutant_proofs
+eco_proof_sources := $(BUILD)/cdm_top_eco/src
+region_added_files.eco.matcher := rtl/matcher_root.sv
+
+ECO_MUTANT_PROOF_LIST := \
+	receive:unmutated receive:cdm_top_ret_pair_unreset receive:cdm_top_merger_column_valid \
+	check:unmutated check:cdm_top_eco_entry_valid_unreset check:cdm_top_eco_check_passed_first_high \
+	merger:unmutated merger:cdm_top_merger_below_left merger:cdm_top_merger_column_valid \
+	matcher:unmutated matcher:cdm_top_match_abort_unreset matcher:cdm_top_list_hit_low
+expected_outcome.cdm_top_eco_entry_valid_unreset := proved equal
+expected_outcome.cdm_top_eco_check_passed_first_high := not equal
+
+# sets of proofs, each with its results, the folder that holds its rtl/, and its list
+proof_results.release := $(MUTANT_PROOFS)
+proof_source.release :=
+proof_list.release := $(MUTANT_PROOF_LIST)
+proof_results.eco := $(ECO_MUTANT_PROOFS)
+proof_source.eco := $(eco_proof_sources)/
+proof_list.eco := $(ECO_MUTANT_PROOF_LIST)
+proof_sets := release eco
+
 proof_region = $(firstword $(subst :, ,$(1)))
 proof_case = $(lastword $(subst :, ,$(1)))
-proof_outcome = $(MUTANT_PROOFS)/$(call proof_region,$(1))/$(call proof_case,$(1))/outcome
-proof_regions = $(sort $(foreach proof,$(MUTANT_PROOF_LIST),$(call proof_region,$(proof))))
+proof_outcome = $(proof_results.$(1))/$(call proof_region,$(2))/$(call proof_case,$(2))/outcome
+proof_regions = $(sort $(foreach proof,$(proof_list.$(1)),$(call proof_region,$(proof))))
+proof_files = $(patsubst rtl/%,$(proof_source.$(1))rtl/%,$(region_files.$(2)) $(region_added_files.$(1).$(2)))
 
-# $(call region_rules,REGION)
+# $(call region_rules,SET,REGION)
 define region_rules
-$(MUTANT_PROOFS)/$(1)/reference.v: $(call sums,$(region_files.$(1)) tools/tools.mk)
+$(proof_results.$(1))/$(2)/reference.v: $(call sums,$(call proof_files,$(1),$(2)) tools/tools.mk)
 	mkdir -p $$(@D)
-	$$(call run_reference,$(region_top.$(1)),$$@,$(region_files.$(1)),,)
+	$$(call run_reference,$(region_top.$(2)),$$@,$(call proof_files,$(1),$(2)),,)
 
-$(MUTANT_PROOFS)/$(1)/unmutated/netlist.v: $(call sums,$(region_files.$(1)) tools/tools.mk)
+$(proof_results.$(1))/$(2)/unmutated/netlist.v: $(call sums,$(call proof_files,$(1),$(2)) tools/tools.mk)
 	rm -rf $$(@D) && mkdir -p $$(@D)
-	$$(call run_proof_synthesis,$(region_top.$(1)),$$@,$(region_files.$(1)))
+	$$(call run_proof_synthesis,$(region_top.$(2)),$$@,$(call proof_files,$(1),$(2)))
 
 # the patch goes into a copy of rtl/, and the region's own files are read as they are
-$(MUTANT_PROOFS)/$(1)/%/netlist.v: $(call sums,$(MUTANT_CASES)/%.patch $(region_files.$(1)) tools/tools.mk)
-	rm -rf $$(@D) && mkdir -p $$(@D) && cp -r rtl $$(@D)/
+$(proof_results.$(1))/$(2)/%/netlist.v: $(call sums,$(MUTANT_CASES)/%.patch $(call proof_files,$(1),$(2)) tools/tools.mk)
+	rm -rf $$(@D) && mkdir -p $$(@D) && cp -r $(proof_source.$(1))rtl $$(@D)/
 	patch -p1 -s -d $$(@D) < $(MUTANT_CASES)/$$*.patch
-	$$(call run_proof_synthesis,$(region_top.$(1)),$$@,$$(patsubst rtl/%,$$(@D)/rtl/%,$(region_files.$(1))))
+	$$(call run_proof_synthesis,$(region_top.$(2)),$$@,$$(patsubst $(proof_source.$(1))rtl/%,$$(@D)/rtl/%,$(call proof_files,$(1),$(2))))
 
-$(MUTANT_PROOFS)/$(1)/%/outcome: $(MUTANT_PROOFS)/$(1)/%/netlist.v $(MUTANT_PROOFS)/$(1)/reference.v
-	$$(call run_reset_proof,$$(@D)/proof,$(region_top.$(1)),$(MUTANT_PROOFS)/$(1)/reference.v,$$<,clk, \
-	  $(or $(region_reset.$(1)),rst_n): 0,$(region_constants.$(1)),$(region_settled_clears.$(1)), \
-	  $(region_seconds.$(1)),$$@)
+$(proof_results.$(1))/$(2)/%/outcome: $(proof_results.$(1))/$(2)/%/netlist.v $(proof_results.$(1))/$(2)/reference.v
+	$$(call run_reset_proof,$$(@D)/proof,$(region_top.$(2)),$(proof_results.$(1))/$(2)/reference.v,$$<,clk, \
+	  $(or $(region_reset.$(2)),rst_n): 0,$(region_constants.$(2)),$(region_settled_clears.$(2)), \
+	  $(region_seconds.$(2)),$$@)
 endef
-$(foreach region,$(proof_regions),$(eval $(call region_rules,$(region))))
+$(foreach set,$(proof_sets),$(foreach region,$(call proof_regions,$(set)),$(eval $(call region_rules,$(set),$(region)))))
 
-.SECONDARY: $(foreach proof,$(MUTANT_PROOF_LIST),$(dir $(call proof_outcome,$(proof)))netlist.v) \
+.SECONDARY: $(foreach set,$(proof_sets),$(foreach proof,$(proof_list.$(set)), \
+	  $(dir $(call proof_outcome,$(set),$(proof)))netlist.v)) \
 	$(call sums,$(wildcard $(MUTANT_CASES)/*.patch))
 
-# every proof, one line each, and a failure where an outcome is not the expected one
+# every proof of a set, one line each, and a failure where an outcome is not the expected one
 # The proofs run one at a time, each on all the threads.
-.PHONY: mutant-proofs mutant-proof-outcomes
-mutant-proofs:
-	timeout $(MUTANT_PROOFS_SECONDS) $(MAKE) -j1 BUILD=$(BUILD) THREADS=$(THREADS) mutant-proof-outcomes || \
+# $(call proof_targets,SET,TARGET,OUTCOMES_TARGET,FIRST)
+define proof_targets
+.PHONY: $(2) $(3)
+$(2): $(4)
+	timeout $$(MUTANT_PROOFS_SECONDS) $$(MAKE) -j1 BUILD=$$(BUILD) THREADS=$$(THREADS) $(3) || \
 	  { echo "mutant proofs stopped or failed before their outcomes were complete"; exit 1; }
 	@failed=0; \
-	rm -f $(MUTANT_PROOFS)/summary.txt; \
-	$(foreach proof,$(MUTANT_PROOF_LIST),$(call check_outcome,$(proof))) \
-	exit $$failed
+	rm -f $(proof_results.$(1))/summary.txt; \
+	$$(foreach proof,$(proof_list.$(1)),$$(call check_outcome,$(1),$$(proof))) \
+	exit $$$$failed
 
-mutant-proof-outcomes: $(foreach proof,$(MUTANT_PROOF_LIST),$(call proof_outcome,$(proof)))
+$(3): $(foreach proof,$(proof_list.$(1)),$(call proof_outcome,$(1),$(proof)))
+endef
+$(eval $(call proof_targets,release,mutant-proofs,mutant-proof-outcomes,))
+$(eval $(call proof_targets,eco,eco-mutant-proofs,eco-mutant-proof-outcomes,eco-sources))
 
-check_outcome = outcome="$$(cut -f1 $(call proof_outcome,$(1)))"; \
-	seconds="$$(cut -f2 $(call proof_outcome,$(1)))"; \
-	if [ "$$outcome" = "$(expected_outcome.$(call proof_case,$(1)))" ]; then mark="expected"; \
-	else mark="FAIL, expected $(expected_outcome.$(call proof_case,$(1)))"; failed=1; fi; \
-	printf '%-34s %-8s %-14s %5s s  %s\n' $(call proof_case,$(1)) $(call proof_region,$(1)) "$$outcome" \
-	  "$$seconds" "$$mark" | tee -a $(MUTANT_PROOFS)/summary.txt;
+check_outcome = outcome="$$(cut -f1 $(call proof_outcome,$(1),$(2)))"; \
+	seconds="$$(cut -f2 $(call proof_outcome,$(1),$(2)))"; \
+	if [ "$$outcome" = "$(expected_outcome.$(call proof_case,$(2)))" ]; then mark="expected"; \
+	else mark="FAIL, expected $(expected_outcome.$(call proof_case,$(2)))"; failed=1; fi; \
+	printf '%-34s %-8s %-14s %5s s  %s\n' $(call proof_case,$(2)) $(call proof_region,$(2)) "$$outcome" \
+	  "$$seconds" "$$mark" | tee -a $(proof_results.$(1))/summary.txt;
