@@ -58,7 +58,7 @@ run_equivalence = rm -rf $(1) && mkdir -p $(1)/in && cd $$(realpath $(1)) && \
 
 # four-state simulation by poppy, without the timing checks of the kit models, which mean nothing at zero delay
 # $(call run_sim,FILE_LIST,TOP,LOG)
-run_sim = poppy sim -nospecify -f $(1) --top $(2) --seed 1 > $(3) 2>&1 || { tail -30 $(3); exit 1; }
+run_sim = poppy sim -nospecify --threads $(THREADS) -f $(1) --top $(2) --seed 1 > $(3) 2>&1 || { tail -30 $(3); exit 1; }
 
 # synthesis of a region for the proofs of surviving mutants, with every register kept by name and in its
 # own polarity, and no clock to meet
