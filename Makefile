@@ -42,6 +42,7 @@ include flow/bist_faults.mk
 include flow/mutant_proofs.mk
 include flow/eco.mk
 include flow/eco_compare.mk
+include flow/eco_checks.mk
 
 # continuous integration, one target a step, run in order
 # the bench steps run alone on the machine, so their mutant runs take most of its cores
@@ -97,13 +98,15 @@ XCHECK_DESIGN := designs/cdm_top.json
 XCHECK_MACROS := RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist \
 	RM_IHPSG13_2P_512x32_c2_bm_bist
 XCHECK := $(BUILD)/xcheck
+XCHECK_TB ?= tb
 .PHONY: top-xcheck
 top-xcheck:
 	mkdir -p $(XCHECK)
 	printf '%s\n' $(call design_files,$(XCHECK_DESIGN)) $(call sram_model,$(XCHECK_MACROS)) \
 	  $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	  $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-	  $(CELL_MODELS) $(dir $(CELL_MODELS))sg13g2_udp.v +incdir+tb tb/cdm_top_xcheck_tb.sv > $(XCHECK)/files.f
+	  $(CELL_MODELS) $(dir $(CELL_MODELS))sg13g2_udp.v +incdir+$(XCHECK_TB) $(XCHECK_TB)/cdm_top_xcheck_tb.sv \
+	  > $(XCHECK)/files.f
 	$(call run_sim,$(XCHECK)/files.f,cdm_top_xcheck_tb,$(XCHECK)/sim.log)
 	grep -E "checks|XCHECK" $(XCHECK)/sim.log
 	grep -q "XCHECK PASS" $(XCHECK)/sim.log

@@ -1,22 +1,6 @@
-read_lef $::env(TECH_LEF)
-read_lef $::env(CELL_LEF)
-foreach lef $::env(MACRO_LEFS) {
-  read_lef $lef
-}
-read_def $::env(CHECKED_DEF)
+source scripts/check_load.tcl
 
-set block [ord::get_db_block]
 set micron [expr {double([$block getDbUnitsPerMicron])}]
-set failures 0
-proc verdict {ok text} {
-  global failures
-  if {$ok} {
-    puts "pass: $text"
-  } else {
-    puts "FAIL: $text"
-    incr failures
-  }
-}
 proc um {value} {
   global micron
   expr {$value / $micron}
@@ -28,17 +12,8 @@ set die [$block getDieArea]
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
 set used 0.0
-set cells {}
-set macros {}
-foreach inst [$block getInsts] {
+foreach inst [concat $macros $cells] {
   set master [$inst getMaster]
-  if {[$master isBlock]} {
-    lappend macros $inst
-  } elseif {![string match sg13g2_fill* [$master getName]] && ![string match sg13g2_decap* [$master getName]]} {
-    lappend cells $inst
-  } else {
-    continue
-  }
   set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set utilization [expr {$used / ($core_width * $core_height)}]
@@ -151,46 +126,7 @@ foreach term $supply_pins {
 }
 verdict [expr {[lsort -unique $supply_layers] eq "TopMetal1"}] "supply pins on [lsort -unique $supply_layers]"
 
-# scan flops and supply pins
-# the enable tree holds buffers and inverter pairs, so each net is kept with its polarity
-set enable_nets [dict create [[$block findBTerm scan_en] getNet] 0]
-set pending [dict keys $enable_nets]
-while {[llength $pending]} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  foreach iterm [$net getITerms] {
-    set driven [$iterm getInst]
-    set master [[$driven getMaster] getName]
-    if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv)_} $master -> kind]} {
-      set output [[$driven findITerm [expr {$kind eq "buf" ? "X" : "Y"}]] getNet]
-      dict set enable_nets $output [expr {[dict get $enable_nets $net] ^ ($kind eq "inv")}]
-      lappend pending $output
-    }
-  }
-}
-set plain {}
-set loose {}
-set unpowered {}
-foreach inst $cells {
-  set name [[$inst getMaster] getName]
-  if {[string match sg13g2_df* $name]} {
-    lappend plain [$inst getName]
-  }
-  if {[string match sg13g2_sdf* $name]} {
-    set enable [[$inst findITerm SCE] getNet]
-    if {![dict exists $enable_nets $enable] || [dict get $enable_nets $enable]} {
-      lappend loose [$inst getName]
-    }
-  }
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-      lappend unpowered [$inst getName]
-    }
-  }
-}
-verdict [expr {[llength $plain] == 0}] "[llength $plain] flops without scan [lrange $plain 0 4]"
-verdict [expr {[llength $loose] == 0}] "[llength $loose] scan flops whose enable is not on the scan_en tree [lrange $loose 0 4]"
-verdict [expr {[llength $unpowered] == 0}] "[llength $unpowered] cells with an open supply pin [lrange $unpowered 0 4]"
+source scripts/check_cells.tcl
 
 # signal layers of the flow settings up to Metal5
 set settings {}
@@ -206,7 +142,4 @@ foreach script [glob flow/voter/*.tcl] {
 set wrong [lsearch -all -inline -not -regexp $settings {:Metal[12]-Metal5$}]
 verdict [expr {[llength $settings] && [llength $wrong] == 0}] "signal layers in the flow: $settings"
 
-puts "$failures checks failed"
-if {$failures} {
-  exit 1
-}
+finish_checks

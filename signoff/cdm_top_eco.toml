@@ -8,9 +8,14 @@ patience = 3
 extra_rules = false
 
 [files]
-synth = "build/cdm_top_eco/eco.v"
+synth = "build/cdm_top_eco/edit.v"
 def = "build/cdm_top_eco/final.def"
 gds = "build/cdm_top_eco/final.gds"
+
+# the ECO keeps the routed top of release 1.0.1 but for the matcher's new and removed cells
+[frozen]
+start = "build/cdm_top/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 
 [[mode]]
 name = "func"
@@ -110,3 +115,47 @@ max = 6
 [[goal]]
 figure = "bench_full_list_match_cycles"
 max = 327680
+
+# faults for the project's own checks on the ECO's results
+# The ECO's own run empties build/signoff/cdm_top_eco, so these read the ECO's flow results, the
+# partition's and small cases, and damage them in the copy before the check runs.
+[[fault]]
+name = "scan_enable_lost"
+build = "python3 tests/cases/scan/tie_scan_enable.py build/cdm_top_eco/final.v"
+command = "make eco-check-scan THREADS=1"
+says = "SCAN FAIL"
+needs = ["build/cdm_top_eco/final.v", "build/cdm_voter/final.v"]
+
+[[fault]]
+name = "partition_pin_slowed"
+build = "python3 tests/cases/flat_timing/load_partition_pin.py build/cdm_voter/final.spef"
+command = """make eco-check-flat-timing THREADS=1 ECO_FLAT_NETLISTS="build/cdm_top_eco/final.v build/cdm_voter/final.v" \
+  ECO_FLAT_SPEF_slow=build/cdm_top_eco/final.spef ECO_FLAT_SPEF_fast=build/cdm_top_eco/final.spef \
+  FLAT_VOTER_SPEF_slow=build/cdm_voter/final.spef FLAT_VOTER_SPEF_fast=build/cdm_voter/final.spef"""
+says = "FAIL: setup func slow_1p08V_125C"
+needs = ["build/cdm_top_eco/final.v", "build/cdm_voter/final.v", "build/cdm_top_eco/final.spef", "build/cdm_voter/final.spef"]
+
+[[fault]]
+name = "drop_over_limit"
+build = "python3 tests/cases/ir_sum/raise_drop.py tests/cases/ir_sum/top/ir/VSS.voltage.csv u_voter2 0.020"
+command = "make eco-check-ir-sum ECO_SIGNOFF_RUN=tests/cases/ir_sum/top IR_VOTER_RUN=tests/cases/ir_sum/partition"
+says = "FAIL: u_voter2 VSS"
+
+[[fault]]
+name = "scan_enable_open_in_layout"
+build = "python3 tests/cases/cells/open_scan_enable.py build/cdm_top_eco/final.def"
+command = "make eco-check-cells THREADS=1"
+says = "FAIL: 1 scan flops whose enable is not on the scan_en tree"
+needs = ["build/cdm_top_eco/final.def", "build/cdm_top/views/cdm_voter.lef"]
+
+[[fault]]
+patch = "tests/cases/xcheck/fill_without_reset.patch"
+command = "make eco-xcheck"
+says = "XCHECK FAIL"
+
+[[fault]]
+name = "bist_fail_flags_tied"
+build = "python3 tests/cases/bist/tie_fail_flags.py build/cdm_top_eco/final.v"
+command = "make eco-check-bist-faults THREADS=1"
+says = "BIST FAULTS FAIL"
+needs = ["build/cdm_top_eco/final.v", "build/cdm_voter/final.v"]
