@@ -357,6 +357,22 @@ During operation firmware writes new offsets into the idle bank and switches
 ``CTRL.BANK``, which acts from the next frame start. An ``rst_apb_n`` alone leaves the pixel
 domain running, with its tables and settings kept.
 
+Release 1.1
+-----------
+
+Release 1.1 changes only the matcher, as an ECO on the routed layout of release 1.0.1. Its
+ports, pins, outline, supplies, clocks and registers stay as they are, so the block drops
+into the same place in the chip. Firmware must change with it. The triangle index holds a
+new key and a ratio of distances in each slot, firmware places each triangle in one of the
+four slots after its home slot (37 * K) mod 512, and each detection sends at most one match
+record, which gives code distances in place of the probe position. ``TOLERANCE`` keeps its
+fields and also sets the window of keys probed. A catalog or a record parser written for
+release 1.0 gives no matches or wrong ones under release 1.1. Firmware reads ``ID``
+(0x43444D31 for release 1.0, 0x43444D32 for release 1.1) and writes the catalog format of
+that release. The Interface, section Matcher of release 1.1, gives the slot, the placement
+and the record, and the specification, section Matcher rules of release 1.1, the rules and
+the matcher's time.
+
 Open items
 ----------
 
