@@ -268,3 +268,13 @@ cells and the macros, with the utilization of the core.
      - not routed
      - not routed
      - b7604f6, release 1.0.1's sources; the same five survivors undecided, 25 of 30 and 17 of 20, 928 s
+   * - cdm_top_eco_function_01
+     - cdm_top, release 1.1
+     - bench, coverage, mutants, proofs
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not routed
+     - fd513f6 and 3eb9319; worst field 68.8%, wrong records 5.6% (release 1.0 21.4%), catalog loss 2.7%, worst list 156,993 cycles; mutants 25 of 30, four survivors proved
