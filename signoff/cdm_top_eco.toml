@@ -1,4 +1,4 @@
-include = "signoff/cdm_top.limits.toml"
+include = ["signoff/cdm_top.limits.toml", "signoff/cdm_top_eco.frozen.toml"]
 design = "designs/cdm_top_eco.json"
 
 # release 1.1, the matcher change as an ECO on the routed top of release 1.0.1
@@ -8,11 +8,12 @@ patience = 3
 extra_rules = false
 
 [files]
-synth = "build/cdm_top_eco/edit.v"
+synth = "build/cdm_top_eco/eco.v"
 def = "build/cdm_top_eco/final.def"
 gds = "build/cdm_top_eco/final.gds"
 
-# the ECO keeps the routed top of release 1.0.1 but for the matcher's new and removed cells
+# the ECO keeps the routed top of release 1.0.1 but for the cells that signoff/cdm_top_eco.frozen.toml
+# lists, which make eco-frozen writes from the start, edited and final layouts
 [frozen]
 start = "build/cdm_top/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
