@@ -106,3 +106,33 @@ run_reset_proof = rm -rf $(1) && mkdir -p $(1)/in && cd $$(realpath $(1)) && \
 	  case $$code in 0) verdict="proved equal" ;; 1) verdict="not equal" ;; 124) verdict="timed out" ;; \
 	    *) verdict="undecided, exit $$code" ;; esac; \
 	  printf '%s\t%s\n' "$$verdict" $$(( $$(date +%s) - start )) > $(abspath $(10)); }
+
+# equivalence from the resets, otherwise as run_equivalence
+# Without a reset the check of the top's routed netlist found no relation between the registers and gave
+# no answer (exit 2), for release 1.0.1's own final netlist too; its clock gate copies were the only
+# registers without a partner.
+# $(call run_reset_equivalence,WORK_DIR,TOP,REFERENCE,NETLIST,CLOCKS,CONSTANTS,MACRO_LIBS,REMOVED_PORTS,RESETS)
+run_reset_equivalence = rm -rf $(1) && mkdir -p $(1)/in && cd $$(realpath $(1)) && \
+	cp $(abspath $(3)) $(abspath $(3)).boxes in/ && \
+	cp $(abspath $(4)) in/netlist.v && \
+	$(if $(8),python3 $(CURDIR)/tools/remove_ports.py in/netlist.v $(2) $(8) &&) \
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/$(notdir $(3))', 'in/$(notdir $(3)).boxes']" \
+	  "  - ['in/netlist.v', 'in/$(notdir $(3)).boxes']" \
+	  "verilog_design1_top: '$(2)'" \
+	  "verilog_design2_top: '$(2)'" \
+	  "liberty_files: $(call yaml_list,$(CELL_LIB_SLOW) $(7))" \
+	  "mode: replace" \
+	  "control_rule: off" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "reset: {$(9)}" \
+	  "reset_cycles: 2" \
+	  "clock: $(call yaml_list,$(5))" \
+	  "constants: {$(6)}" \
+	  "budget_wall_s: 1200" \
+	  "threads: $(THREADS)" \
+	  "report_json: report.json" \
+	  "log_file: eqcheck.log" > job.yaml && \
+	eqcheck --config job.yaml > run.log 2>&1 || { tail -30 run.log; exit 1; }
