@@ -122,7 +122,7 @@ export ECO_RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_r
 eco_routed_inputs = $(call eco_stage_inputs,$(1),flow/eco/route_nets.tcl flow/top/corners.tcl flow/top/settings.tcl \
 	flow/stage_timing.tcl $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(2))
 eco-repair: $(ECO)/repair.odb
-$(ECO)/repair.odb: $(call eco_routed_inputs,repair,$(ECO)/scan.odb)
+$(ECO)/repair.odb: $(call eco_routed_inputs,repair,$(ECO)/scan.odb flow/eco/hold.tcl)
 	$(call run_eco_stage,repair)
 	$(call eco_figures,repair)
 
@@ -132,9 +132,26 @@ $(ECO)/route.odb: $(call eco_routed_inputs,route,$(ECO)/repair.odb)
 	$(call run_eco_stage,route)
 	$(call eco_figures,route)
 
+# sign-off's parasitics of the routed ECO, by corner, for the last repair
+ECO_FIX_RUN := $(ECO)/fix_parasitics
+export ECO_FIX_PARASITICS := $(ECO_FIX_RUN)/signoff/parasitics
+$(ECO_FIX_PARASITICS)/slow_1p08V_125C.spef: $(call sums,$(ECO)/route.def signoff/cdm_top_eco.toml)
+	rm -rf $(ECO_FIX_RUN) && mkdir -p $(ECO_FIX_RUN)
+	sed 's|^def = "build/cdm_top_eco/final.def"|def = "$(ECO)/route.def"|' signoff/cdm_top_eco.toml > $(ECO_FIX_RUN)/cdm_top_eco.toml
+	grep -q '^def = "$(ECO)/route.def"' $(ECO_FIX_RUN)/cdm_top_eco.toml
+	$(SIGNOFF) run $(ECO_FIX_RUN)/cdm_top_eco.toml --only parasitics --out $(ECO_FIX_RUN)/signoff > $(ECO_FIX_RUN)/signoff.log 2>&1 || \
+	  { tail -20 $(ECO_FIX_RUN)/signoff.log; exit 1; }
+
+# repair of the last misses on those parasitics, and reroute of what it changed
+.PHONY: eco-fix
+eco-fix: $(ECO)/fix.odb
+$(ECO)/fix.odb: $(call eco_routed_inputs,fix,$(ECO)/route.odb flow/eco/hold.tcl $(ECO_FIX_PARASITICS)/slow_1p08V_125C.spef)
+	$(call run_eco_stage,fix)
+	$(call eco_figures,fix)
+
 # final database, netlist and parasitics
 eco-final: $(ECO)/final.def
-$(ECO)/final.def: $(call eco_routed_inputs,final,$(ECO)/route.odb)
+$(ECO)/final.def: $(call eco_routed_inputs,final,$(ECO)/fix.odb)
 	$(call run_eco_stage,final)
 	$(call eco_figures,final)
 $(ECO)/final.odb $(ECO)/final.v $(ECO)/final.spef: $(ECO)/final.def
@@ -159,7 +176,7 @@ runs/cdm_top_eco_routed.png: export PICTURE_DEF = $(ECO)/final.def
 runs/cdm_top_eco_routed.png: export PICTURE_FILE = $@
 runs/cdm_top_eco_routed.png: export PICTURE_CELLS = $(ECO)/picture.cells
 runs/cdm_top_eco_routed.png: $(call sums,flow/eco/picture.tcl $(ECO)/final.def)
-	cat $(ECO)/edit.cells $(ECO)/repair.cells $(ECO)/route.cells > $(ECO)/picture.cells
+	cat $(ECO)/edit.cells $(ECO)/repair.cells $(ECO)/route.cells $(ECO)/fix.cells > $(ECO)/picture.cells
 	$(call run_picture,flow/eco/picture.tcl,$(ECO)/logs/picture.log)
 .SECONDARY: $(call sums,$(ECO)/edit.v $(ECO)/final.v)
 
@@ -172,7 +189,7 @@ eco: eco-final eco-changes eco-gds eco-picture eco-equivalence eco-final-equival
 eco-summary:
 	{ echo "synthesis"; grep -E "^(cells|registers|wall time)" $(ECO)/synth/synth.log; \
 	  echo "cones"; cat $(ECO_CONES)/summary.txt; grep "^wall time" $(ECO)/logs/cones.log; \
-	  for stage in edit place scan repair route final; do echo "$$stage"; $(call eco_figures,$$stage); done; \
+	  for stage in edit place scan repair route fix final; do echo "$$stage"; $(call eco_figures,$$stage); done; \
 	  echo "changes"; head -7 $(ECO)/changes.txt; \
 	  for check in edit final; do echo "equivalence of $$check.v"; grep -o "Verdict: [A-Z-]* (exit [0-9])" $(ECO)/equivalence_$$check.log; done; \
 	} > $(ECO)/summary.txt

@@ -84,12 +84,13 @@ set new_cells {}
 
 # Added registers are made as the scan flop that the layout uses for their master, on their neighbour's
 # clock, reset and scan enable. Their scan data input shares the neighbour's until the chains take them in,
-# since the equivalence check refuses an open input.
+# since the equivalence check refuses an open input. Their names escape the brackets of bus bits as the
+# layout's own register names do, or the netlist and parasitics written from it name them differently.
 set added 0
 foreach line [read_lines $cones/added.txt] {
   lassign $line name master neighbour
   set twin [$library findMaster [regsub {^sg13g2_} $master sg13g2_s]]
-  set flop [odb::dbInst_create $block $twin $name]
+  set flop [odb::dbInst_create $block $twin [string map {[ \\[ ] \\]} $name]]
   set next_to [find_instance $neighbour]
   foreach pin {CLK RESET_B SCE SCD} {
     [$flop findITerm $pin] connect [[$next_to findITerm $pin] getNet]

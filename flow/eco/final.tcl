@@ -1,7 +1,7 @@
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/../top/corners.tcl
 
-load_eco_stage route
+load_eco_stage fix
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 source [file dirname [info script]]/../top/settings.tcl
