@@ -79,13 +79,16 @@ ci-bist-faults:
 	$(MAKE) bist-faults
 
 # every level from the RTL to GDS with its whole sign-off run, the proofs of the top's surviving mutants,
-# then the project's own checks
+# then the project's own checks, and the same for release 1.1's ECO on the routed top
 .PHONY: signoff
 signoff:
 	$(MAKE) voter-signoff
 	$(MAKE) top-signoff
 	$(MAKE) mutant-proofs
 	$(MAKE) checks
+	$(MAKE) eco-signoff
+	$(MAKE) eco-mutant-proofs
+	$(MAKE) eco-checks
 
 # hand-off views of both levels
 include flow/handoff.mk

@@ -200,3 +200,11 @@ eco-summary:
 eco-frozen: signoff/cdm_top_eco.frozen.toml
 signoff/cdm_top_eco.frozen.toml: $(call sums,scripts/eco_frozen.py $(TOP)/final.def $(ECO)/edit.def $(ECO)/final.def)
 	python3 scripts/eco_frozen.py --start $(TOP)/final.def --edit $(ECO)/edit.def --final $(ECO)/final.def --out $@
+
+# whole sign-off of the ECO, after the top's own
+ECO_SIGNOFF_FLAGS ?=
+.PHONY: eco-signoff
+eco-signoff: eco eco-frozen
+	mkdir -p $(ECO)/logs
+	$(SIGNOFF) run signoff/cdm_top_eco.toml -j 4 $(ECO_SIGNOFF_FLAGS) > $(ECO)/logs/signoff.log 2>&1; \
+	  status=$$?; tail -80 $(ECO)/logs/signoff.log; exit $$status
