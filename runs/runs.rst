@@ -278,3 +278,13 @@ cells and the macros, with the utilization of the core.
      - not routed
      - not routed
      - fd513f6 and 3eb9319; worst field 68.8%, wrong records 5.6% (release 1.0 21.4%), catalog loss 2.7%, worst list 156,993 cycles; mutants 25 of 30, four survivors proved
+   * - cdm_top_eco_01
+     - cdm_top, release 1.1
+     - ECO on release 1.0.1's routed top, sign-off, whole, and own checks
+     - +0.086 ns
+     - 0
+     - +0.054 ns
+     - 0
+     - 0
+     - 0 markers
+     - 7807002; SIGNOFF FAIL on one fast-corner slew miss of 7 ps, mutants open; flat +0.085/+0.055 ns, skew 0.579 ns, IR sum 8.05 mV

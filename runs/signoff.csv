@@ -18,6 +18,27 @@ cdm_top,setup_slack_ns,0.45882
 cdm_top,synth_cells,25879
 cdm_top,timed_endpoints,29050
 cdm_top,wire_length_um,3.6556e+06
+cdm_top_eco,bench_catalog_loss_pct,2.7
+cdm_top_eco,bench_cycles,36864
+cdm_top_eco,bench_full_list_match_cycles,156993
+cdm_top_eco,bench_match_rate_pct,68.8
+cdm_top_eco,bench_votes_per_cycle,8
+cdm_top_eco,bench_workload_end_ns,562737
+cdm_top_eco,bench_workload_start_ns,242205
+cdm_top_eco,bench_wrong_record_pct,5.6
+cdm_top_eco,cell_area_um2,645083
+cdm_top_eco,core_area_um2,8.18885e+06
+cdm_top_eco,die_area_um2,8.32192e+06
+cdm_top_eco,excepted_endpoints,976
+cdm_top_eco,exceptions,14
+cdm_top_eco,hold_slack_ns,0.054077
+cdm_top_eco,max_delays_ns,8.695
+cdm_top_eco,period_ns,8.695
+cdm_top_eco,power_mw,114.809
+cdm_top_eco,setup_slack_ns,0.085841
+cdm_top_eco,synth_cells,34383
+cdm_top_eco,timed_endpoints,29775
+cdm_top_eco,wire_length_um,3.91166e+06
 cdm_voter,bench_bist_cycles,10760
 cdm_voter,bench_flush_cycles,689
 cdm_voter,bench_pass_cycles,82
