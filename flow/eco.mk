@@ -70,8 +70,9 @@ export ECO_RESULTS := $(ECO)
 export ECO_START := $(TOP)/final.odb
 export ECO_CONES
 eco_stage_inputs = $(call sums,flow/eco/$(1).tcl flow/eco/load.tcl flow/top/load.tcl $(2))
-run_eco_stage = mkdir -p $(ECO)/logs && start=$$(date +%s) && $(call run_pnr,flow/eco/$(1).tcl,$(ECO)/logs/$(1).log) && \
-	echo "wall time $$(( $$(date +%s) - start )) s" >> $(ECO)/logs/$(1).log
+run_eco_script = mkdir -p $(ECO)/logs && start=$$(date +%s) && $(call run_pnr,flow/eco/$(1).tcl,$(ECO)/logs/$(2).log) && \
+	echo "wall time $$(( $$(date +%s) - start )) s" >> $(ECO)/logs/$(2).log
+run_eco_stage = $(call run_eco_script,$(1),$(1))
 eco_figures = grep -E "^(wall time|registers|cone cells|endpoints|dead cells|cells|nets|timing|worst slack|tns|placed|new cells|clock leaves|chain wire|chain [0-9]+ after|router|antenna|wiring)" \
 	$(ECO)/logs/$(1).log
 
@@ -107,7 +108,7 @@ $(ECO)/equivalence_%.log: $(ECO)/reference.v $(call sums,$(ECO)/%.v)
 
 # new cells placed by their cones, every other cell held
 eco-place: $(ECO)/place.odb
-$(ECO)/place.odb: $(call eco_stage_inputs,place,$(ECO)/edit.odb flow/top/settings.tcl $(TOP_FUNC_SDC))
+$(ECO)/place.odb: $(call eco_stage_inputs,place,$(ECO)/edit.odb flow/eco/hold.tcl flow/top/settings.tcl $(TOP_FUNC_SDC))
 	$(call run_eco_stage,place)
 	$(call eco_figures,place)
 
@@ -119,10 +120,11 @@ $(ECO)/scan.odb: $(call eco_stage_inputs,scan,$(ECO)/place.odb $(ECO_CONES)/adde
 
 # setup and hold repaired on wires extracted with the kit's rules, which sign-off uses too
 export ECO_RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-eco_routed_inputs = $(call eco_stage_inputs,$(1),flow/eco/route_nets.tcl flow/top/corners.tcl flow/top/settings.tcl \
+eco_routed_inputs = $(call eco_stage_inputs,$(1),flow/eco/routed.tcl flow/eco/route_nets.tcl flow/eco/hold.tcl \
+	flow/top/corners.tcl flow/top/settings.tcl \
 	flow/stage_timing.tcl $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(2))
 eco-repair: $(ECO)/repair.odb
-$(ECO)/repair.odb: $(call eco_routed_inputs,repair,$(ECO)/scan.odb flow/eco/hold.tcl)
+$(ECO)/repair.odb: $(call eco_routed_inputs,repair,$(ECO)/scan.odb)
 	$(call run_eco_stage,repair)
 	$(call eco_figures,repair)
 
@@ -132,26 +134,32 @@ $(ECO)/route.odb: $(call eco_routed_inputs,route,$(ECO)/repair.odb)
 	$(call run_eco_stage,route)
 	$(call eco_figures,route)
 
-# sign-off's parasitics of the routed ECO, by corner, for the last repair
-ECO_FIX_RUN := $(ECO)/fix_parasitics
-export ECO_FIX_PARASITICS := $(ECO_FIX_RUN)/signoff/parasitics
-$(ECO_FIX_PARASITICS)/slow_1p08V_125C.spef: $(call sums,$(ECO)/route.def signoff/cdm_top_eco.toml)
-	rm -rf $(ECO_FIX_RUN) && mkdir -p $(ECO_FIX_RUN)
-	sed 's|^def = "build/cdm_top_eco/final.def"|def = "$(ECO)/route.def"|' signoff/cdm_top_eco.toml > $(ECO_FIX_RUN)/cdm_top_eco.toml
-	grep -q '^def = "$(ECO)/route.def"' $(ECO_FIX_RUN)/cdm_top_eco.toml
-	$(SIGNOFF) run $(ECO_FIX_RUN)/cdm_top_eco.toml --only parasitics --out $(ECO_FIX_RUN)/signoff > $(ECO_FIX_RUN)/signoff.log 2>&1 || \
-	  { tail -20 $(ECO_FIX_RUN)/signoff.log; exit 1; }
+# Repair rounds on the sign-off command's own parasitics, by corner: each round reads those of the stage
+# before it and reroutes what it changed. The second round catches nets that the first one's reroute
+# moved. The variables go on the command line, since a target's own variables reach its prerequisites.
+# $(call eco_fix_round,ROUND,STAGE BEFORE)
+eco_fix_parasitics = $(ECO)/$(1)_parasitics/signoff/parasitics
+define eco_fix_round
+$(call eco_fix_parasitics,$(1))/slow_1p08V_125C.spef: $$(call sums,$(ECO)/$(2).def signoff/cdm_top_eco.toml)
+	rm -rf $(ECO)/$(1)_parasitics && mkdir -p $(ECO)/$(1)_parasitics
+	sed 's|^def = "build/cdm_top_eco/final.def"|def = "$(ECO)/$(2).def"|' signoff/cdm_top_eco.toml \
+	  > $(ECO)/$(1)_parasitics/cdm_top_eco.toml
+	grep -q '^def = "$(ECO)/$(2).def"' $(ECO)/$(1)_parasitics/cdm_top_eco.toml
+	$$(SIGNOFF) run $(ECO)/$(1)_parasitics/cdm_top_eco.toml --only parasitics --out $(ECO)/$(1)_parasitics/signoff \
+	  > $(ECO)/$(1)_parasitics/signoff.log 2>&1 || { tail -20 $(ECO)/$(1)_parasitics/signoff.log; exit 1; }
 
-# repair of the last misses on those parasitics, and reroute of what it changed
-.PHONY: eco-fix
-eco-fix: $(ECO)/fix.odb
-$(ECO)/fix.odb: $(call eco_routed_inputs,fix,$(ECO)/route.odb flow/eco/hold.tcl $(ECO_FIX_PARASITICS)/slow_1p08V_125C.spef)
-	$(call run_eco_stage,fix)
-	$(call eco_figures,fix)
+.PHONY: eco-$(1)
+eco-$(1): $(ECO)/$(1).odb
+$(ECO)/$(1).odb: $$(call eco_routed_inputs,fix,$(ECO)/$(2).odb $(call eco_fix_parasitics,$(1))/slow_1p08V_125C.spef)
+	export ECO_FIX_STAGE=$(1) ECO_FIX_PARASITICS=$(call eco_fix_parasitics,$(1)) && $$(call run_eco_script,fix,$(1))
+	$$(call eco_figures,$(1))
+endef
+$(eval $(call eco_fix_round,fix,route))
+$(eval $(call eco_fix_round,fix2,fix))
 
 # final database, netlist and parasitics
 eco-final: $(ECO)/final.def
-$(ECO)/final.def: $(call eco_routed_inputs,final,$(ECO)/fix.odb)
+$(ECO)/final.def: $(call eco_routed_inputs,final,$(ECO)/fix2.odb)
 	$(call run_eco_stage,final)
 	$(call eco_figures,final)
 $(ECO)/final.odb $(ECO)/final.v $(ECO)/final.spef: $(ECO)/final.def
@@ -176,7 +184,7 @@ runs/cdm_top_eco_routed.png: export PICTURE_DEF = $(ECO)/final.def
 runs/cdm_top_eco_routed.png: export PICTURE_FILE = $@
 runs/cdm_top_eco_routed.png: export PICTURE_CELLS = $(ECO)/picture.cells
 runs/cdm_top_eco_routed.png: $(call sums,flow/eco/picture.tcl $(ECO)/final.def)
-	cat $(ECO)/edit.cells $(ECO)/repair.cells $(ECO)/route.cells $(ECO)/fix.cells > $(ECO)/picture.cells
+	cat $(ECO)/edit.cells $(ECO)/repair.cells $(ECO)/route.cells $(ECO)/fix.cells $(ECO)/fix2.cells > $(ECO)/picture.cells
 	$(call run_picture,flow/eco/picture.tcl,$(ECO)/logs/picture.log)
 .SECONDARY: $(call sums,$(ECO)/edit.v $(ECO)/final.v)
 
@@ -189,7 +197,7 @@ eco: eco-final eco-changes eco-gds eco-picture eco-equivalence eco-final-equival
 eco-summary:
 	{ echo "synthesis"; grep -E "^(cells|registers|wall time)" $(ECO)/synth/synth.log; \
 	  echo "cones"; cat $(ECO_CONES)/summary.txt; grep "^wall time" $(ECO)/logs/cones.log; \
-	  for stage in edit place scan repair route fix final; do echo "$$stage"; $(call eco_figures,$$stage); done; \
+	  for stage in edit place scan repair route fix fix2 final; do echo "$$stage"; $(call eco_figures,$$stage); done; \
 	  echo "changes"; head -7 $(ECO)/changes.txt; \
 	  for check in edit final; do echo "equivalence of $$check.v"; grep -o "Verdict: [A-Z-]* (exit [0-9])" $(ECO)/equivalence_$$check.log; done; \
 	} > $(ECO)/summary.txt

@@ -1,14 +1,6 @@
-source [file dirname [info script]]/load.tcl
-source [file dirname [info script]]/../top/corners.tcl
+source [file dirname [info script]]/routed.tcl
 
-load_eco_stage fix
-set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC)
-source [file dirname [info script]]/../top/settings.tcl
-source [file dirname [info script]]/../stage_timing.tcl
-
-set reports $::eco_results/reports
-file mkdir $reports
+open_routed_stage fix2
 
 # the final database is written before extraction, as in the release's own final stage
 write_db $::eco_results/final.odb
