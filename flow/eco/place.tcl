@@ -1,4 +1,5 @@
 source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/hold.tcl
 
 read_libraries
 load_eco_stage edit
@@ -352,18 +353,13 @@ puts "clock leaves added: $leaves"
 
 # the new leaf drivers take legal sites, every other cell held
 if {$leaves} {
-  set locked {}
+  set held {}
   foreach inst [$block getInsts] {
     if {![string match eco_clock_leaf_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+      lappend held $inst
     }
   }
-  detailed_placement -max_displacement {400 100}
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
+  legalize_holding $held -max_displacement {400 100}
 }
 
 # timing on the placement, the old wires read as estimates too

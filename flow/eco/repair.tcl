@@ -1,17 +1,6 @@
-source [file dirname [info script]]/load.tcl
-source [file dirname [info script]]/../top/corners.tcl
-source [file dirname [info script]]/route_nets.tcl
-source [file dirname [info script]]/hold.tcl
+source [file dirname [info script]]/routed.tcl
 
-load_eco_stage scan
-set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC)
-source [file dirname [info script]]/../top/settings.tcl
-source [file dirname [info script]]/../stage_timing.tcl
-
-set block [ord::get_db_block]
-set reports $::eco_results/reports
-file mkdir $reports
+open_routed_stage scan
 
 # A first repair on wires estimated from the placement, since the new cones come with the small drivers
 # of a netlist that was never placed, and their long nets would load the router with detours.
@@ -45,13 +34,7 @@ set held [hold_release $touched]
 # at the driver and met, so slew and load keep the margins of the release's global route stage, and
 # setup keeps 0.3 ns. Sign-off also read 0.045 ns of hold at the fast corner on a new path that this
 # session put above 0.07 ns, so hold keeps 0.08 ns.
-repair_design -slew_margin 60 -cap_margin 20
-repair_timing -setup -setup_margin 0.3 -skip_last_gasp -skip_cell_moves
-repair_timing -hold -hold_margin 0.08 -skip_last_gasp -skip_cell_moves
-repair_shift_hold 0.08
-
-# the gates that setup repair rebuilt drive some of the longest nets, so slew and load are repaired again
-repair_design -slew_margin 60 -cap_margin 20
+repair_round 0.3 0.08
 
 # only what repair added or resized may move
 legalize_changed $before

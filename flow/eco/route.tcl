@@ -1,30 +1,7 @@
-source [file dirname [info script]]/load.tcl
-source [file dirname [info script]]/../top/corners.tcl
-source [file dirname [info script]]/route_nets.tcl
+source [file dirname [info script]]/routed.tcl
 
-load_eco_stage repair
-set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC)
-source [file dirname [info script]]/../top/settings.tcl
+open_routed_stage repair
 
-# nets named in a router report of violations
-proc violation_nets {report} {
-  if {![file exists $report]} {
-    return {}
-  }
-  set channel [open $report]
-  set text [read $channel]
-  close $channel
-  set names {}
-  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
-    dict set names $name 1
-  }
-  dict keys $names
-}
-
-set block [ord::get_db_block]
-set reports $::eco_results/reports
-file mkdir $reports
 set before [instance_states]
 
 # nets that repair added, resized or moved, and those that the router left with violations before repair
@@ -36,7 +13,6 @@ reroute $names $reports route
 # such release nets 50% and 150% longer, over the load and slew limits, so slew and load are repaired in
 # every round with the margins of the release's global route stage. Rerouting moves slack too, so this is
 # done again while setup misses its margin of 0.3 ns or hold its 0.02 ns, three times at most.
-source [file dirname [info script]]/../stage_timing.tcl
 puts "timing on the extracted routes, before repair"
 time_extracted $reports route_start
 for {set round 1} {$round <= 3} {incr round} {
@@ -44,26 +20,8 @@ for {set round 1} {$round <= 3} {incr round} {
     break
   }
   set repaired [instance_states]
-  repair_design -slew_margin 60 -cap_margin 20
-  repair_timing -setup -setup_margin 0.3 -skip_last_gasp -skip_cell_moves
-  repair_timing -hold -hold_margin 0.02 -skip_last_gasp -skip_cell_moves
-  repair_shift_hold 0.02
-  repair_design -slew_margin 60 -cap_margin 20
-  set locked {}
-  set after [instance_states]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $repaired $name] && [dict get $repaired $name] eq [dict get $after $name]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement -max_displacement {400 100}
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
+  repair_round 0.3 0.02
+  legalize_changed $repaired
   set changed [touched_nets $repaired [instance_states]]
   puts "nets changed by repair round $round: [llength $changed]"
   if {![llength $changed]} {
@@ -82,17 +40,13 @@ puts "antenna violations after routing: $antenna_nets"
 if {$antenna_nets} {
   set cells_before [instance_states]
   repair_antennas sg13g2_antennanp -ratio_margin 30
-  set locked {}
+  set held {}
   foreach inst [$block getInsts] {
     if {[dict exists $cells_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+      lappend held $inst
     }
   }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
+  legalize_holding $held
   reroute [touched_nets $cells_before [instance_states]] $reports route_antennas
   set antenna_nets [check_antennas -report_file $reports/route_antennas.rpt]
   puts "antenna violations after repair: $antenna_nets"

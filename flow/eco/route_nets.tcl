@@ -10,6 +10,21 @@ proc touched_since {stages} {
   dict keys $names
 }
 
+# nets named in a router report of violations
+proc violation_nets {report} {
+  if {![file exists $report]} {
+    return {}
+  }
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set names {}
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    dict set names $name 1
+  }
+  dict keys $names
+}
+
 proc reroute {names reports stage} {
   set block [ord::get_db_block]
   set_global_routing_layer_adjustment Metal2 0.65
