@@ -71,11 +71,8 @@ ECO_MUTANT_PROOFS ?= $(BUILD)/cdm_top_eco/mutant_proofs
 eco_proof_sources := $(BUILD)/cdm_top_eco/src
 region_added_files.eco.matcher := rtl/matcher_root.sv
 
-ECO_MUTANT_PROOF_LIST := \
-	receive:unmutated receive:cdm_top_ret_pair_unreset receive:cdm_top_merger_column_valid \
-	check:unmutated check:cdm_top_eco_entry_valid_unreset check:cdm_top_eco_check_passed_first_high \
-	merger:unmutated merger:cdm_top_merger_below_left merger:cdm_top_merger_column_valid \
-	matcher:unmutated matcher:cdm_top_match_abort_unreset matcher:cdm_top_list_hit_low
+# The list is release 1.0.1's, with the check region's two mutations taken from their own patches.
+ECO_MUTANT_PROOF_LIST := $(patsubst check:cdm_top_%,check:cdm_top_eco_%,$(MUTANT_PROOF_LIST))
 expected_outcome.cdm_top_eco_entry_valid_unreset := proved equal
 expected_outcome.cdm_top_eco_check_passed_first_high := not equal
 

@@ -216,6 +216,31 @@ class Design:
                     pending.append(input_net)
         return leaves
 
+    # the value of a net, worked out after those of its fan-in without recursion: at_leaf(net, leaf) gives
+    # a leaf's, at_gate(master, output pin, values by input pin) a gate's; memo keeps every value found
+    def evaluate(self, net, memo, at_leaf, at_gate):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in memo:
+                stack.pop()
+                continue
+            leaf = self.leaf(current)
+            if leaf is not None:
+                memo[current] = at_leaf(current, leaf)
+                stack.pop()
+                continue
+            name, out_pin = self.driver[current]
+            master, pins = self.instances[name]
+            inputs = {pin: input_net for pin, input_net in pins.items() if pin not in self.library[master]["outputs"]}
+            missing = [input_net for input_net in inputs.values() if input_net not in memo]
+            if missing:
+                stack.extend(missing)
+                continue
+            memo[current] = at_gate(master, out_pin, {pin: memo[input_net] for pin, input_net in inputs.items()})
+            stack.pop()
+        return memo[net]
+
 
 SYMMETRIC = re.compile(r"sg13g2_(and|or|nand|nor|xor|xnor)\d_\d+$")
 TRANSPARENT = re.compile(r"sg13g2_buf_\d+$")
@@ -223,37 +248,21 @@ TRANSPARENT = re.compile(r"sg13g2_buf_\d+$")
 
 # structure of a cone, with buffers seen through and the inputs of symmetric gates sorted
 def structure(design, net, memo):
-    stack = [net]
-    while stack:
-        current = stack[-1]
-        if current in memo:
-            stack.pop()
-            continue
-        leaf = design.leaf(current)
-        if leaf is not None:
-            memo[current] = hashlib.sha1(repr(leaf).encode()).hexdigest()
-            stack.pop()
-            continue
-        name, out_pin = design.driver[current]
-        master, pins = design.instances[name]
-        inputs = sorted((pin, input_net) for pin, input_net in pins.items()
-                        if pin not in design.library[master]["outputs"])
-        missing = [input_net for _, input_net in inputs if input_net not in memo]
-        if missing:
-            stack.extend(missing)
-            continue
+    def at_leaf(_, leaf):
+        return hashlib.sha1(repr(leaf).encode()).hexdigest()
+
+    def at_gate(master, out_pin, values):
+        inputs = sorted(values.items())
         if TRANSPARENT.match(master):
-            memo[current] = memo[inputs[0][1]]
+            return inputs[0][1]
+        kind = re.sub(r"_\d+$", "", master)
+        if SYMMETRIC.match(master):
+            parts = sorted(value for _, value in inputs)
         else:
-            kind = re.sub(r"_\d+$", "", master)
-            parts = [memo[input_net] for _, input_net in inputs]
-            if SYMMETRIC.match(master):
-                parts.sort()
-            else:
-                parts = [f"{pin}={memo[input_net]}" for pin, input_net in inputs]
-            memo[current] = hashlib.sha1(f"{kind}.{out_pin}({','.join(parts)})".encode()).hexdigest()
-        stack.pop()
-    return memo[net]
+            parts = [f"{pin}={value}" for pin, value in inputs]
+        return hashlib.sha1(f"{kind}.{out_pin}({','.join(parts)})".encode()).hexdigest()
+
+    return design.evaluate(net, memo, at_leaf, at_gate)
 
 
 def python_function(text):
@@ -263,32 +272,15 @@ def python_function(text):
 
 # bit-parallel simulation of a cone from the given leaf words
 def simulate(design, net, leaf_words, memo, mask):
-    stack = [net]
-    while stack:
-        current = stack[-1]
-        if current in memo:
-            stack.pop()
-            continue
-        leaf = design.leaf(current)
-        if leaf is not None:
-            if leaf[0] == "constant":
-                memo[current] = mask if leaf[1] == "1" else 0
-            else:
-                memo[current] = leaf_words(leaf)
-            stack.pop()
-            continue
-        name, out_pin = design.driver[current]
-        master, pins = design.instances[name]
-        function = design.library[master]["outputs"][out_pin]
-        inputs = {pin: input_net for pin, input_net in pins.items() if pin not in design.library[master]["outputs"]}
-        missing = [input_net for input_net in inputs.values() if input_net not in memo]
-        if missing:
-            stack.extend(missing)
-            continue
-        values = {pin: memo[input_net] for pin, input_net in inputs.items()}
-        memo[current] = eval(python_function(function), {}, values) & mask
-        stack.pop()
-    return memo[net]
+    def at_leaf(_, leaf):
+        if leaf[0] == "constant":
+            return mask if leaf[1] == "1" else 0
+        return leaf_words(leaf)
+
+    def at_gate(master, out_pin, values):
+        return eval(python_function(design.library[master]["outputs"][out_pin]), {}, values) & mask
+
+    return design.evaluate(net, memo, at_leaf, at_gate)
 
 
 # proof of equal function by the SMT solver, for cones that simulation cannot settle
@@ -487,31 +479,17 @@ def main():
     reads = {}
 
     def removed_reads(net):
-        stack = [net]
-        while stack:
-            current = stack[-1]
-            if current in reads:
-                stack.pop()
-                continue
-            leaf = old.leaf(current)
-            if leaf is not None:
-                name = old.driver[current][0] if current in old.driver else None
-                reads[current] = removed_bits.get(name, 0) if leaf[0] == "register" else 0
-                stack.pop()
-                continue
-            name, _ = old.driver[current]
-            master, pins = old.instances[name]
-            inputs = [input_net for pin, input_net in pins.items() if pin not in old.library[master]["outputs"]]
-            missing = [input_net for input_net in inputs if input_net not in reads]
-            if missing:
-                stack.extend(missing)
-                continue
+        def at_leaf(current, leaf):
+            name = old.driver[current][0] if current in old.driver else None
+            return removed_bits.get(name, 0) if leaf[0] == "register" else 0
+
+        def at_gate(master, out_pin, values):
             value = 0
-            for input_net in inputs:
-                value |= reads[input_net]
-            reads[current] = value
-            stack.pop()
-        return reads[net]
+            for input_value in values.values():
+                value |= input_value
+            return value
+
+        return old.evaluate(net, reads, at_leaf, at_gate)
 
     settled = {key for key, _ in changed}
     for key in common:

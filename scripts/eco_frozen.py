@@ -8,46 +8,42 @@ FILL = re.compile(r"^sg13g2_(fill|decap)_")
 COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+.*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
 
 
-# placed cells of a DEF by name: master, x, y, orientation
-def components(path):
-    cells = {}
+# the lines of one section of a DEF, between its keyword and its END
+def section(path, keyword):
     inside = False
     with open(path) as lines:
         for line in lines:
-            if line.startswith("COMPONENTS"):
+            if line.startswith(keyword):
                 inside = True
-                continue
-            if line.startswith("END COMPONENTS"):
-                break
-            if inside:
-                match = COMPONENT.match(line)
-                if match:
-                    name, master, x, y, orient = match.groups()
-                    cells[name.replace("\\", "")] = (master, int(x), int(y), orient)
+            elif line.startswith("END " + keyword):
+                return
+            elif inside:
+                yield line
+
+
+# placed cells of a DEF by name: master, x, y, orientation
+def components(path):
+    cells = {}
+    for line in section(path, "COMPONENTS"):
+        match = COMPONENT.match(line)
+        if match:
+            name, master, x, y, orient = match.groups()
+            cells[name.replace("\\", "")] = (master, int(x), int(y), orient)
     return cells
 
 
 # cells on clock nets of a DEF
 def clock_cells(path):
     cells = set()
-    inside = False
     statement = []
-    with open(path) as lines:
-        for line in lines:
-            if line.startswith("NETS"):
-                inside = True
-                continue
-            if line.startswith("END NETS"):
-                break
-            if not inside:
-                continue
-            statement.append(line)
-            if line.rstrip().endswith(";"):
-                text = " ".join(statement)
-                statement = []
-                if "+ USE CLOCK" in text:
-                    head = text.split("+", 1)[0]
-                    cells.update(name.replace("\\", "") for name, _ in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head))
+    for line in section(path, "NETS"):
+        statement.append(line)
+        if line.rstrip().endswith(";"):
+            text = " ".join(statement)
+            statement = []
+            if "+ USE CLOCK" in text:
+                head = text.split("+", 1)[0]
+                cells.update(name.replace("\\", "") for name, _ in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head))
     return cells
 
 
