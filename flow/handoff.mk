@@ -2,7 +2,12 @@
 # The parasitics of each corner come from the extraction in that corner's views session. The kit's
 # extraction rules have a single corner, so the three files carry nearly the same values. The IR maps
 # are the voltages at every supply pin and wire from the level's sign-off run under the power virus.
-HANDOFF := $(BUILD)/handoff
+# Release 1.1 hands off the ECO's top: make handoff-eco collects the same files under its own folder, from
+# the ECO's final results, its own top views and its sign-off run, with the partition as released.
+HANDOFF ?= $(BUILD)/handoff
+HANDOFF_TOP_RUN ?= cdm_top
+handoff_run.cdm_voter := cdm_voter
+handoff_run.cdm_top := $(HANDOFF_TOP_RUN)
 HANDOFF_LOGS := $(HANDOFF)/logs
 handoff_views = $(1).lef $(foreach corner,slow typ fast,$(1)_$(corner).lib $(1)_$(corner).spef)
 handoff_maps = $(foreach rail,VDD VSS,ir/$(rail).voltage.csv ir/$(rail).png)
@@ -30,7 +35,7 @@ $(addprefix $(HANDOFF)/$(1)/,$(1).func.sdc $(1).shift.sdc): $(HANDOFF)/$(1)/%: c
 	$$(copy_file)
 $(addprefix $(HANDOFF)/$(1)/,$(call handoff_views,$(1))): $(HANDOFF)/$(1)/%: $(3)/%
 	$$(copy_file)
-$(HANDOFF)/$(1)/ir/%.voltage.csv: $(SIGNOFF_RUNS)/$(1)/ir/%.voltage.csv
+$(HANDOFF)/$(1)/ir/%.voltage.csv: $(SIGNOFF_RUNS)/$(handoff_run.$(1))/ir/%.voltage.csv
 	$$(copy_file)
 $(HANDOFF)/$(1)/ir/%.png: $(HANDOFF)/$(1)/ir/%.voltage.csv $(HANDOFF)/$(1)/$(1).def scripts/handoff_ir_map.py
 	mkdir -p $(HANDOFF_LOGS)
@@ -51,10 +56,10 @@ $(HANDOFF_IR_SUM): $(foreach level,cdm_voter cdm_top,$(foreach rail,VDD VSS,$(HA
 
 # current into each of the top's supply taps under the power virus, from the IR run's branch currents
 HANDOFF_TAPS := $(foreach rail,VDD VSS,$(HANDOFF)/cdm_top/ir/$(rail).taps.csv)
-$(HANDOFF)/cdm_top/ir/%.taps.csv: $(SIGNOFF_RUNS)/cdm_top/ir/%.current.csv $(HANDOFF)/cdm_top/cdm_top.def scripts/tap_currents.py
+$(HANDOFF)/cdm_top/ir/%.taps.csv: $(SIGNOFF_RUNS)/$(HANDOFF_TOP_RUN)/ir/%.current.csv $(HANDOFF)/cdm_top/cdm_top.def scripts/tap_currents.py
 	mkdir -p $(@D)
 	python3 scripts/tap_currents.py --def $(HANDOFF)/cdm_top/cdm_top.def --currents $< --net $* \
-	  --report $(SIGNOFF_RUNS)/cdm_top/report.json --volts $(handoff_rail_VDD) --output $@
+	  --report $(SIGNOFF_RUNS)/$(HANDOFF_TOP_RUN)/report.json --volts $(handoff_rail_VDD) --output $@
 
 # share of the die that each metal layer of the top covers, partitions and memories included
 # The block is not filled, so the chip's fill must keep every layer under the kit's density limits.
@@ -92,7 +97,7 @@ handoff_corner_fast := fast_1p32V_m40C
 handoff_sram_corner_slow := slow_1p08V_125C
 handoff_sram_corner_typ := typ_1p20V_25C
 handoff_sram_corner_fast := fast_1p32V_m55C
-handoff_parasitics = $(SIGNOFF_RUNS)/$(1)/parasitics/$(handoff_corner_$(2)).spef
+handoff_parasitics = $(SIGNOFF_RUNS)/$(handoff_run.$(1))/parasitics/$(handoff_corner_$(2)).spef
 handoff_session_files = $(addprefix $(1)/$(2)_$(3),.txt _setup.rpt _hold.rpt _limits.rpt .skew.rpt)
 handoff_timing_files = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 	$(call handoff_session_files,$(1),$(mode),$(corner))))
@@ -141,6 +146,11 @@ HANDOFF_ALL := $(call handoff_files,cdm_voter) $(call handoff_files,cdm_top) $(H
 $(HANDOFF)/manifest.txt: $(HANDOFF_ALL) scripts/handoff_manifest.py
 	python3 scripts/handoff_manifest.py --root $(HANDOFF) --output $@ $(HANDOFF_ALL)
 
-.PHONY: handoff
-handoff: $(HANDOFF)/manifest.txt
+# make handoff gives both releases' files; the ECO's come after release 1.0.1's, which build what both read
+.PHONY: handoff handoff-release handoff-eco
+handoff: handoff-release handoff-eco
+handoff-release: $(HANDOFF)/manifest.txt
 	cat $(HANDOFF)/manifest.txt
+handoff-eco: handoff-release
+	$(MAKE) handoff-release HANDOFF=$(BUILD)/handoff_eco HANDOFF_TOP_RUN=cdm_top_eco TOP_FINAL=$(ECO) \
+	  TOP_OWN_VIEWS=$(ECO)/own_views

@@ -185,14 +185,14 @@ top-extra-rules: top-gds top-views
 # with the routed partition's own views of that corner
 # They and the hand-off read the final results in TOP_FINAL, which may name another build's folder.
 TOP_FINAL ?= $(TOP)
-TOP_OWN_VIEWS := $(TOP)/own_views
+TOP_OWN_VIEWS ?= $(TOP)/own_views
 top_view_libs_slow = $(CELL_LIB_SLOW) $(call kit_sram_lib,$(TOP_MACROS),slow_1p08V_125C) $(VOTER_VIEWS)/cdm_voter_slow.lib
 top_view_libs_typ = $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(call kit_sram_lib,$(TOP_MACROS),typ_1p20V_25C) \
 	$(VOTER_VIEWS)/cdm_voter_typ.lib
 top_view_libs_fast = $(CELL_LIB_FAST) $(call kit_sram_lib,$(TOP_MACROS),fast_1p32V_m55C) $(VOTER_VIEWS)/cdm_voter_fast.lib
 $(TOP_OWN_VIEWS)/cdm_top_%.lib: $(call sums,flow/views.tcl $(TOP_FUNC_SDC) $(TOP_FINAL)/final.def $(VOTER_VIEWS)/cdm_voter_%.lib)
 	$(call run_views,cdm_top,$*,$(TOP_FINAL)/final.odb,$(TOP_FUNC_SDC),$(top_view_libs_$*),$(TOP_OWN_VIEWS),$(TOP_RCX_RULES), \
-	  $(TOP)/logs/views_cdm_top_$*.log)
+	  $(dir $(TOP_OWN_VIEWS))logs/views_cdm_top_$*.log)
 # the sums of the partition's views are kept, or each run would remake the top's views
 .SECONDARY: $(call sums,$(foreach corner,slow typ fast,$(VOTER_VIEWS)/cdm_voter_$(corner).lib))
 $(TOP_OWN_VIEWS)/cdm_top.lef: $(TOP_OWN_VIEWS)/cdm_top_slow.lib
