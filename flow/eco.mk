@@ -209,6 +209,12 @@ eco-frozen: signoff/cdm_top_eco.frozen.toml
 signoff/cdm_top_eco.frozen.toml: $(call sums,scripts/eco_frozen.py $(TOP)/final.def $(ECO)/edit.def $(ECO)/final.def)
 	python3 scripts/eco_frozen.py --start $(TOP)/final.def --edit $(ECO)/edit.def --final $(ECO)/final.def --out $@
 
+# the kit's extra DRC rules on the ECO's GDS, as make top-extra-rules on the release's
+ECO_EXTRA_RULES := $(BUILD)/eco_extra_rules
+.PHONY: eco-extra-rules
+eco-extra-rules: eco eco-frozen
+	$(call run_extra_rules,cdm_top_eco,$(ECO_EXTRA_RULES))
+
 # whole sign-off of the ECO, after the top's own
 ECO_SIGNOFF_FLAGS ?=
 .PHONY: eco-signoff

@@ -168,18 +168,20 @@ top-signoff: top-route top-views
 
 # the kit's extra DRC rules on the top's GDS, which the sign-off configuration leaves out as its release
 # does over 10,000 cells; run by hand, outside CI and make signoff, since they take hours on one core
+# $(call run_extra_rules,CONFIGURATION,FOLDER): the drc check alone with the kit's extra rules switched on
+run_extra_rules = rm -rf $(2) && mkdir -p $(2) && \
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$(1).toml > $(2)/$(1).toml && \
+	grep -q '^extra_rules = true$$' $(2)/$(1).toml || exit 1; \
+	start=$$(date +%s); \
+	$(SIGNOFF) run $(2)/$(1).toml --only drc --out $(2)/signoff > $(2)/signoff.log 2>&1; \
+	  status=$$?; echo "wall time $$(( $$(date +%s) - start )) s" >> $(2)/signoff.log; \
+	  tail -30 $(2)/signoff.log; test $$status -eq 0 && \
+	grep -q '^SIGNOFF PARTIAL' $(2)/signoff.log && \
+	! grep -E '^ *(FAIL|ERROR)' $(2)/signoff.log
 TOP_EXTRA_RULES := $(BUILD)/top_extra_rules
 .PHONY: top-extra-rules
 top-extra-rules: top-gds top-views
-	rm -rf $(TOP_EXTRA_RULES) && mkdir -p $(TOP_EXTRA_RULES)
-	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/cdm_top.toml > $(TOP_EXTRA_RULES)/cdm_top.toml
-	grep -q '^extra_rules = true$$' $(TOP_EXTRA_RULES)/cdm_top.toml
-	start=$$(date +%s); \
-	$(SIGNOFF) run $(TOP_EXTRA_RULES)/cdm_top.toml --only drc --out $(TOP_EXTRA_RULES)/signoff > $(TOP_EXTRA_RULES)/signoff.log 2>&1; \
-	  status=$$?; echo "wall time $$(( $$(date +%s) - start )) s" >> $(TOP_EXTRA_RULES)/signoff.log; \
-	  tail -30 $(TOP_EXTRA_RULES)/signoff.log; exit $$status
-	grep -q '^SIGNOFF PARTIAL' $(TOP_EXTRA_RULES)/signoff.log
-	! grep -E '^ *(FAIL|ERROR)' $(TOP_EXTRA_RULES)/signoff.log
+	$(call run_extra_rules,cdm_top,$(TOP_EXTRA_RULES))
 
 # abstract, timing views and parasitics of the routed top for chip integration, one corner a session,
 # with the routed partition's own views of that corner
