@@ -37,7 +37,9 @@ Hand-off views
 
 ``make handoff`` collects the views into ``build/handoff/cdm_top/`` and
 ``build/handoff/cdm_voter/`` once ``make signoff`` has built both levels and run their sign-off.
-The partition's views are needed only to rebuild or time the top by level.
+The partition's views are needed only to rebuild or time the top by level. The same files of
+release 1.1 (section Release 1.1), the top built as an ECO and the partition as released, go to
+``build/handoff_eco/`` (``make handoff-eco``, which ``make handoff`` runs after release 1.0.1's).
 
 .. list-table::
    :header-rows: 1
