@@ -288,3 +288,23 @@ cells and the macros, with the utilization of the core.
      - 0
      - 0 markers
      - 7807002; SIGNOFF FAIL on one fast-corner slew miss of 7 ps, mutants open; flat +0.085/+0.055 ns, skew 0.579 ns, IR sum 8.05 mV
+   * - cdm_top_mutants_retry_02
+     - cdm_top, both releases
+     - mutants only, sign-off command 1.6d
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not routed
+     - 84398a2; release 1.0.1 (1,308 s) and release 1.1 (1,593 s) each leave the same five survivors undecided, 25 of 30
+   * - cdm_top_eco_02
+     - cdm_top, release 1.1
+     - ECO with two fix rounds, sign-off, whole, release bars, own checks
+     - +0.084 ns
+     - 0
+     - +0.054 ns
+     - 0
+     - 0
+     - 645,159 um2 of cells
+     - 84398a2; SIGNOFF OPEN, 31 passed, mutants open; slew met; flat +0.083/+0.055 ns, skew 0.563 ns, IR sum 8.05 mV; cdm_voter --release SIGNOFF PASS

@@ -26,7 +26,7 @@ cdm_top_eco,bench_votes_per_cycle,8
 cdm_top_eco,bench_workload_end_ns,562737
 cdm_top_eco,bench_workload_start_ns,242205
 cdm_top_eco,bench_wrong_record_pct,5.6
-cdm_top_eco,cell_area_um2,645083
+cdm_top_eco,cell_area_um2,645159
 cdm_top_eco,core_area_um2,8.18885e+06
 cdm_top_eco,die_area_um2,8.32192e+06
 cdm_top_eco,excepted_endpoints,976
@@ -34,11 +34,11 @@ cdm_top_eco,exceptions,14
 cdm_top_eco,hold_slack_ns,0.054077
 cdm_top_eco,max_delays_ns,8.695
 cdm_top_eco,period_ns,8.695
-cdm_top_eco,power_mw,114.809
-cdm_top_eco,setup_slack_ns,0.085841
+cdm_top_eco,power_mw,114.807
+cdm_top_eco,setup_slack_ns,0.084305
 cdm_top_eco,synth_cells,34383
 cdm_top_eco,timed_endpoints,29775
-cdm_top_eco,wire_length_um,3.91166e+06
+cdm_top_eco,wire_length_um,3.91153e+06
 cdm_voter,bench_bist_cycles,10760
 cdm_voter,bench_flush_cycles,689
 cdm_voter,bench_pass_cycles,82

@@ -29,11 +29,12 @@ Release 1.1, the matcher rules of the specification's section Matcher rules of r
 under way and not yet released. Its RTL, reference model and testbench are the patches of `eco/`,
 applied by `make eco-sources` to a copy of release 1.0.1's sources, which stay as they are. `make
 eco` builds it as an ECO on release 1.0.1's routed top, and `make eco-signoff` and `make
-eco-checks` judge it (`cdm_top_eco_function_01`, `cdm_top_eco_01`). The worst bench field now
+eco-checks` judge it (`cdm_top_eco_function_01`, `cdm_top_eco_02`). The worst bench field now
 matches 68.8% of its craters, against 25.0% under release 1.0's rules on the same fields. The
-ECO's sign-off misses one slew limit by 7 ps on a release net that its last reroute lengthened,
-besides the mutant score that the command cannot decide. Firmware written for release 1.0's
-catalog must change for release 1.1 (integration notes, section Release 1.1).
+ECO's sign-off passes every check but the mutant score that the command cannot decide, as for
+release 1.0.1, its GDS passes the kit's extra DRC rules, and `make handoff` collects its files.
+The release run from a clean checkout is still to be made. Firmware written for
+release 1.0's catalog must change for release 1.1 (integration notes, section Release 1.1).
 
 ## Targets and results
 
@@ -79,12 +80,16 @@ same databases. The release run `make_signoff_03_release_1_0_1` at
 | Release 1.1: dense catalog of 256 not matched | <= 6% | 2.7% (release 1.0 13.3%) | fd513f6, `cdm_top_eco_function_01` |
 | Release 1.1: worst full list of 256 | <= 327,680 cycles | 156,993 cycles (bound 157,768) | fd513f6, `cdm_top_eco_function_01` |
 | Release 1.1: mutants, top | 26 of 30 and 14 of 20 | 25 of 30 (miss), 17 of 20; survivors 6, 7, 9, 15 proved | 3eb9319, `cdm_top_eco_function_01` |
-| Release 1.1 ECO: ECO netlist and final netlist equal to its RTL | proved | proved, both | 7807002, `cdm_top_eco_01` |
-| Release 1.1 ECO: whole sign-off | SIGNOFF PASS | SIGNOFF FAIL, 30 checks pass; one slew miss of 7 ps (pending), mutants open (tool row) | 7807002, `cdm_top_eco_01` |
-| Release 1.1 ECO: setup and hold, flat across the levels | slack >= 0 | setup +0.085 ns, hold +0.055 ns | 7807002, `cdm_top_eco_01` |
-| Release 1.1 ECO: pixel-clock insertion and skew, flat | <= 5.1 ns, <= 0.7 ns | 2.80 ns, 0.579 ns | 7807002, `cdm_top_eco_01` |
-| Release 1.1 ECO: IR drop summed over the levels at 1.25 x power | <= 24 mV | 8.05 mV (u_voter3, VSS) | 7807002, `cdm_top_eco_01` |
-| Release 1.1 ECO: scan shift, BIST faults on the final netlist, four-state run | pass | pass, 11 chains, 16 of 16, 0 unknowns | 7807002, `cdm_top_eco_01` |
+| Release 1.1 ECO: ECO netlist and final netlist equal to its RTL | proved | proved, both | 84398a2, `cdm_top_eco_02` |
+| Release 1.1 ECO: whole sign-off | SIGNOFF PASS | SIGNOFF OPEN, 31 checks pass, mutants open (tool row) | 84398a2, `cdm_top_eco_02` |
+| Release 1.1 ECO: slew, capacitance, fanout | Liberty's limits | met (first build 0.387 ns against 0.38 ns at one SRAM pin, `cdm_top_eco_01`) | 84398a2, `cdm_top_eco_02` |
+| Release bars (`--release`), `cdm_voter` | SIGNOFF PASS | SIGNOFF PASS, 31 checks pass | 84398a2, `cdm_top_eco_02` |
+| Release bars (`--release`), release 1.1 ECO | SIGNOFF PASS | SIGNOFF FAIL, 32 checks pass, mutants failed (open on its tool row) | 84398a2, `cdm_top_eco_02` |
+| Release 1.1 ECO: setup and hold, flat across the levels | slack >= 0 | setup +0.083 ns, hold +0.055 ns | 84398a2, `cdm_top_eco_02` |
+| Release 1.1 ECO: pixel-clock insertion and skew, flat | <= 5.1 ns, <= 0.7 ns | 2.79 ns, 0.563 ns | 84398a2, `cdm_top_eco_02` |
+| Release 1.1 ECO: IR drop summed over the levels at 1.25 x power | <= 24 mV | 8.05 mV (u_voter3, VSS) | 84398a2, `cdm_top_eco_02` |
+| Release 1.1 ECO: scan shift, BIST faults on the final netlist, four-state run | pass | pass, 11 chains, 16 of 16, 0 unknowns | 84398a2, `cdm_top_eco_02` |
+| Release 1.1 ECO: DRC with the kit's extra rules | no marker | 0 markers, drc PASS | 84398a2, `cdm_top_eco_02` |
 | Outline, `cdm_voter` | 1,180,000 to 1,300,000 um2 | 1,241,730 um2 | 1116b07, `cdm_voter_08_stopped_clock_resets` |
 | Outline, `cdm_top` | <= 8,740,000 um2 | 8,321,918 um2 | 52c455f, `cdm_top_09_partition_clock_latency` |
 | Cells at synthesis, `cdm_voter` | 16,000 estimated | 8,810 | 1116b07, `cdm_voter_08_stopped_clock_resets` |
@@ -101,13 +106,16 @@ same databases. The release run `make_signoff_03_release_1_0_1` at
 - The catalog match rate is low, and a dense catalog loses about a tenth of its triangles to full
   probe runs (design review, findings L1 and L2). These are known limitations of releases 1.0 and
   1.0.1, which release 1.1 addresses.
-- Release 1.1 is not released. Its ECO misses one slew limit at the fast corner by 7 ps on the
-  release net `net14266`, which the router lengthened when the fix stage rerouted nets beside it,
-  and the flow's own extraction does not show it. Its bench catches 25 of 30 mutants, with the same
-  five survivors as release 1.0.1. The clean-checkout release run, its hand-off views, the kit's
-  extra DRC rules on its GDS and `signoff run --release` are still to be made. The window of
-  release 1.1 does not hold the full error bound of the codes (design review, finding M2), and a
-  worst-case catalog can overrun frames sent back to back.
+- Release 1.1 is not released. Its bench catches 25 of 30 mutants, with the same five survivors
+  as release 1.0.1, tried again with the command at 1.6d with the same result; `signoff run
+  --release` on the ECO therefore fails on that item alone (`cdm_top_eco_02`). The release run
+  from a clean checkout (`make signoff` with the ECO, `make handoff`) is still to be made. The
+  window of release 1.1 does not hold the full error bound of the codes (design review, finding
+  M2), and a worst-case catalog can overrun frames sent back to back.
+- The ECO moved 250 of the release's cells and rerouted 3,543 of its nets (listed under the frozen
+  check's exceptions), chain 9 grew to 2,899 flops, and the flat setup margin fell to +0.085 ns.
+  `flow/eco/scan.tcl` repeats an eight-line chain check of `flow/top/gpl.tcl`, which stays as
+  released so that release 1.0.1's layout rebuilds as it was.
 - Density was not checked, because the block is not filled. The integration notes give each
   metal layer's share for the chip's fill.
 
@@ -143,10 +151,12 @@ netlist, the SDC of each mode, timing reports by level and flat in both modes, t
 and pictures with the drop per partition and the current of each tap, each metal layer's share of
 the top's die, the scan description, and a manifest with checksums. `make bist-faults` and `make checks` run the BIST fault bench on the RTL
 and on the routed netlists. For release 1.1, `make eco` runs the ECO's stages from the patched
-sources to the GDS, `make eco-signoff` its whole sign-off, `make eco-mutant-proofs` the proofs of
-its surviving mutants, `make eco-checks` the own checks on its database, and `make eco-compare`
-the catalog fields of its bench under release 1.0's rules. `make signoff` runs these after
-release 1.0.1's.
+sources to the GDS, with two repair rounds on the sign-off command's own parasitics at the end,
+`make eco-signoff` its whole sign-off, `make eco-mutant-proofs` the proofs of its surviving
+mutants, `make eco-checks` the own checks on its database, `make eco-extra-rules` the kit's extra
+DRC rules on its GDS, and `make eco-compare` the catalog fields of its bench under release 1.0's
+rules. `make signoff` runs these, but the extra rules, after release 1.0.1's. `make handoff` also
+collects release 1.1's files under `build/handoff_eco/` (`make handoff-eco`).
 
 The project needs the installed `signoff` command, the tools named in `tools/README.rst`,
 OpenROAD and KLayout, and the IHP SG13G2 kit under `$PDK_ROOT`.
