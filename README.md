@@ -113,7 +113,7 @@ same databases. The release run `make_signoff_03_release_1_0_1` at
   window of release 1.1 does not hold the full error bound of the codes (design review, finding
   M2), and a worst-case catalog can overrun frames sent back to back.
 - The ECO moved 250 of the release's cells and rerouted 3,543 of its nets (listed under the frozen
-  check's exceptions), chain 9 grew to 2,899 flops, and the flat setup margin fell to +0.085 ns.
+  check's exceptions), chain 9 grew to 2,899 flops, and the flat setup margin fell to +0.083 ns (`cdm_top_eco_02`).
   `flow/eco/scan.tcl` repeats an eight-line chain check of `flow/top/gpl.tcl`, which stays as
   released so that release 1.0.1's layout rebuilds as it was.
 - Density was not checked, because the block is not filled. The integration notes give each
