@@ -308,3 +308,13 @@ cells and the macros, with the utilization of the core.
      - 0
      - 645,159 um2 of cells
      - 84398a2; SIGNOFF OPEN, 31 passed, mutants open; slew met; flat +0.083/+0.055 ns, skew 0.563 ns, IR sum 8.05 mV; cdm_voter --release SIGNOFF PASS
+   * - make_signoff_04_release_1_1
+     - both, and release 1.1's ECO
+     - sign-off, whole, both levels and the ECO; release bars
+     - +1.224 ns, +0.459 ns, ECO +0.084 ns
+     - 0
+     - +0.056 ns, +0.055 ns, ECO +0.054 ns
+     - 0
+     - 0
+     - as runs 08, 09 and cdm_top_eco_02
+     - 3088d4e (release 1.1); make signoff from a clean clone in 192 minutes: cdm_voter SIGNOFF PASS, cdm_top and cdm_top_eco SIGNOFF OPEN on their mutant tool rows; --release: cdm_voter PASS, cdm_top_eco FAIL on mutants alone
