@@ -107,6 +107,10 @@ included (``layer_use.csv`` of the hand-off, from the layout of ``cdm_top_09_par
      - 66.1%
      - supply straps only, 17 um a rail at a 50 um pitch (68% of the core)
 
+Release 1.1's ECO adds at most 0.2 points to a layer: Metal1 23.1%, Metal2 to Metal5 12.1% to
+14.2%, TopMetal1 17.2%, TopMetal2 unchanged (``layer_use.csv`` of ``build/handoff_eco/``, run
+``make_signoff_04_release_1_1``).
+
 TopMetal2 stays under the kit's maximum density of 70%. Density was not checked, because the
 block is not filled. The chip's fill over the block must therefore add no TopMetal2, and fill
 on the other layers must keep to the kit's density rules with the shares above.

@@ -25,24 +25,31 @@ with an empty build folder, `make signoff` rebuilt both levels to the same DEF a
 Release 1.0 (`make_signoff_02_release`) stays buildable from its own commit. Neither release is
 signed off, for the reason above.
 
-Release 1.1, the matcher rules of the specification's section Matcher rules of release 1.1, is
-under way and not yet released. Its RTL, reference model and testbench are the patches of `eco/`,
-applied by `make eco-sources` to a copy of release 1.0.1's sources, which stay as they are. `make
-eco` builds it as an ECO on release 1.0.1's routed top, and `make eco-signoff` and `make
-eco-checks` judge it (`cdm_top_eco_function_01`, `cdm_top_eco_02`). The worst bench field now
-matches 68.8% of its craters, against 25.0% under release 1.0's rules on the same fields. The
-ECO's sign-off passes every check but the mutant score that the command cannot decide, as for
-release 1.0.1, its GDS passes the kit's extra DRC rules, and `make handoff` collects its files.
-The release run from a clean checkout is still to be made. Firmware written for
-release 1.0's catalog must change for release 1.1 (integration notes, section Release 1.1).
+Release 1.1 is commit 3088d4e. It brings the matcher rules of the specification's section Matcher
+rules of release 1.1 as an ECO on release 1.0.1's routed top. Its RTL, reference model and
+testbench are the patches of `eco/`, applied by `make eco-sources` to a copy of release 1.0.1's
+sources, which stay as they are. The worst bench field now matches 68.8% of its craters, against
+25.0% under release 1.0's rules on the same fields (`cdm_top_eco_function_01`). From a clean clone
+of it, with an empty build folder, `make signoff` rebuilt release 1.0.1 to the same DEF, applied
+the ECO to the same DEF as `cdm_top_eco_02`, and ran the partition's, the top's and the ECO's
+sign-off, the proofs of both tops' surviving mutants and the own checks on both tops in 192
+minutes; `make handoff` then collected both hand-offs (`make_signoff_04_release_1_1`). The ECO's
+sign-off gives SIGNOFF OPEN, with every check passed but the same mutant score that the command
+cannot decide, so `signoff run --release` passes on the partition and fails on the ECO on that
+item alone. Its GDS passes the kit's extra DRC rules. Release 1.1 is therefore not signed off
+either. Firmware written for release 1.0's catalog must change for release 1.1 (integration notes,
+section Release 1.1). Releases 1.0 and 1.0.1 stay buildable from their own commits, and `make
+signoff` at release 1.1 rebuilds release 1.0.1 first.
 
 ## Targets and results
 
 Figures from the sign-off command name its run record under `runs/`; `runs/runs.rst` lists every
 run. The partition's run `cdm_voter_08_stopped_clock_resets` was made at commit 1116b07 and the
 top's run `cdm_top_09_partition_clock_latency` at 52c455f, with the project's own checks on the
-same databases. The release run `make_signoff_03_release_1_0_1` at
-5d0af08 gave the same figures.
+same databases. The release runs `make_signoff_03_release_1_0_1` at
+5d0af08 and `make_signoff_04_release_1_1` at 3088d4e gave the same figures. Release 1.1's rows
+name the release run where it repeated the figure of `cdm_top_eco_02` (commit 84398a2, the same
+flow).
 
 | Target | Limit | Measured | Commit, run |
 | --- | --- | --- | --- |
@@ -80,15 +87,15 @@ same databases. The release run `make_signoff_03_release_1_0_1` at
 | Release 1.1: dense catalog of 256 not matched | <= 6% | 2.7% (release 1.0 13.3%) | fd513f6, `cdm_top_eco_function_01` |
 | Release 1.1: worst full list of 256 | <= 327,680 cycles | 156,993 cycles (bound 157,768) | fd513f6, `cdm_top_eco_function_01` |
 | Release 1.1: mutants, top | 26 of 30 and 14 of 20 | 25 of 30 (miss), 17 of 20; survivors 6, 7, 9, 15 proved | 3eb9319, `cdm_top_eco_function_01` |
-| Release 1.1 ECO: ECO netlist and final netlist equal to its RTL | proved | proved, both | 84398a2, `cdm_top_eco_02` |
-| Release 1.1 ECO: whole sign-off | SIGNOFF PASS | SIGNOFF OPEN, 31 checks pass, mutants open (tool row) | 84398a2, `cdm_top_eco_02` |
-| Release 1.1 ECO: slew, capacitance, fanout | Liberty's limits | met (first build 0.387 ns against 0.38 ns at one SRAM pin, `cdm_top_eco_01`) | 84398a2, `cdm_top_eco_02` |
-| Release bars (`--release`), `cdm_voter` | SIGNOFF PASS | SIGNOFF PASS, 31 checks pass | 84398a2, `cdm_top_eco_02` |
-| Release bars (`--release`), release 1.1 ECO | SIGNOFF PASS | SIGNOFF FAIL, 32 checks pass, mutants failed (open on its tool row) | 84398a2, `cdm_top_eco_02` |
-| Release 1.1 ECO: setup and hold, flat across the levels | slack >= 0 | setup +0.083 ns, hold +0.055 ns | 84398a2, `cdm_top_eco_02` |
-| Release 1.1 ECO: pixel-clock insertion and skew, flat | <= 5.1 ns, <= 0.7 ns | 2.79 ns, 0.563 ns | 84398a2, `cdm_top_eco_02` |
-| Release 1.1 ECO: IR drop summed over the levels at 1.25 x power | <= 24 mV | 8.05 mV (u_voter3, VSS) | 84398a2, `cdm_top_eco_02` |
-| Release 1.1 ECO: scan shift, BIST faults on the final netlist, four-state run | pass | pass, 11 chains, 16 of 16, 0 unknowns | 84398a2, `cdm_top_eco_02` |
+| Release 1.1 ECO: ECO netlist and final netlist equal to its RTL | proved | proved, both | 3088d4e, `make_signoff_04_release_1_1` |
+| Release 1.1 ECO: whole sign-off | SIGNOFF PASS | SIGNOFF OPEN, 32 checks pass, mutants open (tool row) | 3088d4e, `make_signoff_04_release_1_1` |
+| Release 1.1 ECO: slew, capacitance, fanout | Liberty's limits | met (first build 0.387 ns against 0.38 ns at one SRAM pin, `cdm_top_eco_01`) | 3088d4e, `make_signoff_04_release_1_1` |
+| Release bars (`--release`), `cdm_voter` | SIGNOFF PASS | SIGNOFF PASS, 31 checks pass | 3088d4e, `make_signoff_04_release_1_1` |
+| Release bars (`--release`), release 1.1 ECO | SIGNOFF PASS | SIGNOFF FAIL, 32 checks pass, mutants failed (open on its tool row) | 3088d4e, `make_signoff_04_release_1_1` |
+| Release 1.1 ECO: setup and hold, flat across the levels | slack >= 0 | setup +0.083 ns, hold +0.055 ns | 3088d4e, `make_signoff_04_release_1_1` |
+| Release 1.1 ECO: pixel-clock insertion and skew, flat | <= 5.1 ns, <= 0.7 ns | 2.79 ns, 0.563 ns | 3088d4e, `make_signoff_04_release_1_1` |
+| Release 1.1 ECO: IR drop summed over the levels at 1.25 x power | <= 24 mV | 8.05 mV (u_voter3, VSS) | 3088d4e, `make_signoff_04_release_1_1` |
+| Release 1.1 ECO: scan shift, BIST faults on the final netlist, four-state run | pass | pass, 11 chains, 16 of 16, 0 unknowns | 3088d4e, `make_signoff_04_release_1_1` |
 | Release 1.1 ECO: DRC with the kit's extra rules | no marker | 0 markers, drc PASS | 84398a2, `cdm_top_eco_02` |
 | Outline, `cdm_voter` | 1,180,000 to 1,300,000 um2 | 1,241,730 um2 | 1116b07, `cdm_voter_08_stopped_clock_resets` |
 | Outline, `cdm_top` | <= 8,740,000 um2 | 8,321,918 um2 | 52c455f, `cdm_top_09_partition_clock_latency` |
@@ -106,12 +113,12 @@ same databases. The release run `make_signoff_03_release_1_0_1` at
 - The catalog match rate is low, and a dense catalog loses about a tenth of its triangles to full
   probe runs (design review, findings L1 and L2). These are known limitations of releases 1.0 and
   1.0.1, which release 1.1 addresses.
-- Release 1.1 is not released. Its bench catches 25 of 30 mutants, with the same five survivors
-  as release 1.0.1, tried again with the command at 1.6d with the same result; `signoff run
-  --release` on the ECO therefore fails on that item alone (`cdm_top_eco_02`). The release run
-  from a clean checkout (`make signoff` with the ECO, `make handoff`) is still to be made. The
-  window of release 1.1 does not hold the full error bound of the codes (design review, finding
-  M2), and a worst-case catalog can overrun frames sent back to back.
+- Release 1.1 is not signed off. Its bench catches 25 of 30 mutants, with the same five
+  survivors as release 1.0.1, tried again with the command at 1.6d in the release run (3,098 s)
+  with the same result; `signoff run --release` on the ECO therefore fails on that item alone
+  (`make_signoff_04_release_1_1`). The window of release 1.1 does not hold the full error bound
+  of the codes (design review, finding M2), and a worst-case catalog can overrun frames sent back
+  to back.
 - The ECO moved 250 of the release's cells and rerouted 3,543 of its nets (listed under the frozen
   check's exceptions), chain 9 grew to 2,899 flops, and the flat setup margin fell to +0.083 ns (`cdm_top_eco_02`).
   `flow/eco/scan.tcl` repeats an eight-line chain check of `flow/top/gpl.tcl`, which stays as
