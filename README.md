@@ -30,8 +30,8 @@ rules of release 1.1 as an ECO on release 1.0.1's routed top. Its RTL, reference
 testbench are the patches of `eco/`, applied by `make eco-sources` to a copy of release 1.0.1's
 sources, which stay as they are. The worst bench field now matches 68.8% of its craters, against
 25.0% under release 1.0's rules on the same fields (`cdm_top_eco_function_01`). From a clean clone
-of it, with an empty build folder, `make signoff` rebuilt release 1.0.1 to the same DEF, applied
-the ECO to the same DEF as `cdm_top_eco_02`, and ran the partition's, the top's and the ECO's
+of it, with an empty build folder, `make signoff` rebuilt release 1.0.1 to the same DEF as runs 08
+and 09, applied the ECO to the same DEF as `cdm_top_eco_02`, and ran the partition's, the top's and the ECO's
 sign-off, the proofs of both tops' surviving mutants and the own checks on both tops in 192
 minutes; `make handoff` then collected both hand-offs (`make_signoff_04_release_1_1`). The ECO's
 sign-off gives SIGNOFF OPEN, with every check passed but the same mutant score that the command
