@@ -1,8 +1,9 @@
 include = ["signoff/cdm_top.limits.toml", "signoff/cdm_top_eco.frozen.toml"]
 design = "designs/cdm_top_eco.json"
 
-# release 1.1, the matcher change as an ECO on the routed top of release 1.0.1
-patience = 3
+# release 1.1, the matcher change as an ECO on the routed top of release 1.0.1; the mutant
+# proofs of its survivors need far longer than a minute
+patience = 40
 
 [decks]
 extra_rules = false
