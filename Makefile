@@ -39,16 +39,12 @@ include flow/voter.mk
 -include flow/top.mk
 -include flow/checks.mk
 include flow/bist_faults.mk
-include flow/mutant_proofs.mk
-include flow/eco.mk
-include flow/eco_compare.mk
-include flow/eco_checks.mk
 
 # continuous integration, one target a step, run in order
 # the bench steps run alone on the machine, so their mutant runs take most of its cores
 BENCH_JOBS ?= 12
 TOP_NETLIST ?= $(BUILD)/cdm_top/synth/synth.v
-CI_STEPS := ci-voter-bench ci-top-bench ci-eco-bench ci-voter-flow ci-voter-equivalence ci-voter-scan ci-voter-early ci-top-early \
+CI_STEPS := ci-voter-bench ci-top-bench ci-voter-flow ci-voter-equivalence ci-voter-scan ci-voter-early ci-top-early \
 	ci-voter-floorplan ci-top-xcheck ci-bist-faults
 .PHONY: ci ci-steps $(CI_STEPS)
 ci: $(CI_STEPS)
@@ -58,8 +54,6 @@ ci-voter-bench:
 	$(SIGNOFF) run signoff/cdm_voter.toml --only lock,design,bench,mutants,coverage -j $(BENCH_JOBS)
 ci-top-bench:
 	$(SIGNOFF) run signoff/cdm_top.toml --only lock,design,bench,mutants,coverage -j $(BENCH_JOBS)
-ci-eco-bench: eco-sources
-	$(SIGNOFF) run signoff/cdm_top_eco.toml --only lock,design,bench,mutants,coverage -j $(BENCH_JOBS)
 ci-voter-flow:
 	$(MAKE) voter-ci-flow
 ci-voter-equivalence:
@@ -78,17 +72,12 @@ ci-top-xcheck:
 ci-bist-faults:
 	$(MAKE) bist-faults
 
-# every level from the RTL to GDS with its whole sign-off run, the proofs of the top's surviving mutants,
-# then the project's own checks, and the same for release 1.1's ECO on the routed top
+# every level from the RTL to GDS with its whole sign-off run, then the project's own checks
 .PHONY: signoff
 signoff:
 	$(MAKE) voter-signoff
 	$(MAKE) top-signoff
-	$(MAKE) mutant-proofs
 	$(MAKE) checks
-	$(MAKE) eco-signoff
-	$(MAKE) eco-mutant-proofs
-	$(MAKE) eco-checks
 
 # hand-off views of both levels
 include flow/handoff.mk

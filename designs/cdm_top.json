@@ -17,6 +17,7 @@
     "rtl/matcher_multiplier.sv",
     "rtl/matcher_neighbors.sv",
     "rtl/matcher_probe.sv",
+    "rtl/matcher_root.sv",
     "rtl/merger_column_best.sv",
     "rtl/top_apb_slave.sv",
     "rtl/top_bist.sv",

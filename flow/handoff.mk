@@ -2,8 +2,6 @@
 # The parasitics of each corner come from the extraction in that corner's views session. The kit's
 # extraction rules have a single corner, so the three files carry nearly the same values. The IR maps
 # are the voltages at every supply pin and wire from the level's sign-off run under the power virus.
-# Release 1.1 hands off the ECO's top: make handoff-eco collects the same files under its own folder, from
-# the ECO's final results, its own top views and its sign-off run, with the partition as released.
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_TOP_RUN ?= cdm_top
 handoff_run.cdm_voter := cdm_voter
@@ -146,11 +144,6 @@ HANDOFF_ALL := $(call handoff_files,cdm_voter) $(call handoff_files,cdm_top) $(H
 $(HANDOFF)/manifest.txt: $(HANDOFF_ALL) scripts/handoff_manifest.py
 	python3 scripts/handoff_manifest.py --root $(HANDOFF) --output $@ $(HANDOFF_ALL)
 
-# make handoff gives both releases' files; the ECO's come after release 1.0.1's, which build what both read
-.PHONY: handoff handoff-release handoff-eco
-handoff: handoff-release handoff-eco
-handoff-release: $(HANDOFF)/manifest.txt
+.PHONY: handoff
+handoff: $(HANDOFF)/manifest.txt
 	cat $(HANDOFF)/manifest.txt
-handoff-eco: handoff-release
-	$(MAKE) handoff-release HANDOFF=$(BUILD)/handoff_eco HANDOFF_TOP_RUN=cdm_top_eco TOP_FINAL=$(ECO) \
-	  TOP_OWN_VIEWS=$(ECO)/own_views

@@ -157,7 +157,7 @@ module cdm_matcher (
 
   // triangle index probes
   logic        candidate_valid;
-  logic [58:0] candidate;
+  logic [71:0] candidate;
   logic        candidate_pop;
   logic        probe_idle;
 

@@ -5,7 +5,7 @@ module matcher_check (
 
   // candidate from the probes
   input  logic        candidate_valid,
-  input  logic [58:0] candidate,
+  input  logic [71:0] candidate,
   output logic        candidate_pop,
 
   // crater table
@@ -35,13 +35,17 @@ module matcher_check (
     logic       valid;
     logic       first;
     logic       final_read;
+    logic       last;
     logic [2:0] bin;
+    logic [2:0] swapped_bin;
   } tag_t;
 
   phase_t              phase;
-  logic [58:9]         held;
+  logic [71:10]        held;
   logic [5:0]          held_bins;
   logic [31:0]         record;
+  logic [9:0]          record_distance;
+  logic                record_swap;
   logic [CREDIT_W-1:0] credits;
   logic [1:0]          reserved;
   tag_t                read_tag;
@@ -50,9 +54,13 @@ module matcher_check (
   logic                entry_valid;
   logic [2:0]          entry_class;
   logic                passed;
+  logic                passed_swapped;
+  logic                nearest_valid;
+  logic [9:0]          nearest_distance;
 
-  // a credit is reserved before the first read, and a record never waits
-  assign candidate_pop = phase == READ_A && candidate_valid && credits > CREDIT_W'(reserved);
+  // the last entry of a crater reserves a credit before its reads, and a record never waits
+  assign candidate_pop = phase == READ_A && candidate_valid
+                         && (!candidate[10] || credits > CREDIT_W'(reserved));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -60,6 +68,8 @@ module matcher_check (
       held <= '0;
       held_bins <= '0;
       record <= '0;
+      record_distance <= '0;
+      record_swap <= 1'b0;
       crater_rd <= 1'b0;
       crater_addr <= '0;
       read_tag <= '0;
@@ -70,26 +80,29 @@ module matcher_check (
     end else begin
       case (phase)
         READ_A: begin
-          crater_rd <= candidate_pop;
-          read_tag <= {candidate_pop, 1'b1, 1'b0, candidate[8:6]};
-          if (candidate_pop) begin
-            held <= candidate[58:9];
+          // an end mark reads nothing, and its tag is both first and final
+          crater_rd <= candidate_pop && candidate[9];
+          read_tag <= {candidate_pop, 1'b1, !candidate[9], candidate[10], candidate[8:6], candidate[8:6]};
+          if (candidate_pop && candidate[9]) begin
+            held <= candidate[71:10];
             held_bins <= candidate[5:0];
-            crater_addr <= candidate[50:42];
+            crater_addr <= candidate[63:55];
             phase <= READ_B;
           end
         end
         READ_B: begin
           crater_rd <= 1'b1;
-          crater_addr <= held[41:33];
-          read_tag <= {1'b1, 1'b0, 1'b0, held_bins[5:3]};
+          crater_addr <= held[54:46];
+          read_tag <= {1'b1, 1'b0, 1'b0, 1'b0, held_bins[5:3], held_bins[2:0]};
           phase <= READ_C;
         end
         default: begin
           crater_rd <= 1'b1;
-          crater_addr <= held[32:24];
-          read_tag <= {1'b1, 1'b0, 1'b1, held_bins[2:0]};
-          record <= {held[58:51], held[50:42], held[23:9]};
+          crater_addr <= held[45:37];
+          read_tag <= {1'b1, 1'b0, 1'b1, held[10], held_bins[2:0], held_bins[5:3]};
+          record <= {held[71:64], held[63:55], held[36:22]};
+          record_distance <= held[21:12];
+          record_swap <= held[11];
           phase <= READ_A;
         end
       endcase
@@ -119,38 +132,65 @@ module matcher_check (
     end
   end
 
-  // valid entry with a radius class within one of the bin
+  // valid entry with a radius class within one of the bin, in order and with B and C swapped
   logic [3:0] class_difference;
   logic       class_match;
+  logic [3:0] swapped_difference;
+  logic       swapped_match;
   logic       resolve;
+  logic       nearer;
   logic       accept;
+  logic       send;
 
   assign class_difference = {1'b0, entry_class} - {1'b0, check_tag.bin};
   assign class_match = entry_valid
                        && (class_difference == 4'd0 || class_difference == 4'd1
                            || class_difference == 4'hF);
+  assign swapped_difference = {1'b0, entry_class} - {1'b0, check_tag.swapped_bin};
+  assign swapped_match = entry_valid
+                         && (swapped_difference == 4'd0 || swapped_difference == 4'd1
+                             || swapped_difference == 4'hF);
   assign resolve = check_tag.valid && check_tag.final_read;
-  assign accept = resolve && passed && class_match;
+
+  // the nearest passing candidate of a crater is kept in rec_data, the first found on a tie
+  assign nearer = !nearest_valid || record_distance < nearest_distance;
+  assign accept = resolve && !check_tag.first && nearer
+                  && ((passed && class_match) || (record_swap && passed_swapped && swapped_match));
+  assign send = resolve && check_tag.last && (nearest_valid || accept);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       passed <= 1'b0;
+      passed_swapped <= 1'b0;
+      nearest_valid <= 1'b0;
+      nearest_distance <= '0;
       rec_valid <= 1'b0;
       rec_data <= '0;
       reserved <= '0;
     end else if (clear) begin
       passed <= 1'b0;
+      passed_swapped <= 1'b0;
+      nearest_valid <= 1'b0;
       rec_valid <= 1'b0;
       reserved <= '0;
     end else begin
       if (check_tag.valid) begin
         passed <= (check_tag.first || passed) && class_match;
+        passed_swapped <= (check_tag.first || passed_swapped) && swapped_match;
       end
-      rec_valid <= accept;
+      if (resolve && check_tag.last) begin
+        nearest_valid <= 1'b0;
+      end else if (accept) begin
+        nearest_valid <= 1'b1;
+      end
+      if (accept) begin
+        nearest_distance <= record_distance;
+      end
+      rec_valid <= send;
       if (accept) begin
         rec_data <= record;
       end
-      reserved <= reserved + 2'(candidate_pop) - 2'(resolve);
+      reserved <= reserved + 2'(candidate_pop && candidate[10]) - 2'(resolve && check_tag.last);
     end
   end
 
@@ -159,7 +199,7 @@ module matcher_check (
     if (!rst_n) begin
       credits <= CREDIT_W'(cdm_pkg::MATCH_FIFO_DEPTH);
     end else begin
-      credits <= credits - CREDIT_W'(accept && !clear) + CREDIT_W'(credit_return);
+      credits <= credits - CREDIT_W'(send && !clear) + CREDIT_W'(credit_return);
     end
   end
 

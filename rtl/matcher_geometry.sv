@@ -100,16 +100,16 @@ module matcher_geometry (
     .product(product)
   );
 
-  // 2048 * d1 / d2, started with the crater and done long before the angle
+  // 2^22 * d1 / d2 and its square root, started with the crater and done long before the angle
   logic        ratio_done;
-  logic [11:0] ratio_quotient;
+  logic [22:0] ratio_quotient;
   logic        take;
 
   assign take = state == IDLE && crater_valid;
 
   matcher_divider #(
     .WIDTH(WIDTH),
-    .QUOTIENT_W(12)
+    .QUOTIENT_W(23)
   ) u_ratio (
     .clk(clk),
     .rst_n(rst_n),
@@ -119,6 +119,26 @@ module matcher_geometry (
     .denominator(far_distance),
     .done(ratio_done),
     .quotient(ratio_quotient)
+  );
+
+  // a quotient of 2^22 or more saturates the root at 2047. The quotient holds until the next
+  // crater is taken, long after the root is done.
+  logic [21:0] radicand;
+  logic        root_done;
+  logic [10:0] root;
+
+  assign radicand = ratio_quotient[22] ? '1 : ratio_quotient[21:0];
+
+  matcher_root #(
+    .ROOT_W(11)
+  ) u_root (
+    .clk(clk),
+    .rst_n(rst_n),
+    .clear(clear),
+    .start(ratio_done),
+    .radicand(radicand),
+    .done(root_done),
+    .root(root)
   );
 
   // 1024 * dot^2 / (d1 * d2)
@@ -151,11 +171,9 @@ module matcher_geometry (
   assign term_y = negative_y ? -{2'b00, product[19:0]} : {2'b00, product[19:0]};
   assign dot = term_x + term_y;
 
-  // saturated codes
-  logic [10:0] ratio_code;
+  // saturated code
   logic [9:0]  angle_code;
 
-  assign ratio_code = ratio_quotient[11] ? 11'd2047 : ratio_quotient[10:0];
   assign angle_code = angle_quotient[10] ? 10'd1023 : angle_quotient[9:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -183,8 +201,8 @@ module matcher_geometry (
       launch <= 1'b0;
     end else begin
       launch <= 1'b0;
-      if (ratio_done) begin
-        job_ratio <= ratio_code;
+      if (root_done) begin
+        job_ratio <= root;
       end
 
       case (state)

@@ -23,7 +23,7 @@ module matcher_probe (
 
   // candidates for the crater check
   output logic        candidate_valid,
-  output logic [58:0] candidate,
+  output logic [71:0] candidate,
   input  logic        candidate_pop,
 
   output logic        idle
@@ -43,36 +43,49 @@ module matcher_probe (
 
   typedef struct packed {
     logic       valid;
-    logic [1:0] key_tag;
+    logic       last;
     logic       side;
     logic [8:0] key;
     logic [8:0] slot;
-    logic [1:0] probe;
-    logic [1:0] row_step;
-    logic [1:0] angle_step;
   } tag_t;
 
   // two crater contexts let the last reads of one crater overlap the next
   context_t   context_q [2];
   logic       side;
   logic       active;
-  logic [4:0] ratio_key;
-  logic [3:0] angle_key;
-  logic [1:0] row_step;
-  logic [1:0] angle_step;
-  logic [1:0] row_high;
-  logic [1:0] angle_low;
-  logic [1:0] angle_high;
+  logic [4:0] row;
+  logic [3:0] column;
+  logic [4:0] last_row;
+  logic [3:0] first_column;
+  logic [3:0] last_column;
   logic [1:0] probe;
-  logic [1:0] key_tag;
 
-  logic [4:0] key_row;
-  logic [3:0] key_angle;
   logic [8:0] key;
+  logic [8:0] home;
 
-  assign key_row = ratio_key + 5'(row_step) - 5'd1;
-  assign key_angle = angle_key + 4'(angle_step) - 4'd1;
-  assign key = {key_row, key_angle};
+  assign key = {row, column};
+  assign home = 9'(key * 9'd37);
+
+  // window of the tolerance around both codes, in ratio rows of 32 from code 1024 up
+  // verilator lint_off UNUSEDSIGNAL
+  logic [11:0] ratio_low;
+  logic [11:0] ratio_high;
+  logic [11:0] angle_low;
+  logic [11:0] angle_high;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [4:0]  window_first_row;
+  logic [4:0]  window_last_row;
+  logic [3:0]  window_first_column;
+  logic [3:0]  window_last_column;
+
+  assign ratio_low = {1'b0, job_ratio} - {4'b0000, tolerance_ratio};
+  assign ratio_high = {1'b0, job_ratio} + {4'b0000, tolerance_ratio};
+  assign angle_low = {1'b0, job_angle} - {4'b0000, tolerance_angle};
+  assign angle_high = {1'b0, job_angle} + {4'b0000, tolerance_angle};
+  assign window_first_row = (!ratio_low[11] && ratio_low[10]) ? ratio_low[9:5] : 5'd0;
+  assign window_last_row = ratio_high[11] ? 5'd31 : (ratio_high[10] ? ratio_high[9:5] : 5'd0);
+  assign window_first_column = angle_low[11] ? 4'd0 : angle_low[10:7];
+  assign window_last_column = angle_high[11] ? 4'd15 : angle_high[10:7];
 
   // reads in flight and the evaluated slot
   tag_t        read_tag;
@@ -82,22 +95,20 @@ module matcher_probe (
   logic [31:1] slot_low;
   logic [COUNT_W-1:0] fifo_count;
   logic        room;
-  logic        key_end;
-  logic        end_here;
   logic        issue;
   logic        last_key;
+  logic        last_read;
   logic        finishing;
 
-  // every read in flight may still become a candidate
+  // every read in flight may still become an entry
   assign room = 4'(fifo_count) + 4'(read_tag.valid) + 4'(data_tag.valid) + 4'(slot_tag.valid)
                 < 4'(DEPTH);
 
-  // an empty slot ends its key, and reads already made for that key are dropped
-  assign key_end = slot_tag.valid && !slot_high[31];
-  assign end_here = key_end && active && slot_tag.key_tag == key_tag;
-  assign issue = active && !end_here && room;
-  assign last_key = row_step == row_high && angle_step == angle_high;
-  assign finishing = last_key && (end_here || (issue && probe == 2'(PROBES - 1)));
+  // every key reads all its slots, empty or not
+  assign issue = active && room;
+  assign last_key = row == last_row && column == last_column;
+  assign last_read = last_key && probe == 2'(PROBES - 1);
+  assign finishing = issue && last_read;
   assign job_take = (!active || finishing) && job_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -106,15 +117,12 @@ module matcher_probe (
       context_q[1] <= '0;
       side <= 1'b0;
       active <= 1'b0;
-      ratio_key <= '0;
-      angle_key <= '0;
-      row_step <= '0;
-      angle_step <= '0;
-      row_high <= '0;
-      angle_low <= '0;
-      angle_high <= '0;
+      row <= '0;
+      column <= '0;
+      last_row <= '0;
+      first_column <= '0;
+      last_column <= '0;
       probe <= '0;
-      key_tag <= '0;
       tri_rd <= 1'b0;
       read_tag.valid <= 1'b0;
     end else if (clear) begin
@@ -126,16 +134,15 @@ module matcher_probe (
       read_tag.valid <= issue;
 
       // next probe, next key, or the crater is done
-      if (end_here || (issue && probe == 2'(PROBES - 1))) begin
+      if (issue && probe == 2'(PROBES - 1)) begin
         probe <= '0;
-        key_tag <= key_tag + 2'd1;
         if (last_key) begin
           active <= 1'b0;
-        end else if (angle_step == angle_high) begin
-          angle_step <= angle_low;
-          row_step <= row_step + 2'd1;
+        end else if (column == last_column) begin
+          column <= first_column;
+          row <= row + 5'd1;
         end else begin
-          angle_step <= angle_step + 2'd1;
+          column <= column + 4'd1;
         end
       end else if (issue) begin
         probe <= probe + 2'd1;
@@ -146,15 +153,12 @@ module matcher_probe (
         context_q[!side] <= {job_index, job_bins, job_ratio, job_angle};
         side <= !side;
         active <= 1'b1;
-        ratio_key <= job_ratio[10:6];
-        angle_key <= job_angle[10:7];
-        row_high <= (job_ratio[10:6] == 5'd31) ? 2'd1 : 2'd2;
-        angle_low <= (job_angle[10:7] == 4'd0) ? 2'd1 : 2'd0;
-        angle_high <= (job_angle[10:7] == 4'd15) ? 2'd1 : 2'd2;
-        row_step <= (job_ratio[10:6] == 5'd0) ? 2'd1 : 2'd0;
-        angle_step <= (job_angle[10:7] == 4'd0) ? 2'd1 : 2'd0;
+        row <= window_first_row;
+        column <= window_first_column;
+        last_row <= window_last_row;
+        first_column <= window_first_column;
+        last_column <= window_last_column;
         probe <= '0;
-        key_tag <= key_tag + 2'd1;
       end
     end
   end
@@ -163,22 +167,16 @@ module matcher_probe (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tri_addr <= '0;
-      read_tag.key_tag <= '0;
+      read_tag.last <= 1'b0;
       read_tag.side <= 1'b0;
       read_tag.key <= '0;
       read_tag.slot <= '0;
-      read_tag.probe <= '0;
-      read_tag.row_step <= '0;
-      read_tag.angle_step <= '0;
     end else begin
-      tri_addr <= key + 9'(probe);
-      read_tag.key_tag <= key_tag;
+      tri_addr <= home + 9'(probe);
+      read_tag.last <= last_read;
       read_tag.side <= side;
       read_tag.key <= key;
-      read_tag.slot <= key + 9'(probe);
-      read_tag.probe <= probe;
-      read_tag.row_step <= row_step;
-      read_tag.angle_step <= angle_step;
+      read_tag.slot <= home + 9'(probe);
     end
   end
 
@@ -189,11 +187,9 @@ module matcher_probe (
       slot_tag <= '0;
     end else begin
       data_tag <= read_tag;
-      data_tag.valid <= read_tag.valid && !clear
-                        && !(key_end && read_tag.key_tag == slot_tag.key_tag);
+      data_tag.valid <= read_tag.valid && !clear;
       slot_tag <= data_tag;
-      slot_tag.valid <= data_tag.valid && !clear
-                        && !(key_end && data_tag.key_tag == slot_tag.key_tag);
+      slot_tag.valid <= data_tag.valid && !clear;
     end
   end
 
@@ -214,6 +210,9 @@ module matcher_probe (
   logic [10:0] ratio_distance;
   logic [10:0] angle_distance;
   logic        candidate_found;
+  logic [9:0]  distance;
+  logic        swap_allowed;
+  logic        entry_write;
 
   assign slot_context = context_q[slot_tag.side];
   assign ratio_difference = {1'b0, slot_context.ratio} - {1'b0, slot_low[22:12]};
@@ -224,8 +223,15 @@ module matcher_probe (
                            && ratio_distance <= 11'(tolerance_ratio)
                            && angle_distance <= 11'(tolerance_angle);
 
+  // a passing candidate has both distances within 255
+  assign distance = {2'b00, ratio_distance[7:0]} + {1'b0, angle_distance[7:0], 1'b0};
+  assign swap_allowed = slot_low[22:12] >= 11'd2047 - 11'(tolerance_ratio);
+
+  // the last read of a crater always writes, as a candidate or as a bare end mark
+  assign entry_write = candidate_found || (slot_tag.valid && slot_tag.last);
+
   // candidate queue
-  logic [58:0] fifo [DEPTH];
+  logic [71:0] fifo [DEPTH];
   logic [POINTER_W-1:0] write_pointer;
   logic [POINTER_W-1:0] read_pointer;
 
@@ -242,16 +248,17 @@ module matcher_probe (
       read_pointer <= '0;
       fifo_count <= '0;
     end else begin
-      if (candidate_found) begin
+      if (entry_write) begin
         fifo[write_pointer] <= {slot_context.index, slot_high[21:13], slot_high[12:4],
-                                slot_low[31:23], slot_tag.slot, slot_tag.probe,
-                                slot_tag.row_step, slot_tag.angle_step, slot_context.radius_bins};
+                                slot_low[31:23], slot_tag.slot, ratio_distance[7:5],
+                                angle_distance[7:5], distance, swap_allowed, slot_tag.last,
+                                candidate_found, slot_context.radius_bins};
         write_pointer <= (write_pointer == POINTER_W'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
       end
       if (candidate_pop) begin
         read_pointer <= (read_pointer == POINTER_W'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
       end
-      fifo_count <= fifo_count + COUNT_W'(candidate_found) - COUNT_W'(candidate_pop);
+      fifo_count <= fifo_count + COUNT_W'(entry_write) - COUNT_W'(candidate_pop);
     end
   end
 

@@ -81,7 +81,7 @@ module top_registers (
   output logic        irq
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h43444D31;
+  localparam logic [31:0] ID_VALUE = 32'h43444D32;
 
   localparam logic [3:0] REG_ID = 4'd0;
   localparam logic [3:0] REG_CTRL = 4'd1;

@@ -32,6 +32,29 @@ package top_scene_pkg;
     return offset_pair(round_real(-real'(radius) * $cos(angle)), round_real(-real'(radius) * $sin(angle)));
   endfunction
 
+  // seeded draws that every simulator repeats, so that a field can be rebuilt elsewhere
+  class scene_random;
+
+    bit [31:0] state;
+
+    function new(int seed);
+      state = 32'(seed) ^ 32'h2545_F491;
+    endfunction
+
+    // xorshift, 32 bits
+    function bit [31:0] next();
+      state ^= state << 13;
+      state ^= state >> 17;
+      state ^= state << 5;
+      return state;
+    endfunction
+
+    function int range(int high);
+      return int'(next() % 32'(high + 1));
+    endfunction
+
+  endclass
+
   class top_table;
 
     logic [15:0] offsets[TOTAL_BINS][DIRECTIONS];
@@ -128,8 +151,13 @@ package top_scene_pkg;
       add_rim(center_x, center_y, crater.radius);
     endfunction
 
+    function int draw(scene_random draws, int high);
+      return draws == null ? int'($urandom_range(high)) : draws.range(high);
+    endfunction
+
     // random crater field
-    function void crater_field(int count, int max_bin, int first_line, int last_line);
+    function void crater_field(int count, int max_bin, int first_line, int last_line, scene_random draws = null,
+                               int limit = 4000);
       int tries;
       int bin;
       real x;
@@ -137,12 +165,12 @@ package top_scene_pkg;
       real distance;
       bit clear;
       tries = 0;
-      while (craters.size() < count && tries < 4000) begin
+      while (craters.size() < count && tries < limit) begin
         tries++;
-        bin = $urandom_range(max_bin);
-        x = real'(bin_radius(bin) + 2) + real'($urandom_range(1000)) / 1000.0 * real'(width - 2 * bin_radius(bin) - 5);
+        bin = draw(draws, max_bin);
+        x = real'(bin_radius(bin) + 2) + real'(draw(draws, 1000)) / 1000.0 * real'(width - 2 * bin_radius(bin) - 5);
         y = real'(first_line + bin_radius(bin) + 2)
-            + real'($urandom_range(1000)) / 1000.0 * real'(last_line - first_line - 2 * bin_radius(bin) - 5);
+            + real'(draw(draws, 1000)) / 1000.0 * real'(last_line - first_line - 2 * bin_radius(bin) - 5);
         if (x < 0.0 || y < 0.0 || y > real'(last_line)) begin
           continue;
         end
@@ -178,9 +206,10 @@ package top_scene_pkg;
 
   endclass
 
-  function automatic top_image crater_image(int width, int height, int count, int max_bin, int first_line, int last_line);
+  function automatic top_image crater_image(int width, int height, int count, int max_bin, int first_line, int last_line,
+                                            scene_random draws = null);
     top_image image = new(width, height);
-    image.crater_field(count, max_bin, first_line, last_line);
+    image.crater_field(count, max_bin, first_line, last_line, draws);
     return image;
   endfunction
 

@@ -1,163 +1,0 @@
-include = ["signoff/cdm_top.limits.toml", "signoff/cdm_top_eco.frozen.toml"]
-design = "designs/cdm_top_eco.json"
-
-# release 1.1, the matcher change as an ECO on the routed top of release 1.0.1; the mutant
-# proofs of its survivors need far longer than a minute
-patience = 40
-
-[decks]
-extra_rules = false
-
-[files]
-synth = "build/cdm_top_eco/eco.v"
-def = "build/cdm_top_eco/final.def"
-gds = "build/cdm_top_eco/final.gds"
-
-# the ECO keeps the routed top of release 1.0.1 but for the cells that signoff/cdm_top_eco.frozen.toml
-# lists, which make eco-frozen writes from the start, edited and final layouts
-[frozen]
-start = "build/cdm_top/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-
-[[mode]]
-name = "func"
-sdc = ["constraints/cdm_top.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/cdm_top.shift.sdc"]
-
-# scan outputs carry nothing in the functional mode, but keep a nominal budget there so that every
-# output stays constrained
-[[timing.port]]
-name = "scan_out*"
-modes = ["func"]
-output_ns = [0.0, 4.2]
-driver = "sg13g2_buf_4"
-load_ff = 20
-
-# memories of the top
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-
-# memories inside the partition
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
-
-# the hardened partition, four instances
-[[macro]]
-name = "cdm_voter"
-lef = "build/cdm_top/views/cdm_voter.lef"
-gds = "build/cdm_voter/final.gds"
-lib = { slow = "build/cdm_top/views/cdm_voter_slow.lib", typical = "build/cdm_top/views/cdm_voter_typ.lib", fast = "build/cdm_top/views/cdm_voter_fast.lib" }
-
-# apb crossing
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_apb_slave.request"]
-reason = "request of the four-phase handshake into clk_pix"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_registers.ack", "u_registers.pixel_alive"]
-reason = "acknowledge, and the pixel domain leaving reset, back into clk_apb"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb_slave.hold_address", "u_apb_slave.hold_write", "u_apb_slave.hold_wdata"]
-reason = "held from before the request rises until its acknowledge is seen, loaded only while the handshake is idle"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_registers.response_rdata", "u_registers.response_error"]
-reason = "written before the acknowledge rises and held until the request falls"
-
-# resets
-[[crossing]]
-scheme = "reset"
-from = ["rst_pix_n", "rst_apb_n"]
-modes = ["func"]
-reason = "asynchronous reset pins, each released through a two-flop synchronizer in its own clock"
-
-# The shift mode holds both resets released, so no reset crosses there and it needs no entry.
-
-# the APB address is a byte address whose two low bits the slave ignores, as the interface specifies
-[[allow]]
-what = "unread_input"
-names = ["apb_paddr[0]", "apb_paddr[1]"]
-reason = "registers and memory windows are word-addressed, so bits 1:0 of the byte address are not read"
-
-# scan of the top's own flops
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in[8]", "scan_in[9]", "scan_in[10]", "scan_out[8]", "scan_out[9]", "scan_out[10]"]
-stage = "layout"
-reason = "the top's flops become scan flops after the floorplan, and chains 8 to 10 are stitched through them after global placement"
-
-# targets of release 1.1, from the catalog and list_match runs of the testbench
-# The wrong-record bound is release 1.0's share on the same fields, from make eco-compare.
-[[goal]]
-figure = "bench_match_rate_pct"
-min = 36
-
-[[goal]]
-figure = "bench_wrong_record_pct"
-max = 21.4
-
-[[goal]]
-figure = "bench_catalog_loss_pct"
-max = 6
-
-[[goal]]
-figure = "bench_full_list_match_cycles"
-max = 327680
-
-# faults for the project's own checks on the ECO's results
-# The ECO's own run empties build/signoff/cdm_top_eco, so these read the ECO's flow results, the
-# partition's and small cases, and damage them in the copy before the check runs.
-[[fault]]
-name = "scan_enable_lost"
-build = "python3 tests/cases/scan/tie_scan_enable.py build/cdm_top_eco/final.v"
-command = "make eco-check-scan THREADS=1"
-says = "SCAN FAIL"
-needs = ["build/cdm_top_eco/final.v", "build/cdm_voter/final.v"]
-
-[[fault]]
-name = "partition_pin_slowed"
-build = "python3 tests/cases/flat_timing/load_partition_pin.py build/cdm_voter/final.spef"
-command = """make eco-check-flat-timing THREADS=1 ECO_FLAT_NETLISTS="build/cdm_top_eco/final.v build/cdm_voter/final.v" \
-  ECO_FLAT_SPEF_slow=build/cdm_top_eco/final.spef ECO_FLAT_SPEF_fast=build/cdm_top_eco/final.spef \
-  FLAT_VOTER_SPEF_slow=build/cdm_voter/final.spef FLAT_VOTER_SPEF_fast=build/cdm_voter/final.spef"""
-says = "FAIL: setup func slow_1p08V_125C"
-needs = ["build/cdm_top_eco/final.v", "build/cdm_voter/final.v", "build/cdm_top_eco/final.spef", "build/cdm_voter/final.spef"]
-
-[[fault]]
-name = "drop_over_limit"
-build = "python3 tests/cases/ir_sum/raise_drop.py tests/cases/ir_sum/top/ir/VSS.voltage.csv u_voter2 0.020"
-command = "make eco-check-ir-sum ECO_SIGNOFF_RUN=tests/cases/ir_sum/top IR_VOTER_RUN=tests/cases/ir_sum/partition"
-says = "FAIL: u_voter2 VSS"
-
-[[fault]]
-name = "scan_enable_open_in_layout"
-build = "python3 tests/cases/cells/open_scan_enable.py build/cdm_top_eco/final.def"
-command = "make eco-check-cells THREADS=1"
-says = "FAIL: 1 scan flops whose enable is not on the scan_en tree"
-needs = ["build/cdm_top_eco/final.def", "build/cdm_top/views/cdm_voter.lef"]
-
-[[fault]]
-patch = "tests/cases/xcheck/fill_without_reset.patch"
-command = "make eco-xcheck"
-says = "XCHECK FAIL"
-
-[[fault]]
-name = "bist_fail_flags_tied"
-build = "python3 tests/cases/bist/tie_fail_flags.py build/cdm_top_eco/final.v"
-command = "make eco-check-bist-faults THREADS=1"
-says = "BIST FAULTS FAIL"
-needs = ["build/cdm_top_eco/final.v", "build/cdm_voter/final.v"]
