@@ -3,7 +3,8 @@ Interface
 
 This document gives what is seen at the ports and registers of ``cdm_top`` and of its
 partition ``cdm_voter``. The numbers and rules here are the ones the testbench and the
-reference model check. Sizes follow the package ``cdm_pkg`` with ``NUM_BINS`` = 2.
+reference model check. Sizes follow the package ``cdm_pkg`` with ``NUM_BINS`` = 2. The section
+Other bin counts gives what changes with three bins per partition, and with one.
 
 Top-level ports
 ---------------
@@ -783,3 +784,95 @@ runs its own clear sweep with ``sts_busy`` high. A reset clears every pending fl
 frame-start command does. ``bist_done`` is 0 after reset and from ``bist_start`` until
 ``sts_busy`` falls, and ``bist_fail`` is valid from that fall until the next
 ``bist_start``. After a reset ``bist_fail`` stays 0 until the next ``bist_start``.
+
+Other bin counts
+----------------
+
+``cdm_pkg`` takes ``NUM_BINS`` from the define ``CDM_BINS``, 1, 2 or 3, with 2 when it is not
+given. Elaboration stops for any other value. The twelve-bin derivative is built at 3. All
+rules above hold with the widths and fields below, where B = ``NUM_BINS``, the design has
+4B bins, and BIN_W = 2, 3 or 4 for B = 1, 2 or 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - B = 1
+     - B = 2
+     - B = 3
+   * - bin k of partition p, bin b
+     - k = p
+     - k = 2p + b
+     - k = 3p + b
+   * - list entry bin field, bits below it to bit 8 are 0
+     - 11:10
+     - 11:9
+     - 11:8
+   * - crater table radius class
+     - 1:0
+     - 2:0
+     - 3:0
+   * - ``ID``
+     - 0x43444D34
+     - 0x43444D32
+     - 0x43444D33
+   * - SRAMs
+     - 12
+     - 16
+     - 20
+   * - ``BIST_STATUS`` fail bits
+     - 31:20
+     - 31:16
+     - 31:12
+   * - offset table window
+     - 0x1000 to 0x17FF
+     - 0x1000 to 0x17FF
+     - 0x1000 to 0x1FFF
+   * - partition ``tbl_addr``
+     - 7
+     - 7
+     - 8
+   * - partition ``ret_data``
+     - 30
+     - 60
+     - 90
+   * - partition ``sts_vote``, ``sts_drop``, ``bist_fail``
+     - 1, 1, 2
+     - 2, 2, 3
+     - 3, 3, 4
+
+The crater class check of the matcher compares a class with a detection's bin in the scale
+of the build, so a catalog's classes are in the bin scale of its product and ``ID`` tells
+firmware which. The fail bits of ``BIST_STATUS`` start at bit 32 - 4(B + 1) - 4 and follow
+the order of the section Registers: partition 0's accumulators by bin, then its offset
+table, then partitions 1 to 3, then the detection list, ``TRI_LO``, ``TRI_HI`` and the
+crater table. Bits 2 up to the first fail bit read 0.
+
+At B = 3 the offset table window is addressed as follows, and each (partition, direction,
+bank) has a 48-bit entry split over two words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address bits
+     - Field
+   * - 11:10
+     - partition
+   * - 9:4
+     - direction
+   * - 3
+     - bank
+   * - 2
+     - half: 0 for bins 0 and 1, 1 for bin 2
+
+A half-0 word holds dx of bin 0 in 7:0, dy of bin 0 in 15:8, dx of bin 1 in 23:16 and dy of
+bin 1 in 31:24, as at B = 2. A half-1 word holds dx of bin 2 in 7:0 and dy of bin 2 in
+15:8; its bits 31:16 are ignored on write and read 0. All 1,024 addresses of the window
+are accepted, and 768 words carry data. At the partition, ``tbl_addr`` is {direction, bank,
+half}. At B = 1 a table word holds dx and dy of bin 0 in 15:0; bits 31:16 are ignored on
+write and read 0.
+
+Firmware written for the base product must change, for the derivative, its table loads to
+the window above, its catalog classes to the 12-bin scale, its reading of the list entry's
+bin field and of ``BIST_STATUS``, and its check of ``ID``. Nothing else at the ports
+changes.

@@ -978,9 +978,9 @@ hits and the matcher's neighbor search and arithmetic are wider than planned.
      - 8
      - 8
 
-The bin count is the sizing parameter and stays at two. The 64-bit table word holds two banks
-of two bins, so three bins would need 96 bits, a second table macro in each partition and 20
-SRAMs in all. The RTL elaborates for one and two bins only.
+The bin count is the sizing parameter and stays at two in this product. The 64-bit table
+word holds two banks of two bins, so three bins need another table macro and 20 SRAMs in
+all, which the section Twelve-bin derivative describes.
 
 Throughput
 ----------
@@ -997,3 +997,160 @@ The RTL and the reference model are frozen at commit 5169020, the last change to
 and ``model/``. A later change to either is made only for a reason from a sign-off report,
 a design review or a failing test, and its commit message gives that reason. The matcher's
 open findings L1 and L2 of the design review would be such changes.
+
+Twelve-bin derivative
+---------------------
+
+The derivative takes the bin count to three radius bins per partition, twelve in all, with
+the matcher of release 1.1. Each bin spans 4 pixels of rim radius, so bin k covers radii
+8 + 4k to 12 + 4k pixels, k = 0 to 11, and the design applies twelve votes per active pixel
+cycle. Clocks, modes, port names and budgets, layers, taps and aspect ratios are those of
+the base product. The modules keep their names, and ``cdm_pkg`` takes the bin count from
+the define ``CDM_BINS`` (1, 2 or 3, default 2). Elaboration stops for any other count, and
+every width follows from the count. The sign-off configurations are ``cdm_voter_3bin`` and
+``cdm_top_3bin``.
+
+Source line
+~~~~~~~~~~~
+
+The derivative's sources start from release 1.1's patched RTL, model and testbench, since
+any change to the frozen RTL would move release 1.0.1's netlist, on whose routed database
+release 1.1's ECO works. At two bins the new sources are proved equal to release 1.1's
+patched RTL, the whole top from its resets. Releases 1.0, 1.0.1 and 1.1 are built from
+their own commits.
+
+What a third bin changes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Two bins
+     - Three bins
+   * - partition pipeline
+     - two lanes of P2 to P6
+     - a third lane, the same stages and the same P5 loop
+   * - accumulators
+     - 2 x RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 3 x RM_IHPSG13_2P_512x32_c2_bm_bist
+   * - offset table
+     - RM_IHPSG13_1P_64x64_c2_bm_bist, a word for each direction with both banks of two
+       bins
+     - RM_IHPSG13_1P_256x48_c2_bm_bist, a word for each direction and bank, 128 of 256
+       words used
+   * - retire
+     - one unit per bin, in parallel
+     - the same with a third unit
+   * - retire bus ``ret_data``
+     - 60 bits
+     - 90 bits, the same beats
+   * - merger
+     - best of 8 bins, bin field in list bits 11:9
+     - best of 12 bins, bin field in list bits 11:8
+   * - crater class
+     - 8-bin scale, crater table bits 2:0
+     - 12-bin scale, crater table bits 3:0
+   * - ``ID``
+     - 0x43444D32
+     - 0x43444D33
+   * - BIST fail bits
+     - 16, ``BIST_STATUS`` 31:16
+     - 20, ``BIST_STATUS`` 31:12
+   * - offset table window
+     - 0x1000 to 0x17FF
+     - 0x1000 to 0x1FFF, with a half-word address bit
+   * - SRAMs
+     - 16
+     - 20
+   * - power virus
+     - 8 votes a cycle
+     - 12 votes a cycle
+
+With one bin per partition the design keeps the 64 x 64 table, whose half-words of the
+absent bin are never written, four bins in a 2-bit field and 12 SRAMs. One bin is built
+for the testbench only.
+
+The 48-bit table word holds bins 0, 1 and 2 from the low end, each as dx in its low byte
+and dy in its high byte. The macro's address is {0, direction, bank}, so that one read in
+P1 gives all three offsets of the active bank. Its clock-to-output delay is 5.52 ns at the
+slow corner with derating, which leaves about 2.9 ns of P1 for the capture register's
+setup, skew and uncertainty. No logic sits between the macro and that register.
+
+A retire pass reads the three accumulators in parallel, so it keeps the 82 cycles of the
+base product and ends inside the 128 blanking cycles. The merger compares twelve hits a
+column in a tree that takes any count, and still writes at most one detection a cycle.
+The 12-bin bin field takes bit 8 of the list entry, which was 0.
+
+Size
+~~~~
+
+The plan sized the derivative's partition at 24,000 cells and its top's own logic at
+14,000. The first synthesis corrects both, as for the base product. The bin count stays at
+three, since it defines the derivative.
+
+Floorplan
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - 24,000 cells, estimate at 16.9 um2
+     - 405,600
+   * - three accumulators, 3 x 685.49 x 219.77
+     - 451,950
+   * - offset table, 596.48 x 118.78
+     - 70,850
+   * - cells and macros
+     - 928,400
+   * - core at 52%
+     - 1,785,000
+   * - outline at 1.5:1
+     - about 1,640 x 1,090 um
+
+Two accumulators stand side by side on the south edge, 1,371 um of the 1,640 um width, with
+their pins facing north. The third sits at the north side, west of the pins. The partition
+has 262 to 294 pins at a 2.4 um pitch, which need about 700 um of the north edge, and pins
+over an accumulator stopped global routing in the base partition. The table lies between
+the accumulator rows with its pins toward the address logic.
+
+At the top the 2x2 group is about 3,310 x 2,210 um with its 30 um channels. With margins
+of about 280 um north and south and the west strip, the 1.4:1 outline is near
+3,900 x 2,780 um (10.8 mm2). The west strip holds the shared logic, its four SRAMs and the
+matcher beside its memories, and ``clk_pix`` enters at the southwest corner. The measured
+outlines of both levels become die-area goals of the derivative's limits at its RTL freeze.
+
+The top-to-partition hops grow with the outline, and the base product left 0.14 ns of its
+skew limit, so flat timing and flat skew are run at the derivative's first placement.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The power virus is that of the base product with twelve votes a cycle: every pixel an
+edge, no two consecutive votes of a bin to one accumulator word, and the matcher restarted
+on a full list through all 32 lines. The partitions then draw about half as much again as
+in the base product, from the same five taps a rail over a taller outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Measured power
+     - 1.25 times the power
+   * - top grid, taps to the partition pins
+     - 1.0% (12 mV)
+     - 1.25% (15 mV)
+   * - partition, its pins to its cells
+     - 0.6% (7.2 mV)
+     - 0.75% (9 mV)
+   * - sum
+     - 1.6% (19.2 mV)
+     - 2.0% (24 mV)
+
+The base top reached 0.50% only with its TopMetal2 straps at 68% density, and scaled to the
+derivative it would drop about 0.8%. The shares are therefore set from the measured drops,
+with 0.033% measured inside the base partition, and the top's TopMetal1 straps are widened
+in the margins and the west strip where signal routing allows. The requirement itself is
+the sum at each partition, 24 mV at 1.25 times the virus power.
