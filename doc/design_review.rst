@@ -317,3 +317,61 @@ queue between the probe and check units, and the specification's bound was corre
      - low
      - Both are listed among the changed parts. No memory, port, pin or partition changes.
      - review cases only
+
+Review of the twelve-bin derivative
+-----------------------------------
+
+The derivative's plan was reviewed once from the Requirements, the plan and the base
+product's specification, Interface, RTL and run records, working cases of ordinary
+operation, limits and mode changes, and the budgets. These points were recomputed and held:
+radii up to 56 pixels keep the 16-row window, the retire schedule and the flush; a retire
+pass of 82 cycles fits the blanking, and the merger still writes at most one entry a cycle;
+the table read leaves about 2.9 ns in P1; bit 8 of the list entry and a bit of the crater
+class field are free; 768 table words fit the table window; the margins hold both buses;
+insertion should stay near 3.5 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - D1
+     - With three bins the RTL elaborated but the merger tree passed only bins 0 to 7
+       upward and its last level ran no iteration, so no detection was written. The list
+       entry grew to 33 bits and lost the row's top bit, the matcher read the bin as 3
+       bits (bin 9 as 4), and ``ID`` was unchanged, so firmware loaded an 8-bin catalog
+       and a 40-pixel crater (class 5 there, bin 8 here) failed the class check. Every fix
+       edits frozen RTL that release 1.1's patches also patch, so release 1.0.1's DEF and
+       the ECO would no longer rebuild.
+     - high
+     - The derivative starts a new source line from release 1.1's patched sources, with
+       every width derived from the bin count, a merger tree for any count, ``ID`` by bin
+       count and elaboration stopped outside 1 to 3. Releases 1.0, 1.0.1 and 1.1 rebuild
+       from their own commits.
+     - ``make line-equivalence`` (the new sources at two bins against release 1.1's
+       RTL); the top testbench at twelve bins (maxima in bins 8 to 11 on even and odd
+       columns, the list's bin and row fields, the class check); release 1.1's
+       ``make signoff`` from its own commit
+   * - D2
+     - Two 64 x 64 tables a partition would give 24 SRAMs, but the status and
+       ``bist_fail`` give one bit to each accumulator and one to the table, so four SRAMs
+       would have no fail bit and the fault bench could name at most 20.
+     - medium
+     - One RM_IHPSG13_1P_256x48 a partition (70,850 um2 against 100,978, about 2.9 ns
+       left in P1), 20 SRAMs, every width from that count.
+     - BIST fault benches on the RTL and the final netlists, 20 of 20 SRAMs named
+   * - D3
+     - The base top reached 0.50% only by widening TopMetal2 to 68% density. With half as
+       much again partition power over a taller outline, the top grid scales to about
+       0.79% against a 0.7% share, with 2% of TopMetal2 density left, 30 um channels and
+       fixed taps.
+     - high
+     - The shares are set from the measured drops, 1.0% for the top grid and 0.6% for a
+       partition (0.033% measured in the base), and the top's TopMetal1 straps are widened
+       where routing allows. The sum stays within 24 mV at 1.25 times the virus power.
+     - IR at the derivative's first placement with the partitions' virus currents; the
+       sign-off ``ir`` check at both levels and the summed drop on the routed derivative
