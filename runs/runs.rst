@@ -318,3 +318,13 @@ cells and the macros, with the utilization of the core.
      - 0
      - as runs 08, 09 and cdm_top_eco_02
      - 3088d4e (release 1.1); make signoff from a clean clone in 192 minutes: cdm_voter SIGNOFF PASS, cdm_top and cdm_top_eco SIGNOFF OPEN on their mutant tool rows; --release: cdm_voter PASS, cdm_top_eco FAIL on mutants alone
+   * - mutants_patience_40
+     - cdm_top, release 1.1 ECO
+     - sign-off, mutants only
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - f310eba; patience 40: 25 of 30 on both tops, the same survivors, the proofs' CPU limits (20 s, 31 s) unchanged from patience 3
