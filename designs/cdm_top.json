@@ -36,6 +36,9 @@
     "rtl/voter_retire_sequence.sv"
   ],
   "inc": [],
+  "defines": {
+    "CDM_BINS": 2
+  },
   "clocks": [
     {
       "port": "clk_pix",

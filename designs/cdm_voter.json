@@ -16,6 +16,9 @@
     "rtl/cdm_voter.sv"
   ],
   "inc": [],
+  "defines": {
+    "CDM_BINS": 2
+  },
   "clocks": [
     {
       "port": "clk_pix",

@@ -89,17 +89,17 @@ module cdm_matcher (
   assign done = ended;
 
   // nearest neighbours, four craters a pass
-  logic        crater_valid;
-  logic [7:0]  crater_index;
-  logic [2:0]  crater_bin;
-  logic [21:0] near_offset;
-  logic [20:0] near_distance;
-  logic [2:0]  near_bin;
-  logic [21:0] far_offset;
-  logic [20:0] far_distance;
-  logic [2:0]  far_bin;
-  logic        crater_take;
-  logic        neighbors_finished;
+  logic                      crater_valid;
+  logic [7:0]                crater_index;
+  logic [cdm_pkg::BIN_W-1:0] crater_bin;
+  logic [21:0]               near_offset;
+  logic [20:0]               near_distance;
+  logic [cdm_pkg::BIN_W-1:0] near_bin;
+  logic [21:0]               far_offset;
+  logic [20:0]               far_distance;
+  logic [cdm_pkg::BIN_W-1:0] far_bin;
+  logic                      crater_take;
+  logic                      neighbors_finished;
 
   matcher_neighbors u_neighbors (
     .clk(clk),
@@ -124,13 +124,13 @@ module cdm_matcher (
   );
 
   // side ratio and angle codes
-  logic        job_valid;
-  logic [7:0]  job_index;
-  logic [8:0]  job_bins;
-  logic [10:0] job_ratio;
-  logic [10:0] job_angle;
-  logic        job_take;
-  logic        geometry_idle;
+  logic                        job_valid;
+  logic [7:0]                  job_index;
+  logic [3*cdm_pkg::BIN_W-1:0] job_bins;
+  logic [10:0]                 job_ratio;
+  logic [10:0]                 job_angle;
+  logic                        job_take;
+  logic                        geometry_idle;
 
   matcher_geometry u_geometry (
     .clk(clk),
@@ -156,10 +156,10 @@ module cdm_matcher (
   );
 
   // triangle index probes
-  logic        candidate_valid;
-  logic [71:0] candidate;
-  logic        candidate_pop;
-  logic        probe_idle;
+  logic                            candidate_valid;
+  logic [cdm_pkg::CANDIDATE_W-1:0] candidate;
+  logic                            candidate_pop;
+  logic                            probe_idle;
 
   matcher_probe u_probe (
     .clk(clk),

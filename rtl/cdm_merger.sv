@@ -16,6 +16,7 @@ module cdm_merger (
   localparam int FIELD_W = cdm_pkg::RET_FIELD_W;
   localparam int DATA_W = cdm_pkg::RET_DATA_W;
   localparam int PAIRS = cdm_pkg::COLS / 2;
+  localparam int BINS = cdm_pkg::NUM_BINS;
 
   // what decides between two hits
   typedef struct packed {
@@ -63,6 +64,11 @@ module cdm_merger (
     return entry;
   endfunction
 
+  // bin field of a list entry, bits 11 down to 12 - BIN_W, with zeros below it to bit 8
+  function automatic logic [3:0] bin_field(input logic [cdm_pkg::BIN_W-1:0] bin);
+    return 4'(bin) << (4 - cdm_pkg::BIN_W);
+  endfunction
+
   // sequencing of rows and the final flush
   logic [6:0] current_row;
   logic       holding;
@@ -107,7 +113,7 @@ module cdm_merger (
 
     for (genvar bin = 0; bin < cdm_pkg::TOTAL_BINS; bin++) begin : g_bin
       assign column_hits[bin*FIELD_W +: FIELD_W]
-        = ret_data[(bin/2)*DATA_W + (2*column + bin%2)*FIELD_W +: FIELD_W];
+        = ret_data[(bin/BINS)*DATA_W + (BINS*column + bin%BINS)*FIELD_W +: FIELD_W];
     end
 
     merger_column_best u_best (
@@ -354,13 +360,13 @@ module cdm_merger (
       tail_valid <= check_valid && write_final;
       if (check_valid && write_final) begin
         tail_data <= {above_row, 6'(PAIRS - 1), above_here.odd, above_here.sy, above_here.sx,
-                      above_here.rank.bin, 1'b0, above_here.rank.count};
+                      bin_field(above_here.rank.bin), above_here.rank.count};
       end
 
       output_valid <= (check_valid && write_left) || tail_valid;
       if (check_valid && write_left) begin
         output_data <= {above_row, check_pair - 6'd1, above_left.odd, above_left.sy, above_left.sx,
-                         above_left.rank.bin, 1'b0, above_left.rank.count};
+                         bin_field(above_left.rank.bin), above_left.rank.count};
       end else if (tail_valid) begin
         output_data <= tail_data;
       end

@@ -32,6 +32,13 @@ module cdm_sram_1p #(
       .A_BIST_WEN(bist_wen), .A_BIST_REN(bist_ren), .A_BIST_ADDR(bist_addr), .A_BIST_DIN(bist_din),
       .A_BIST_BM(bist_bm)
     );
+  end else if (WORDS == 256 && WIDTH == 48) begin : g_256x48
+    RM_IHPSG13_1P_256x48_c2_bm_bist u_macro (
+      .A_CLK(clk), .A_MEN(men), .A_WEN(wen), .A_REN(ren), .A_ADDR(addr), .A_DIN(din), .A_DLY(1'b1),
+      .A_DOUT(dout), .A_BM(bm), .A_BIST_CLK(clk), .A_BIST_EN(bist_en), .A_BIST_MEN(bist_men),
+      .A_BIST_WEN(bist_wen), .A_BIST_REN(bist_ren), .A_BIST_ADDR(bist_addr), .A_BIST_DIN(bist_din),
+      .A_BIST_BM(bist_bm)
+    );
   end else if (WORDS == 256 && WIDTH == 32) begin : g_256x32
     RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
       .A_CLK(clk), .A_MEN(men), .A_WEN(wen), .A_REN(ren), .A_ADDR(addr), .A_DIN(din), .A_DLY(1'b1),

@@ -75,26 +75,26 @@ module cdm_top
   logic [9:0]  in_y;
 
   // partition buses
-  logic        part_valid;
-  logic        part_edge;
-  logic [5:0]  part_dir;
-  logic [9:0]  part_x;
-  logic [9:0]  part_y;
-  logic        ctl_cmd_valid;
-  logic [1:0]  ctl_cmd;
-  logic [6:0]  ctl_row;
-  logic        ctl_upper;
-  logic        ctl_lower;
-  logic        ctl_bank;
-  logic [9:0]  ctl_width_m1;
-  logic [9:0]  ctl_height_m1;
-  logic [7:0]  ctl_threshold;
-  logic [3:0]  tbl_req;
-  logic        tbl_write;
-  logic [6:0]  tbl_addr;
-  logic [31:0] tbl_wdata;
-  logic [1:0]  tbl_select;
-  logic        bist_start;
+  logic                         part_valid;
+  logic                         part_edge;
+  logic [5:0]                   part_dir;
+  logic [9:0]                   part_x;
+  logic [9:0]                   part_y;
+  logic                         ctl_cmd_valid;
+  logic [1:0]                   ctl_cmd;
+  logic [6:0]                   ctl_row;
+  logic                         ctl_upper;
+  logic                         ctl_lower;
+  logic                         ctl_bank;
+  logic [9:0]                   ctl_width_m1;
+  logic [9:0]                   ctl_height_m1;
+  logic [7:0]                   ctl_threshold;
+  logic [3:0]                   tbl_req;
+  logic                         tbl_write;
+  logic [TABLE_PORT_ADDR_W-1:0] tbl_addr;
+  logic [31:0]                  tbl_wdata;
+  logic [1:0]                   tbl_select;
+  logic                         bist_start;
 
   // partitions retire in lock step, so only partition 0 gives the beat timing
   /* verilator lint_off UNUSEDSIGNAL */
@@ -108,7 +108,7 @@ module cdm_top
   logic [NUM_PARTS-1:0]            tbl_ack;
   logic [NUM_PARTS*32-1:0]         tbl_rdata;
   logic [NUM_PARTS-1:0]            bist_done;
-  logic [NUM_PARTS*3-1:0]          bist_fail;
+  logic [NUM_PARTS*PART_SRAMS-1:0] bist_fail;
 
   // west end of the partition buses
   logic                            ret_valid_q;
@@ -121,7 +121,7 @@ module cdm_top
   logic                            tbl_ack_q;
   logic [31:0]                     tbl_rdata_q;
   logic [NUM_PARTS-1:0]            bist_done_q;
-  logic [NUM_PARTS*3-1:0]          bist_fail_q;
+  logic [NUM_PARTS*PART_SRAMS-1:0] bist_fail_q;
 
   // frame control
   logic        merger_frame_start;
@@ -375,7 +375,7 @@ module cdm_top
     .parts_idle(parts_idle)
   );
 
-  // partitions, bins 2p and 2p+1 in partition p
+  // partitions, bin b of partition p being bin NUM_BINS * p + b
   cdm_voter u_voter0 (
     .clk_pix(clk_pix),
     .rst_pix_n(rst_pix_sync_n),
@@ -401,13 +401,13 @@ module cdm_top
     .tbl_rdata(tbl_rdata[31:0]),
     .ret_valid(ret_valid[0]),
     .ret_pair(ret_pair[5:0]),
-    .ret_data(ret_data[59:0]),
-    .sts_vote(sts_vote[1:0]),
-    .sts_drop(sts_drop[1:0]),
+    .ret_data(ret_data[0 +: RET_DATA_W]),
+    .sts_vote(sts_vote[0 +: NUM_BINS]),
+    .sts_drop(sts_drop[0 +: NUM_BINS]),
     .sts_busy(sts_busy[0]),
     .bist_start(bist_start),
     .bist_done(bist_done[0]),
-    .bist_fail(bist_fail[2:0]),
+    .bist_fail(bist_fail[0 +: PART_SRAMS]),
     .scan_en(scan_en),
     .scan_mode(scan_mode),
     .scan_in(scan_in[1:0]),
@@ -439,13 +439,13 @@ module cdm_top
     .tbl_rdata(tbl_rdata[63:32]),
     .ret_valid(ret_valid[1]),
     .ret_pair(ret_pair[11:6]),
-    .ret_data(ret_data[119:60]),
-    .sts_vote(sts_vote[3:2]),
-    .sts_drop(sts_drop[3:2]),
+    .ret_data(ret_data[RET_DATA_W +: RET_DATA_W]),
+    .sts_vote(sts_vote[NUM_BINS +: NUM_BINS]),
+    .sts_drop(sts_drop[NUM_BINS +: NUM_BINS]),
     .sts_busy(sts_busy[1]),
     .bist_start(bist_start),
     .bist_done(bist_done[1]),
-    .bist_fail(bist_fail[5:3]),
+    .bist_fail(bist_fail[PART_SRAMS +: PART_SRAMS]),
     .scan_en(scan_en),
     .scan_mode(scan_mode),
     .scan_in(scan_in[3:2]),
@@ -477,13 +477,13 @@ module cdm_top
     .tbl_rdata(tbl_rdata[95:64]),
     .ret_valid(ret_valid[2]),
     .ret_pair(ret_pair[17:12]),
-    .ret_data(ret_data[179:120]),
-    .sts_vote(sts_vote[5:4]),
-    .sts_drop(sts_drop[5:4]),
+    .ret_data(ret_data[2*RET_DATA_W +: RET_DATA_W]),
+    .sts_vote(sts_vote[2*NUM_BINS +: NUM_BINS]),
+    .sts_drop(sts_drop[2*NUM_BINS +: NUM_BINS]),
     .sts_busy(sts_busy[2]),
     .bist_start(bist_start),
     .bist_done(bist_done[2]),
-    .bist_fail(bist_fail[8:6]),
+    .bist_fail(bist_fail[2*PART_SRAMS +: PART_SRAMS]),
     .scan_en(scan_en),
     .scan_mode(scan_mode),
     .scan_in(scan_in[5:4]),
@@ -515,13 +515,13 @@ module cdm_top
     .tbl_rdata(tbl_rdata[127:96]),
     .ret_valid(ret_valid[3]),
     .ret_pair(ret_pair[23:18]),
-    .ret_data(ret_data[239:180]),
-    .sts_vote(sts_vote[7:6]),
-    .sts_drop(sts_drop[7:6]),
+    .ret_data(ret_data[3*RET_DATA_W +: RET_DATA_W]),
+    .sts_vote(sts_vote[3*NUM_BINS +: NUM_BINS]),
+    .sts_drop(sts_drop[3*NUM_BINS +: NUM_BINS]),
     .sts_busy(sts_busy[3]),
     .bist_start(bist_start),
     .bist_done(bist_done[3]),
-    .bist_fail(bist_fail[11:9]),
+    .bist_fail(bist_fail[3*PART_SRAMS +: PART_SRAMS]),
     .scan_en(scan_en),
     .scan_mode(scan_mode),
     .scan_in(scan_in[7:6]),

@@ -1,152 +1,152 @@
 module cdm_voter
   import cdm_pkg::*;
 (
-  input  logic                   clk_pix,
-  input  logic                   rst_pix_n,
+  input  logic                         clk_pix,
+  input  logic                         rst_pix_n,
 
   // broadcast pixel
-  input  logic                   pix_valid,
-  input  logic                   pix_edge,
-  input  logic [5:0]             pix_dir,
-  input  logic [COORD_W-1:0]     pix_x,
-  input  logic [COORD_W-1:0]     pix_y,
+  input  logic                         pix_valid,
+  input  logic                         pix_edge,
+  input  logic [5:0]                   pix_dir,
+  input  logic [COORD_W-1:0]           pix_x,
+  input  logic [COORD_W-1:0]           pix_y,
 
   // commands and frame settings
-  input  logic                   ctl_cmd_valid,
-  input  logic [1:0]             ctl_cmd,
-  input  logic [ROW_W-1:0]       ctl_row,
-  input  logic                   ctl_upper,
-  input  logic                   ctl_lower,
-  input  logic                   ctl_bank,
-  input  logic [COORD_W-1:0]     ctl_width_m1,
-  input  logic [COORD_W-1:0]     ctl_height_m1,
-  input  logic [7:0]             ctl_threshold,
+  input  logic                         ctl_cmd_valid,
+  input  logic [1:0]                   ctl_cmd,
+  input  logic [ROW_W-1:0]             ctl_row,
+  input  logic                         ctl_upper,
+  input  logic                         ctl_lower,
+  input  logic                         ctl_bank,
+  input  logic [COORD_W-1:0]           ctl_width_m1,
+  input  logic [COORD_W-1:0]           ctl_height_m1,
+  input  logic [7:0]                   ctl_threshold,
 
   // offset table access
-  input  logic                   tbl_req,
-  input  logic                   tbl_write,
-  input  logic [6:0]             tbl_addr,
-  input  logic [31:0]            tbl_wdata,
-  output logic                   tbl_ack,
-  output logic [31:0]            tbl_rdata,
+  input  logic                         tbl_req,
+  input  logic                         tbl_write,
+  input  logic [TABLE_PORT_ADDR_W-1:0] tbl_addr,
+  input  logic [31:0]                  tbl_wdata,
+  output logic                         tbl_ack,
+  output logic [31:0]                  tbl_rdata,
 
   // retire results
-  output logic                   ret_valid,
-  output logic [PAIR_W-1:0]      ret_pair,
-  output logic [RET_DATA_W-1:0]  ret_data,
+  output logic                         ret_valid,
+  output logic [PAIR_W-1:0]            ret_pair,
+  output logic [RET_DATA_W-1:0]        ret_data,
 
   // status
-  output logic [NUM_BINS-1:0]    sts_vote,
-  output logic [NUM_BINS-1:0]    sts_drop,
-  output logic                   sts_busy,
+  output logic [NUM_BINS-1:0]          sts_vote,
+  output logic [NUM_BINS-1:0]          sts_drop,
+  output logic                         sts_busy,
 
   // memory test
-  input  logic                   bist_start,
-  output logic                   bist_done,
-  output logic [NUM_BINS:0]      bist_fail,
+  input  logic                         bist_start,
+  output logic                         bist_done,
+  output logic [NUM_BINS:0]            bist_fail,
 
   // scan
-  input  logic                   scan_en,
-  input  logic                   scan_mode,
-  input  logic [PART_CHAINS-1:0] scan_in,
-  output logic [PART_CHAINS-1:0] scan_out
+  input  logic                         scan_en,
+  input  logic                         scan_mode,
+  input  logic [PART_CHAINS-1:0]       scan_in,
+  output logic [PART_CHAINS-1:0]       scan_out
 );
 
-  logic                      rst_n;
-  logic                      retire_clk;
-  logic                      shift_clk;
-  logic                      bist_clk;
+  logic                         rst_n;
+  logic                         retire_clk;
+  logic                         shift_clk;
+  logic                         bist_clk;
 
   // input registers
-  logic                      pixel_valid;
-  logic                      pixel_edge;
-  logic [5:0]                pixel_dir;
-  logic [COORD_W-1:0]        pixel_x;
-  logic [COORD_W-1:0]        pixel_y;
-  logic                      command_valid;
-  logic [1:0]                command;
-  logic [3:0]                command_row;
-  logic                      command_upper;
-  logic                      command_lower;
-  logic                      frame_bank;
-  logic [COORD_W-1:0]        frame_width_m1;
-  logic [COORD_W-1:0]        frame_height_m1;
-  logic [7:0]                frame_threshold;
-  logic                      table_request;
-  logic                      table_write;
-  logic [6:0]                table_address;
-  logic [31:0]               table_write_data;
-  logic                      bist_request;
+  logic                         pixel_valid;
+  logic                         pixel_edge;
+  logic [5:0]                   pixel_dir;
+  logic [COORD_W-1:0]           pixel_x;
+  logic [COORD_W-1:0]           pixel_y;
+  logic                         command_valid;
+  logic [1:0]                   command;
+  logic [3:0]                   command_row;
+  logic                         command_upper;
+  logic                         command_lower;
+  logic                         frame_bank;
+  logic [COORD_W-1:0]           frame_width_m1;
+  logic [COORD_W-1:0]           frame_height_m1;
+  logic [7:0]                   frame_threshold;
+  logic                         table_request;
+  logic                         table_write;
+  logic [TABLE_PORT_ADDR_W-1:0] table_address;
+  logic [31:0]                  table_write_data;
+  logic                         bist_request;
 
   // control
-  logic                      pass_start;
-  logic                      clear_start;
-  logic                      frame_start;
-  logic [3:0]                row;
-  logic                      upper;
-  logic                      lower;
-  logic                      vote_enable;
-  logic                      table_allow;
-  logic                      sweep_active;
-  logic [ACC_ADDR_W-1:0]     sweep_address;
-  logic                      bist_go;
-  logic                      busy;
-  logic                      bist_done_flag;
-  logic                      votes_in_flight;
+  logic                         pass_start;
+  logic                         clear_start;
+  logic                         frame_start;
+  logic [3:0]                   row;
+  logic                         upper;
+  logic                         lower;
+  logic                         vote_enable;
+  logic                         table_allow;
+  logic                         sweep_active;
+  logic [ACC_ADDR_W-1:0]        sweep_address;
+  logic                         bist_go;
+  logic                         busy;
+  logic                         bist_done_flag;
+  logic                         votes_in_flight;
 
   // address pipeline
-  logic                      address_busy;
-  logic                      table_busy;
-  logic                      table_ack;
-  logic                      table_read_valid;
-  logic [31:0]               table_read_data;
-  logic [63:0]               table_word;
-  logic [NUM_BINS-1:0]       vote_apply;
-  logic [NUM_BINS-1:0]       vote_drop;
-  logic [NUM_BINS-1:0][8:0]  vote_address;
-  logic [NUM_BINS-1:0][1:0]  vote_lane;
+  logic                         address_busy;
+  logic                         table_busy;
+  logic                         table_ack;
+  logic                         table_read_valid;
+  logic [31:0]                  table_read_data;
+  logic [TABLE_WIDTH-1:0]       table_word;
+  logic [NUM_BINS-1:0]          vote_apply;
+  logic [NUM_BINS-1:0]          vote_drop;
+  logic [NUM_BINS-1:0][8:0]     vote_address;
+  logic [NUM_BINS-1:0][1:0]     vote_lane;
 
   // accumulators
-  logic [NUM_BINS-1:0]       accumulate_busy;
-  logic [NUM_BINS-1:0][31:0] read_data;
-  logic [NUM_BINS-1:0][31:0] bist_b_read_data;
-  logic                      clear_request;
-  logic [8:0]                clear_address;
+  logic [NUM_BINS-1:0]          accumulate_busy;
+  logic [NUM_BINS-1:0][31:0]    read_data;
+  logic [NUM_BINS-1:0][31:0]    bist_b_read_data;
+  logic                         clear_request;
+  logic [8:0]                   clear_address;
 
   // retire
-  logic                      retire_clock_enable;
-  logic                      retire_active;
-  logic                      retire_read_request;
-  logic [8:0]                retire_read_address;
-  logic                      retire_clear_request;
-  logic [8:0]                retire_clear_address;
-  logic                      hold_load;
-  logic                      window_load;
-  logic                      window_zero;
-  logic                      window_shift;
-  logic                      beat_compute;
-  logic                      beat_valid;
-  logic [PAIR_W-1:0]         beat_pair;
+  logic                         retire_clock_enable;
+  logic                         retire_active;
+  logic                         retire_read_request;
+  logic [8:0]                   retire_read_address;
+  logic                         retire_clear_request;
+  logic [8:0]                   retire_clear_address;
+  logic                         hold_load;
+  logic                         window_load;
+  logic                         window_zero;
+  logic                         window_shift;
+  logic                         beat_compute;
+  logic                         beat_valid;
+  logic [PAIR_W-1:0]            beat_pair;
   logic [NUM_BINS-1:0][1:0][RET_FIELD_W-1:0] beat_field;
 
   // memory test
-  logic                      bist_clock_enable;
-  logic                      bist_active;
-  logic                      bist_finished;
-  logic [NUM_BINS:0]         bist_fail_flags;
-  logic                      bist_en;
-  logic                      bist_a_men;
-  logic                      bist_a_wen;
-  logic                      bist_a_ren;
-  logic                      bist_b_men;
-  logic                      bist_b_wen;
-  logic                      bist_b_ren;
-  logic [ACC_ADDR_W-1:0]     bist_address;
-  logic [31:0]               bist_data;
-  logic                      bist_table_men;
-  logic                      bist_table_wen;
-  logic                      bist_table_ren;
-  logic [63:0]               bist_table_data;
+  logic                         bist_clock_enable;
+  logic                         bist_active;
+  logic                         bist_finished;
+  logic [NUM_BINS:0]            bist_fail_flags;
+  logic                         bist_en;
+  logic                         bist_a_men;
+  logic                         bist_a_wen;
+  logic                         bist_a_ren;
+  logic                         bist_b_men;
+  logic                         bist_b_wen;
+  logic                         bist_b_ren;
+  logic [ACC_ADDR_W-1:0]        bist_address;
+  logic [31:0]                  bist_data;
+  logic                         bist_table_men;
+  logic                         bist_table_wen;
+  logic                         bist_table_ren;
+  logic [TABLE_WIDTH-1:0]       bist_table_data;
 
   // reset and clock gates
   cdm_reset_sync u_reset (
@@ -277,13 +277,13 @@ module cdm_voter
     .table_ack(table_ack),
     .table_read_valid(table_read_valid),
     .table_read_data(table_read_data),
-    .sweep_active(sweep_active & (sweep_address[ACC_ADDR_W-1:6] == '0)),
-    .sweep_address(sweep_address[5:0]),
+    .sweep_active(sweep_active & (sweep_address[ACC_ADDR_W-1:TABLE_ADDR_W] == '0)),
+    .sweep_address(sweep_address[TABLE_ADDR_W-1:0]),
     .bist_en(bist_en),
     .bist_men(bist_table_men),
     .bist_wen(bist_table_wen),
     .bist_ren(bist_table_ren),
-    .bist_address(bist_address[5:0]),
+    .bist_address(bist_address[TABLE_ADDR_W-1:0]),
     .bist_data(bist_table_data),
     .table_word(table_word),
     .busy(address_busy),
@@ -417,7 +417,7 @@ module cdm_voter
         ret_pair <= beat_pair;
         for (int column = 0; column < 2; column++) begin
           for (int bin = 0; bin < NUM_BINS; bin++) begin
-            ret_data[(2*column+bin)*RET_FIELD_W +: RET_FIELD_W] <= beat_field[bin][column];
+            ret_data[(NUM_BINS*column+bin)*RET_FIELD_W +: RET_FIELD_W] <= beat_field[bin][column];
           end
         end
       end

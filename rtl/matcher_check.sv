@@ -1,29 +1,41 @@
 module matcher_check (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        clear,
+  input  logic                            clk,
+  input  logic                            rst_n,
+  input  logic                            clear,
 
   // candidate from the probes
-  input  logic        candidate_valid,
-  input  logic [71:0] candidate,
-  output logic        candidate_pop,
+  input  logic                            candidate_valid,
+  input  logic [cdm_pkg::CANDIDATE_W-1:0] candidate,
+  output logic                            candidate_pop,
 
   // crater table
-  output logic        crater_rd,
-  output logic [8:0]  crater_addr,
+  output logic                            crater_rd,
+  output logic [8:0]                      crater_addr,
   // verilator lint_off UNUSEDSIGNAL
-  input  logic [31:0] crater_data,
+  input  logic [31:0]                     crater_data,
   // verilator lint_on UNUSEDSIGNAL
 
   // records toward the east FIFO
-  output logic        rec_valid,
-  output logic [31:0] rec_data,
-  input  logic        credit_return,
+  output logic                            rec_valid,
+  output logic [31:0]                     rec_data,
+  input  logic                            credit_return,
 
-  output logic        idle
+  output logic                            idle
 );
 
   localparam int CREDIT_W = $clog2(cdm_pkg::MATCH_FIFO_DEPTH + 1);
+  localparam int BIN_W = cdm_pkg::BIN_W;
+
+  // candidate fields above the bins of i, n1 and n2
+  localparam int FOUND = 3 * BIN_W;
+  localparam int LAST = FOUND + 1;
+  localparam int SWAP = FOUND + 2;
+  localparam int DISTANCE = FOUND + 3;
+  localparam int SLOT_ERRORS = FOUND + 13;
+  localparam int CRATER_C = FOUND + 28;
+  localparam int CRATER_B = FOUND + 37;
+  localparam int CRATER_A = FOUND + 46;
+  localparam int INDEX = FOUND + 55;
 
   typedef enum logic [1:0] {
     READ_A,
@@ -32,35 +44,35 @@ module matcher_check (
   } phase_t;
 
   typedef struct packed {
-    logic       valid;
-    logic       first;
-    logic       final_read;
-    logic       last;
-    logic [2:0] bin;
-    logic [2:0] swapped_bin;
+    logic             valid;
+    logic             first;
+    logic             final_read;
+    logic             last;
+    logic [BIN_W-1:0] bin;
+    logic [BIN_W-1:0] swapped_bin;
   } tag_t;
 
-  phase_t              phase;
-  logic [71:10]        held;
-  logic [5:0]          held_bins;
-  logic [31:0]         record;
-  logic [9:0]          record_distance;
-  logic                record_swap;
-  logic [CREDIT_W-1:0] credits;
-  logic [1:0]          reserved;
-  tag_t                read_tag;
-  tag_t                data_tag;
-  tag_t                check_tag;
-  logic                entry_valid;
-  logic [2:0]          entry_class;
-  logic                passed;
-  logic                passed_swapped;
-  logic                nearest_valid;
-  logic [9:0]          nearest_distance;
+  phase_t                             phase;
+  logic [cdm_pkg::CANDIDATE_W-1:LAST] held;
+  logic [2*BIN_W-1:0]                 held_bins;
+  logic [31:0]                        record;
+  logic [9:0]                         record_distance;
+  logic                               record_swap;
+  logic [CREDIT_W-1:0]                credits;
+  logic [1:0]                         reserved;
+  tag_t                               read_tag;
+  tag_t                               data_tag;
+  tag_t                               check_tag;
+  logic                               entry_valid;
+  logic [BIN_W-1:0]                   entry_class;
+  logic                               passed;
+  logic                               passed_swapped;
+  logic                               nearest_valid;
+  logic [9:0]                         nearest_distance;
 
   // the last entry of a crater reserves a credit before its reads, and a record never waits
   assign candidate_pop = phase == READ_A && candidate_valid
-                         && (!candidate[10] || credits > CREDIT_W'(reserved));
+                         && (!candidate[LAST] || credits > CREDIT_W'(reserved));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -81,28 +93,29 @@ module matcher_check (
       case (phase)
         READ_A: begin
           // an end mark reads nothing, and its tag is both first and final
-          crater_rd <= candidate_pop && candidate[9];
-          read_tag <= {candidate_pop, 1'b1, !candidate[9], candidate[10], candidate[8:6], candidate[8:6]};
-          if (candidate_pop && candidate[9]) begin
-            held <= candidate[71:10];
-            held_bins <= candidate[5:0];
-            crater_addr <= candidate[63:55];
+          crater_rd <= candidate_pop && candidate[FOUND];
+          read_tag <= {candidate_pop, 1'b1, !candidate[FOUND], candidate[LAST], candidate[FOUND-1 -: BIN_W],
+                       candidate[FOUND-1 -: BIN_W]};
+          if (candidate_pop && candidate[FOUND]) begin
+            held <= candidate[cdm_pkg::CANDIDATE_W-1:LAST];
+            held_bins <= candidate[2*BIN_W-1:0];
+            crater_addr <= candidate[CRATER_A +: 9];
             phase <= READ_B;
           end
         end
         READ_B: begin
           crater_rd <= 1'b1;
-          crater_addr <= held[54:46];
-          read_tag <= {1'b1, 1'b0, 1'b0, 1'b0, held_bins[5:3], held_bins[2:0]};
+          crater_addr <= held[CRATER_B +: 9];
+          read_tag <= {1'b1, 1'b0, 1'b0, 1'b0, held_bins[BIN_W +: BIN_W], held_bins[0 +: BIN_W]};
           phase <= READ_C;
         end
         default: begin
           crater_rd <= 1'b1;
-          crater_addr <= held[45:37];
-          read_tag <= {1'b1, 1'b0, 1'b1, held[10], held_bins[2:0], held_bins[5:3]};
-          record <= {held[71:64], held[63:55], held[36:22]};
-          record_distance <= held[21:12];
-          record_swap <= held[11];
+          crater_addr <= held[CRATER_C +: 9];
+          read_tag <= {1'b1, 1'b0, 1'b1, held[LAST], held_bins[0 +: BIN_W], held_bins[BIN_W +: BIN_W]};
+          record <= {held[INDEX +: 8], held[CRATER_A +: 9], held[SLOT_ERRORS +: 15]};
+          record_distance <= held[DISTANCE +: 10];
+          record_swap <= held[SWAP];
           phase <= READ_A;
         end
       endcase
@@ -128,28 +141,28 @@ module matcher_check (
       entry_class <= '0;
     end else begin
       entry_valid <= crater_data[31];
-      entry_class <= crater_data[2:0];
+      entry_class <= crater_data[BIN_W-1:0];
     end
   end
 
   // valid entry with a radius class within one of the bin, in order and with B and C swapped
-  logic [3:0] class_difference;
-  logic       class_match;
-  logic [3:0] swapped_difference;
-  logic       swapped_match;
-  logic       resolve;
-  logic       nearer;
-  logic       accept;
-  logic       send;
+  logic [BIN_W:0] class_difference;
+  logic           class_match;
+  logic [BIN_W:0] swapped_difference;
+  logic           swapped_match;
+  logic           resolve;
+  logic           nearer;
+  logic           accept;
+  logic           send;
 
   assign class_difference = {1'b0, entry_class} - {1'b0, check_tag.bin};
   assign class_match = entry_valid
-                       && (class_difference == 4'd0 || class_difference == 4'd1
-                           || class_difference == 4'hF);
+                       && (class_difference == '0 || class_difference == (BIN_W + 1)'(1)
+                           || class_difference == '1);
   assign swapped_difference = {1'b0, entry_class} - {1'b0, check_tag.swapped_bin};
   assign swapped_match = entry_valid
-                         && (swapped_difference == 4'd0 || swapped_difference == 4'd1
-                             || swapped_difference == 4'hF);
+                         && (swapped_difference == '0 || swapped_difference == (BIN_W + 1)'(1)
+                             || swapped_difference == '1);
   assign resolve = check_tag.valid && check_tag.final_read;
 
   // the nearest passing candidate of a crater is kept in rec_data, the first found on a tie
@@ -190,7 +203,7 @@ module matcher_check (
       if (accept) begin
         rec_data <= record;
       end
-      reserved <= reserved + 2'(candidate_pop && candidate[10]) - 2'(resolve && check_tag.last);
+      reserved <= reserved + 2'(candidate_pop && candidate[LAST]) - 2'(resolve && check_tag.last);
     end
   end
 

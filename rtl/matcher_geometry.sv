@@ -1,29 +1,29 @@
 module matcher_geometry (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        clear,
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic                        clear,
 
   // crater and neighbours
-  input  logic        crater_valid,
-  input  logic [7:0]  crater_index,
-  input  logic [2:0]  crater_bin,
-  input  logic [21:0] near_offset,
-  input  logic [20:0] near_distance,
-  input  logic [2:0]  near_bin,
-  input  logic [21:0] far_offset,
-  input  logic [20:0] far_distance,
-  input  logic [2:0]  far_bin,
-  output logic        crater_take,
+  input  logic                        crater_valid,
+  input  logic [7:0]                  crater_index,
+  input  logic [cdm_pkg::BIN_W-1:0]   crater_bin,
+  input  logic [21:0]                 near_offset,
+  input  logic [20:0]                 near_distance,
+  input  logic [cdm_pkg::BIN_W-1:0]   near_bin,
+  input  logic [21:0]                 far_offset,
+  input  logic [20:0]                 far_distance,
+  input  logic [cdm_pkg::BIN_W-1:0]   far_bin,
+  output logic                        crater_take,
 
   // fine ratio and angle
-  output logic        job_valid,
-  output logic [7:0]  job_index,
-  output logic [8:0]  job_bins,
-  output logic [10:0] job_ratio,
-  output logic [10:0] job_angle,
-  input  logic        job_take,
+  output logic                        job_valid,
+  output logic [7:0]                  job_index,
+  output logic [3*cdm_pkg::BIN_W-1:0] job_bins,
+  output logic [10:0]                 job_ratio,
+  output logic [10:0]                 job_angle,
+  input  logic                        job_take,
 
-  output logic        idle
+  output logic                        idle
 );
 
   localparam int WIDTH = 21;

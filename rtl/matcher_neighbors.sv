@@ -1,33 +1,37 @@
 module matcher_neighbors (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        clear,
-  input  logic        start,
-  input  logic [8:0]  count,
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      clear,
+  input  logic                      start,
+  input  logic [8:0]                count,
 
   // detection list
-  output logic        list_rd,
-  output logic [7:0]  list_addr,
+  output logic                      list_rd,
+  output logic [7:0]                list_addr,
   // verilator lint_off UNUSEDSIGNAL
-  input  logic [31:0] list_data,
+  input  logic [31:0]               list_data,
   // verilator lint_on UNUSEDSIGNAL
 
   // one crater with its two nearest neighbours
-  output logic        crater_valid,
-  output logic [7:0]  crater_index,
-  output logic [2:0]  crater_bin,
-  output logic [21:0] near_offset,
-  output logic [20:0] near_distance,
-  output logic [2:0]  near_bin,
-  output logic [21:0] far_offset,
-  output logic [20:0] far_distance,
-  output logic [2:0]  far_bin,
-  input  logic        crater_take,
+  output logic                      crater_valid,
+  output logic [7:0]                crater_index,
+  output logic [cdm_pkg::BIN_W-1:0] crater_bin,
+  output logic [21:0]               near_offset,
+  output logic [20:0]               near_distance,
+  output logic [cdm_pkg::BIN_W-1:0] near_bin,
+  output logic [21:0]               far_offset,
+  output logic [20:0]               far_distance,
+  output logic [cdm_pkg::BIN_W-1:0] far_bin,
+  input  logic                      crater_take,
 
-  output logic        finished
+  output logic                      finished
 );
 
   localparam int BATCH = 4;
+  localparam int BIN_W = cdm_pkg::BIN_W;
+
+  // the list entry's bin runs from bit 11 down
+  localparam int BIN_LOW = 12 - BIN_W;
 
   typedef struct packed {
     logic [10:0] dx;
@@ -36,12 +40,12 @@ module matcher_neighbors (
 
   // an empty place has the distance 2^21 - 1, above any real one
   typedef struct packed {
-    logic [20:0] near_distance;
-    offset_t     near_offset;
-    logic [2:0]  near_bin;
-    logic [20:0] far_distance;
-    offset_t     far_offset;
-    logic [2:0]  far_bin;
+    logic [20:0]      near_distance;
+    offset_t          near_offset;
+    logic [BIN_W-1:0] near_bin;
+    logic [20:0]      far_distance;
+    offset_t          far_offset;
+    logic [BIN_W-1:0] far_bin;
   } pair_t;
 
   typedef struct packed {
@@ -134,7 +138,7 @@ module matcher_neighbors (
   end
 
   // register the list word before any logic
-  logic [31:9] entry;
+  logic [31:BIN_LOW] entry;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -153,27 +157,27 @@ module matcher_neighbors (
     if (!rst_n) begin
       entry <= '0;
     end else begin
-      entry <= list_data[31:9];
+      entry <= list_data[31:BIN_LOW];
     end
   end
 
   // offsets from the four centers
-  logic [9:0] entry_x;
-  logic [9:0] entry_y;
-  logic [2:0] entry_bin;
+  logic [9:0]       entry_x;
+  logic [9:0]       entry_y;
+  logic [BIN_W-1:0] entry_bin;
 
   assign entry_x = {entry[24:18], entry[14:12]};
   assign entry_y = {entry[31:25], entry[17:15]};
-  assign entry_bin = entry[11:9];
+  assign entry_bin = entry[11:BIN_LOW];
 
-  logic [9:0]  center_x [BATCH];
-  logic [9:0]  center_y [BATCH];
-  logic [2:0]  center_bin [BATCH];
+  logic [9:0]       center_x [BATCH];
+  logic [9:0]       center_y [BATCH];
+  logic [BIN_W-1:0] center_bin [BATCH];
 
-  step_t       offset_tag;
-  offset_t     offset [BATCH];
+  step_t            offset_tag;
+  offset_t          offset [BATCH];
   logic [BATCH-1:0] offset_self;
-  logic [2:0]  offset_bin;
+  logic [BIN_W-1:0] offset_bin;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -219,12 +223,12 @@ module matcher_neighbors (
     return value[10] ? 10'(-value) : value[9:0];
   endfunction
 
-  step_t       square_tag;
-  offset_t     square_offset [BATCH];
-  logic [19:0] square_x [BATCH];
-  logic [19:0] square_y [BATCH];
+  step_t            square_tag;
+  offset_t          square_offset [BATCH];
+  logic [19:0]      square_x [BATCH];
+  logic [19:0]      square_y [BATCH];
   logic [BATCH-1:0] square_self;
-  logic [2:0]  square_bin;
+  logic [BIN_W-1:0] square_bin;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -261,10 +265,10 @@ module matcher_neighbors (
   end
 
   // distance and the two nearest, lower index first on a tie
-  pair_t       best [BATCH];
-  pair_t       best_next [BATCH];
-  logic [2:0]  best_center_bin [BATCH];
-  logic [20:0] distance [BATCH];
+  pair_t            best [BATCH];
+  pair_t            best_next [BATCH];
+  logic [BIN_W-1:0] best_center_bin [BATCH];
+  logic [20:0]      distance [BATCH];
 
   always_comb begin
     for (int m = 0; m < BATCH; m++) begin
@@ -294,11 +298,11 @@ module matcher_neighbors (
   end
 
   // result of a whole batch, held for the geometry
-  pair_t      hold [BATCH];
-  logic [2:0] hold_bin [BATCH];
-  logic [5:0] hold_batch;
-  logic [1:0] hold_member;
-  logic [1:0] hold_last;
+  pair_t            hold [BATCH];
+  logic [BIN_W-1:0] hold_bin [BATCH];
+  logic [5:0]       hold_batch;
+  logic [1:0]       hold_member;
+  logic [1:0]       hold_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

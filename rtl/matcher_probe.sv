@@ -1,32 +1,32 @@
 module matcher_probe (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        clear,
-  input  logic [7:0]  tolerance_ratio,
-  input  logic [7:0]  tolerance_angle,
+  input  logic                            clk,
+  input  logic                            rst_n,
+  input  logic                            clear,
+  input  logic [7:0]                      tolerance_ratio,
+  input  logic [7:0]                      tolerance_angle,
 
   // fine ratio and angle of one crater
-  input  logic        job_valid,
-  input  logic [7:0]  job_index,
-  input  logic [8:0]  job_bins,
-  input  logic [10:0] job_ratio,
-  input  logic [10:0] job_angle,
-  output logic        job_take,
+  input  logic                            job_valid,
+  input  logic [7:0]                      job_index,
+  input  logic [3*cdm_pkg::BIN_W-1:0]     job_bins,
+  input  logic [10:0]                     job_ratio,
+  input  logic [10:0]                     job_angle,
+  output logic                            job_take,
 
   // triangle index
-  output logic        tri_rd,
-  output logic [8:0]  tri_addr,
+  output logic                            tri_rd,
+  output logic [8:0]                      tri_addr,
   // verilator lint_off UNUSEDSIGNAL
-  input  logic [31:0] tri_lo_data,
-  input  logic [31:0] tri_hi_data,
+  input  logic [31:0]                     tri_lo_data,
+  input  logic [31:0]                     tri_hi_data,
   // verilator lint_on UNUSEDSIGNAL
 
   // candidates for the crater check
-  output logic        candidate_valid,
-  output logic [71:0] candidate,
-  input  logic        candidate_pop,
+  output logic                            candidate_valid,
+  output logic [cdm_pkg::CANDIDATE_W-1:0] candidate,
+  input  logic                            candidate_pop,
 
-  output logic        idle
+  output logic                            idle
 );
 
   localparam int DEPTH = 6;
@@ -35,10 +35,10 @@ module matcher_probe (
   localparam int PROBES = cdm_pkg::PROBE_DEPTH;
 
   typedef struct packed {
-    logic [7:0]  index;
-    logic [8:0]  radius_bins;
-    logic [10:0] ratio;
-    logic [10:0] angle;
+    logic [7:0]                  index;
+    logic [3*cdm_pkg::BIN_W-1:0] radius_bins;
+    logic [10:0]                 ratio;
+    logic [10:0]                 angle;
   } context_t;
 
   typedef struct packed {
@@ -231,9 +231,9 @@ module matcher_probe (
   assign entry_write = candidate_found || (slot_tag.valid && slot_tag.last);
 
   // candidate queue
-  logic [71:0] fifo [DEPTH];
-  logic [POINTER_W-1:0] write_pointer;
-  logic [POINTER_W-1:0] read_pointer;
+  logic [cdm_pkg::CANDIDATE_W-1:0] fifo [DEPTH];
+  logic [POINTER_W-1:0]            write_pointer;
+  logic [POINTER_W-1:0]            read_pointer;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

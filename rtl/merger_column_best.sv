@@ -22,6 +22,11 @@ module merger_column_best (
 
   node_t tree [LEVELS+1][BINS];
 
+  // nodes of a level, rounded up
+  function automatic int nodes(input int level);
+    return (BINS + (1 << level) - 1) >> level;
+  endfunction
+
   // leaves in bin order
   always_comb begin
     for (int level = 0; level <= LEVELS; level++) begin
@@ -39,11 +44,14 @@ module merger_column_best (
     end
 
     // a tie goes to the left node, which holds the lower bins
+    // A level of an odd number of nodes passes its last node up unopposed.
     for (int level = 0; level < LEVELS; level++) begin
-      for (int index = 0; index < (BINS >> (level + 1)); index++) begin
-        if (tree[level][2*index].valid
-            && (!tree[level][2*index+1].valid
-                || tree[level][2*index].count >= tree[level][2*index+1].count)) begin
+      for (int index = 0; index < nodes(level + 1); index++) begin
+        if (2 * index + 1 >= nodes(level)) begin
+          tree[level+1][index] = tree[level][2*index];
+        end else if (tree[level][2*index].valid
+                     && (!tree[level][2*index+1].valid
+                         || tree[level][2*index].count >= tree[level][2*index+1].count)) begin
           tree[level+1][index] = tree[level][2*index];
         end else begin
           tree[level+1][index] = tree[level][2*index+1];

@@ -1,35 +1,37 @@
-module top_bist (
-  input  logic        clk,
-  input  logic        rst_n,
+module top_bist
+  import cdm_pkg::*;
+(
+  input  logic                            clk,
+  input  logic                            rst_n,
 
-  input  logic        bist_command,
-  input  logic        matcher_busy,
-  input  logic        parts_idle,
-  input  logic [3:0]  parts_done,
-  input  logic [11:0] parts_fail,
-  input  logic [31:0] list_capture,
-  input  logic [31:0] tri_lo_capture,
-  input  logic [31:0] tri_hi_capture,
-  input  logic [31:0] crater_capture,
+  input  logic                            bist_command,
+  input  logic                            matcher_busy,
+  input  logic                            parts_idle,
+  input  logic [NUM_PARTS-1:0]            parts_done,
+  input  logic [NUM_PARTS*PART_SRAMS-1:0] parts_fail,
+  input  logic [31:0]                     list_capture,
+  input  logic [31:0]                     tri_lo_capture,
+  input  logic [31:0]                     tri_hi_capture,
+  input  logic [31:0]                     crater_capture,
 
-  output logic        clock_request,
-  output logic        bist_busy,
-  output logic        clear_busy,
-  output logic [31:0] bist_status,
-  output logic        bist_finished,
-  output logic        bist_start,
+  output logic                            clock_request,
+  output logic                            bist_busy,
+  output logic                            clear_busy,
+  output logic [31:0]                     bist_status,
+  output logic                            bist_finished,
+  output logic                            bist_start,
 
   // test ports of the four macros
-  output logic        bist_en,
-  output logic [3:0]  bist_men,
-  output logic        bist_wen,
-  output logic        bist_ren,
-  output logic [8:0]  bist_address,
-  output logic [31:0] bist_data,
+  output logic                            bist_en,
+  output logic [3:0]                      bist_men,
+  output logic                            bist_wen,
+  output logic                            bist_ren,
+  output logic [8:0]                      bist_address,
+  output logic [31:0]                     bist_data,
 
   // clear sweep on the functional ports
-  output logic        sweep_write,
-  output logic [8:0]  sweep_address
+  output logic                            sweep_write,
+  output logic [8:0]                      sweep_address
 );
 
   localparam logic [3:0] STATE_IDLE = 4'd0;
@@ -55,15 +57,15 @@ module top_bist (
   logic        expect_d2;
   logic [3:0]  fail;
 
-  logic        march;
-  logic        single;
-  logic        descending;
-  logic        op_write;
-  logic        write_one;
-  logic        expect_one;
-  logic        last_address;
-  logic [31:0] capture [4];
-  logic [11:0] parts_result;
+  logic                            march;
+  logic                            single;
+  logic                            descending;
+  logic                            op_write;
+  logic                            write_one;
+  logic                            expect_one;
+  logic                            last_address;
+  logic [31:0]                     capture [4];
+  logic [NUM_PARTS*PART_SRAMS-1:0] parts_result;
 
   // march c- elements: up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0
   assign march = state == STATE_MARCH;
@@ -213,8 +215,8 @@ module top_bist (
 
   // a partition that reports no done counts as failed
   always_comb begin
-    for (int part = 0; part < 4; part++) begin
-      parts_result[part*3 +: 3] = parts_fail[part*3 +: 3] | {3{!parts_done[part]}};
+    for (int part = 0; part < NUM_PARTS; part++) begin
+      parts_result[part*PART_SRAMS +: PART_SRAMS] = parts_fail[part*PART_SRAMS +: PART_SRAMS] | {PART_SRAMS{!parts_done[part]}};
     end
   end
 
@@ -224,7 +226,7 @@ module top_bist (
     end else if (bist_command) begin
       bist_status <= '0;
     end else if (bist_finished) begin
-      bist_status <= {fail, parts_result, 14'd0, (|fail) | (|parts_result), 1'b1};
+      bist_status <= {fail, parts_result, {(30 - NUM_SRAMS){1'b0}}, (|fail) | (|parts_result), 1'b1};
     end
   end
 

@@ -1,36 +1,41 @@
-module top_counters (
-  input  logic        clk,
-  input  logic        rst_n,
+module top_counters
+  import cdm_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
 
-  input  logic        frame_start,
-  input  logic [7:0]  votes,
-  input  logic [7:0]  drops,
-  input  logic        detection_dropped,
-  input  logic        match_start,
-  input  logic        record_taken,
+  input  logic                  frame_start,
+  input  logic [TOTAL_BINS-1:0] votes,
+  input  logic [TOTAL_BINS-1:0] drops,
+  input  logic                  detection_dropped,
+  input  logic                  match_start,
+  input  logic                  record_taken,
 
-  output logic [31:0] vote_count,
-  output logic [31:0] drop_count,
-  output logic [31:0] match_count
+  output logic [31:0]           vote_count,
+  output logic [31:0]           drop_count,
+  output logic [31:0]           match_count
 );
 
-  logic [3:0]  vote_sum;
-  logic [3:0]  drop_sum;
-  logic [15:0] vote_drops;
-  logic [15:0] detection_drops;
-  logic [16:0] vote_drops_next;
+  // up to one vote a bin in each cycle
+  localparam int SUM_W = $clog2(TOTAL_BINS + 1);
+
+  logic [SUM_W-1:0] vote_sum;
+  logic [SUM_W-1:0] drop_sum;
+  logic [15:0]      vote_drops;
+  logic [15:0]      detection_drops;
+  logic [16:0]      vote_drops_next;
 
   always_comb begin
     vote_sum = '0;
     drop_sum = '0;
 
-    for (int bin = 0; bin < 8; bin++) begin
-      vote_sum = vote_sum + {3'd0, votes[bin]};
-      drop_sum = drop_sum + {3'd0, drops[bin]};
+    for (int bin = 0; bin < TOTAL_BINS; bin++) begin
+      vote_sum = vote_sum + SUM_W'(votes[bin]);
+      drop_sum = drop_sum + SUM_W'(drops[bin]);
     end
   end
 
-  assign vote_drops_next = {1'b0, vote_drops} + {13'd0, drop_sum};
+  assign vote_drops_next = {1'b0, vote_drops} + 17'(drop_sum);
 
   // frame counters, cleared at an accepted frame start
   always_ff @(posedge clk or negedge rst_n) begin
@@ -43,7 +48,7 @@ module top_counters (
       vote_drops <= '0;
       detection_drops <= '0;
     end else begin
-      vote_count <= vote_count + {28'd0, vote_sum};
+      vote_count <= vote_count + 32'(vote_sum);
 
       if (vote_drops_next[16]) begin
         vote_drops <= '1;

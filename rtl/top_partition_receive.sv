@@ -1,34 +1,34 @@
 module top_partition_receive
   import cdm_pkg::*;
 (
-  input  logic                              clk,
-  input  logic                              rst_n,
+  input  logic                            clk,
+  input  logic                            rst_n,
 
   // partition outputs
-  input  logic                              ret_valid,
-  input  logic [PAIR_W-1:0]                 ret_pair,
-  input  logic [NUM_PARTS*RET_DATA_W-1:0]   ret_data,
-  input  logic [TOTAL_BINS-1:0]             sts_vote,
-  input  logic [TOTAL_BINS-1:0]             sts_drop,
-  input  logic [NUM_PARTS-1:0]              sts_busy,
-  input  logic [NUM_PARTS-1:0]              tbl_ack,
-  input  logic [NUM_PARTS*32-1:0]           tbl_rdata,
-  input  logic [1:0]                        tbl_select,
-  input  logic [NUM_PARTS-1:0]              bist_done,
-  input  logic [NUM_PARTS*3-1:0]            bist_fail,
+  input  logic                            ret_valid,
+  input  logic [PAIR_W-1:0]               ret_pair,
+  input  logic [NUM_PARTS*RET_DATA_W-1:0] ret_data,
+  input  logic [TOTAL_BINS-1:0]           sts_vote,
+  input  logic [TOTAL_BINS-1:0]           sts_drop,
+  input  logic [NUM_PARTS-1:0]            sts_busy,
+  input  logic [NUM_PARTS-1:0]            tbl_ack,
+  input  logic [NUM_PARTS*32-1:0]         tbl_rdata,
+  input  logic [1:0]                      tbl_select,
+  input  logic [NUM_PARTS-1:0]            bist_done,
+  input  logic [NUM_PARTS*PART_SRAMS-1:0] bist_fail,
 
   // registered at the west end of the buses
-  output logic                              ret_valid_q,
-  output logic [PAIR_W-1:0]                 ret_pair_q,
-  output logic [NUM_PARTS*RET_DATA_W-1:0]   ret_data_q,
-  output logic                              last_beat,
-  output logic [TOTAL_BINS-1:0]             votes,
-  output logic [TOTAL_BINS-1:0]             drops,
-  output logic                              parts_busy,
-  output logic                              tbl_ack_q,
-  output logic [31:0]                       tbl_rdata_q,
-  output logic [NUM_PARTS-1:0]              bist_done_q,
-  output logic [NUM_PARTS*3-1:0]            bist_fail_q
+  output logic                            ret_valid_q,
+  output logic [PAIR_W-1:0]               ret_pair_q,
+  output logic [NUM_PARTS*RET_DATA_W-1:0] ret_data_q,
+  output logic                            last_beat,
+  output logic [TOTAL_BINS-1:0]           votes,
+  output logic [TOTAL_BINS-1:0]           drops,
+  output logic                            parts_busy,
+  output logic                            tbl_ack_q,
+  output logic [31:0]                     tbl_rdata_q,
+  output logic [NUM_PARTS-1:0]            bist_done_q,
+  output logic [NUM_PARTS*PART_SRAMS-1:0] bist_fail_q
 );
 
   logic [NUM_PARTS-1:0] busy_q;

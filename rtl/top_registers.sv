@@ -1,87 +1,94 @@
-module top_registers (
-  input  logic        clk,
-  input  logic        rst_n,
+module top_registers
+  import cdm_pkg::*;
+(
+  input  logic                         clk,
+  input  logic                         rst_n,
 
   // handshake with the apb slave
-  input  logic        request,
-  input  logic [13:0] hold_address,
-  input  logic        hold_write,
-  input  logic [31:0] hold_wdata,
-  output logic        ack,
-  output logic [31:0] response_rdata,
-  output logic        response_error,
-  output logic        pixel_alive,
+  input  logic                         request,
+  input  logic [13:0]                  hold_address,
+  input  logic                         hold_write,
+  input  logic [31:0]                  hold_wdata,
+  output logic                         ack,
+  output logic [31:0]                  response_rdata,
+  output logic                         response_error,
+  output logic                         pixel_alive,
 
   // settings
-  output logic        ctrl_enable,
-  output logic        ctrl_bank,
-  output logic [9:0]  width_m1,
-  output logic [9:0]  height_m1,
-  output logic [7:0]  threshold,
-  output logic [7:0]  tolerance_ratio,
-  output logic [7:0]  tolerance_angle,
+  output logic                         ctrl_enable,
+  output logic                         ctrl_bank,
+  output logic [9:0]                   width_m1,
+  output logic [9:0]                   height_m1,
+  output logic [7:0]                   threshold,
+  output logic [7:0]                   tolerance_ratio,
+  output logic [7:0]                   tolerance_angle,
 
   // status
-  input  logic        frame_open,
-  input  logic        flushing,
-  input  logic        list_merger,
-  input  logic        bist_busy,
-  input  logic        clear_busy,
+  input  logic                         frame_open,
+  input  logic                         flushing,
+  input  logic                         list_merger,
+  input  logic                         bist_busy,
+  input  logic                         clear_busy,
 
   // events
-  input  logic        frame_done,
-  input  logic        frame_overrun,
-  input  logic        truncated,
-  input  logic        line_error,
-  input  logic        list_full,
-  input  logic        bist_finished,
-  input  logic        list_take,
+  input  logic                         frame_done,
+  input  logic                         frame_overrun,
+  input  logic                         truncated,
+  input  logic                         line_error,
+  input  logic                         list_full,
+  input  logic                         bist_finished,
+  input  logic                         list_take,
 
   // read-only values
-  input  logic [31:0] vote_count,
-  input  logic [31:0] drop_count,
-  input  logic [31:0] match_count,
-  input  logic [31:0] bist_status,
-  input  logic [8:0]  list_count,
+  input  logic [31:0]                  vote_count,
+  input  logic [31:0]                  drop_count,
+  input  logic [31:0]                  match_count,
+  input  logic [31:0]                  bist_status,
+  input  logic [8:0]                   list_count,
 
   // matcher control
-  output logic        match_start,
-  output logic        match_abort,
-  input  logic        matcher_busy,
-  input  logic        matcher_done,
-  input  logic        matcher_record,
-  input  logic        credit_return,
-  output logic        matcher_clock_enable,
-  output logic        bist_command,
+  output logic                         match_start,
+  output logic                         match_abort,
+  input  logic                         matcher_busy,
+  input  logic                         matcher_done,
+  input  logic                         matcher_record,
+  input  logic                         credit_return,
+  output logic                         matcher_clock_enable,
+  output logic                         bist_command,
 
   // list count written by firmware
-  output logic        list_count_write,
-  output logic [8:0]  list_count_wdata,
+  output logic                         list_count_write,
+  output logic [8:0]                   list_count_wdata,
 
   // memory windows
-  output logic        mem_request,
-  output logic        mem_write,
-  output logic [3:0]  mem_select,
-  output logic [8:0]  mem_address,
-  output logic [31:0] mem_wdata,
-  input  logic [31:0] list_capture,
-  input  logic [31:0] tri_lo_capture,
-  input  logic [31:0] tri_hi_capture,
-  input  logic [31:0] crater_capture,
+  output logic                         mem_request,
+  output logic                         mem_write,
+  output logic [3:0]                   mem_select,
+  output logic [8:0]                   mem_address,
+  output logic [31:0]                  mem_wdata,
+  input  logic [31:0]                  list_capture,
+  input  logic [31:0]                  tri_lo_capture,
+  input  logic [31:0]                  tri_hi_capture,
+  input  logic [31:0]                  crater_capture,
 
   // offset tables
-  output logic [3:0]  tbl_req,
-  output logic        tbl_write,
-  output logic [6:0]  tbl_addr,
-  output logic [31:0] tbl_wdata,
-  output logic [1:0]  tbl_select,
-  input  logic        tbl_ack,
-  input  logic [31:0] tbl_rdata,
+  output logic [3:0]                   tbl_req,
+  output logic                         tbl_write,
+  output logic [TABLE_PORT_ADDR_W-1:0] tbl_addr,
+  output logic [31:0]                  tbl_wdata,
+  output logic [1:0]                   tbl_select,
+  input  logic                         tbl_ack,
+  input  logic [31:0]                  tbl_rdata,
 
-  output logic        irq
+  output logic                         irq
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h43444D32;
+  // a catalog's radius classes are in the bin scale of its build
+  localparam logic [31:0] ID_VALUE = (NUM_BINS == 3) ? 32'h43444D33 : (NUM_BINS == 1) ? 32'h43444D34 : 32'h43444D32;
+
+  // table window from 0x1000, a quarter for each partition
+  localparam int TABLE_LOW = TABLE_PORT_ADDR_W + 2;
+  localparam logic [13-TABLE_LOW:0] TABLE_BASE = (14 - TABLE_LOW)'(1 << (10 - TABLE_LOW));
 
   localparam logic [3:0] REG_ID = 4'd0;
   localparam logic [3:0] REG_CTRL = 4'd1;
@@ -154,7 +161,7 @@ module top_registers (
   assign decode = (state == STATE_IDLE) & request_sync;
   assign index = hold_address[3:0];
   assign register_hit = (hold_address[13:4] == 10'd0) & (index <= REG_BIST_STATUS);
-  assign table_hit = hold_address[13:9] == 5'b00010;
+  assign table_hit = hold_address[13:TABLE_LOW] == TABLE_BASE;
   assign list_hit = hold_address[13:8] == 6'b001000;
   assign tri_lo_hit = hold_address[13:9] == 5'b01000;
   assign tri_hi_hit = hold_address[13:9] == 5'b01001;
@@ -337,16 +344,16 @@ module top_registers (
       tbl_req <= '0;
 
       if (decode & table_hit & !error) begin
-        tbl_req[hold_address[8:7]] <= 1'b1;
+        tbl_req[hold_address[TABLE_PORT_ADDR_W +: 2]] <= 1'b1;
         tbl_write <= hold_write;
-        tbl_select <= hold_address[8:7];
+        tbl_select <= hold_address[TABLE_PORT_ADDR_W +: 2];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (decode & table_hit) begin
-      tbl_addr <= hold_address[6:0];
+      tbl_addr <= hold_address[TABLE_PORT_ADDR_W-1:0];
       tbl_wdata <= hold_wdata;
     end
   end

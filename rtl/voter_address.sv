@@ -1,64 +1,68 @@
 module voter_address
   import cdm_pkg::*;
 (
-  input  logic                      clk,
-  input  logic                      rst_n,
+  input  logic                         clk,
+  input  logic                         rst_n,
 
   // pixel at P0
-  input  logic                      pixel_valid,
-  input  logic                      pixel_edge,
-  input  logic [5:0]                pixel_dir,
-  input  logic [COORD_W-1:0]        pixel_x,
-  input  logic [COORD_W-1:0]        pixel_y,
-  input  logic                      vote_enable,
+  input  logic                         pixel_valid,
+  input  logic                         pixel_edge,
+  input  logic [5:0]                   pixel_dir,
+  input  logic [COORD_W-1:0]           pixel_x,
+  input  logic [COORD_W-1:0]           pixel_y,
+  input  logic                         vote_enable,
 
   // frame settings
-  input  logic                      bank,
-  input  logic [COORD_W-1:0]        width_m1,
-  input  logic [COORD_W-1:0]        height_m1,
+  input  logic                         bank,
+  input  logic [COORD_W-1:0]           width_m1,
+  input  logic [COORD_W-1:0]           height_m1,
 
   // table access
-  input  logic                      table_request,
-  input  logic                      table_write,
-  input  logic [6:0]                table_address,
-  input  logic [31:0]               table_write_data,
-  input  logic                      table_allow,
-  output logic                      table_busy,
-  output logic                      table_ack,
-  output logic                      table_read_valid,
-  output logic [31:0]               table_read_data,
+  input  logic                         table_request,
+  input  logic                         table_write,
+  input  logic [TABLE_PORT_ADDR_W-1:0] table_address,
+  input  logic [31:0]                  table_write_data,
+  input  logic                         table_allow,
+  output logic                         table_busy,
+  output logic                         table_ack,
+  output logic                         table_read_valid,
+  output logic [31:0]                  table_read_data,
 
   // clear sweep
-  input  logic                      sweep_active,
-  input  logic [5:0]                sweep_address,
+  input  logic                         sweep_active,
+  input  logic [TABLE_ADDR_W-1:0]      sweep_address,
 
   // memory test port
-  input  logic                      bist_en,
-  input  logic                      bist_men,
-  input  logic                      bist_wen,
-  input  logic                      bist_ren,
-  input  logic [5:0]                bist_address,
-  input  logic [63:0]               bist_data,
-  output logic [63:0]               table_word,
+  input  logic                         bist_en,
+  input  logic                         bist_men,
+  input  logic                         bist_wen,
+  input  logic                         bist_ren,
+  input  logic [TABLE_ADDR_W-1:0]      bist_address,
+  input  logic [TABLE_WIDTH-1:0]       bist_data,
+  output logic [TABLE_WIDTH-1:0]       table_word,
 
   // votes at P2, registered by the accumulator units
-  output logic                      busy,
-  output logic [NUM_BINS-1:0]       vote_apply,
-  output logic [NUM_BINS-1:0]       vote_drop,
-  output logic [NUM_BINS-1:0][8:0]  vote_address,
-  output logic [NUM_BINS-1:0][1:0]  vote_lane
+  output logic                         busy,
+  output logic [NUM_BINS-1:0]          vote_apply,
+  output logic [NUM_BINS-1:0]          vote_drop,
+  output logic [NUM_BINS-1:0][8:0]     vote_address,
+  output logic [NUM_BINS-1:0][1:0]     vote_lane
 );
 
-  logic                 pixel_vote;
-  logic                 table_pending;
-  logic                 table_issue;
-  logic                 memory_enable;
-  logic                 memory_write;
-  logic                 memory_read;
-  logic [5:0]           memory_address;
-  logic [63:0]          memory_data;
-  logic [63:0]          memory_mask;
-  logic [63:0]          memory_out;
+  logic                    pixel_vote;
+  logic                    table_pending;
+  logic                    table_issue;
+  logic                    memory_enable;
+  logic                    memory_write;
+  logic                    memory_read;
+  logic [TABLE_ADDR_W-1:0] access_address;
+  logic [TABLE_WIDTH-1:0]  access_data;
+  logic [TABLE_WIDTH-1:0]  access_mask;
+  logic [TABLE_ADDR_W-1:0] pixel_address;
+  logic [TABLE_ADDR_W-1:0] memory_address;
+  logic [TABLE_WIDTH-1:0]  memory_data;
+  logic [TABLE_WIDTH-1:0]  memory_mask;
+  logic [TABLE_WIDTH-1:0]  memory_out;
 
   logic                 stage1_valid;
   logic [COORD_W-1:0]   stage1_x;
@@ -80,15 +84,31 @@ module voter_address
 
   assign table_issue = table_pending & table_allow & ~pixel_vote & ~sweep_active;
 
+  // word, data and mask of an access
+  // At one bin the mask keeps writes off the absent bin's half-word, so that it reads 0.
+  if (TABLE_BANK_WORDS) begin : g_word_access
+    assign access_address = {1'b0, table_address[TABLE_PORT_ADDR_W-1:1]};
+    assign access_data = {table_write_data[15:0], table_write_data};
+    assign access_mask = table_address[0] ? {{16{1'b1}}, {32{1'b0}}} : {{16{1'b0}}, {32{1'b1}}};
+    assign pixel_address = {1'b0, pixel_dir, bank};
+  end else begin : g_half_access
+    localparam logic [31:0] BANK_MASK = {32{1'b1}} >> (32 - 16 * NUM_BINS);
+
+    assign access_address = table_address[TABLE_PORT_ADDR_W-1:1];
+    assign access_data = {table_write_data, table_write_data};
+    assign access_mask = table_address[0] ? {BANK_MASK, 32'd0} : {32'd0, BANK_MASK};
+    assign pixel_address = pixel_dir;
+  end
+
   always_comb begin
     memory_enable = pixel_vote | table_issue | sweep_active;
     memory_write = sweep_active | (table_issue & table_write);
     memory_read = pixel_vote | (table_issue & ~table_write);
-    memory_address = table_address[6:1];
-    memory_data = {table_write_data, table_write_data};
-    memory_mask = table_address[0] ? {{32{1'b1}}, {32{1'b0}}} : {{32{1'b0}}, {32{1'b1}}};
+    memory_address = access_address;
+    memory_data = access_data;
+    memory_mask = access_mask;
     if (pixel_vote) begin
-      memory_address = pixel_dir;
+      memory_address = pixel_address;
     end
     if (sweep_active) begin
       memory_address = sweep_address;
@@ -99,7 +119,7 @@ module voter_address
 
   cdm_sram_1p #(
     .WORDS(TABLE_WORDS),
-    .WIDTH(64)
+    .WIDTH(TABLE_WIDTH)
   ) u_table (
     .clk(clk),
     .men(memory_enable),
@@ -115,7 +135,7 @@ module voter_address
     .bist_ren(bist_ren),
     .bist_addr(bist_address),
     .bist_din(bist_data),
-    .bist_bm({64{1'b1}})
+    .bist_bm({TABLE_WIDTH{1'b1}})
   );
 
   // request held until served
@@ -151,7 +171,18 @@ module voter_address
   // table output, whole and as the active bank
   always_ff @(posedge clk) begin
     table_word <= memory_out;
-    offset_word <= bank ? memory_out[32 +: 16*NUM_BINS] : memory_out[0 +: 16*NUM_BINS];
+  end
+
+  // the address has already chosen the bank where each bank has its own word
+  if (TABLE_BANK_WORDS) begin : g_word_output
+    assign offset_word = table_word;
+    assign table_read_data = stage2_bank ? {16'd0, table_word[47:32]} : table_word[31:0];
+  end else begin : g_half_output
+    always_ff @(posedge clk) begin
+      offset_word <= bank ? memory_out[32 +: 16*NUM_BINS] : memory_out[0 +: 16*NUM_BINS];
+    end
+
+    assign table_read_data = stage2_bank ? 32'(table_word[32 +: 16*NUM_BINS]) : 32'(table_word[0 +: 16*NUM_BINS]);
   end
 
   // P2 centers and window check
@@ -175,7 +206,6 @@ module voter_address
 
   assign table_ack = stage2_ack;
   assign table_read_valid = stage2_read;
-  assign table_read_data = stage2_bank ? table_word[63:32] : table_word[31:0];
 
   for (genvar bin = 0; bin < NUM_BINS; bin++) begin : g_bin
     logic signed [7:0]  offset_x;

@@ -1,35 +1,35 @@
 module voter_bist
   import cdm_pkg::*;
 (
-  input  logic                       clk,
-  input  logic                       rst_n,
+  input  logic                      clk,
+  input  logic                      rst_n,
 
-  input  logic                       start,
-  output logic                       active,
-  output logic                       finished,
-  output logic [NUM_BINS:0]          fail,
+  input  logic                      start,
+  output logic                      active,
+  output logic                      finished,
+  output logic [NUM_BINS:0]         fail,
 
   // accumulator test ports, shared by the bins
-  output logic                       bist_en,
-  output logic                       port_a_men,
-  output logic                       port_a_wen,
-  output logic                       port_a_ren,
-  output logic                       port_b_men,
-  output logic                       port_b_wen,
-  output logic                       port_b_ren,
-  output logic [ACC_ADDR_W-1:0]      address,
-  output logic [31:0]                data,
+  output logic                      bist_en,
+  output logic                      port_a_men,
+  output logic                      port_a_wen,
+  output logic                      port_a_ren,
+  output logic                      port_b_men,
+  output logic                      port_b_wen,
+  output logic                      port_b_ren,
+  output logic [ACC_ADDR_W-1:0]     address,
+  output logic [31:0]               data,
 
   // offset table test port
-  output logic                       table_men,
-  output logic                       table_wen,
-  output logic                       table_ren,
-  output logic [63:0]                table_data,
+  output logic                      table_men,
+  output logic                      table_wen,
+  output logic                      table_ren,
+  output logic [TABLE_WIDTH-1:0]    table_data,
 
   // captured read data
-  input  logic [NUM_BINS-1:0][31:0]  port_a_read,
-  input  logic [NUM_BINS-1:0][31:0]  port_b_read,
-  input  logic [63:0]                table_read
+  input  logic [NUM_BINS-1:0][31:0] port_a_read,
+  input  logic [NUM_BINS-1:0][31:0] port_b_read,
+  input  logic [TABLE_WIDTH-1:0]    table_read
 );
 
   // March C- elements
@@ -168,10 +168,10 @@ module voter_bist
       port_b_ren <= (state == RUN) & ~write_operation & read_port_b;
       address <= operation_address;
       data <= {32{operation_value}};
-      table_men <= (state == RUN) & (operation_address[ACC_ADDR_W-1:6] == '0);
+      table_men <= (state == RUN) & (operation_address[ACC_ADDR_W-1:TABLE_ADDR_W] == '0);
       table_wen <= (state == RUN) & write_operation;
       table_ren <= (state == RUN) & ~write_operation;
-      table_data <= {64{operation_value}};
+      table_data <= {TABLE_WIDTH{operation_value}};
     end
   end
 
@@ -212,7 +212,7 @@ module voter_bist
           fail[bin] <= 1'b1;
         end
       end
-      if (compare_table & (table_read != {64{compare_value}})) begin
+      if (compare_table & (table_read != {TABLE_WIDTH{compare_value}})) begin
         fail[NUM_BINS] <= 1'b1;
       end
     end
