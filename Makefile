@@ -22,8 +22,10 @@ BUILD := build
 THREADS ?= 4
 SIGNOFF := signoff
 
-# source lists of a design description
+# source lists and defines of a design description
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]]))' $(1) files)
+design_defines = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])).get("defines", []); \
+	print(" ".join(f"{k}={v}" for k, v in d.items()) if isinstance(d, dict) else " ".join(d))' $(1))
 
 .PHONY: all clean FORCE
 all: voter-place
@@ -39,11 +41,12 @@ include flow/voter.mk
 -include flow/top.mk
 -include flow/checks.mk
 include flow/bist_faults.mk
+include flow/line_equivalence.mk
 
 # continuous integration, one target a step, run in order
 # the bench steps run alone on the machine, so their mutant runs take most of its cores
 BENCH_JOBS ?= 12
-TOP_NETLIST ?= $(BUILD)/cdm_top/synth/synth.v
+TOP_NETLIST ?= $(TOP)/synth/synth.v
 CI_STEPS := ci-voter-bench ci-top-bench ci-voter-flow ci-voter-equivalence ci-voter-scan ci-voter-early ci-top-early \
 	ci-voter-floorplan ci-top-xcheck ci-bist-faults
 .PHONY: ci ci-steps $(CI_STEPS)
@@ -61,10 +64,10 @@ ci-voter-equivalence:
 ci-voter-scan:
 	$(MAKE) check-voter-scan
 ci-voter-early:
-	$(SIGNOFF) run signoff/cdm_voter.toml --early $(VOTER)/stitch.def
+	$(SIGNOFF) run $(VOTER_CONFIG) --early $(VOTER)/stitch.def
 ci-top-early:
 	$(MAKE) top-views $(TOP_NETLIST)
-	$(SIGNOFF) run signoff/cdm_top.toml --early $(TOP_NETLIST)
+	$(SIGNOFF) run $(TOP_CONFIG) --early $(TOP_NETLIST)
 ci-voter-floorplan:
 	$(MAKE) voter-check-floorplan VOTER_CHECKED=stitch
 ci-top-xcheck:
@@ -82,8 +85,9 @@ signoff:
 # hand-off views of both levels
 include flow/handoff.mk
 
+# the base product's builds stay, since its releases are rebuilt from their own commits
 clean:
-	rm -rf $(BUILD)/cdm_voter $(BUILD)/handoff $(BUILD)/sums $(BUILD)/xcheck
+	rm -rf $(VOTER) $(TOP) $(CHECKS) $(HANDOFF) $(BUILD)/sums $(BUILD)/xcheck
 
 # four-state run of the top, in which no control output may be unknown after reset
 XCHECK_DESIGN := designs/cdm_top.json

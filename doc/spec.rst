@@ -1089,6 +1089,31 @@ The plan sized the derivative's partition at 24,000 cells and its top's own logi
 14,000. The first synthesis corrects both, as for the base product. The bin count stays at
 three, since it defines the derivative.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells, planned
+     - Cells at synthesis
+     - Without buffers and ties
+     - Registers
+     - Cell area (um2)
+   * - ``cdm_voter``
+     - 24,000
+     - 12,336
+     - 11,904
+     - 5,130
+     - 318,885
+   * - ``cdm_top``, own logic
+     - 14,000
+     - 28,017
+     - 26,539
+     - 6,065
+     - 492,454
+
+The partition came out at half the estimate for the same reason as the base partition, and the
+top's own logic grows by the matcher of release 1.1 and the merger's twelve bins.
+
 Floorplan
 ~~~~~~~~~
 
@@ -1122,8 +1147,25 @@ of about 280 um north and south and the west strip, the 1.4:1 outline is near
 matcher beside its memories, and ``clk_pix`` enters at the southwest corner. The measured
 outlines of both levels become die-area goals of the derivative's limits at its RTL freeze.
 
+Sized from the first synthesis, the partition's core is 1,625.76 x 1,084.86 um. Bins 0 and 1
+stand in the south corners, mirrored, and bin 2 in the northwest corner. The table lies centred
+between the rows, mirrored so that its pins face north, and the 262 pins run at a 3.36 um pitch
+from x = 722 um, east of bin 2's keep-out. The top's die is 3,931.68 x 2,808.54 um, with a west
+strip of 508 um and channels of 29.8 um and 26.5 um.
+
+The merger compares the twelve bins of a column in one cycle, about 45 gates deep, and the vote
+counters add twelve strobes. Placed freely, their logic was split between the two margins and
+its paths crossed the die up to three times. Their logic and the registers that take the
+partitions' results and strobes are therefore kept in a region of the south margin under the
+west partitions, so that the north pair's outputs cross the die once, inside the top's 5 ns of
+the port budget. A band of 30 um along the partitions' pins stays outside the region. Each
+partition's chain output takes a buffer beside its pin, since its port buffer cannot drive the
+run to the north edge.
+
 The top-to-partition hops grow with the outline, and the base product left 0.14 ns of its
-skew limit, so flat timing and flat skew are run at the derivative's first placement.
+skew limit, so flat timing and flat skew are run at the derivative's first placement. On both
+levels' clock tree stage, with wires estimated from the placement, the flat insertion delay is
+3.94 ns and the skew 0.60 ns.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
@@ -1154,3 +1196,10 @@ derivative it would drop about 0.8%. The shares are therefore set from the measu
 with 0.033% measured inside the base partition, and the top's TopMetal1 straps are widened
 in the margins and the west strip where signal routing allows. The requirement itself is
 the sum at each partition, 24 mV at 1.25 times the virus power.
+
+Outside the partition group the top's TopMetal1 straps are 12 um wide, widened away from the
+other rail of their pair, while those in the channel and the east strip stay at 6 um. At the
+first placement, under the activity of the virus from the testbench's workload, a partition
+draws 23.3 mW and the top's own logic 35.1 mW at the typical corner. The top's grid then drops
+0.54% and the partition 0.055%, and the worst sum is 7.02 mV on VSS at ``u_voter3``, 8.78 mV at
+1.25 times the power. These figures rest on estimated wires and are estimates.

@@ -2,10 +2,12 @@
 # The parasitics of each corner come from the extraction in that corner's views session. The kit's
 # extraction rules have a single corner, so the three files carry nearly the same values. The IR maps
 # are the voltages at every supply pin and wire from the level's sign-off run under the power virus.
-HANDOFF ?= $(BUILD)/handoff
-HANDOFF_TOP_RUN ?= cdm_top
-handoff_run.cdm_voter := cdm_voter
+HANDOFF ?= $(BUILD)/handoff_3bin
+HANDOFF_TOP_RUN ?= cdm_top_3bin
+handoff_run.cdm_voter := cdm_voter_3bin
 handoff_run.cdm_top := $(HANDOFF_TOP_RUN)
+handoff_design.cdm_voter := $(VOTER_DESIGN)
+handoff_design.cdm_top := $(TOP_DESIGN)
 HANDOFF_LOGS := $(HANDOFF)/logs
 handoff_views = $(1).lef $(foreach corner,slow typ fast,$(1)_$(corner).lib $(1)_$(corner).spef)
 handoff_maps = $(foreach rail,VDD VSS,ir/$(rail).voltage.csv ir/$(rail).png)
@@ -70,10 +72,10 @@ $(HANDOFF_LAYERS): $(HANDOFF)/cdm_top/cdm_top.gds scripts/layer_use.py
 # scan chains for test, each with its ports, clock, length and flops in order, and the test-mode set-up
 # $(call handoff_scan,LEVEL,NETLISTS)
 define handoff_scan
-$(HANDOFF)/$(1)/$(1).scan.json: $(2) $(HANDOFF)/$(1)/$(1).shift.sdc designs/$(1).json scripts/scan_chains.py
+$(HANDOFF)/$(1)/$(1).scan.json: $(2) $(HANDOFF)/$(1)/$(1).shift.sdc $(handoff_design.$(1)) scripts/scan_chains.py
 	mkdir -p $(HANDOFF_LOGS)
 	python3 scripts/scan_chains.py --liberty $(CELL_LIB_SLOW) --top $(1) --description $$@ \
-	  --shift-sdc $(HANDOFF)/$(1)/$(1).shift.sdc --design designs/$(1).json $(2) > $(HANDOFF_LOGS)/$(1)_scan.log || \
+	  --shift-sdc $(HANDOFF)/$(1)/$(1).shift.sdc --design $(handoff_design.$(1)) $(2) > $(HANDOFF_LOGS)/$(1)_scan.log || \
 	  { rm -f $$@; cat $(HANDOFF_LOGS)/$(1)_scan.log; exit 1; }
 	tail -3 $(HANDOFF_LOGS)/$(1)_scan.log
 endef

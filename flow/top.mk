@@ -1,10 +1,14 @@
 # top level cdm_top, with the partition hardened
-TOP := $(BUILD)/cdm_top
-TOP_DESIGN := designs/cdm_top.json
+TOP := $(BUILD)/cdm_top_3bin
+TOP_DESIGN := designs/cdm_top_3bin.json
+TOP_CONFIG := signoff/cdm_top_3bin.toml
+TOP_DEFINES ?= $(call design_defines,$(TOP_DESIGN))
 TOP_SCRIPTS := flow/top
 TOP_FUNC_SDC := constraints/cdm_top.func.sdc
 TOP_MACROS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
 TOP_VIEWS := $(TOP)/views
+TOP_PLACED_PICTURE := runs/cdm_top_3bin_placed.png
+TOP_ROUTED_PICTURE := runs/cdm_top_3bin_routed.png
 TOP_NETLIST := $(TOP)/synth/synth.v
 
 # the partition's own RTL stays out of the top's synthesis, which reads its timing view instead
@@ -50,7 +54,7 @@ top-grid: $(TOP)/grid.odb
 top-regions: $(TOP)/regions.odb
 top-gpl: $(TOP)/gpl.odb
 top-place: $(TOP)/dpl.odb top-picture
-top-picture: runs/cdm_top_placed.png
+top-picture: $(TOP_PLACED_PICTURE)
 
 # partition abstract and timing views, one corner a session
 # The routed partition's own views are taken once they exist; until then they are written here from its
@@ -78,9 +82,9 @@ endif
 $(TOP_VIEWS)/cdm_voter.lef: $(TOP_VIEWS)/cdm_voter_slow.lib
 
 # synthesis of the top's own logic
-$(TOP_NETLIST): $(call sums,$(TOP_RTL) $(TOP_FUNC_SDC) tools/synth.tcl $(TOP_VIEWS)/cdm_voter_slow.lib)
+$(TOP_NETLIST): $(call sums,$(TOP_DESIGN) $(TOP_RTL) $(TOP_FUNC_SDC) tools/synth.tcl $(TOP_VIEWS)/cdm_voter_slow.lib)
 	rm -rf $(TOP)/synth
-	$(call run_synthesis,cdm_top,$(TOP)/synth,$(TOP_RTL),$(TOP_FUNC_SDC),$(call sram_lib_slow,$(TOP_MACROS)) $(TOP_VIEWS)/cdm_voter_slow.lib)
+	$(call run_synthesis,cdm_top,$(TOP)/synth,$(TOP_RTL),$(TOP_FUNC_SDC),$(call sram_lib_slow,$(TOP_MACROS)) $(TOP_VIEWS)/cdm_voter_slow.lib,$(TOP_DEFINES))
 	grep -A3 "^FLOW-040\|cells" $(TOP)/synth/synth.log | tail -5
 
 # layout stages, each from the database of the one before
@@ -105,9 +109,9 @@ $(TOP)/dpl.odb: $(call top_stage_inputs,dpl,$(TOP)/gpl.odb)
 	grep -A2 "^worst slack\|^tns\|^Design area" $(TOP)/logs/dpl.log
 
 # picture of the placed top
-runs/cdm_top_placed.png: export PICTURE_DEF = $(TOP)/dpl.def
-runs/cdm_top_placed.png: export PICTURE_FILE = $@
-runs/cdm_top_placed.png: $(call sums,$(TOP_SCRIPTS)/picture.tcl $(TOP)/dpl.odb)
+$(TOP_PLACED_PICTURE): export PICTURE_DEF = $(TOP)/dpl.def
+$(TOP_PLACED_PICTURE): export PICTURE_FILE = $@
+$(TOP_PLACED_PICTURE): $(call sums,$(TOP_SCRIPTS)/picture.tcl $(TOP)/dpl.odb)
 	$(call run_picture,$(TOP_SCRIPTS)/picture.tcl,$(TOP)/logs/picture.log)
 
 # stages after placement, timed at the slow and the fast corner
@@ -150,20 +154,20 @@ $(TOP)/final.gds: $(call sums,flow/gds.py $(TOP)/final.def) $(call partition_sum
 	  $(TOP)/logs/gds.log)
 
 # picture of the routed top
-runs/cdm_top_routed.png: export PICTURE_DEF = $(TOP)/final.def
-runs/cdm_top_routed.png: export PICTURE_FILE = $@
-runs/cdm_top_routed.png: $(call sums,$(TOP_SCRIPTS)/routed_picture.tcl $(TOP)/final.def)
+$(TOP_ROUTED_PICTURE): export PICTURE_DEF = $(TOP)/final.def
+$(TOP_ROUTED_PICTURE): export PICTURE_FILE = $@
+$(TOP_ROUTED_PICTURE): $(call sums,$(TOP_SCRIPTS)/routed_picture.tcl $(TOP)/final.def)
 	$(call run_picture,$(TOP_SCRIPTS)/routed_picture.tcl,$(TOP)/logs/routed_picture.log)
 
 top-gds: $(TOP)/final.gds
-top-routed-picture: runs/cdm_top_routed.png
+top-routed-picture: $(TOP_ROUTED_PICTURE)
 top-route: top-final top-gds top-routed-picture
 
 # whole sign-off of the top, after the partition's own; it takes about half an hour
 # TOP_SIGNOFF_FLAGS=--record renews the top's figures in runs/signoff.csv
 TOP_SIGNOFF_FLAGS ?=
 top-signoff: top-route top-views
-	$(SIGNOFF) run signoff/cdm_top.toml -j 4 $(TOP_SIGNOFF_FLAGS) > $(TOP)/logs/signoff.log 2>&1; \
+	$(SIGNOFF) run $(TOP_CONFIG) -j 4 $(TOP_SIGNOFF_FLAGS) > $(TOP)/logs/signoff.log 2>&1; \
 	  status=$$?; tail -80 $(TOP)/logs/signoff.log; exit $$status
 
 # the kit's extra DRC rules on the top's GDS, which the sign-off configuration leaves out as its release
@@ -178,10 +182,10 @@ run_extra_rules = rm -rf $(2) && mkdir -p $(2) && \
 	  tail -30 $(2)/signoff.log; test $$status -eq 0 && \
 	grep -q '^SIGNOFF PARTIAL' $(2)/signoff.log && \
 	! grep -E '^ *(FAIL|ERROR)' $(2)/signoff.log
-TOP_EXTRA_RULES := $(BUILD)/top_extra_rules
+TOP_EXTRA_RULES := $(TOP)/extra_rules
 .PHONY: top-extra-rules
 top-extra-rules: top-gds top-views
-	$(call run_extra_rules,cdm_top,$(TOP_EXTRA_RULES))
+	$(call run_extra_rules,cdm_top_3bin,$(TOP_EXTRA_RULES))
 
 # abstract, timing views and parasitics of the routed top for chip integration, one corner a session,
 # with the routed partition's own views of that corner
@@ -209,7 +213,7 @@ top-own-views: $(foreach corner,slow typ fast,$(TOP_OWN_VIEWS)/cdm_top_$(corner)
 .PHONY: voter-ir-sources
 voter-ir-sources: export SOURCES_DB = $(TOP_FINAL)/final.odb
 voter-ir-sources: export SOURCES_PARTITION = cdm_voter
-voter-ir-sources: export SOURCES_CONFIG = signoff/cdm_voter.toml
+voter-ir-sources: export SOURCES_CONFIG = $(VOTER_CONFIG)
 voter-ir-sources: export SOURCES_COMMAND = make voter-ir-sources
 voter-ir-sources: $(TOP_FINAL)/final.def
 	$(call run_pnr,scripts/partition_sources.tcl,$(TOP)/logs/partition_sources.log)

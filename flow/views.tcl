@@ -18,10 +18,10 @@ set sink [open $sdc w]
 puts $sink [join $kept \n]
 close $sink
 
-# A routed database is extracted and timed on its clock tree, a placed one has neither yet. Timing sees
-# the extracted wires only once they are read back.
+# A routed database is extracted and timed on its clock tree. A placed one is estimated from its placement,
+# and timed on its clock tree once it has one. Timing sees the extracted wires only once they are read back.
 set routed [expr {$::env(VIEW_RCX_RULES) ne ""}]
-if {$routed} {
+if {$routed || [llength [get_cells -quiet clkbuf_*]]} {
   set ::clock_tree_built 1
 }
 read_sdc $sdc

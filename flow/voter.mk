@@ -1,10 +1,13 @@
 # partition cdm_voter
-VOTER := $(BUILD)/cdm_voter
-VOTER_DESIGN := designs/cdm_voter.json
+VOTER := $(BUILD)/cdm_voter_3bin
+VOTER_DESIGN := designs/cdm_voter_3bin.json
+VOTER_CONFIG := signoff/cdm_voter_3bin.toml
 VOTER_RTL ?= $(call design_files,$(VOTER_DESIGN))
+VOTER_DEFINES ?= $(call design_defines,$(VOTER_DESIGN))
 VOTER_SDC := constraints/cdm_voter.func.sdc
-VOTER_MACROS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+VOTER_MACROS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
 VOTER_SCRIPTS := flow/voter
+VOTER_PLACED_PICTURE := runs/cdm_voter_3bin_placed.png
 
 # what every layout stage reads
 export FLOW_DIR := $(VOTER)
@@ -35,16 +38,16 @@ voter-grid: $(VOTER)/grid.odb
 voter-global-placement: $(VOTER)/global_placement.odb
 voter-stitch: $(VOTER)/stitch.odb
 voter-place: $(VOTER)/detailed_placement.odb voter-picture
-voter-picture: runs/cdm_voter_placed.png
+voter-picture: $(VOTER_PLACED_PICTURE)
 voter-ci-flow: voter-stitch
 
 # the placed database that the top's views of the partition are made from
 VOTER_VIEW_DB ?= $(VOTER)/detailed_placement.odb
 
 # synthesis
-$(VOTER)/synth/synth.v: $(call sums,$(VOTER_RTL) $(VOTER_SDC) tools/synth.tcl)
+$(VOTER)/synth/synth.v: $(call sums,$(VOTER_DESIGN) $(VOTER_RTL) $(VOTER_SDC) tools/synth.tcl)
 	rm -rf $(VOTER)/synth
-	$(call run_synthesis,cdm_voter,$(VOTER)/synth,$(VOTER_RTL),$(VOTER_SDC),$(MACRO_LIBS))
+	$(call run_synthesis,cdm_voter,$(VOTER)/synth,$(VOTER_RTL),$(VOTER_SDC),$(MACRO_LIBS),$(VOTER_DEFINES))
 	grep "^cells" $(VOTER)/synth/synth.log
 
 # layout stages, each from the database of the one before
@@ -121,7 +124,9 @@ $(VOTER_VIEWS)/cdm_voter.lef: $(VOTER_VIEWS)/cdm_voter_slow.lib
 $(foreach corner,slow typ fast,$(VOTER_VIEWS)/cdm_voter_$(corner).spef): $(VOTER_VIEWS)/%.spef: $(VOTER_VIEWS)/%.lib
 
 # picture of the routed layout
-runs/cdm_voter_routed.png: $(call sums,$(VOTER_SCRIPTS)/routed_picture.tcl $(VOTER)/final.def)
+VOTER_ROUTED_PICTURE := runs/cdm_voter_3bin_routed.png
+$(VOTER_ROUTED_PICTURE): export PICTURE_FILE = $@
+$(VOTER_ROUTED_PICTURE): $(call sums,$(VOTER_SCRIPTS)/routed_picture.tcl $(VOTER)/final.def)
 	$(call run_picture,$(VOTER_SCRIPTS)/routed_picture.tcl,$(VOTER)/logs/routed_picture.log)
 
 voter-clock-tree: $(VOTER)/clock_tree.odb
@@ -131,24 +136,25 @@ voter-final: $(VOTER)/final.def
 voter-gds: $(VOTER)/final.gds
 voter-views: $(foreach corner,fast typ slow,$(VOTER_VIEWS)/cdm_voter_$(corner).lib $(VOTER_VIEWS)/cdm_voter_$(corner).spef) \
 	$(VOTER_VIEWS)/cdm_voter.lef
-voter-routed-picture: runs/cdm_voter_routed.png
+voter-routed-picture: $(VOTER_ROUTED_PICTURE)
 voter-route: voter-final voter-gds voter-views voter-routed-picture
 
 # whole sign-off of the partition, which takes 20 to 60 minutes; VOTER_SIGNOFF_FLAGS=--record renews
 # runs/signoff.csv after a change that moves the figures
 VOTER_SIGNOFF_FLAGS ?=
 voter-signoff: voter-route
-	$(SIGNOFF) run signoff/cdm_voter.toml -j 4 $(VOTER_SIGNOFF_FLAGS) > $(VOTER)/logs/signoff.log 2>&1; \
+	$(SIGNOFF) run $(VOTER_CONFIG) -j 4 $(VOTER_SIGNOFF_FLAGS) > $(VOTER)/logs/signoff.log 2>&1; \
 	  status=$$?; tail -60 $(VOTER)/logs/signoff.log; exit $$status
 
 # picture of the placed layout
-runs/cdm_voter_placed.png: $(call sums,$(VOTER_SCRIPTS)/picture.tcl $(VOTER)/detailed_placement.odb)
+$(VOTER_PLACED_PICTURE): export PICTURE_FILE = $@
+$(VOTER_PLACED_PICTURE): $(call sums,$(VOTER_SCRIPTS)/picture.tcl $(VOTER)/detailed_placement.odb)
 	$(call run_picture,$(VOTER_SCRIPTS)/picture.tcl,$(VOTER)/logs/picture.log)
 
 # equivalence of the last netlist of the CI flow with the RTL, scan outputs aside
-$(VOTER)/reference.v: $(call sums,$(VOTER_RTL) tools/tools.mk)
+$(VOTER)/reference.v: $(call sums,$(VOTER_DESIGN) $(VOTER_RTL) tools/tools.mk)
 	mkdir -p $(VOTER)
-	$(call run_reference,cdm_voter,$@,$(VOTER_RTL),$(MACRO_LIBS),scan_out)
+	$(call run_reference,cdm_voter,$@,$(VOTER_RTL),$(MACRO_LIBS),scan_out,$(VOTER_DEFINES))
 
 voter-equivalence: $(VOTER)/reference.v $(VOTER)/stitch.odb
 	$(call run_equivalence,$(VOTER)/equivalence,cdm_voter,$(VOTER)/reference.v,$(VOTER)/stitch.v,clk_pix,scan_en: 0,$(MACRO_LIBS),scan_out)

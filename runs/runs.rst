@@ -328,3 +328,23 @@ cells and the macros, with the utilization of the core.
      - not run
      - not run
      - f310eba; patience 40: 25 of 30 on both tops, the same survivors, the proofs' CPU limits (20 s, 31 s) unchanged from patience 3
+   * - cdm_voter_3bin_00_first_placement
+     - cdm_voter, twelve bins
+     - clock tree
+     - +1.186 ns placed, +1.319 ns on the tree
+     - 0
+     - -0.72 ns before repair, +0.100 ns on the tree
+     - not routed
+     - not routed
+     - 936,868 um2, 53%
+     - 12,336 cells at synthesis; core 1,625.76 x 1,084.86 um; chains of 2,565; IR at placement 0.66 mV
+   * - cdm_top_3bin_00_first_placement
+     - cdm_top, twelve bins
+     - clock tree
+     - -2.023 ns placed, then +0.916 ns; at 81cff7e +0.680 ns, +0.761 ns on the tree
+     - 0
+     - +0.100 ns on the tree
+     - not routed
+     - not routed
+     - 8,154,306 um2, 75% with macros
+     - 28,017 cells at synthesis (81cff7e); die 3,931.68 x 2,808.54 um; merger and vote counters in one region; flat +0.847/+0.090 ns, skew 0.604 ns, insertion 3.943 ns; IR sum 8.78 mV at 1.25 times

@@ -20,37 +20,58 @@ set utilization [expr {$used / ($core_width * $core_height)}]
 verdict [expr {abs($utilization - 0.52) <= 0.03}] [format "utilization %.1f%% (52%% planned, 3 points allowed)" [expr {100 * $utilization}]]
 verdict [expr {abs($core_width / $core_height - 1.5) <= 0.02}] [format "core %.1f x %.1f um, aspect %.3f (1.5 planned)" $core_width $core_height [expr {$core_width / $core_height}]]
 
-# accumulators on the diagonal and the offset table between them
+# two accumulators on the south edge and one at the north-west corner, the offset table between the rows
 set accumulators {}
 set tables {}
 foreach inst $macros {
   switch -glob [[$inst getMaster] getName] {
     RM_IHPSG13_2P_512x32* { lappend accumulators $inst }
-    RM_IHPSG13_1P_64x64* { lappend tables $inst }
+    RM_IHPSG13_1P_256x48* { lappend tables $inst }
   }
 }
-verdict [expr {[llength $accumulators] == 2 && [llength $tables] == 1 && [llength $macros] == 3}] \
+verdict [expr {[llength $accumulators] == 3 && [llength $tables] == 1 && [llength $macros] == 4}] \
   "[llength $accumulators] accumulators, [llength $tables] offset table, [llength $macros] macros in all"
-set corner_reach 4.0
+
+# a macro's signal pins lie along its bottom edge in R0
+proc pin_side {inst} {
+  switch [$inst getOrient] {
+    R0 - MY { return south }
+    MX - R180 { return north }
+    R90 - MXR90 { return east }
+    default { return west }
+  }
+}
+
+set edge_reach 4.0
+set south {}
+set north {}
 foreach inst $accumulators {
   set box [$inst getBBox]
   set name [$inst getName]
-  set southwest [expr {([$box xMin] - [$core xMin]) / $micron <= $corner_reach && ([$box yMin] - [$core yMin]) / $micron <= $corner_reach}]
-  set northeast [expr {([$core xMax] - [$box xMax]) / $micron <= $corner_reach && ([$core yMax] - [$box yMax]) / $micron <= $corner_reach}]
-  if {$southwest} {
-    verdict [expr {[$inst getOrient] eq "MX"}] "$name at the southwest corner, [$inst getOrient], pins facing north"
-    set south_top [$box yMax]
-  } elseif {$northeast} {
-    verdict [expr {[$inst getOrient] eq "R0"}] "$name at the northeast corner, [$inst getOrient], pins facing south"
-    set north_bottom [$box yMin]
+  if {([$box yMin] - [$core yMin]) / $micron <= $edge_reach} {
+    verdict [expr {[pin_side $inst] eq "north"}] "$name on the south edge, [$inst getOrient], pins facing [pin_side $inst]"
+    lappend south $inst
+  } elseif {([$core yMax] - [$box yMax]) / $micron <= $edge_reach && ([$box xMin] - [$core xMin]) / $micron <= $edge_reach} {
+    verdict [expr {[pin_side $inst] eq "south"}] "$name in the north-west corner, [$inst getOrient], pins facing [pin_side $inst]"
+    lappend north $inst
   } else {
-    verdict 0 "$name sits in no corner"
+    verdict 0 "$name sits neither on the south edge nor in the north-west corner"
   }
+}
+verdict [expr {[llength $south] == 2 && [llength $north] == 1}] "[llength $south] accumulators on the south edge, [llength $north] in the north-west corner"
+set south_top [$core yMin]
+foreach inst $south {
+  set south_top [expr {max($south_top, [[$inst getBBox] yMax])}]
+}
+set north_bottom [$core yMax]
+foreach inst $north {
+  set north_bottom [expr {min($north_bottom, [[$inst getBBox] yMin])}]
 }
 foreach inst $tables {
   set box [$inst getBBox]
-  set between [expr {[info exists south_top] && [info exists north_bottom] && [$box yMin] > $south_top && [$box yMax] < $north_bottom}]
-  verdict [expr {$between && [$inst getOrient] eq "MX"}] "[$inst getName] between the accumulators, [$inst getOrient], pins facing north"
+  set between [expr {[$box yMin] > $south_top && [$box yMax] < $north_bottom}]
+  verdict $between "offset table [$inst getName] between the accumulator rows"
+  verdict [expr {[pin_side $inst] eq "north"}] "offset table faces [pin_side $inst], [$inst getOrient], towards the address logic in the north"
 }
 foreach inst $macros {
   set box [$inst getBBox]
@@ -98,6 +119,17 @@ foreach term $signal_pins {
   lappend placed [list [$box xMin] [regsub {\[\d+\]$} [$term getName] {}]]
 }
 verdict [expr {[llength $off_edge] == 0}] "[llength $signal_pins] signal pins, [llength $off_edge] off the north edge [lrange $off_edge 0 4]"
+set over {}
+foreach entry $placed {
+  lassign $entry x name
+  foreach inst $north {
+    set box [$inst getBBox]
+    if {$x > [$box xMin] - $keep_out && $x < [$box xMax] + $keep_out} {
+      lappend over $name
+    }
+  }
+}
+verdict [expr {[llength $over] == 0}] "[llength $over] signal pins over the north-west accumulator or its keep-out [lsort -unique $over]"
 verdict [expr {[llength $off_layer] == 0}] "[llength $off_layer] signal pins outside Metal2 to Metal5 [lrange $off_layer 0 4]"
 set groups {scan_ bist_ rst_pix_n tbl_ pix_ clk_pix ctl_ sts_ ret_}
 set runs {}
@@ -127,6 +159,65 @@ foreach term $supply_pins {
 verdict [expr {[lsort -unique $supply_layers] eq "TopMetal1"}] "supply pins on [lsort -unique $supply_layers]"
 
 source scripts/check_cells.tcl
+
+# scan chains from each scan_in to the scan_out of the same index, through buffers, and of even length
+proc chain_successor {net} {
+  set pending [list $net]
+  set found {}
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach term [$net getBTerms] {
+      if {[string match scan_out* [$term getName]]} {
+        lappend found [$term getName]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_sdf* $master] && [[$iterm getMTerm] getName] eq "SCD"} {
+        lappend found $inst
+      } elseif {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+set lengths {}
+foreach term [$block getBTerms] {
+  if {![regexp {^scan_in\[(\d+)\]$} [$term getName] -> chain]} {
+    continue
+  }
+  set net [$term getNet]
+  set length 0
+  set end ""
+  while {$net ne "NULL" && $end eq ""} {
+    set next [chain_successor $net]
+    if {[llength $next] != 1} {
+      set end "a fork or an open end after $length flops"
+    } elseif {[string match scan_out* [lindex $next 0]]} {
+      set end [lindex $next 0]
+    } else {
+      set next [lindex $next 0]
+      incr length
+      set net [[$next findITerm Q] getNet]
+    }
+  }
+  verdict [expr {$end eq "scan_out\[$chain\]"}] "chain $chain: $length flops from scan_in\[$chain\] to $end"
+  lappend lengths $length
+}
+set scan_flops [llength [lsearch -all [lmap inst $cells {[$inst getMaster] getName}] sg13g2_sdf*]]
+verdict [expr {[llength $lengths] == 2 && [tcl::mathop::+ {*}$lengths] == $scan_flops}] \
+  "[llength $lengths] chains hold [tcl::mathop::+ 0 {*}$lengths] of $scan_flops scan flops"
+verdict [expr {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] <= 1}] \
+  "chains balanced within one flop: $lengths"
 
 # signal layers of the flow settings up to Metal5
 set settings {}

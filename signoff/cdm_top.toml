@@ -1,9 +1,8 @@
 include = "signoff/cdm_top.limits.toml"
 design = "designs/cdm_top.json"
 
-# the top's decks and flat timing take several times the partition's, and the mutant proofs
-# of its survivors far longer than a minute
-patience = 40
+# the top's decks and flat timing take several times the partition's
+patience = 3
 
 # Over 10,000 cells the release also leaves out the kit's extra rules, which run on one core.
 [decks]

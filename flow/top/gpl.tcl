@@ -192,6 +192,40 @@ for {set chain 0} {$chain < 8} {incr chain} {
   }
 }
 
+# Their outputs cross the die from the partitions' pins to the north edge, and a partition's port buffer
+# is too weak for the first stretch, so each takes a buffer just outside the partition beside its pin.
+# Repair would otherwise move that buffer away along the wire and shrink it, so it is left untouched.
+foreach partition [instances_of_master cdm_voter] {
+  set box [$partition getBBox]
+  foreach iterm [$partition getITerms] {
+    if {![string match scan_out* [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set net [$iterm getNet]
+    set pin [$iterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    if {[$pin yMin] - [$box yMin] > [$box yMax] - [$pin yMax]} {
+      set y [expr {[$box yMax] + [ord::microns_to_dbu 10.0]}]
+    } else {
+      set y [expr {[$box yMin] - [ord::microns_to_dbu 15.0]}]
+    }
+    set plain [string map {[ _ ] {}} "[$partition getName]_[[$iterm getMTerm] getName]"]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] "output_$plain"]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set buffered [odb::dbNet_create $block "${plain}_buffered"]
+    foreach load [$net getITerms] {
+      if {[$load getInst] ne $partition} {
+        $load disconnect
+        $load connect $buffered
+      }
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $buffered
+    $buffer setDoNotTouch 1
+  }
+}
+
 stitch 8 [lrange $pixel_flops 0 [expr {$half - 1}]]
 stitch 9 [lrange $pixel_flops $half end]
 stitch 10 $bus_flops

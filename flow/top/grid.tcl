@@ -57,6 +57,49 @@ add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
 
 pdngen -dont_add_pins -failed_via_report $::env(TOP_RESULTS)/grid_failed_vias.rpt
 
+# Outside the partition group each TopMetal1 strap widens away from its pair, VDD to the west and VSS to the
+# east, to carry the taps' current through the margins and the west strip. Only metal is added, so the vias
+# to TopMetal2 stay those of the first width, and the channel and east strip keep theirs for signals.
+set widening 6.0
+set keep_off 10.0
+set core_bottom [microns [$core yMin]]
+set core_top [microns [$core yMax]]
+set group_bottom [tcl::mathfunc::min {*}[lmap partition $partitions {microns [[$partition getBBox] yMin]}]]
+set group_top [tcl::mathfunc::max {*}[lmap partition $partitions {microns [[$partition getBBox] yMax]}]]
+set zones [list \
+  [list $core_left [expr {$group_top + $keep_off}] $core_right $core_top] \
+  [list $core_left $core_bottom $core_right [expr {$group_bottom - $keep_off}]] \
+  [list $core_left [expr {$group_bottom - $keep_off}] [expr {[lindex $lefts 0] - $keep_off}] [expr {$group_top + $keep_off}]]]
+set strap_layer [[ord::get_db_tech] findLayer TopMetal1]
+foreach net_name {VDD VSS} side {-1 1} {
+  set added 0
+  foreach wire [[$block findNet $net_name] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $strap_layer} {
+        continue
+      }
+      set x1 [microns [$box xMin]]
+      set x2 [microns [$box xMax]]
+      set y1 [microns [$box yMin]]
+      set y2 [microns [$box yMax]]
+      foreach zone $zones {
+        lassign $zone left bottom right top
+        set low [expr {max($y1, $bottom)}]
+        set high [expr {min($y2, $top)}]
+        if {$high <= $low || $x1 < $left || $x2 > $right} {
+          continue
+        }
+        set edge [expr {$side < 0 ? max($left, $x1 - $widening) : $x1}]
+        set far [expr {$side < 0 ? $x2 : min($right, $x2 + $widening)}]
+        odb::dbSBox_create $wire $strap_layer [ord::microns_to_dbu $edge] [ord::microns_to_dbu $low] \
+          [ord::microns_to_dbu $far] [ord::microns_to_dbu $high] STRIPE
+        incr added
+      }
+    }
+  }
+  puts "$net_name: $added TopMetal1 strap pieces widened by $widening um"
+}
+
 # supply pins where the chip grid taps each rail, three on the north edge and two on the south,
 # on the outermost TopMetal2 strap of the rail
 set die [$block getDieArea]

@@ -141,4 +141,16 @@ keep_in_region match_queue \
   {u_match_path.entries* u_match_path.write_pointer* u_match_path.read_pointer* u_match_path.fill*
    u_match_path.match_* u_match_path.credit_return* u_match_path.record_taken*} 1
 
+# The merger compares the twelve bins of a column in one cycle, and the vote counters add twelve strobes. Their
+# logic and the registers that take the partitions' results and strobes are kept together in the south margin
+# under the west partitions, so that the north pair's outputs cross the die before those registers, inside
+# the port budget, and never inside the logic. Other cells stay out of a region, so the rows along the
+# partitions' pins are left out of it for the buffers there.
+set core_bottom [microns [$core yMin]]
+set group_bottom [tcl::mathfunc::min {*}[lmap partition $partitions {microns [[$partition getBBox] yMin]}]]
+set east_left [tcl::mathfunc::max {*}[lmap partition $partitions {microns [[$partition getBBox] xMin]}]]
+set pin_band 30.0
+keep_in_region partition_results [list $group_left $core_bottom $east_left [expr {$group_bottom - $pin_band}]] \
+  {u_partition_receive.ret_* u_partition_receive.votes* u_partition_receive.drops* u_merger.* u_counters.vote_*} 1
+
 save_stage regions

@@ -53,7 +53,7 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 make_tracks TopMetal1
 make_tracks TopMetal2
 
-# macros by master name
+# macros by master name: the two-port accumulators, one a bin, and the single-port offset table
 proc macros_of {block pattern} {
   set found {}
   foreach inst [$block getInsts] {
@@ -63,14 +63,12 @@ proc macros_of {block pattern} {
   }
   return [lsort -dictionary $found]
 }
-set accumulators [macros_of $block RM_IHPSG13_2P_512x32*]
-set tables [macros_of $block RM_IHPSG13_1P_64x64*]
-if {[llength $accumulators] != 2 || [llength $tables] != 1} {
-  error "expected two accumulators and one offset table, found $accumulators and $tables"
+set accumulators [macros_of $block RM_IHPSG13_2P_*]
+set tables [macros_of $block RM_IHPSG13_1P_*]
+if {[llength $accumulators] != 3 || [llength $tables] != 1} {
+  error "expected three accumulators and one offset table, found $accumulators and $tables"
 }
 
-# accumulators on the diagonal, bin 0 in the southwest corner with its pins facing north and bin 1 in the
-# northeast corner with its pins facing south
 set core [$block getCoreArea]
 set core_x0 [expr {[$core xMin] / double($micron)}]
 set core_y0 [expr {[$core yMin] / double($micron)}]
@@ -83,17 +81,24 @@ proc macro_size {block name micron} {
 proc on_grid {value origin step} {
   expr {$origin + floor(($value - $origin) / $step + 1e-6) * $step}
 }
+
+# bins 0 and 1 side by side on the south edge, in the two corners, mirrored so that their pins face north
 lassign [macro_size $block [lindex $accumulators 0] $micron] accumulator_width accumulator_height
 place_macro -macro_name [lindex $accumulators 0] -orientation MX \
   -location [list $core_x0 $core_y0]
-place_macro -macro_name [lindex $accumulators 1] -orientation R0 \
-  -location [list [on_grid [expr {$core_x1 - $accumulator_width}] $core_x0 $site_width] \
-                  [on_grid [expr {$core_y1 - $accumulator_height}] $core_y0 $row_height]]
+place_macro -macro_name [lindex $accumulators 1] -orientation MX \
+  -location [list [on_grid [expr {$core_x1 - $accumulator_width}] $core_x0 $site_width] $core_y0]
 
-# offset table centred between them, its pins facing north towards the address logic
+# bin 2 in the northwest corner with its pins facing south, which leaves the north edge east of it for the
+# partition pins
+set north_y [on_grid [expr {$core_y1 - $accumulator_height}] $core_y0 $row_height]
+place_macro -macro_name [lindex $accumulators 2] -orientation R0 -location [list $core_x0 $north_y]
+
+# offset table centred between the rows, its pins facing north towards the address logic
 lassign [macro_size $block [lindex $tables 0] $micron] table_width table_height
+set south_top [expr {$core_y0 + $accumulator_height}]
 set table_x [on_grid [expr {($core_x0 + $core_x1 - $table_width) / 2}] $core_x0 $site_width]
-set table_y [on_grid [expr {($core_y0 + $core_y1 - $table_height) / 2}] $core_y0 $row_height]
+set table_y [on_grid [expr {($south_top + $north_y - $table_height) / 2}] $core_y0 $row_height]
 place_macro -macro_name [lindex $tables 0] -orientation MX -location [list $table_x $table_y]
 
 # macros inside the core, on the grid and apart
@@ -138,13 +143,14 @@ if {[llength $ordered] != [llength [$block getBTerms]]} {
   error "[expr {[llength [$block getBTerms]] - [llength $ordered]}] ports belong to no pin group"
 }
 
-# The pins stand over the free rows west of the northeast accumulator. Above that macro only its halo and the
+# The pins stand over the free rows east of the northern accumulator. Over a macro only its halo and the
 # margin are left, too few tracks for the wires from the edge to reach the logic around it.
-set accumulator_west [expr {[[[$block findInst [lindex $accumulators 1]] getBBox] xMin] / double($micron)}]
-set pin_west [expr {$core_x0 + 2 * $halo}]
-set pin_east [expr {$accumulator_west - 2 * $halo}]
+set accumulator_east [expr {[[[$block findInst [lindex $accumulators 2]] getBBox] xMax] / double($micron)}]
+set pin_west [expr {$accumulator_east + 2 * $halo}]
+set pin_east [expr {$core_x1 - 2 * $halo}]
 set pin_step [expr {floor(($pin_east - $pin_west) / [llength $ordered] / $site_width) * $site_width}]
 set pin_x [on_grid [expr {($pin_west + $pin_east - $pin_step * ([llength $ordered] - 1)) / 2}] 0 $site_width]
+puts [format "%d pins from %.2f um at a %.2f um step" [llength $ordered] $pin_x $pin_step]
 foreach name $ordered {
   place_pin -pin_name $name -layer Metal4 -location [list $pin_x $die_height] -force_to_die_boundary
   set pin_x [expr {$pin_x + $pin_step}]

@@ -19,7 +19,13 @@ add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 75.6 -offset 20.0
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # SRAMs: Metal5 straps across their Metal4 supply pins, both in the periphery and over the array
-set sram_masters {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
+set sram_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend sram_masters [[$inst getMaster] getName]
+  }
+}
+set sram_masters [lsort -unique $sram_masters]
 define_pdn_grid -macro -name sram -cells $sram_masters -voltage_domains CORE -halo 2.0 -grid_over_boundary -starts_with POWER
 add_pdn_stripe -grid sram -layer Metal5 -width 1.8 -pitch 10.0 -offset 2.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}

@@ -6,4 +6,4 @@ foreach lef $::env(MACRO_LEFS) {
 read_def $::env(FLOW_DIR)/detailed_placement.def
 
 # placed cells, macros and the grid
-save_image -width 1600 runs/cdm_voter_placed.png
+save_image -width 1600 $::env(PICTURE_FILE)

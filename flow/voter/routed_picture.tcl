@@ -12,4 +12,4 @@ foreach layer $hidden {
   lappend options -display_option [list Layers/$layer false]
 }
 lappend options -display_option {Tracks/Pref false} -display_option {{Tracks/Non Pref} false}
-save_image -width 1600 {*}$options runs/cdm_voter_routed.png
+save_image -width 1600 {*}$options $::env(PICTURE_FILE)
