@@ -8,12 +8,28 @@ package cdm_model_pkg;
   localparam int ANGLE_Q_MAX = 1023;
   localparam int ANGLE_MAX = 2047;
 
-  // ID tells firmware which catalog format to write
+  // table words of one direction and bank, two bins each
+  localparam int TABLE_HALVES = (NUM_BINS + 1) / 2;
+  localparam int ENTRY_W = 16 * NUM_BINS;
+
+  // bin field of a list entry, from bit 11 down
+  localparam int BIN_LOW = 12 - BIN_W;
+
+  // ID tells firmware which catalog format to write, and a catalog's classes follow the bin count
 `ifdef CDM_MATCH_RULES_1_0
   localparam logic [31:0] CATALOG_ID = 32'h43444D31;
 `else
-  localparam logic [31:0] CATALOG_ID = 32'h43444D32;
+  localparam logic [31:0] CATALOG_ID = NUM_BINS == 1 ? 32'h43444D34 : NUM_BINS == 3 ? 32'h43444D33 : 32'h43444D32;
 `endif
+
+  function automatic int bin_of(logic [31:0] entry);
+    return int'(entry[BIN_LOW +: BIN_W]);
+  endfunction
+
+  // bits of a table word that carry offsets, since those of an absent bin read 0
+  function automatic logic [31:0] table_word_mask(int half);
+    return 2 * half + 1 < NUM_BINS ? 32'hFFFF_FFFF : 32'h0000_FFFF;
+  endfunction
 
   class cdm_frame_model;
 
@@ -21,7 +37,7 @@ package cdm_model_pkg;
     int height;
     int threshold;
     int bank;
-    logic [31:0] table_words[NUM_PARTS][DIRECTIONS][BANKS];
+    logic [ENTRY_W-1:0] table_entries[NUM_PARTS][DIRECTIONS][BANKS];
 
     byte unsigned counts[TOTAL_BINS][ROWS][COLS];
     int votes_applied;
@@ -43,8 +59,8 @@ package cdm_model_pkg;
       height = 1024;
       threshold = 16;
       bank = 0;
-      foreach (table_words[part, dir, table_bank]) begin
-        table_words[part][dir][table_bank] = '0;
+      foreach (table_entries[part, dir, table_bank]) begin
+        table_entries[part][dir][table_bank] = '0;
       end
       start_frame();
     endfunction
@@ -56,12 +72,20 @@ package cdm_model_pkg;
       this.bank = bank;
     endfunction
 
-    function void set_table_word(int part, int dir, int bank, logic [31:0] word);
-      table_words[part][dir][bank] = word;
+    // half h of an entry holds bins 2h and 2h+1
+    function void set_table_word(int part, int dir, int bank, logic [31:0] word, int half = 0);
+      for (int lane = 2 * half; lane < 2 * half + 2 && lane < NUM_BINS; lane++) begin
+        table_entries[part][dir][bank][16 * lane +: 16] = word[16 * (lane % 2) +: 16];
+      end
     endfunction
 
-    function logic [31:0] table_word(int part, int dir, int bank);
-      return table_words[part][dir][bank];
+    function logic [31:0] table_word(int part, int dir, int bank, int half = 0);
+      logic [31:0] word;
+      word = '0;
+      for (int lane = 2 * half; lane < 2 * half + 2 && lane < NUM_BINS; lane++) begin
+        word[16 * (lane % 2) +: 16] = table_entries[part][dir][bank][16 * lane +: 16];
+      end
+      return word;
     endfunction
 
     function void start_frame();
@@ -83,15 +107,15 @@ package cdm_model_pkg;
 
     // signed offsets of one bin from the active bank
     function int offset_x(int bin, int dir);
-      logic [31:0] word;
-      word = table_words[bin / NUM_BINS][dir][bank];
-      return int'($signed(word[16 * (bin % NUM_BINS) +: 8]));
+      logic [ENTRY_W-1:0] entry;
+      entry = table_entries[bin / NUM_BINS][dir][bank];
+      return int'($signed(entry[16 * (bin % NUM_BINS) +: 8]));
     endfunction
 
     function int offset_y(int bin, int dir);
-      logic [31:0] word;
-      word = table_words[bin / NUM_BINS][dir][bank];
-      return int'($signed(word[16 * (bin % NUM_BINS) + 8 +: 8]));
+      logic [ENTRY_W-1:0] entry;
+      entry = table_entries[bin / NUM_BINS][dir][bank];
+      return int'($signed(entry[16 * (bin % NUM_BINS) + 8 +: 8]));
     endfunction
 
     // whether the vote of one bin for this pixel is applied
@@ -276,7 +300,7 @@ package cdm_model_pkg;
       word[24:18] = 7'(col);
       word[17:15] = hit_fields[bin][row][col][2:0];
       word[14:12] = hit_fields[bin][row][col][5:3];
-      word[11:9] = 3'(bin);
+      word[BIN_LOW +: BIN_W] = BIN_W'(bin);
       word[7:0] = hit_fields[bin][row][col][13:6];
       return word;
     endfunction
@@ -315,7 +339,7 @@ package cdm_model_pkg;
       return 1;
     endfunction
 
-    // expected ret_data of one partition for one pair of columns
+    // expected ret_data of one partition for one pair of columns, the bins of a column side by side
     function logic [RET_DATA_W-1:0] retire_beat(int part, int row, int pair);
       logic [RET_DATA_W-1:0] beat;
       int count;
@@ -326,7 +350,7 @@ package cdm_model_pkg;
       for (int j = 0; j < 2; j++) begin
         for (int b = 0; b < NUM_BINS; b++) begin
           hit = bin_hit(NUM_BINS * part + b, row, 2 * pair + j, count, sx, sy);
-          beat[(2 * j + b) * RET_FIELD_W +: RET_FIELD_W] = {hit, 8'(count), 3'(sx), 3'(sy)};
+          beat[(NUM_BINS * j + b) * RET_FIELD_W +: RET_FIELD_W] = {hit, 8'(count), 3'(sx), 3'(sy)};
         end
       end
       return beat;
@@ -374,7 +398,9 @@ package cdm_model_pkg;
     endfunction
 
     function void set_crater(int index, int radius_class);
-      crater[index] = {1'b1, 28'd0, 3'(radius_class)};
+      crater[index] = '0;
+      crater[index][31] = 1'b1;
+      crater[index][BIN_W-1:0] = BIN_W'(radius_class);
     endfunction
 
     static function longint position_x(logic [31:0] entry);
@@ -589,7 +615,7 @@ package cdm_model_pkg;
       if (!crater[index][31]) begin
         return 0;
       end
-      radius_class = crater[index][2:0];
+      radius_class = int'(crater[index][BIN_W-1:0]);
       return radius_class - bin <= 1 && bin - radius_class <= 1;
     endfunction
 
@@ -669,7 +695,7 @@ package cdm_model_pkg;
             if (fr_error > tol_ratio || fa_error > tol_angle) begin
               continue;
             end
-            if (!classes_pass(slot, list[i][11:9], list[n1][11:9], list[n2][11:9], tol_ratio)) begin
+            if (!classes_pass(slot, bin_of(list[i]), bin_of(list[n1]), bin_of(list[n2]), tol_ratio)) begin
               continue;
             end
             record = '0;

@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
+import argparse
 import math
 import random
 from collections import Counter
 
 DIRECTIONS = 64
+PARTS = 4
 TOTAL_BINS = 8
 SLOTS = 512
 PROBES = 4
@@ -14,8 +16,9 @@ def round_real(value):
     return math.floor(value + 0.5) if value >= 0 else -math.floor(-value + 0.5)
 
 
+# the bins share the radii 8 to 56 px evenly
 def bin_radius(bin):
-    return 8 + 6 * bin
+    return 8 + 48 // TOTAL_BINS * bin
 
 
 # crater field as the top testbench draws it
@@ -327,13 +330,15 @@ def scene(craters, detections):
     return craters, detections, truth, owner
 
 
+# radii 8 to 38 px
 def bench_field(seed):
-    craters = crater_field(random.Random(seed), 16, 5, 512, 0, 127)
+    craters = crater_field(random.Random(seed), 16, 30 // (48 // TOTAL_BINS), 512, 0, 127)
     return scene(craters, detect(craters, 512, 128, 24))
 
 
+# radii 8 to 56 px
 def dense_field(seed):
-    craters = crater_field(random.Random(seed), 256, 8, 1024, 0, 1023, 20000)
+    craters = crater_field(random.Random(seed), 256, TOTAL_BINS, 1024, 0, 1023, 20000)
     return scene(craters, detect(craters, 1024, 1024, 24))
 
 
@@ -398,6 +403,11 @@ DENSE_SEEDS = [1001, 1002, 1003, 1004]
 
 
 def main():
+    global TOTAL_BINS
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--bins", type=int, choices=(1, 2, 3), default=2, help="radius bins per partition")
+    TOTAL_BINS = PARTS * parser.parse_args().bins
+    print(f"{TOTAL_BINS} radius bins of {48 // TOTAL_BINS} px")
     failures = []
     rules = [Release10(), Release11()]
 
@@ -434,14 +444,15 @@ def main():
     dense = {seed: dense_field(seed) for seed in DENSE_SEEDS}
     code_errors(rules, dense.values())
 
-    # near-isosceles case of bench field 38, found only with the classes swapped
-    _, detections, truth, owner = bench_field(38)
-    catalog = Catalog(rules[1])
-    catalog.build(truth)
-    records, _, _ = catalog.lookup(detections)
-    index = detections.index((28, 68, 1))
-    if not any(i == index and a == owner[index] for i, a, _, _ in records):
-        failures.append("bench field 38: detection (28, 68) not matched to its crater")
+    # near-isosceles case of bench field 38 in the eight-bin scale, found only with the classes swapped
+    if TOTAL_BINS == 8:
+        _, detections, truth, owner = bench_field(38)
+        catalog = Catalog(rules[1])
+        catalog.build(truth)
+        records, _, _ = catalog.lookup(detections)
+        index = detections.index((28, 68, 1))
+        if not any(i == index and a == owner[index] for i, a, _, _ in records):
+            failures.append("bench field 38: detection (28, 68) not matched to its crater")
 
     # dense catalogs of 256 triangles
     print("dense catalogs, 1,024 x 1,024, 256 craters of radius 8 to 56 px")
@@ -512,7 +523,11 @@ def main():
         print(f"{ratio:15}  {100 * min(field_rates):10.1f}%  {100 * sum(field_rates) / len(field_rates):9.1f}%  "
               f"{100 * wrong / found:12.1f}%  {worst_cycles_11(256, 4 * rows * columns):17}")
 
-    # recorded and specified figures
+    # recorded and specified figures, of the eight-bin scale
+    if TOTAL_BINS != 8:
+        for failure in failures:
+            print("FAIL", failure)
+        return 1 if failures else 0
     mean = sum(rates["1.0"]) / len(rates["1.0"])
     if not 0.18 <= mean <= 0.37:
         failures.append(f"release 1.0 matches {100 * mean:.1f}% on average, recorded 18 to 37%")

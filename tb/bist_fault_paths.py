@@ -8,16 +8,19 @@ TOP = "cdm_top"
 PARTS = 4
 
 ACCUMULATOR = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-TABLE = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 LIST = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 CATALOG = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
+# three bins a partition take a table word for each bank
+TABLES = {1: "RM_IHPSG13_1P_64x64_c2_bm_bist", 2: "RM_IHPSG13_1P_64x64_c2_bm_bist", 3: "RM_IHPSG13_1P_256x48_c2_bm_bist"}
+
+
 # memory, macro and a part of the instance name, in the order of the fail bits
-PARTITION_MEMORIES = [
-    ("accumulator bin 0", ACCUMULATOR, "g_bin[0]."),
-    ("accumulator bin 1", ACCUMULATOR, "g_bin[1]."),
-    ("offset table", TABLE, "u_table."),
-]
+def partition_wanted(bins):
+    return [(f"accumulator bin {bin}", ACCUMULATOR, f"g_bin[{bin}].") for bin in range(bins)] + \
+        [("offset table", TABLES[bins], "u_table.")]
+
+
 TOP_MEMORIES = [
     ("detection list", LIST, "u_list."),
     ("TRI_LO", CATALOG, "u_tri_lo."),
@@ -87,6 +90,7 @@ def main():
     parser.add_argument("--netlist", action="append", required=True)
     parser.add_argument("--model", action="append", required=True)
     parser.add_argument("--root", default="dut")
+    parser.add_argument("--bins", type=int, choices=sorted(TABLES), default=2)
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -110,7 +114,7 @@ def main():
     if sorted(parts) != list(range(PARTS)):
         errors.append(f"{TOP}: partition instances {sorted(parts.values())}, expected {PARTS} numbered 0 to {PARTS - 1}")
 
-    partition_memories = assign(PARTITION, found[PARTITION], PARTITION_MEMORIES, errors)
+    partition_memories = assign(PARTITION, found[PARTITION], partition_wanted(args.bins), errors)
     top_memories = assign(TOP, found[TOP], TOP_MEMORIES, errors)
     for memory in partition_memories + top_memories:
         if memory is not None and memory[1] not in cores:
@@ -122,14 +126,17 @@ def main():
     for part in range(PARTS):
         for memory, macro, name in partition_memories:
             path = f"{args.root}.{hierarchical(parts[part])}.{hierarchical(name)}.{cores[macro]}"
-            paths.append((f"p{part} {memory}", path))
+            paths.append((f"p{part} {memory}", macro, path))
     for memory, macro, name in top_memories:
-        paths.append((memory, f"{args.root}.{hierarchical(name)}.{cores[macro]}"))
+        paths.append((memory, macro, f"{args.root}.{hierarchical(name)}.{cores[macro]}"))
 
+    # a path, then the hook of a one-port or two-port core on it
     with open(args.output, "w") as output:
-        for index, (memory, path) in enumerate(paths):
+        for index, (memory, macro, path) in enumerate(paths):
+            hook = "BIST_FAULT_2P" if macro == ACCUMULATOR else "BIST_FAULT_1P"
             output.write(f"`define BIST_FAULT_CORE_{index} {path}\n")
-    for index, (memory, path) in enumerate(paths):
+            output.write(f"`{hook}({index}, `BIST_FAULT_CORE_{index})\n")
+    for index, (memory, macro, path) in enumerate(paths):
         print(f"{index:2d} {memory:22s} {path}")
     return 0
 

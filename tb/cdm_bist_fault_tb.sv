@@ -1,28 +1,5 @@
 `timescale 1ns / 1ps
 
-// kit cores of the 16 macros, in the order of the fail bits
-// The netlists' escaped instance names come from an include file that the make rule writes from them.
-`ifdef BIST_FAULT_NETLIST
-`include "bist_fault_paths.svh"
-`else
-`define BIST_FAULT_CORE_0 dut.u_voter0.g_bin[0].u_accumulate.u_memory.u_macro.i_SRAM_2P_behavioral_bm_bist
-`define BIST_FAULT_CORE_1 dut.u_voter0.g_bin[1].u_accumulate.u_memory.u_macro.i_SRAM_2P_behavioral_bm_bist
-`define BIST_FAULT_CORE_2 dut.u_voter0.u_address.u_table.g_64x64.u_macro.i_SRAM_1P_behavioral_bm_bist
-`define BIST_FAULT_CORE_3 dut.u_voter1.g_bin[0].u_accumulate.u_memory.u_macro.i_SRAM_2P_behavioral_bm_bist
-`define BIST_FAULT_CORE_4 dut.u_voter1.g_bin[1].u_accumulate.u_memory.u_macro.i_SRAM_2P_behavioral_bm_bist
-`define BIST_FAULT_CORE_5 dut.u_voter1.u_address.u_table.g_64x64.u_macro.i_SRAM_1P_behavioral_bm_bist
-`define BIST_FAULT_CORE_6 dut.u_voter2.g_bin[0].u_accumulate.u_memory.u_macro.i_SRAM_2P_behavioral_bm_bist
-`define BIST_FAULT_CORE_7 dut.u_voter2.g_bin[1].u_accumulate.u_memory.u_macro.i_SRAM_2P_behavioral_bm_bist
-`define BIST_FAULT_CORE_8 dut.u_voter2.u_address.u_table.g_64x64.u_macro.i_SRAM_1P_behavioral_bm_bist
-`define BIST_FAULT_CORE_9 dut.u_voter3.g_bin[0].u_accumulate.u_memory.u_macro.i_SRAM_2P_behavioral_bm_bist
-`define BIST_FAULT_CORE_10 dut.u_voter3.g_bin[1].u_accumulate.u_memory.u_macro.i_SRAM_2P_behavioral_bm_bist
-`define BIST_FAULT_CORE_11 dut.u_voter3.u_address.u_table.g_64x64.u_macro.i_SRAM_1P_behavioral_bm_bist
-`define BIST_FAULT_CORE_12 dut.u_memories.u_list.g_256x32.u_macro.i_SRAM_1P_behavioral_bm_bist
-`define BIST_FAULT_CORE_13 dut.u_memories.u_tri_lo.g_512x32.u_macro.i_SRAM_1P_behavioral_bm_bist
-`define BIST_FAULT_CORE_14 dut.u_memories.u_tri_hi.g_512x32.u_macro.i_SRAM_1P_behavioral_bm_bist
-`define BIST_FAULT_CORE_15 dut.u_memories.u_crater.g_512x32.u_macro.i_SRAM_1P_behavioral_bm_bist
-`endif
-
 // fault hooks on one write port of a core
 // A write is seen at the core's own clock and enables, and the cell is changed after the write has
 // landed, well before the next edge.
@@ -64,6 +41,8 @@
 
 module cdm_bist_fault_tb;
 
+  import cdm_pkg::*;
+
   // register map
   localparam logic [15:0] ADDR_COMMAND = 16'h0014;
   localparam logic [15:0] ADDR_STATUS = 16'h0018;
@@ -74,7 +53,6 @@ module cdm_bist_fault_tb;
   localparam logic [31:0] STATUS_BUSY = 32'h18;
   localparam logic [31:0] BIST_DONE = 32'h1;
   localparam logic [31:0] BIST_FAIL = 32'h2;
-  localparam int FAIL_BITS = 16;
 
   // bench limits
   localparam real PIX_PERIOD = 8.695;
@@ -82,7 +60,10 @@ module cdm_bist_fault_tb;
   localparam real FAULT_DELAY = 1.0;
   localparam int APB_TIMEOUT = 2000;
   localparam int BIST_LIMIT = 60000;
-  localparam int MEMORIES = 16;
+
+  // one fail bit for each SRAM, from bit 32 - NUM_SRAMS up in the order of the memories below
+  localparam int MEMORIES = NUM_SRAMS;
+  localparam int FAIL_BITS = 32 - MEMORIES;
 
   typedef enum int {
     NO_FAULT,
@@ -110,25 +91,43 @@ module cdm_bist_fault_tb;
     fault_port_t coupling_port;
   } memory_t;
 
-  // planted places, one per memory; the coupling fault flips the same bit of the next address
-  memory_t memories[MEMORIES] = '{
-    '{"p0 accumulator bin 0", 512, 32, 0, 0, PORT_A, PORT_B},
-    '{"p0 accumulator bin 1", 512, 32, 137, 9, PORT_B, PORT_A},
-    '{"p0 offset table", 64, 64, 5, 40, BOTH_PORTS, BOTH_PORTS},
-    '{"p1 accumulator bin 0", 512, 32, 290, 17, PORT_B, PORT_A},
-    '{"p1 accumulator bin 1", 512, 32, 510, 31, PORT_A, PORT_B},
-    '{"p1 offset table", 64, 64, 62, 63, BOTH_PORTS, BOTH_PORTS},
-    '{"p2 accumulator bin 0", 512, 32, 64, 25, PORT_A, PORT_B},
-    '{"p2 accumulator bin 1", 512, 32, 383, 3, PORT_B, PORT_A},
-    '{"p2 offset table", 64, 64, 0, 0, BOTH_PORTS, BOTH_PORTS},
-    '{"p3 accumulator bin 0", 512, 32, 447, 12, PORT_B, PORT_A},
-    '{"p3 accumulator bin 1", 512, 32, 31, 28, PORT_A, PORT_B},
-    '{"p3 offset table", 64, 64, 33, 21, BOTH_PORTS, BOTH_PORTS},
+  // Planted places, one per memory, of the partitions' accumulators by bin and their offset tables, then
+  // of the top's memories. The coupling fault flips the same bit of the next address.
+  memory_t accumulator_places[3][NUM_PARTS] = '{
+    '{'{"", 512, 32, 0, 0, PORT_A, PORT_B}, '{"", 512, 32, 290, 17, PORT_B, PORT_A},
+      '{"", 512, 32, 64, 25, PORT_A, PORT_B}, '{"", 512, 32, 447, 12, PORT_B, PORT_A}},
+    '{'{"", 512, 32, 137, 9, PORT_B, PORT_A}, '{"", 512, 32, 510, 31, PORT_A, PORT_B},
+      '{"", 512, 32, 383, 3, PORT_B, PORT_A}, '{"", 512, 32, 31, 28, PORT_A, PORT_B}},
+    '{'{"", 512, 32, 300, 5, PORT_A, PORT_B}, '{"", 512, 32, 77, 14, PORT_B, PORT_A},
+      '{"", 512, 32, 508, 22, PORT_A, PORT_B}, '{"", 512, 32, 1, 30, PORT_B, PORT_A}}
+  };
+  memory_t table_places[NUM_PARTS] = '{
+    '{"", TABLE_WORDS, TABLE_WIDTH, 5, 40, BOTH_PORTS, BOTH_PORTS},
+    '{"", TABLE_WORDS, TABLE_WIDTH, TABLE_WORDS - 2, TABLE_WIDTH - 1, BOTH_PORTS, BOTH_PORTS},
+    '{"", TABLE_WORDS, TABLE_WIDTH, 0, 0, BOTH_PORTS, BOTH_PORTS},
+    '{"", TABLE_WORDS, TABLE_WIDTH, TABLE_WORDS / 2 + 1, 21, BOTH_PORTS, BOTH_PORTS}
+  };
+  memory_t top_places[4] = '{
     '{"detection list", 256, 32, 254, 31, BOTH_PORTS, BOTH_PORTS},
     '{"TRI_LO", 512, 32, 255, 6, BOTH_PORTS, BOTH_PORTS},
     '{"TRI_HI", 512, 32, 100, 19, BOTH_PORTS, BOTH_PORTS},
     '{"crater table", 512, 32, 509, 30, BOTH_PORTS, BOTH_PORTS}
   };
+  memory_t memories[MEMORIES];
+
+  initial begin
+    for (int part = 0; part < NUM_PARTS; part++) begin
+      for (int bin = 0; bin < NUM_BINS; bin++) begin
+        memories[PART_SRAMS * part + bin] = accumulator_places[bin][part];
+        memories[PART_SRAMS * part + bin].name = $sformatf("p%0d accumulator bin %0d", part, bin);
+      end
+      memories[PART_SRAMS * part + NUM_BINS] = table_places[part];
+      memories[PART_SRAMS * part + NUM_BINS].name = $sformatf("p%0d offset table", part);
+    end
+    foreach (top_places[memory]) begin
+      memories[NUM_PARTS * PART_SRAMS + memory] = top_places[memory];
+    end
+  end
 
   `include "cdm_top_ports.svh"
 
@@ -175,22 +174,33 @@ module cdm_bist_fault_tb;
            old_word[fault_bit] != new_word[fault_bit];
   endfunction
 
-  `BIST_FAULT_2P(0, `BIST_FAULT_CORE_0)
-  `BIST_FAULT_2P(1, `BIST_FAULT_CORE_1)
-  `BIST_FAULT_1P(2, `BIST_FAULT_CORE_2)
-  `BIST_FAULT_2P(3, `BIST_FAULT_CORE_3)
-  `BIST_FAULT_2P(4, `BIST_FAULT_CORE_4)
-  `BIST_FAULT_1P(5, `BIST_FAULT_CORE_5)
-  `BIST_FAULT_2P(6, `BIST_FAULT_CORE_6)
-  `BIST_FAULT_2P(7, `BIST_FAULT_CORE_7)
-  `BIST_FAULT_1P(8, `BIST_FAULT_CORE_8)
-  `BIST_FAULT_2P(9, `BIST_FAULT_CORE_9)
-  `BIST_FAULT_2P(10, `BIST_FAULT_CORE_10)
-  `BIST_FAULT_1P(11, `BIST_FAULT_CORE_11)
-  `BIST_FAULT_1P(12, `BIST_FAULT_CORE_12)
-  `BIST_FAULT_1P(13, `BIST_FAULT_CORE_13)
-  `BIST_FAULT_1P(14, `BIST_FAULT_CORE_14)
-  `BIST_FAULT_1P(15, `BIST_FAULT_CORE_15)
+  // Hooks on the kit cores, indexed as the fail bits. The netlists' escaped instance names come from an
+  // include file that the make rule writes from them.
+`ifdef BIST_FAULT_NETLIST
+  `include "bist_fault_paths.svh"
+`else
+  for (genvar bin = 0; bin < NUM_BINS; bin++) begin : g_accumulator
+    `BIST_FAULT_2P(bin, dut.u_voter0.g_bin[bin].u_accumulate.u_memory.u_macro.i_SRAM_2P_behavioral_bm_bist)
+    `BIST_FAULT_2P(PART_SRAMS + bin, dut.u_voter1.g_bin[bin].u_accumulate.u_memory.u_macro.i_SRAM_2P_behavioral_bm_bist)
+    `BIST_FAULT_2P(2 * PART_SRAMS + bin, dut.u_voter2.g_bin[bin].u_accumulate.u_memory.u_macro.i_SRAM_2P_behavioral_bm_bist)
+    `BIST_FAULT_2P(3 * PART_SRAMS + bin, dut.u_voter3.g_bin[bin].u_accumulate.u_memory.u_macro.i_SRAM_2P_behavioral_bm_bist)
+  end
+  if (TABLE_WIDTH == 48) begin : g_table_256x48
+    `BIST_FAULT_1P(NUM_BINS, dut.u_voter0.u_address.u_table.g_256x48.u_macro.i_SRAM_1P_behavioral_bm_bist)
+    `BIST_FAULT_1P(PART_SRAMS + NUM_BINS, dut.u_voter1.u_address.u_table.g_256x48.u_macro.i_SRAM_1P_behavioral_bm_bist)
+    `BIST_FAULT_1P(2 * PART_SRAMS + NUM_BINS, dut.u_voter2.u_address.u_table.g_256x48.u_macro.i_SRAM_1P_behavioral_bm_bist)
+    `BIST_FAULT_1P(3 * PART_SRAMS + NUM_BINS, dut.u_voter3.u_address.u_table.g_256x48.u_macro.i_SRAM_1P_behavioral_bm_bist)
+  end else begin : g_table_64x64
+    `BIST_FAULT_1P(NUM_BINS, dut.u_voter0.u_address.u_table.g_64x64.u_macro.i_SRAM_1P_behavioral_bm_bist)
+    `BIST_FAULT_1P(PART_SRAMS + NUM_BINS, dut.u_voter1.u_address.u_table.g_64x64.u_macro.i_SRAM_1P_behavioral_bm_bist)
+    `BIST_FAULT_1P(2 * PART_SRAMS + NUM_BINS, dut.u_voter2.u_address.u_table.g_64x64.u_macro.i_SRAM_1P_behavioral_bm_bist)
+    `BIST_FAULT_1P(3 * PART_SRAMS + NUM_BINS, dut.u_voter3.u_address.u_table.g_64x64.u_macro.i_SRAM_1P_behavioral_bm_bist)
+  end
+  `BIST_FAULT_1P(4 * PART_SRAMS, dut.u_memories.u_list.g_256x32.u_macro.i_SRAM_1P_behavioral_bm_bist)
+  `BIST_FAULT_1P(4 * PART_SRAMS + 1, dut.u_memories.u_tri_lo.g_512x32.u_macro.i_SRAM_1P_behavioral_bm_bist)
+  `BIST_FAULT_1P(4 * PART_SRAMS + 2, dut.u_memories.u_tri_hi.g_512x32.u_macro.i_SRAM_1P_behavioral_bm_bist)
+  `BIST_FAULT_1P(4 * PART_SRAMS + 3, dut.u_memories.u_crater.g_512x32.u_macro.i_SRAM_1P_behavioral_bm_bist)
+`endif
 
   // apb transfers as firmware makes them
   task automatic apb_access(input bit write, input logic [15:0] address, input logic [31:0] data,

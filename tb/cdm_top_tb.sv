@@ -47,6 +47,9 @@ module cdm_top_tb;
   localparam logic [31:0] COMMAND_BIST_START = 32'h4;
   localparam logic [31:0] ID_VALUE = CATALOG_ID;
 
+  // the table window takes a half-word address bit at three bins
+  localparam logic [15:0] TABLE_END = NUM_BINS == 3 ? 16'h1FFC : 16'h17FC;
+
   // bench limits
   localparam real APB_PERIOD = 20.0;
   localparam real APB_PHASE = 3.7;
@@ -76,7 +79,7 @@ module cdm_top_tb;
   cdm_frame_model frame_model;
   cdm_match_model match_model;
   top_table tables[2];
-  logic [31:0] table_shadow[NUM_PARTS][DIRECTIONS][2];
+  logic [31:0] table_shadow[NUM_PARTS][DIRECTIONS][2][TABLE_HALVES];
   logic [31:0] tri_lo_shadow[CATALOG_WORDS];
   logic [31:0] tri_hi_shadow[CATALOG_WORDS];
   logic [31:0] crater_shadow[CATALOG_WORDS];
@@ -560,7 +563,10 @@ module cdm_top_tb;
     tolerance_angle = angle;
   endtask
 
-  function automatic logic [15:0] table_addr(int part, int dir, int bank);
+  function automatic logic [15:0] table_addr(int part, int dir, int bank, int half = 0);
+    if (NUM_BINS == 3) begin
+      return TABLE_BASE | 16'(part << 10) | 16'(dir << 4) | 16'(bank << 3) | 16'(half << 2);
+    end
     return TABLE_BASE | 16'(part << 9) | 16'(dir << 3) | 16'(bank << 2);
   endfunction
 
@@ -569,11 +575,13 @@ module cdm_top_tb;
     logic [31:0] word;
     for (int part = 0; part < NUM_PARTS; part++) begin
       for (int dir = 0; dir < DIRECTIONS; dir++) begin
-        word = source.word(part, dir);
-        frame_model.set_table_word(part, dir, bank, word);
-        if (word !== table_shadow[part][dir][bank]) begin
-          write_reg(table_addr(part, dir, bank), word);
-          table_shadow[part][dir][bank] = word;
+        for (int half = 0; half < TABLE_HALVES; half++) begin
+          word = source.word(part, dir, half);
+          frame_model.set_table_word(part, dir, bank, word, half);
+          if (word !== table_shadow[part][dir][bank][half]) begin
+            write_reg(table_addr(part, dir, bank, half), word);
+            table_shadow[part][dir][bank][half] = word;
+          end
         end
       end
     end
@@ -612,7 +620,7 @@ module cdm_top_tb;
     int inserted;
     inserted = 0;
     foreach (list[index]) begin
-      match_model.set_crater(first_crater + index, list[index][11:9]);
+      match_model.set_crater(first_crater + index, bin_of(list[index]));
     end
     foreach (list[index]) begin
       match_model.triangle(list, list.size(), index, n1, n2, fr, fa);
@@ -665,9 +673,9 @@ module cdm_top_tb;
         shown++;
         if (shown <= 8) begin
           fail($sformatf("list entry %0d is 0x%08h (row %0d col %0d bin %0d count %0d), model 0x%08h (row %0d col %0d bin %0d count %0d)",
-                         index, entry, entry[31:25], entry[24:18], entry[11:9], entry[7:0], model.detections[index],
+                         index, entry, entry[31:25], entry[24:18], bin_of(entry), entry[7:0], model.detections[index],
                          model.detections[index][31:25], model.detections[index][24:18],
-                         model.detections[index][11:9], model.detections[index][7:0]));
+                         bin_of(model.detections[index]), model.detections[index][7:0]));
         end else begin
           errors++;
         end
@@ -787,7 +795,8 @@ module cdm_top_tb;
       check_reg(TRI_HI_BASE + 16'(4 * index), 32'hFFFF_FFFF, 0, {"TRI_HI ", when});
       check_reg(CRATER_BASE + 16'(4 * index), 32'hFFFF_FFFF, 0, {"crater table ", when});
       check_reg(LIST_BASE + 16'(4 * (index % LIST_WORDS)), 32'hFFFF_FFFF, 0, {"detection list ", when});
-      check_reg(table_addr(step % NUM_PARTS, index % DIRECTIONS, step % 2), 32'hFFFF_FFFF, 0, {"offset table ", when});
+      check_reg(table_addr(step % NUM_PARTS, index % DIRECTIONS, step % 2, index % TABLE_HALVES), 32'hFFFF_FFFF, 0,
+                {"offset table ", when});
     end
   endtask
 
@@ -805,7 +814,7 @@ module cdm_top_tb;
     addresses.push_back(LIST_BASE + 16'(4 * (LIST_WORDS - 1)));
     for (int part = 0; part < NUM_PARTS; part++) begin
       addresses.push_back(table_addr(part, 0, 1));
-      addresses.push_back(table_addr(part, DIRECTIONS - 1, 1));
+      addresses.push_back(table_addr(part, DIRECTIONS - 1, 1, TABLE_HALVES - 1));
     end
   endfunction
 
@@ -838,7 +847,7 @@ module cdm_top_tb;
         continue;
       end
       used[(y >> 3) * 128 + (x >> 3)] = 1;
-      list.push_back(entry_at(x, y, $urandom_range(7), 16 + $urandom_range(200)));
+      list.push_back(entry_at(x, y, $urandom_range(TOTAL_BINS - 1), 16 + $urandom_range(200)));
     end
   endtask
 
@@ -846,8 +855,8 @@ module cdm_top_tb;
   function automatic cdm_frame_model model_with_tables();
     cdm_frame_model model;
     model = new();
-    foreach (table_shadow[part, dir, bank]) begin
-      model.set_table_word(part, dir, bank, table_shadow[part][dir][bank]);
+    foreach (table_shadow[part, dir, bank, half]) begin
+      model.set_table_word(part, dir, bank, table_shadow[part][dir][bank][half], half);
     end
     model.configure(frame_width, frame_height, frame_threshold, frame_bank);
     model.start_frame();
@@ -855,9 +864,9 @@ module cdm_top_tb;
   endfunction
 
   function automatic void forget_memories();
-    foreach (table_shadow[part, dir, bank]) begin
-      table_shadow[part][dir][bank] = '0;
-      frame_model.set_table_word(part, dir, bank, '0);
+    foreach (table_shadow[part, dir, bank, half]) begin
+      table_shadow[part][dir][bank][half] = '0;
+      frame_model.set_table_word(part, dir, bank, '0, half);
     end
     foreach (tri_lo_shadow[slot]) begin
       tri_lo_shadow[slot] = '0;
@@ -987,7 +996,7 @@ module cdm_top_tb;
     check_reg(ADDR_VOTE_COUNT, 32'hFFFF_FFFF, 32'h0, {"VOTE_COUNT after reset", when});
     check_reg(ADDR_DROP_COUNT, 32'hFFFF_FFFF, 32'h0, {"DROP_COUNT after reset", when});
     check_reg(ADDR_MATCH_COUNT, 32'hFFFF_FFFF, 32'h0, {"MATCH_COUNT after reset", when});
-    check_reg(ADDR_BIST_STATUS, 32'hFFFF_0003, 32'h0, {"BIST_STATUS after reset", when});
+    check_reg(ADDR_BIST_STATUS, 32'hFFFF_FFFF, 32'h0, {"BIST_STATUS after reset", when});
     check_reg(ADDR_STATUS, 32'h3F, 32'h0, {"STATUS after the sweep", when});
     if (match_irq !== 1'b0) begin
       fail({"match_irq high after reset", when});
@@ -1010,7 +1019,7 @@ module cdm_top_tb;
     check_reg(TRI_LO_BASE + 16'(4 * index), 32'hFFFF_FFFF, 0, {"TRI_LO after a reset ", when});
     check_reg(CRATER_BASE + 16'(4 * index), 32'hFFFF_FFFF, 0, {"crater table after a reset ", when});
     check_reg(LIST_BASE + 16'(4 * (index % LIST_WORDS)), 32'hFFFF_FFFF, 0, {"detection list after a reset ", when});
-    check_reg(table_addr(index % NUM_PARTS, index % DIRECTIONS, index % 2), 32'hFFFF_FFFF, 0,
+    check_reg(table_addr(index % NUM_PARTS, index % DIRECTIONS, index % 2, index % TABLE_HALVES), 32'hFFFF_FFFF, 0,
               {"offset table after a reset ", when});
     if (records_seen.size() != records || match_valid !== 1'b0) begin
       fail($sformatf("%0d match records after a reset %s", records_seen.size() - records, when));
@@ -1073,7 +1082,8 @@ module cdm_top_tb;
         when = $sformatf("at cycle %0d of a table read", point);
       end
       word = $urandom;
-      addr = table_addr(point % NUM_PARTS, point % DIRECTIONS, point / 4 % 2);
+      addr = table_addr(point % NUM_PARTS, point % DIRECTIONS, point / 4 % 2, point / 8 % TABLE_HALVES);
+      word = word & table_word_mask(point / 8 % TABLE_HALVES);
       if (!write) begin
         write_reg(addr, word);
       end
@@ -1375,7 +1385,7 @@ module cdm_top_tb;
     read_reg(ADDR_DROP_COUNT, drops);
     $display("FIGURE votes_per_cycle %0d", votes / (32 * 1024));
     expect_equal(votes, frame_model.votes_applied, "VOTE_COUNT of the workload");
-    expect_equal(votes, 8 * 32 * 1024, "VOTE_COUNT against eight votes per pixel");
+    expect_equal(votes, TOTAL_BINS * 32 * 1024, "VOTE_COUNT against one vote per bin and pixel");
     expect_equal(drops[15:0], 0, "dropped votes of the workload");
 
     // records of repeated runs
@@ -1420,7 +1430,7 @@ module cdm_top_tb;
     check_reg(ADDR_STATUS, STATUS_BIST_BUSY, STATUS_BIST_BUSY, "STATUS.BIST_BUSY before March C- and the sweep end");
     wait_irq(IRQ_BIST_DONE, 300000, "BIST_DONE");
     $display("BIST_DONE seen %0d cycles after BIST_START", pix_cycle - started_cycle);
-    check_reg(ADDR_BIST_STATUS, 32'hFFFF_0003, 32'h1, "BIST_STATUS after an idle BIST");
+    check_reg(ADDR_BIST_STATUS, 32'hFFFF_FFFF, 32'h1, "BIST_STATUS after an idle BIST");
     check_reg(ADDR_STATUS, 32'h3F, 32'h0, "STATUS after BIST");
     sample_memories_zero("after BIST");
 
@@ -1446,7 +1456,7 @@ module cdm_top_tb;
       end
     join
     wait_irq(IRQ_BIST_DONE, 300000, "BIST_DONE of the mid-frame BIST");
-    check_reg(ADDR_BIST_STATUS, 32'hFFFF_0003, 32'h1, "BIST_STATUS after a mid-frame BIST");
+    check_reg(ADDR_BIST_STATUS, 32'hFFFF_FFFF, 32'h1, "BIST_STATUS after a mid-frame BIST");
     drain_east();
     check_reg(ADDR_STATUS, 32'h3F, 32'h0, "STATUS after the mid-frame BIST");
     check_reg(ADDR_IRQ_STATUS, 32'hFF & ~IRQ_MATCH_DONE, IRQ_BIST_DONE, "IRQ_STATUS after the mid-frame BIST");
@@ -2259,6 +2269,114 @@ module cdm_top_tb;
     return image;
   endfunction
 
+  // class of a bin in the other product's scale, six pixels a bin at twelve bins and four otherwise
+  function automatic int other_scale_class(int bin);
+    int other_step;
+    int other_class;
+    other_step = TOTAL_BINS == 8 ? 4 : 6;
+    other_class = (BIN_STEP * bin + other_step / 2) / other_step;
+    return other_class < (1 << BIN_W) ? other_class : (1 << BIN_W) - 1;
+  endfunction
+
+  // A crater of about 40 px, bin 8 at twelve bins and class 5 in the eight-bin scale, with its two
+  // nearest neighbors. The catalog in the build's scale matches it, and the same catalog with the classes
+  // of the other scale fails the class check.
+  task automatic class_scale_case();
+    top_image image;
+    logic [31:0] list[$];
+    int big_bin;
+    int big;
+    longint length;
+    int records;
+    big_bin = (32 + BIN_STEP / 2) / BIN_STEP;
+    image = new(256, 128);
+    image.add_crater(64.0, 64.0, big_bin);
+    image.add_crater(140.0, 40.0, 1);
+    image.add_crater(130.0, 100.0, 2);
+    image.add_crater(200.0, 60.0, 3);
+    image.add_crater(220.0, 110.0, 0);
+    crater_catalog(image);
+    program_frame(256, 128, 40, 0);
+    checked_frame(image, 1024, list);
+    big = -1;
+    foreach (list[index]) begin
+      if (owner_of(image, list[index]) == 0 && bin_of(list[index]) == big_bin) begin
+        big = index;
+      end
+    end
+    records = 0;
+    foreach (records_seen[record]) begin
+      records += records_seen[record][31:24] == 8'(big) && records_seen[record][23:15] == 9'd0;
+    end
+    $display("class scale: detection %0d of the %0d px crater in bin %0d, %0d records in the scale of the build", big,
+             bin_radius(big_bin), big_bin, records);
+    if (big < 0 || records != 1) begin
+      fail($sformatf("the %0d px crater of bin %0d has detection %0d and %0d records in the scale of the build",
+                     bin_radius(big_bin), big_bin, big, records));
+    end
+
+    // classes of the other scale, which the two-bit class field of one bin cannot tell apart
+    if (other_scale_class(big_bin) <= big_bin + 1 && other_scale_class(big_bin) >= big_bin - 1) begin
+      $display("class scale: class %0d in the other scale fits the class field as %0d, not checked",
+               (BIN_STEP * big_bin + 3) / 6, other_scale_class(big_bin));
+      return;
+    end
+    foreach (image.craters[crater]) begin
+      match_model.set_crater(crater, other_scale_class(image.craters[crater].bin));
+    end
+    load_catalog();
+    checked_match(list, "a catalog in the other scale", length);
+    records = 0;
+    foreach (records_seen[record]) begin
+      records += records_seen[record][31:24] == 8'(big);
+    end
+    $display("class scale: class %0d in the other scale, %0d records of %0d", other_scale_class(big_bin), records,
+             records_seen.size());
+    if (records != 0) begin
+      fail($sformatf("the %0d px crater matched a catalog whose class %0d is in the other scale", bin_radius(big_bin),
+                     other_scale_class(big_bin)));
+    end
+  endtask
+
+  task automatic swapped_case();
+    top_image image;
+    logic [31:0] list[$];
+    logic [31:0] expected[$];
+    int index;
+    int crater;
+    int found;
+    image = swapped_field();
+    crater_catalog(image);
+    checked_frame(image, 1024, list);
+    index = -1;
+    foreach (list[entry]) begin
+      if (match_model.position_x(list[entry]) == 28 && match_model.position_y(list[entry]) == 68 && bin_of(list[entry]) == 1) begin
+        index = entry;
+      end
+    end
+    if (index < 0) begin
+      fail("field 38 has no detection at (28,68) of bin 1");
+    end else begin
+      crater = owner_of(image, list[index]);
+      found = 0;
+      foreach (records_seen[record]) begin
+        found += records_seen[record][31:24] == 8'(index) && int'(records_seen[record][23:15]) == crater;
+      end
+      if (found != 1) begin
+        fail($sformatf("detection %0d at (28,68) has %0d records of its crater %0d", index, found, crater));
+      end
+      match_model.swapped_classes = 0;
+      match_model.run(list, list.size(), tolerance_ratio, tolerance_angle, expected);
+      match_model.swapped_classes = 1;
+      foreach (expected[record]) begin
+        if (expected[record][31:24] == 8'(index)) begin
+          fail("the detection at (28,68) matches without the swapped classes");
+        end
+      end
+      $display("swapped neighbors: detection %0d at (28,68) matched to its crater %0d", index, crater);
+    end
+  endtask
+
   // catalog
   task automatic test_catalog();
     top_image image;
@@ -2291,9 +2409,9 @@ module cdm_top_tb;
     int wrapped;
     watchdog_cycles = 1500000;
 
-    // Fields of 16 craters against a catalog of their rounded true centers. The circle tables make each
-    // crater vote in every bin as a ring of 6 px per bin apart, and a threshold of 24 keeps those rings
-    // out of the list.
+    // Fields of 16 craters of radius 8 to 38 px against a catalog of their rounded true centers. The
+    // circle tables make each crater vote in every bin as a ring of BIN_STEP px per bin apart, and a
+    // threshold of 24 keeps those rings out of the list.
     circle_tables(0);
 `ifdef CDM_MATCH_RULES_1_0
     set_tolerance(255, 255);
@@ -2305,7 +2423,7 @@ module cdm_top_tb;
     wrong_total = 0;
     for (int field = 1; field <= 4; field++) begin
       draws = new(field);
-      image = crater_image(512, 128, 16, 5, 0, 127, draws);
+      image = crater_image(512, 128, 16, 30 / BIN_STEP, 0, 127, draws);
       crater_catalog(image);
       program_frame(512, 128, 24, 0);
       checked_frame(image, 1024, list);
@@ -2324,49 +2442,26 @@ module cdm_top_tb;
     $display("FIGURE match_rate_pct %0.1f", worst_rate);
     $display("FIGURE wrong_record_pct %0.1f", records == 0 ? 0.0 : 100.0 * real'(wrong_total) / real'(records));
 
+    // a catalog is matched in the bin scale of its product alone
+    class_scale_case();
+
 `ifndef CDM_MATCH_RULES_1_0
-    // the near-isosceles case, matched only with the classes of its neighbors swapped
-    image = swapped_field();
-    crater_catalog(image);
-    checked_frame(image, 1024, list);
-    index = -1;
-    foreach (list[entry]) begin
-      if (match_model.position_x(list[entry]) == 28 && match_model.position_y(list[entry]) == 68 && list[entry][11:9] == 1) begin
-        index = entry;
-      end
-    end
-    if (index < 0) begin
-      fail("field 38 has no detection at (28,68) of bin 1");
-    end else begin
-      crater = owner_of(image, list[index]);
-      found = 0;
-      foreach (records_seen[record]) begin
-        found += records_seen[record][31:24] == 8'(index) && int'(records_seen[record][23:15]) == crater;
-      end
-      if (found != 1) begin
-        fail($sformatf("detection %0d at (28,68) has %0d records of its crater %0d", index, found, crater));
-      end
-      match_model.swapped_classes = 0;
-      match_model.run(list, list.size(), tolerance_ratio, tolerance_angle, expected);
-      match_model.swapped_classes = 1;
-      foreach (expected[record]) begin
-        if (expected[record][31:24] == 8'(index)) begin
-          fail("the detection at (28,68) matches without the swapped classes");
-        end
-      end
-      $display("swapped neighbors: detection %0d at (28,68) matched to its crater %0d", index, crater);
+    // the near-isosceles case, matched only with the classes of its neighbors swapped, as the model drew
+    // it in the eight-bin scale
+    if (TOTAL_BINS == 8) begin
+      swapped_case();
     end
 `endif
 
     // decoys ahead of true triangles
     points.delete();
     while (points.size() < 40) begin
-      points.push_back(entry_at(100 + $urandom_range(400), 100 + $urandom_range(400), $urandom_range(7), 40));
+      points.push_back(entry_at(100 + $urandom_range(400), 100 + $urandom_range(400), $urandom_range(TOTAL_BINS - 1), 40));
     end
     match_model.clear();
     foreach (points[point]) begin
-      match_model.set_crater(point, points[point][11:9]);
-      match_model.set_crater(100 + point, (points[point][11:9] + 4) % 8);
+      match_model.set_crater(point, bin_of(points[point]));
+      match_model.set_crater(100 + point, (bin_of(points[point]) + TOTAL_BINS / 2) % TOTAL_BINS);
     end
     decoys = 0;
     foreach (points[point]) begin
@@ -2536,14 +2631,14 @@ module cdm_top_tb;
 `endif
 
     // Dense catalog of 256 craters of radius 8 to 56 px in 1,024 x 1,024, looked up with its own craters
-    // as the list. Radius 56 px takes class 7, the largest that the crater table holds.
+    // as the list. Radius 56 px takes the class of the last bin, the largest that the crater table holds.
     draws = new(1001);
     image = new(1024, 1024);
-    image.crater_field(LIST_WORDS, 8, 0, 1023, draws, 20000);
+    image.crater_field(LIST_WORDS, TOTAL_BINS, 0, 1023, draws, 20000);
     points.delete();
     foreach (image.craters[dense]) begin
       points.push_back(entry_at(round_real(image.craters[dense].center_x), round_real(image.craters[dense].center_y),
-                                image.craters[dense].bin < 7 ? image.craters[dense].bin : 7, 0));
+                                image.craters[dense].bin < TOTAL_BINS ? image.craters[dense].bin : TOTAL_BINS - 1, 0));
     end
     match_model.clear();
     inserted = catalog_from_list(points);
@@ -2566,26 +2661,32 @@ module cdm_top_tb;
   endtask
 
   // retire_cases
+  localparam int DIRECT_DIRS = TOTAL_BINS > 8 ? TOTAL_BINS : 8;
+  localparam int SATURATED_BIN = 5 % TOTAL_BINS;
+  localparam int SATURATING_DIR = DIRECT_DIRS + 1;
+
   task automatic test_retire_cases();
     top_image image;
     logic [31:0] list[$];
     int lower_cells[4][2];
+    int top_cells[8][4];
+    int entry;
     bit found;
     watchdog_cycles = 500000;
     lower_cells = '{'{4, 16}, '{4, 24}, '{4, 28}, '{6, 16}};
 
-    // direction d votes for bin d
+    // direction d votes for bin d, modulo the bin count
     tables[0].drop_all();
-    for (int bin = 0; bin < TOTAL_BINS; bin++) begin
-      tables[0].set(bin, bin, 0, 0);
+    for (int dir = 0; dir < DIRECT_DIRS; dir++) begin
+      tables[0].set(dir % TOTAL_BINS, dir, 0, 0);
     end
 
-    // saturating bin 5
-    tables[0].set(5, 9, 0, 0);
-    tables[0].set(5, 10, 8, 0);
-    tables[0].set(5, 11, -8, 0);
-    tables[0].set(5, 12, 0, 8);
-    tables[0].set(5, 13, 0, -8);
+    // saturating bin
+    tables[0].set(SATURATED_BIN, SATURATING_DIR, 0, 0);
+    tables[0].set(SATURATED_BIN, SATURATING_DIR + 1, 8, 0);
+    tables[0].set(SATURATED_BIN, SATURATING_DIR + 2, -8, 0);
+    tables[0].set(SATURATED_BIN, SATURATING_DIR + 3, 0, 8);
+    tables[0].set(SATURATED_BIN, SATURATING_DIR + 4, 0, -8);
     load_table(tables[0], 0);
     match_model.clear();
     load_catalog();
@@ -2614,12 +2715,12 @@ module cdm_top_tb;
     void'(image.paint_cell(7, 26, 4, 33));
     void'(image.paint_cell(8, 27, 6, 33));
 
-    // saturated peak of bin 5
-    void'(image.paint_cell(10, 14, 9, 64));
-    void'(image.paint_cell(10, 13, 10, 64));
-    void'(image.paint_cell(10, 15, 11, 64));
-    void'(image.paint_cell(9, 14, 12, 64));
-    void'(image.paint_cell(11, 14, 13, 64));
+    // saturated peak
+    void'(image.paint_cell(10, 14, SATURATING_DIR, 64));
+    void'(image.paint_cell(10, 13, SATURATING_DIR + 1, 64));
+    void'(image.paint_cell(10, 15, SATURATING_DIR + 2, 64));
+    void'(image.paint_cell(9, 14, SATURATING_DIR + 3, 64));
+    void'(image.paint_cell(11, 14, SATURATING_DIR + 4, 64));
 
     // stronger hits of the row above two and three columns away
     void'(image.paint_cell(3, 14, 2, 30));
@@ -2654,7 +2755,7 @@ module cdm_top_tb;
     for (int frame = 0; frame < 2; frame++) begin
       image = new(256, 96);
       for (int spot = 0; spot < 90; spot++) begin
-        void'(image.paint_cell($urandom_range(11), $urandom_range(31), $urandom_range(7), 1 + $urandom_range(40)));
+        void'(image.paint_cell($urandom_range(11), $urandom_range(31), $urandom_range(DIRECT_DIRS - 1), 1 + $urandom_range(40)));
       end
       program_frame(256, 96, frame == 0 ? 6 : 0, 0);
       checked_frame(image, 1024, list);
@@ -2675,6 +2776,36 @@ module cdm_top_tb;
     end
     program_frame(48, 1, 1, 0);
     checked_frame(image, 1024, list);
+
+    // Maxima of the four last bins, bins 8 to 11 at twelve bins, each on an even and an odd column, in
+    // rows 64 to 70, where the row field's top bit is set. Row, column, bin and count of each.
+    top_cells = '{'{64, 0, TOTAL_BINS - 4, 21}, '{64, 2, TOTAL_BINS - 3, 17}, '{66, 1, TOTAL_BINS - 2, 19},
+                  '{66, 3, TOTAL_BINS - 1, 23}, '{68, 0, TOTAL_BINS - 2, 14}, '{68, 2, TOTAL_BINS - 1, 12},
+                  '{70, 1, TOTAL_BINS - 4, 16}, '{70, 3, TOTAL_BINS - 3, 25}};
+    image = new(32, 568);
+    foreach (top_cells[spot]) begin
+      void'(image.paint_cell(top_cells[spot][0], top_cells[spot][1], top_cells[spot][2], top_cells[spot][3]));
+    end
+    program_frame(32, 568, 4, 0);
+    checked_frame(image, 1024, list);
+    foreach (top_cells[spot]) begin
+      entry = -1;
+      foreach (list[index]) begin
+        if (list[index][31:25] == 7'(top_cells[spot][0]) && list[index][24:18] == 7'(top_cells[spot][1])) begin
+          entry = index;
+        end
+      end
+      if (entry < 0) begin
+        fail($sformatf("no detection of bin %0d at row %0d column %0d", top_cells[spot][2], top_cells[spot][0],
+                       top_cells[spot][1]));
+      end else if (bin_of(list[entry]) != top_cells[spot][2] || list[entry][7:0] != 8'(top_cells[spot][3])) begin
+        fail($sformatf("detection at row %0d column %0d is 0x%08h, bin %0d count %0d painted", top_cells[spot][0],
+                       top_cells[spot][1], list[entry], top_cells[spot][2], top_cells[spot][3]));
+      end
+    end
+    if (list.size() != 8) begin
+      fail($sformatf("%0d detections of the last four bins, 8 painted", list.size()));
+    end
   endtask
 
   // previous frame's results
@@ -2751,6 +2882,39 @@ module cdm_top_tb;
     end
   endtask
 
+  // Table entries written and read back half by half, with an absent bin's bits read as 0. At three
+  // bins the window reaches 0x1FFF, and an entry's halves must not alias each other or a neighbor.
+  task automatic table_window();
+    logic [31:0] words[$];
+    logic [15:0] addresses[$];
+    int part;
+    int dir;
+    int bank;
+    for (int entry = 0; entry < 6; entry++) begin
+      part = entry == 0 ? NUM_PARTS - 1 : entry == 1 ? NUM_PARTS / 2 : $urandom_range(NUM_PARTS - 1);
+      dir = entry == 0 ? DIRECTIONS - 1 : entry == 1 ? 0 : $urandom_range(DIRECTIONS - 1);
+      bank = entry == 0 ? 1 : entry == 1 ? 0 : $urandom_range(1);
+      for (int half = 0; half < TABLE_HALVES; half++) begin
+        addresses.push_back(table_addr(part, dir, bank, half));
+        words.push_back($urandom | 32'h8001_8001);
+      end
+    end
+    foreach (addresses[index]) begin
+      write_reg(addresses[index], words[index]);
+    end
+    foreach (addresses[index]) begin
+      check_reg(addresses[index], 32'hFFFF_FFFF, words[index] & table_word_mask(index % TABLE_HALVES),
+                $sformatf("table word at 0x%04h", addresses[index]));
+    end
+    check_reg(TABLE_END, 32'hFFFF_FFFF, words[TABLE_HALVES - 1] & table_word_mask(TABLE_HALVES - 1), "last word of the table window");
+    check_reg(TABLE_BASE + (TABLE_END + 16'h4 - TABLE_BASE) / 2, 32'hFFFF_FFFF, words[TABLE_HALVES] & table_word_mask(0),
+              "first word of partition 2");
+    foreach (addresses[index]) begin
+      write_reg(addresses[index], 32'h0);
+    end
+    check_reg(table_addr(NUM_PARTS - 1, DIRECTIONS - 1, 1), 32'hFFFF_FFFF, 0, "table word written back to 0");
+  endtask
+
   // apb_errors
   task automatic test_apb_errors();
     register_t read_only[6];
@@ -2762,6 +2926,7 @@ module cdm_top_tb;
     logic [31:0] full[$];
     logic [31:0] short_list[$];
     logic [15:0] addr;
+    int half;
     top_image image;
     bit error;
     watchdog_cycles = 600000;
@@ -2772,20 +2937,26 @@ module cdm_top_tb;
     // read-only registers
     read_only = '{'{ADDR_ID, 32'hFFFF_FFFF, "ID"}, '{ADDR_STATUS, 32'h3F, "STATUS"},
                   '{ADDR_VOTE_COUNT, 32'hFFFF_FFFF, "VOTE_COUNT"}, '{ADDR_DROP_COUNT, 32'hFFFF_FFFF, "DROP_COUNT"},
-                  '{ADDR_MATCH_COUNT, 32'hFFFF_FFFF, "MATCH_COUNT"}, '{ADDR_BIST_STATUS, 32'hFFFF_0003, "BIST_STATUS"}};
+                  '{ADDR_MATCH_COUNT, 32'hFFFF_FFFF, "MATCH_COUNT"}, '{ADDR_BIST_STATUS, 32'hFFFF_FFFF, "BIST_STATUS"}};
     foreach (read_only[index]) begin
       read_reg(read_only[index].addr, previous);
       write_reg(read_only[index].addr, ~previous, 1);
       check_reg(read_only[index].addr, read_only[index].mask, previous, {read_only[index].name, " after a refused write"});
     end
 
-    // unmapped addresses
+    // unmapped addresses, 0x1800 to 0x1FFF among them below three bins
     unmapped = '{16'h0038, 16'h003C, 16'h0100, 16'h0FFC, 16'h1800, 16'h1FFC, 16'h2400, 16'h3000, 16'h3FFC, 16'h5800, 16'h8000, 16'hFFFC};
     foreach (unmapped[index]) begin
+      if (unmapped[index] >= TABLE_BASE && unmapped[index] <= TABLE_END) begin
+        continue;
+      end
       read_reg(unmapped[index], data, 1);
       write_reg(unmapped[index], $urandom, 1);
     end
     check_reset_values();
+
+    // both halves of table entries, and the ends of the window
+    table_window();
 
     // read-write registers
     read_write = '{'{ADDR_CTRL, 32'h3, "CTRL"}, '{ADDR_FRAME_SIZE, 32'h03FF_03FF, "FRAME_SIZE"},
@@ -2816,9 +2987,10 @@ module cdm_top_tb;
     // memory windows
     for (int round = 0; round < 8; round++) begin
       value = $urandom;
-      addr = table_addr($urandom_range(3), $urandom_range(63), $urandom_range(1));
+      half = $urandom_range(TABLE_HALVES - 1);
+      addr = table_addr($urandom_range(3), $urandom_range(63), $urandom_range(1), half);
       write_reg(addr | 16'(round % 4), value);
-      check_reg(addr | 16'((round + 1) % 4), 32'hFFFF_FFFF, value, "offset table word");
+      check_reg(addr | 16'((round + 1) % 4), 32'hFFFF_FFFF, value & table_word_mask(half), "offset table word");
       write_reg(LIST_BASE + 16'(4 * $urandom_range(255)) , value);
       addr = LIST_BASE + 16'(4 * $urandom_range(255));
       write_reg(addr, ~value);
@@ -2872,7 +3044,8 @@ module cdm_top_tb;
     read_reg(TRI_LO_BASE, data, 1);
     write_reg(TRI_HI_BASE, 32'h0, 1);
     read_reg(CRATER_BASE + 16'h4, data, 1);
-    check_reg(table_addr(2, 9, 0), 32'hFFFF_FFFF, table_shadow[2][9][0], "offset table while the matcher runs");
+    check_reg(table_addr(2, 9, 0, TABLE_HALVES - 1), 32'hFFFF_FFFF, table_shadow[2][9][0][TABLE_HALVES - 1],
+              "offset table while the matcher runs");
     check_reg(ADDR_LIST_COUNT, 32'h1FF, 32'd32, "LIST_COUNT while the matcher runs");
 
     // abort releases memories
@@ -2882,7 +3055,7 @@ module cdm_top_tb;
     drain_east();
     check_reg(TRI_LO_BASE + 16'(4 * 7), 32'hFFFF_FFFF, tri_lo_shadow[7], "TRI_LO after an abort");
     check_reg(LIST_BASE + 16'h8, 32'hFFFF_FFFF, short_list[2], "detection list after an abort");
-    check_reg(ADDR_BIST_STATUS, 32'hFFFF_0003, 32'h0, "BIST_STATUS after a refused BIST_START");
+    check_reg(ADDR_BIST_STATUS, 32'hFFFF_FFFF, 32'h0, "BIST_STATUS after a refused BIST_START");
 
     // short list and interrupt
     write_reg(ADDR_IRQ_STATUS, 32'hFF);
@@ -2968,7 +3141,7 @@ module cdm_top_tb;
     write_reg(ADDR_COMMAND, COMMAND_BIST_START, 1);
     write_reg(table_addr(3, 63, 1), 32'h1, 1);
     wait_irq(IRQ_BIST_DONE, 300000, "BIST_DONE");
-    check_reg(ADDR_BIST_STATUS, 32'hFFFF_0003, 32'h1, "BIST_STATUS");
+    check_reg(ADDR_BIST_STATUS, 32'hFFFF_FFFF, 32'h1, "BIST_STATUS");
   endtask
 
   initial begin

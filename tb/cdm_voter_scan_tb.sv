@@ -29,19 +29,19 @@ module cdm_voter_scan_tb;
   logic [7:0]          ctl_threshold;
   logic                tbl_req;
   logic                tbl_write;
-  logic [6:0]          tbl_addr;
+  logic [TABLE_PORT_ADDR_W-1:0] tbl_addr;
   logic [31:0]         tbl_wdata;
   logic                tbl_ack;
   logic [31:0]         tbl_rdata;
   logic                ret_valid;
   logic [5:0]          ret_pair;
   logic [RET_DATA_W-1:0] ret_data;
-  logic [1:0]          sts_vote;
-  logic [1:0]          sts_drop;
+  logic [NUM_BINS-1:0] sts_vote;
+  logic [NUM_BINS-1:0] sts_drop;
   logic                sts_busy;
   logic                bist_start;
   logic                bist_done;
-  logic [2:0]          bist_fail;
+  logic [NUM_BINS:0]   bist_fail;
 
   cdm_voter dut (.*);
 

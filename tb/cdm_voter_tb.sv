@@ -5,7 +5,7 @@ module cdm_voter_tb;
   import cdm_pkg::*;
   import cdm_model_pkg::*;
 
-  // the dut stands for partition 1, bins 2 and 3 of the model
+  // the dut stands for partition 1, bins NUM_BINS to 2 * NUM_BINS - 1 of the model
   localparam int PART = 1;
   localparam int PAIRS = COLS / 2;
   localparam int SWEEP_RISE_LIMIT = 8;
@@ -19,11 +19,12 @@ module cdm_voter_tb;
   localparam int MARCH_OPERATIONS = 10;
 
   // A March C- run does one operation a cycle on each accumulator word, and a read in cycle k of a run
-  // is compared from edge k + 6 after the start. The table reads ones in cycles 1,536 to 1,662 and
-  // 4,480 to 4,606 of each run.
+  // is compared from edge k + 6 after the start. The table word follows the accumulator address, so with
+  // 64 words it reads ones in cycles 1,536 to 1,662 and 4,480 to 4,606 of each run.
   localparam int MARCH_RUN_CYCLES = MARCH_OPERATIONS * ACC_WORDS;
   localparam int BIST_CHECK_EDGE = 6;
-  int table_ones_reads[] = '{1536, 1662, 4480, 4606};
+  int table_ones_reads[] = '{3 * ACC_WORDS, 3 * ACC_WORDS + 2 * (TABLE_WORDS - 1), 7 * ACC_WORDS + 2 * (ACC_WORDS - TABLE_WORDS),
+                             9 * ACC_WORDS - 2};
 
   // reset points in BIST: the start, each element of both runs, and the sweep after them
   int bist_offsets[] = '{0, 1, 2, 3, 4, 5, 7, 10, 517, 1700, 3500, 5300, 7100, 8900, 10100, 10245, 10300, 10760};
@@ -68,7 +69,7 @@ module cdm_voter_tb;
 
   logic tbl_req = 1'b0;
   logic tbl_write = 1'b0;
-  logic [6:0] tbl_addr = '0;
+  logic [TABLE_PORT_ADDR_W-1:0] tbl_addr = '0;
   logic [31:0] tbl_wdata = '0;
   logic tbl_ack;
   logic [31:0] tbl_rdata;
@@ -148,7 +149,7 @@ module cdm_voter_tb;
   int checks = 0;
   longint cycle_count = 0;
   bit in_reset = 1'b1;
-  logic [31:0] table_copy[64][2];
+  logic [31:0] table_copy[64][2][TABLE_HALVES];
   int pattern = PATTERN_RANDOM;
   int edge_percent = 30;
   int plan[int];
@@ -400,11 +401,14 @@ module cdm_voter_tb;
     pixel_seen = 1'b0;
     table_last_rdata = '0;
     table_rdata_held = 1'b1;
-    for (int dir = 0; dir < 64; dir++) begin
-      for (int bank = 0; bank < 2; bank++) begin
-        table_copy[dir][bank] = '0;
-        model.set_table_word(PART, dir, bank, '0);
-      end
+    forget_table();
+  endfunction
+
+  // the sweep empties the table
+  function automatic void forget_table();
+    foreach (table_copy[dir, bank, half]) begin
+      table_copy[dir][bank][half] = '0;
+      model.set_table_word(PART, dir, bank, '0, half);
     end
   endfunction
 
@@ -572,10 +576,19 @@ module cdm_voter_tb;
 
   // offset table access
 
-  task automatic table_access(bit write, int dir, int bank, logic [31:0] wdata, output logic [31:0] rdata, output int latency);
+  // {direction, bank}, with the half-word below them at three bins
+  function automatic logic [TABLE_PORT_ADDR_W-1:0] table_port_addr(int dir, int bank, int half);
+    if (NUM_BINS == 3) begin
+      return TABLE_PORT_ADDR_W'({6'(dir), 1'(bank), 1'(half)});
+    end
+    return TABLE_PORT_ADDR_W'({6'(dir), 1'(bank)});
+  endfunction
+
+  task automatic table_access(bit write, int dir, int bank, int half, logic [31:0] wdata, output logic [31:0] rdata,
+                              output int latency);
     tbl_req <= 1'b1;
     tbl_write <= write;
-    tbl_addr <= 7'({6'(dir), 1'(bank)});
+    tbl_addr <= table_port_addr(dir, bank, half);
     tbl_wdata <= wdata;
     table_answered = 1'b0;
     cycle();
@@ -592,38 +605,53 @@ module cdm_voter_tb;
     end
   endtask
 
-  task automatic table_write(int dir, int bank, logic [31:0] word);
+  // the bits of an absent bin are ignored on write and read 0
+  task automatic table_write(int dir, int bank, logic [31:0] word, int half = 0);
     logic [31:0] rdata;
     int latency;
-    table_access(1'b1, dir, bank, word, rdata, latency);
-    table_copy[dir][bank] = word;
-    model.set_table_word(PART, dir, bank, word);
+    table_access(1'b1, dir, bank, half, word, rdata, latency);
+    table_copy[dir][bank][half] = word & table_word_mask(half);
+    model.set_table_word(PART, dir, bank, word, half);
   endtask
 
-  task automatic table_check(int dir, int bank);
+  task automatic table_check(int dir, int bank, int half = 0);
     logic [31:0] rdata;
     int latency;
-    table_access(1'b0, dir, bank, '0, rdata, latency);
-    check(rdata === table_copy[dir][bank],
-          $sformatf("table read dir %0d bank %0d gave %h, expected %h", dir, bank, rdata, table_copy[dir][bank]));
+    table_access(1'b0, dir, bank, half, '0, rdata, latency);
+    check(rdata === table_copy[dir][bank][half],
+          $sformatf("table read dir %0d bank %0d half %0d gave %h, expected %h", dir, bank, half, rdata,
+                    table_copy[dir][bank][half]));
   endtask
 
   task automatic table_check_all();
     for (int dir = 0; dir < 64; dir++) begin
       for (int bank = 0; bank < 2; bank++) begin
-        table_check(dir, bank);
+        for (int half = 0; half < TABLE_HALVES; half++) begin
+          table_check(dir, bank, half);
+        end
       end
     end
   endtask
 
-  function automatic logic [31:0] table_word(int dx0, int dy0, int dx1, int dy1);
-    return {8'(dy1), 8'(dx1), 8'(dy0), 8'(dx0)};
+  // offsets of the bins that the build has
+  function automatic logic [ENTRY_W-1:0] table_entry(int dx0, int dy0, int dx1, int dy1, int dx2, int dy2);
+    logic [47:0] all_bins;
+    all_bins = {8'(dy2), 8'(dx2), 8'(dy1), 8'(dx1), 8'(dy0), 8'(dx0)};
+    return all_bins[ENTRY_W-1:0];
   endfunction
 
-  task automatic table_load(logic [31:0] words[64][2]);
+  function automatic logic [31:0] entry_half(logic [ENTRY_W-1:0] entry, int half);
+    logic [63:0] padded;
+    padded = 64'(entry);
+    return padded[32 * half +: 32];
+  endfunction
+
+  task automatic table_load(logic [ENTRY_W-1:0] entries[64][2]);
     for (int dir = 0; dir < 64; dir++) begin
       for (int bank = 0; bank < 2; bank++) begin
-        table_write(dir, bank, words[dir][bank]);
+        for (int half = 0; half < TABLE_HALVES; half++) begin
+          table_write(dir, bank, entry_half(entries[dir][bank], half), half);
+        end
       end
     end
   endtask
@@ -863,7 +891,12 @@ module cdm_voter_tb;
 
   // table contents
 
-  // plan offsets: 0 to 12 for bin 0, 16 to 28 for bin 1, 32 to 44 for both
+  // plan offsets: 0 to 12 for bin 0, 16 to 28 for bin 1, 32 to 44 for every bin, 48 to 60 for bin 2
+  // The plan gives 7 hits in bin 0 and 7 in bin 1, and a third bin has one of directions 32 to 44 and
+  // two of its own, the plateau at (5,70) and (5,71) counting once. The frame at threshold 0 has one
+  // hit in each of bins 0 and 1.
+  int PEAK_HITS[3] = '{7, 14, 17};
+  int THRESHOLD_ZERO_HITS[3] = '{1, 2, 2};
   int plan_dx[13] = '{0, 8, -8, 0, 0, 8, 8, -8, -8, 16, -16, 0, 0};
   int plan_dy[13] = '{0, 0, 0, 8, -8, 8, -8, 8, -8, 0, 0, 16, -16};
 
@@ -871,38 +904,41 @@ module cdm_voter_tb;
     return int'($urandom % (2 * span + 1)) - span;
   endfunction
 
-  function automatic void make_table(step_t step, output logic [31:0] words[64][2]);
+  function automatic void make_table(step_t step, output logic [ENTRY_W-1:0] words[64][2]);
     int dy0;
     int dy1;
     for (int dir = 0; dir < 64; dir++) begin
-      words[dir][0] = table_word(0, 127, 0, 127);
-      words[dir][1] = table_word(0, 127, 0, 127);
+      words[dir][0] = table_entry(0, 127, 0, 127, 0, 127);
+      words[dir][1] = table_entry(0, 127, 0, 127, 0, 127);
     end
     case (step.table_kind)
       TABLE_RANDOM: begin
         for (int dir = 0; dir < 64; dir++) begin
           for (int bank = 0; bank < 2; bank++) begin
-            words[dir][bank] = table_word(span_random(step.dx_span), span_random(step.dy_span),
-                                          span_random(step.dx_span), span_random(step.dy_span));
+            words[dir][bank] = table_entry(span_random(step.dx_span), span_random(step.dy_span),
+                                           span_random(step.dx_span), span_random(step.dy_span),
+                                           span_random(step.dx_span), span_random(step.dy_span));
           end
         end
       end
       TABLE_PLAN: begin
         for (int source = 0; source < 13; source++) begin
-          words[source][0] = table_word(plan_dx[source], plan_dy[source], 0, -128);
-          words[16 + source][0] = table_word(0, 120, plan_dx[source], plan_dy[source]);
-          words[32 + source][0] = table_word(plan_dx[source], plan_dy[source], plan_dx[source], plan_dy[source]);
+          words[source][0] = table_entry(plan_dx[source], plan_dy[source], 0, -128, 0, -128);
+          words[16 + source][0] = table_entry(0, 120, plan_dx[source], plan_dy[source], 0, -128);
+          words[32 + source][0] = table_entry(plan_dx[source], plan_dy[source], plan_dx[source], plan_dy[source],
+                                              plan_dx[source], plan_dy[source]);
+          words[48 + source][0] = table_entry(0, 120, 0, -128, plan_dx[source], plan_dy[source]);
         end
       end
       TABLE_MERGE: begin
-        words[0][0] = table_word(0, 0, 0, 0);
-        words[1][0] = table_word(32, 0, -32, 0);
-        words[2][0] = table_word(8, 8, 0, -8);
-        words[3][0] = table_word(8, 0, 8, 0);
-        words[4][0] = table_word(16, 0, -16, 0);
-        words[5][0] = table_word(24, 0, 24, 8);
-        words[6][0] = table_word(0, -8, 8, 0);
-        words[7][0] = table_word(32, 8, 0, 0);
+        words[0][0] = table_entry(0, 0, 0, 0, 0, 0);
+        words[1][0] = table_entry(32, 0, -32, 0, 0, 8);
+        words[2][0] = table_entry(8, 8, 0, -8, 8, 8);
+        words[3][0] = table_entry(8, 0, 8, 0, -8, 0);
+        words[4][0] = table_entry(16, 0, -16, 0, 16, -8);
+        words[5][0] = table_entry(24, 0, 24, 8, 24, 0);
+        words[6][0] = table_entry(0, -8, 8, 0, 0, -8);
+        words[7][0] = table_entry(32, 8, 0, 0, -32, 8);
         for (int dir = 0; dir < 8; dir++) begin
           words[dir][1] = words[(dir + 3) % 8][0];
         end
@@ -917,8 +953,8 @@ module cdm_voter_tb;
             dy0 = 8 + 8 * ((dir / 2) % 4);
             dy1 = -8 - 8 * ((dir / 2) % 4);
           end
-          words[dir][0] = table_word(0, dy0, 0, dy1);
-          words[dir][1] = table_word(0, dy0, 0, dy1);
+          words[dir][0] = table_entry(0, dy0, 0, dy1, 0, dy0);
+          words[dir][1] = table_entry(0, dy0, 0, dy1, 0, dy0);
         end
       end
     endcase
@@ -1093,17 +1129,20 @@ module cdm_voter_tb;
         logic [31:0] rdata;
         int latency;
         int dir;
+        int half;
         if (step.rewrite_idle != 0) begin
           repeat (200 + $urandom % 500) cycle();
           for (int count = 0; count < 6 && !done; count++) begin
             dir = $urandom % 64;
+            half = $urandom % TABLE_HALVES;
             word = $urandom;
-            table_access(1'b1, dir, 1 - step.bank, word, rdata, latency);
-            table_copy[dir][1 - step.bank] = word;
-            model.set_table_word(PART, dir, 1 - step.bank, word);
+            table_access(1'b1, dir, 1 - step.bank, half, word, rdata, latency);
+            table_copy[dir][1 - step.bank][half] = word & table_word_mask(half);
+            model.set_table_word(PART, dir, 1 - step.bank, word, half);
             check(latency <= step.width + BLANK_CYCLES + 16, $sformatf("table write waited %0d cycles", latency));
-            table_access(1'b0, dir, 1 - step.bank, '0, rdata, latency);
-            check(rdata === word, $sformatf("table read during a frame gave %h, expected %h", rdata, word));
+            table_access(1'b0, dir, 1 - step.bank, half, '0, rdata, latency);
+            check(rdata === (word & table_word_mask(half)),
+                  $sformatf("table read during a frame gave %h, expected %h", rdata, word & table_word_mask(half)));
             check(latency <= step.width + BLANK_CYCLES + 16, $sformatf("table read waited %0d cycles", latency));
           end
         end
@@ -1159,6 +1198,15 @@ module cdm_voter_tb;
     return text;
   endfunction
 
+  function automatic string bin_counts(int counts[NUM_BINS]);
+    string text;
+    text = $sformatf("%0d", counts[0]);
+    for (int b = 1; b < NUM_BINS; b++) begin
+      text = {text, $sformatf("+%0d", counts[b])};
+    end
+    return text;
+  endfunction
+
   function automatic void check_frame(step_t step);
     int last_row;
     int rows_seen[int];
@@ -1205,9 +1253,9 @@ module cdm_voter_tb;
     frames_checked++;
     hits_checked += hits;
     last_frame_hits = hits;
-    $display("frame %0d: %0d x %0d, last line %0d, threshold %0d, bank %0d: votes %0d+%0d, drops %0d+%0d, hits %0d, beat mismatches %0d",
-             frames_checked, step.width, step.height, step.last_line, step.threshold, step.bank, votes_seen[0], votes_seen[1],
-             drops_seen[0], drops_seen[1], hits, mismatches);
+    $display("frame %0d: %0d x %0d, last line %0d, threshold %0d, bank %0d: votes %s, drops %s, hits %0d, beat mismatches %0d",
+             frames_checked, step.width, step.height, step.last_line, step.threshold, step.bank, bin_counts(votes_seen),
+             bin_counts(drops_seen), hits, mismatches);
   endfunction
 
   // BIST ends with the clear sweep, which also empties the table
@@ -1220,7 +1268,7 @@ module cdm_voter_tb;
     fork
       begin
         if (with_table) begin
-          table_access(1'b1, 5, 0, '0, rdata, latency);
+          table_access(1'b1, 5, 0, 0, '0, rdata, latency);
         end
       end
       begin
@@ -1237,12 +1285,7 @@ module cdm_voter_tb;
           $sformatf("BIST and sweep took %0d cycles, too few for March C- through both accumulator ports", length));
     cycle();
     check(bist_done === 1'b1 && bist_fail === '0, $sformatf("BIST: bist_done %b, bist_fail %b", bist_done, bist_fail));
-    for (int dir = 0; dir < 64; dir++) begin
-      table_copy[dir][0] = '0;
-      table_copy[dir][1] = '0;
-      model.set_table_word(PART, dir, 0, '0);
-      model.set_table_word(PART, dir, 1, '0);
-    end
+    forget_table();
   endtask
 
   // a reset in the middle of March C-, after which the sweep empties the table again
@@ -1253,10 +1296,7 @@ module cdm_voter_tb;
     repeat (cycles) cycle();
     check(sts_busy === 1'b1, "BIST runs when the reset comes");
     reset_and_sweep(RESET_CYCLES);
-    for (int dir = 0; dir < 64; dir++) begin
-      model.set_table_word(PART, dir, 0, '0);
-      model.set_table_word(PART, dir, 1, '0);
-    end
+    forget_table();
   endtask
 
   // Brings the partition into a busy state and runs it on for offset more edges. Votes come from
@@ -1265,6 +1305,7 @@ module cdm_voter_tb;
     step_t frame;
     int dir;
     int bank;
+    int half;
     case (state)
       BUSY_VOTES: begin
         frame = blank_step(STEP_PARTIAL);
@@ -1292,13 +1333,14 @@ module cdm_voter_tb;
       BUSY_TABLE_READ: begin
         dir = $urandom % 64;
         bank = $urandom % 2;
+        half = $urandom % TABLE_HALVES;
         if (state == BUSY_TABLE_READ) begin
-          table_write(dir, 0, $urandom | 32'h1);
-          table_write(dir, 1, $urandom | 32'h1);
+          table_write(dir, 0, $urandom | 32'h1, half);
+          table_write(dir, 1, $urandom | 32'h1, half);
         end
         tbl_req <= 1'b1;
         tbl_write <= state == BUSY_TABLE_WRITE;
-        tbl_addr <= 7'({6'(dir), 1'(bank)});
+        tbl_addr <= table_port_addr(dir, bank, half);
         tbl_wdata <= $urandom;
         cycle();
         tbl_req <= 1'b0;
@@ -1342,13 +1384,18 @@ module cdm_voter_tb;
 
   // the first access after a sweep, read back and undone
   task automatic table_poke();
-    table_write(5, 1, 32'h1234_5678);
-    table_check(5, 1);
-    table_write(5, 1, 32'h0);
+    for (int half = TABLE_HALVES - 1; half >= 0; half--) begin
+      table_write(5, 1, 32'h1234_5678 + half, half);
+      table_check(5, 1, half);
+    end
+    for (int half = 0; half < TABLE_HALVES; half++) begin
+      table_check(5, 1, half);
+      table_write(5, 1, 32'h0, half);
+    end
   endtask
 
   task automatic run_steps();
-    logic [31:0] words[64][2];
+    logic [ENTRY_W-1:0] words[64][2];
     foreach (steps[i]) begin
       case (steps[i].kind)
         STEP_RESET: reset_and_sweep(RESET_CYCLES);
@@ -1378,7 +1425,7 @@ module cdm_voter_tb;
         default: begin
           check(virus_word_repeats == 0, $sformatf("%0d consecutive votes shared a word", virus_word_repeats));
           check(virus_pixels == 32 * 1024, $sformatf("%0d pixels in the workload window", virus_pixels));
-          check(virus_votes == 2 * virus_pixels, $sformatf("%0d votes for %0d pixels", virus_votes, virus_pixels));
+          check(virus_votes == NUM_BINS * virus_pixels, $sformatf("%0d votes for %0d pixels", virus_votes, virus_pixels));
           $display("FIGURE votes_per_cycle %0.3f", real'(virus_votes) / real'(virus_pixels));
         end
       endcase
@@ -1481,15 +1528,18 @@ module cdm_voter_tb;
         add_votes(1, 24, 0, 5, 1024, 200);
         add_votes(1, 12, 90, 3, 1024, 200);
         add_votes(1, 14, 53, 200, 1024, 200);
+        add_votes(3, 5, 70, 18, 1024, 200);
+        add_votes(3, 5, 71, 18, 1024, 200);
+        add_votes(3, 12, 100, 9, 1024, 200);
         add_frame(1024, 200, 4, 0, 199, PATTERN_PLAN, 0);
-        add(STEP_EXPECT_HITS, 14);
+        add(STEP_EXPECT_HITS, PEAK_HITS[NUM_BINS - 1]);
 
         // threshold 0 acts as 1
         add(STEP_PLAN_CLEAR);
         add_votes(0, 2, 2, 1, 64, 40);
         add_votes(1, 3, 5, 1, 64, 40);
         add_frame(64, 40, 0, 0, 39, PATTERN_PLAN, 0);
-        add(STEP_EXPECT_HITS, 2);
+        add(STEP_EXPECT_HITS, THRESHOLD_ZERO_HITS[NUM_BINS - 1]);
       end
 
       // repeated votes on one word at every distance, dense enough to saturate, then sparse,

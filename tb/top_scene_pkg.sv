@@ -2,15 +2,19 @@ package top_scene_pkg;
 
   import cdm_pkg::*;
   import cdm_model_pkg::DIRECTIONS;
+  import cdm_model_pkg::BIN_LOW;
 
   localparam real PI = 3.14159265358979;
 
   // dropped offset
   localparam logic [7:0] DROP_DY = 8'sd127;
 
+  // bins share the radii 8 to 56 px evenly
+  localparam int BIN_STEP = 48 / TOTAL_BINS;
+
   // bin rim radius
   function automatic int bin_radius(int bin);
-    return 8 + 6 * bin;
+    return 8 + BIN_STEP * bin;
   endfunction
 
   function automatic int round_real(real value);
@@ -80,8 +84,14 @@ package top_scene_pkg;
       end
     endfunction
 
-    function logic [31:0] word(int part, int dir);
-      return {offsets[NUM_BINS * part + 1][dir], offsets[NUM_BINS * part][dir]};
+    // half h holds bins 2h and 2h+1 of the partition, and an absent bin reads 0
+    function logic [31:0] word(int part, int dir, int half = 0);
+      logic [31:0] result;
+      result = '0;
+      for (int lane = 2 * half; lane < 2 * half + 2 && lane < NUM_BINS; lane++) begin
+        result[16 * (lane % 2) +: 16] = offsets[NUM_BINS * part + lane][dir];
+      end
+      return result;
     endfunction
 
   endclass
@@ -221,7 +231,7 @@ package top_scene_pkg;
     entry[24:18] = 7'(x >> 3);
     entry[17:15] = 3'(y & 7);
     entry[14:12] = 3'(x & 7);
-    entry[11:9] = 3'(bin);
+    entry[BIN_LOW +: BIN_W] = BIN_W'(bin);
     entry[7:0] = 8'(count);
     return entry;
   endfunction
