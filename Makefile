@@ -47,16 +47,24 @@ include flow/line_equivalence.mk
 # the bench steps run alone on the machine, so their mutant runs take most of its cores
 BENCH_JOBS ?= 12
 TOP_NETLIST ?= $(TOP)/synth/synth.v
-CI_STEPS := ci-voter-bench ci-top-bench ci-voter-flow ci-voter-equivalence ci-voter-scan ci-voter-early ci-top-early \
-	ci-voter-floorplan ci-top-xcheck ci-bist-faults
+CI_STEPS := ci-voter-bench ci-top-bench ci-other-bins ci-line-equivalence ci-voter-flow ci-voter-equivalence ci-voter-scan \
+	ci-voter-early ci-top-early ci-voter-floorplan ci-top-xcheck ci-bist-faults
 .PHONY: ci ci-steps $(CI_STEPS)
 ci: $(CI_STEPS)
 ci-steps:
 	@echo $(CI_STEPS)
 ci-voter-bench:
-	$(SIGNOFF) run signoff/cdm_voter.toml --only lock,design,bench,mutants,coverage -j $(BENCH_JOBS)
+	$(SIGNOFF) run $(VOTER_CONFIG) --only lock,design,bench,mutants,coverage -j $(BENCH_JOBS)
 ci-top-bench:
-	$(SIGNOFF) run signoff/cdm_top.toml --only lock,design,bench,mutants,coverage -j $(BENCH_JOBS)
+	$(SIGNOFF) run $(TOP_CONFIG) --only lock,design,bench,mutants,coverage -j $(BENCH_JOBS)
+
+# both benches at two bins, the base product, and at one
+ci-other-bins:
+	for config in signoff/cdm_voter.toml signoff/cdm_top.toml signoff/cdm_voter_1bin.toml signoff/cdm_top_1bin.toml; do \
+	  $(SIGNOFF) run $$config --only lock,design,bench -j $(BENCH_JOBS) || exit 1; \
+	done
+ci-line-equivalence:
+	$(MAKE) line-equivalence
 ci-voter-flow:
 	$(MAKE) voter-ci-flow
 ci-voter-equivalence:
@@ -90,15 +98,15 @@ clean:
 	rm -rf $(VOTER) $(TOP) $(CHECKS) $(HANDOFF) $(BUILD)/sums $(BUILD)/xcheck
 
 # four-state run of the top, in which no control output may be unknown after reset
-XCHECK_DESIGN := designs/cdm_top.json
-XCHECK_MACROS := RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist \
-	RM_IHPSG13_2P_512x32_c2_bm_bist
+XCHECK_DESIGN := $(TOP_DESIGN)
+XCHECK_MACROS := $(TOP_MACROS) $(VOTER_MACROS)
 XCHECK := $(BUILD)/xcheck
 XCHECK_TB ?= tb
 .PHONY: top-xcheck
 top-xcheck:
 	mkdir -p $(XCHECK)
-	printf '%s\n' $(call design_files,$(XCHECK_DESIGN)) $(call sram_model,$(XCHECK_MACROS)) \
+	printf '%s\n' $(foreach define,$(call design_defines,$(XCHECK_DESIGN)),+define+$(define)) \
+	  $(call design_files,$(XCHECK_DESIGN)) $(call sram_model,$(XCHECK_MACROS)) \
 	  $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	  $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
 	  $(CELL_MODELS) $(dir $(CELL_MODELS))sg13g2_udp.v +incdir+$(XCHECK_TB) $(XCHECK_TB)/cdm_top_xcheck_tb.sv \

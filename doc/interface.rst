@@ -751,7 +751,8 @@ Partition ports
    * - ``ret_data``
      - out
      - 60
-     - per column j and bin b, at bit (2j + b) * 15: hit, count, sx, sy from high to low
+     - per column j and bin b, at bit (2j + b) * 15: hit, count, sx, sy from high to low;
+       (Bj + b) * 15 with B bins, section Other bin counts
    * - ``sts_vote``, ``sts_drop``
      - out
      - 2 each
@@ -832,7 +833,7 @@ rules above hold with the widths and fields below, where B = ``NUM_BINS``, the d
      - 7
      - 7
      - 8
-   * - partition ``ret_data``
+   * - partition ``ret_data``, bin b of column j at bit (Bj + b) * 15
      - 30
      - 60
      - 90

@@ -1,6 +1,9 @@
 include = "signoff/cdm_top.limits.toml"
 design = "designs/cdm_top.json"
 
+# The base product at two bins. Its layouts and whole sign-off are built at its release commits,
+# and only its design and bench run from these sources.
+
 # the top's decks and flat timing take several times the partition's
 patience = 3
 

@@ -1,6 +1,9 @@
 include = "signoff/cdm_voter.limits.toml"
 design = "designs/cdm_voter.json"
 
+# The base product at two bins. Its layouts and whole sign-off are built at its release commits,
+# and only its design and bench run from these sources.
+
 [files]
 synth = "build/cdm_voter/synth/synth.v"
 def = "build/cdm_voter/final.def"
