@@ -2884,6 +2884,7 @@ module cdm_top_tb;
 
   // Table entries written and read back half by half, with an absent bin's bits read as 0. At three
   // bins the window reaches 0x1FFF, and an entry's halves must not alias each other or a neighbor.
+  // Entries 2 to 5 take partitions 0 to 3 in turn, so that every partition's read path is seen.
   task automatic table_window();
     logic [31:0] words[$];
     logic [15:0] addresses[$];
@@ -2891,7 +2892,7 @@ module cdm_top_tb;
     int dir;
     int bank;
     for (int entry = 0; entry < 6; entry++) begin
-      part = entry == 0 ? NUM_PARTS - 1 : entry == 1 ? NUM_PARTS / 2 : $urandom_range(NUM_PARTS - 1);
+      part = entry == 0 ? NUM_PARTS - 1 : entry == 1 ? NUM_PARTS / 2 : entry - 2;
       dir = entry == 0 ? DIRECTIONS - 1 : entry == 1 ? 0 : $urandom_range(DIRECTIONS - 1);
       bank = entry == 0 ? 1 : entry == 1 ? 0 : $urandom_range(1);
       for (int half = 0; half < TABLE_HALVES; half++) begin
