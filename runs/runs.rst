@@ -348,3 +348,23 @@ cells and the macros, with the utilization of the core.
      - not routed
      - 8,154,306 um2, 75% with macros
      - 28,017 cells at synthesis (81cff7e); die 3,931.68 x 2,808.54 um; merger and vote counters in one region; flat +0.847/+0.090 ns, skew 0.604 ns, insertion 3.943 ns; IR sum 8.78 mV at 1.25 times
+   * - make_signoff_05_rebuild_1_0_1
+     - both
+     - sign-off, whole, both levels
+     - +1.224 ns, +0.459 ns
+     - 0
+     - +0.056 ns, +0.055 ns
+     - 0
+     - 0
+     - as runs 08 and 09
+     - 5d0af08 (release 1.0.1) from a fresh clone, make signoff on four threads in 94 minutes, DEFs equal to the release's; cdm_voter SIGNOFF PASS, cdm_top SIGNOFF OPEN on its mutant tool row
+   * - cdm_3bin_function_01
+     - both, twelve-bin derivative
+     - RTL: proof against release 1.1, benches, mutants, coverage, BIST faults, four-state run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 81cff7e to e2bf0ea; EQUIVALENT at two bins; benches pass at one, two and three bins; 12 votes a cycle; mutants partition 27 of 30, top 25 of 30 (tool row); coverage 98.7% and 98.9% of lines; BIST faults 20 of 20

@@ -1,50 +1,87 @@
 # Fredericia-CDM
 
 Fredericia-CDM is the crater detector and matcher of a lunar lander's navigation processor. It
-takes an edge-filtered image at one pixel per cycle, votes for crater centers over eight radius
-bins, keeps the best radius for each center, and matches triangles of neighboring craters
-against a catalog loaded by firmware. It is built in IHP SG13G2 for a 115 MHz pixel clock as the
-top level `cdm_top` with four instances of the hardened partition `cdm_voter`.
+takes an edge-filtered image at one pixel per cycle, votes for crater centers over radius bins,
+keeps the best radius for each center, and matches triangles of neighboring craters against a
+catalog loaded by firmware. It is built in IHP SG13G2 for a 115 MHz pixel clock as the top level
+`cdm_top` with four instances of the hardened partition `cdm_voter`. The base product has two
+radius bins per partition, and the twelve-bin derivative three.
 
-<img src="runs/cdm_top_routed.png" width="480" alt="cdm_top after detailed routing">
+<img src="runs/cdm_top_routed.png" width="480" alt="cdm_top of release 1.0.1 after detailed routing">
 
-The design is not signed off. Both levels are routed to GDS, and the RTL is frozen at commit
-5169020. The partition's whole sign-off run gives SIGNOFF PASS. The top's gives SIGNOFF OPEN,
-with every check passed but the mutant score of its bench, 25 of 30 against a bar of 26. The
-sign-off command could not decide its five survivors on a design of this size. `make
-mutant-proofs` proves four of them equal from reset on the regions that mask them, and the fifth
-is argued, so the item stands in `signoff/pending` as a fault of the command. The project's own
-scan, flat timing, IR sum and BIST fault checks pass, and the top's GDS is clean under the kit's
-extra DRC rules. Every miss stands in `signoff/pending` and in the table below.
+This checkout is the source line of the twelve-bin derivative: three radius bins per partition,
+twelve in all, twelve votes per active pixel cycle and 20 SRAMs, with release 1.1's matcher
+(specification, section Twelve-bin derivative). Its RTL, reference model and testbenches start from
+release 1.1's patched sources, and the bin count is chosen per build by the define `CDM_BINS` of
+`rtl/cdm_pkg.sv`. At two bins the sources are proved equal to release 1.1's RTL (`make
+line-equivalence`), and both benches pass at one, two and three bins. The derivative is in its
+first full pass: both levels are placed with timing, flat skew and the IR sum met at placement, and
+routing and the first whole sign-off runs follow. It is not signed off, and its RTL is not frozen.
 
-Release 1.0.1 is commit 5d0af08. It differs from release 1.0 (commit dfaeca6) in the top's clock
-tree and timing repair, which cut the flat skew from 0.638 ns to 0.556 ns, and in the proofs of the
-surviving mutants that `make signoff` now runs after the top's sign-off. From a clean clone of it,
-with an empty build folder, `make signoff` rebuilt both levels to the same DEF as runs 08 and 09 in
-78 minutes, and `make handoff` collected the hand-off views (`make_signoff_03_release_1_0_1`).
-Release 1.0 (`make_signoff_02_release`) stays buildable from its own commit. Neither release is
-signed off, for the reason above.
+The base product is not signed off either. Its partition gives SIGNOFF PASS and its top SIGNOFF
+OPEN, with every check passed but the mutant score of the bench, 25 of 30 against a bar of 26,
+because the sign-off command cannot decide its five survivors on a design of this size (run
+`mutants_patience_40`). Every miss stands in `signoff/pending` and in the tables below.
 
-Release 1.1 is commit 3088d4e. It brings the matcher rules of the specification's section Matcher
-rules of release 1.1 as an ECO on release 1.0.1's routed top. Its RTL, reference model and
-testbench are the patches of `eco/`, applied by `make eco-sources` to a copy of release 1.0.1's
-sources, which stay as they are. The worst bench field now matches 68.8% of its craters, against
-25.0% under release 1.0's rules on the same fields (`cdm_top_eco_function_01`). From a clean clone
-of it, with an empty build folder, `make signoff` rebuilt release 1.0.1 to the same DEF as runs 08
-and 09, applied the ECO to the same DEF as `cdm_top_eco_02`, and ran the partition's, the top's and the ECO's
-sign-off, the proofs of both tops' surviving mutants and the own checks on both tops in 192
-minutes; `make handoff` then collected both hand-offs (`make_signoff_04_release_1_1`). The ECO's
-sign-off gives SIGNOFF OPEN, with every check passed but the same mutant score that the command
-cannot decide, so `signoff run --release` passes on the partition and fails on the ECO on that
-item alone. Its GDS passes the kit's extra DRC rules. Release 1.1 is therefore not signed off
-either. Firmware written for release 1.0's catalog must change for release 1.1 (integration notes,
-section Release 1.1). Releases 1.0 and 1.0.1 stay buildable from their own commits, and `make
-signoff` at release 1.1 rebuilds release 1.0.1 first.
+## Releases
+
+The base product's releases are built from their own commits. Clone the repository, check out
+the commit, link `build/` to an empty folder, and run the command below. Release 1.0.1 was rebuilt
+in this way to the same DEF as at its release (`make_signoff_05_rebuild_1_0_1`), and release 1.1
+likewise (`make_signoff_04_release_1_1`). Where the locked limits sit beside such a checkout, its
+lock check fails, since the lock has since gained the derivative's limits; without them the check
+is not applicable.
+
+| Release | Commit | Contents | Rebuild |
+| --- | --- | --- | --- |
+| 1.0 | dfaeca6 | base product, first release (`make_signoff_02_release`) | `git checkout dfaeca6 && make signoff` |
+| 1.0.1 | 5d0af08 | 1.0 with a new top clock tree and timing repair; flat skew 0.556 ns against 0.638 ns | `git checkout 5d0af08 && make signoff && make handoff` |
+| 1.1 | 3088d4e | matcher rules of the specification's section Matcher rules of release 1.1, as an ECO on release 1.0.1's routed top (patches in `eco/` of that commit) | `git checkout 3088d4e && make signoff && make handoff` |
+
+At release 1.1, `make signoff` rebuilds release 1.0.1 first and then applies the ECO; it took 192
+minutes on eight threads. The ECO's sign-off gives SIGNOFF OPEN on the same mutant item, so
+`signoff run --release` passes on the partition and fails on the ECO on that item alone. Firmware
+written for release 1.0's catalog must change for release 1.1, and firmware for either must change
+for the derivative (Interface, section Other bin counts).
 
 ## Targets and results
 
 Figures from the sign-off command name its run record under `runs/`; `runs/runs.rst` lists every
-run. The partition's run `cdm_voter_08_stopped_clock_resets` was made at commit 1116b07 and the
+run.
+
+### Twelve-bin derivative
+
+Placement figures are the flow's and the project's own scripts' on wires estimated from the
+placement, and the IR figures there are estimates from the placed netlists with the workload's
+activity. Limits are those of `signoff/cdm_voter_3bin.limits.toml` and `signoff/cdm_top_3bin.limits.toml`.
+
+| Target | Limit | Measured | Commit, run |
+| --- | --- | --- | --- |
+| Votes per active pixel cycle, power virus | >= 12 | 12 | 43ff86c, `cdm_3bin_function_01` (bench `+test=workload`) |
+| Both benches at one, two and three bins | pass | pass, every run | 43ff86c, `cdm_3bin_function_01` |
+| Sources at two bins equal to release 1.1's RTL, whole top from reset | proved | EQUIVALENT | 81cff7e, `cdm_3bin_function_01` (`make line-equivalence`) |
+| Worst catalog field matched | >= 36% | 68.8% | 43ff86c, `cdm_3bin_function_01` |
+| Records naming a wrong triangle | <= 21.4% | 5.8% | 43ff86c, `cdm_3bin_function_01` |
+| Dense catalog of 256 not matched | <= 6% | 1.2% | 43ff86c, `cdm_3bin_function_01` |
+| Worst full list of 256 | <= 327,680 cycles | 156,993 cycles | 43ff86c, `cdm_3bin_function_01` |
+| BIST names a faulty SRAM, RTL, four fault kinds per SRAM | 20 of 20 | 20 of 20 (81 cases, none missed) | a1c09b1, `cdm_3bin_function_01` |
+| Four-state run, control outputs after reset | no unknown | 0 unknowns | 43ff86c, `cdm_3bin_function_01` |
+| Coverage, lines and branches | 90% | partition 98.7% and 98.1%, top 98.9% and 98.1% | 43ff86c, `cdm_3bin_function_01` |
+| Mutants, `cdm_voter` | 26 of 30 and 14 of 20 | 27 of 30, 19 of 20 | 43ff86c, `cdm_3bin_function_01` |
+| Mutants, `cdm_top` | 26 of 30 and 14 of 20 | 25 of 30 (miss, tool row), 17 of 20 | e2bf0ea, `cdm_3bin_function_01` |
+| Cells at synthesis, `cdm_voter` | 24,000 planned | 12,336 | 75c8098, `cdm_voter_3bin_00_first_placement` |
+| Cells at synthesis, `cdm_top` own logic | 14,000 planned | 28,017 | 75c8098, `cdm_top_3bin_00_first_placement` |
+| Setup at placement, slow corner, `cdm_voter` | slack >= 0 | +0.885 ns | 75c8098, `cdm_voter_3bin_00_first_placement` |
+| Setup at placement, slow corner, `cdm_top` | slack >= 0 | +0.581 ns | 75c8098, `cdm_top_3bin_00_first_placement` |
+| Setup and hold, flat, at the clock tree | slack >= 0 | setup +0.847 ns, hold +0.090 ns | 75c8098, `cdm_top_3bin_00_first_placement` |
+| Pixel-clock insertion and skew, flat, at the clock tree | <= 5.1 ns, <= 0.7 ns | 3.94 ns, 0.604 ns | 75c8098, `cdm_top_3bin_00_first_placement` |
+| Static IR drop at placement, top grid and partition | <= 1.0%, <= 0.6% | 0.54%, 0.055% (estimates) | 75c8098, `cdm_top_3bin_00_first_placement` |
+| IR drop summed at 1.25 x power, at placement | <= 24 mV | 8.78 mV, u_voter3 VSS (estimate) | 75c8098, `cdm_top_3bin_00_first_placement` |
+| Outline, placed | at RTL freeze | partition 1,635.36 x 1,099.98 um, top 3,931.68 x 2,808.54 um | 75c8098, both first placements |
+
+### Base product, releases 1.0.1 and 1.1
+
+The partition's run `cdm_voter_08_stopped_clock_resets` was made at commit 1116b07 and the
 top's run `cdm_top_09_partition_clock_latency` at 52c455f, with the project's own checks on the
 same databases. The release runs `make_signoff_03_release_1_0_1` at
 5d0af08 and `make_signoff_04_release_1_1` at 3088d4e gave the same figures. Release 1.1's rows
@@ -104,25 +141,24 @@ flow).
 
 ## Open items
 
-- The top bench catches 25 of 30 mutants over all modules, one short of the bar. The sign-off
-  command's proof left its five survivors undecided. `make mutant-proofs` proves survivors 5, 6,
-  8 and 15 equal from reset on the regions that mask them (`mutant_proofs_01`). Survivor 15 is
-  proved with scan mode off, and survivor 24, in the partition's reset synchronizer, is argued
-  and not proved. The row in `signoff/pending` therefore starts with `tool:`, and the release
-  bars, which allow no open item, fail on the top.
-- The catalog match rate is low, and a dense catalog loses about a tenth of its triangles to full
-  probe runs (design review, findings L1 and L2). These are known limitations of releases 1.0 and
-  1.0.1, which release 1.1 addresses.
-- Release 1.1 is not signed off. Its bench catches 25 of 30 mutants, with the same five
-  survivors as release 1.0.1, tried again with the command at 1.6d in the release run (3,098 s)
-  with the same result; `signoff run --release` on the ECO therefore fails on that item alone
-  (`make_signoff_04_release_1_1`). The window of release 1.1 does not hold the full error bound
-  of the codes (design review, finding M2), and a worst-case catalog can overrun frames sent back
-  to back.
-- The ECO moved 250 of the release's cells and rerouted 3,543 of its nets (listed under the frozen
-  check's exceptions), chain 9 grew to 2,899 flops, and the flat setup margin fell to +0.083 ns (`cdm_top_eco_02`).
-  `flow/eco/scan.tcl` repeats an eight-line chain check of `flow/top/gpl.tcl`, which stays as
-  released so that release 1.0.1's layout rebuilds as it was.
+- The twelve-bin derivative is in its first full pass. Routing, GDS, the whole sign-off runs of
+  both levels and the project's own checks on its final netlists are not yet recorded here, and
+  its RTL is not frozen, so the outlines are not yet die-area goals of its limits.
+- The derivative's top bench runs take about 54 s together in the sign-off command, over its
+  40 s guideline, which makes the mutant runs slower (about 27 minutes on four cores).
+- The near-isosceles case of bench field 38 runs at two bins only, since its data come from the
+  model's eight-bin field, and at one bin the class-scale case checks only the build's own scale.
+- The base product's top and release 1.1's ECO catch 25 of 30 mutants, one short of the bar. The
+  sign-off command's proof leaves their five survivors undecided, at patience 3 and at 40 alike,
+  since its proofs keep a limit of 20 s and 31 s of CPU (`mutants_patience_40`). Release 1.0.1's
+  `make mutant-proofs` proves survivors 5, 6, 8 and 15 equal from reset on the regions that mask
+  them (`mutant_proofs_01`), and survivor 24, in a partition's reset synchronizer, is argued and
+  not proved. The row in `signoff/pending` therefore starts with `tool:`, and the release bars,
+  which allow no open item, fail on the top of every release.
+- Release 1.1's window does not hold the full error bound of the codes (design review, finding
+  M2), and a worst-case catalog can overrun frames sent back to back. Its ECO moved 250 of the
+  release's cells and rerouted 3,543 of its nets, chain 9 grew to 2,899 flops, and the flat setup
+  margin fell to +0.083 ns (`cdm_top_eco_02`).
 - Density was not checked, because the block is not filled. The integration notes give each
   metal layer's share for the chip's fill.
 
@@ -130,13 +166,13 @@ flow).
 
 | Folder | Contents |
 | --- | --- |
-| `rtl/` | SystemVerilog RTL, one module per file; `cdm_pkg.sv` holds the sizes |
+| `rtl/` | SystemVerilog RTL, one module per file; `cdm_pkg.sv` holds the sizes and the bin count |
 | `model/` | the untimed reference model used by both benches |
 | `tb/` | the top bench, the partition bench, the four-state run and the scan shift benches |
 | `constraints/` | SDC for each level and mode (`func`, `shift`) |
 | `flow/` | one Tcl script per layout stage, and the make rules of each level and of the own checks |
 | `tools/` | every call of the synthesis, layout, simulation and equivalence tools, with their versions |
-| `signoff/`, `designs/` | sign-off configuration of each level and the list of open items |
+| `signoff/`, `designs/` | sign-off configuration of each level at each bin count, and the list of open items |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | layout pictures, the table of runs and a record of each run that decided something |
 | `scripts/` | the project's own checks: floorplan rules, scan chains, flat timing, IR sum |
@@ -144,26 +180,22 @@ flow).
 ## Building and testing
 
 The test command is `.ci/run`, which runs every step of `make ci` in order: the sign-off command's
-lock, design, bench, mutant and coverage checks on both levels and on the top of release 1.1 (the
-sources with the patches of `eco/` applied, `make eco-sources`), the partition flow through global
-placement, equivalence of its netlist with the RTL, a scan shift through both of its chains, the
-early sign-off of both levels, the floorplan check and the four-state run of the top, and the BIST
-fault bench on the RTL. `make signoff` builds each level from the RTL to GDS, runs the whole sign-
-off on the partition and then on the top, the proofs of the top's surviving mutants (`make
-mutant-proofs`), and then the project's own scan, flat timing and IR checks. `make
-top-extra-rules` runs the kit's extra DRC rules on the top's GDS, which take about an hour and stay
-out of both. `make handoff` collects for each level, under `build/handoff/`, the routed database and DEF,
-the GDS, the LEF abstract, Liberty and SPEF for the slow, typical and fast corners, the final
-netlist, the SDC of each mode, timing reports by level and flat in both modes, the IR maps as values
-and pictures with the drop per partition and the current of each tap, each metal layer's share of
-the top's die, the scan description, and a manifest with checksums. `make bist-faults` and `make checks` run the BIST fault bench on the RTL
-and on the routed netlists. For release 1.1, `make eco` runs the ECO's stages from the patched
-sources to the GDS, with two repair rounds on the sign-off command's own parasitics at the end,
-`make eco-signoff` its whole sign-off, `make eco-mutant-proofs` the proofs of its surviving
-mutants, `make eco-checks` the own checks on its database, `make eco-extra-rules` the kit's extra
-DRC rules on its GDS, and `make eco-compare` the catalog fields of its bench under release 1.0's
-rules. `make signoff` runs these, but the extra rules, after release 1.0.1's. `make handoff` also
-collects release 1.1's files under `build/handoff_eco/` (`make handoff-eco`).
+lock, design, bench, mutant and coverage checks on both levels of the derivative; the lock, design
+and bench checks of both levels at two bins (the base product's configurations) and at one bin
+(`signoff/cdm_voter_1bin.toml`, `signoff/cdm_top_1bin.toml`); the proof of the sources at two bins
+against release 1.1's RTL; the derivative's partition flow through global placement, equivalence
+of its netlist with the RTL, a scan shift through both of its chains, the early sign-off of both
+levels, the floorplan check, the four-state run of the top, and the BIST fault bench on the RTL.
+
+`make signoff` builds both levels of the derivative from the RTL to GDS under
+`build/cdm_voter_3bin` and `build/cdm_top_3bin`, runs the whole sign-off on the partition and then
+on the top, and then the project's own scan, flat timing, IR and BIST fault checks (`make
+checks`). `make handoff` collects for each level, under `build/handoff_3bin/`, the routed database
+and DEF, the GDS, the LEF abstract, Liberty and SPEF for the slow, typical and fast corners, the
+final netlist, the SDC of each mode, timing reports by level and flat in both modes, the IR maps,
+the scan description and a manifest with checksums. `make bist-faults` runs the BIST fault bench
+on the RTL, and `make line-equivalence` the proof against release 1.1. The base product's
+releases are built from their commits, as the section Releases says.
 
 The project needs the installed `signoff` command, the tools named in `tools/README.rst`,
 OpenROAD and KLayout, and the IHP SG13G2 kit under `$PDK_ROOT`.
