@@ -76,6 +76,7 @@ $(TOP_VIEWS)/cdm_voter_%.lib: $(call partition_sums,$(ROUTED_VOTER_VIEWS)/cdm_vo
 	cp $(ROUTED_VOTER_VIEWS)/cdm_voter_$*.lib $(ROUTED_VOTER_VIEWS)/cdm_voter_$*.sdc $(TOP_VIEWS)/
 	cp $(ROUTED_VOTER_VIEWS)/cdm_voter.lef $(TOP_VIEWS)/
 else
+$(TOP_VIEWS)/cdm_voter_%.lib: export VIEW_OPEN_LAYERS := $(VIEW_OPEN_LAYERS)
 $(TOP_VIEWS)/cdm_voter_%.lib: $(call sums,flow/views.tcl $(VOTER_SDC) $(VOTER_VIEW_DB))
 	$(call run_views,cdm_voter,$*,$(VOTER_VIEW_DB),$(VOTER_SDC),$(view_libs_$*),$(TOP_VIEWS),,$(TOP)/logs/views_$*.log)
 endif

@@ -38,3 +38,31 @@ write_timing_model -library_name ${cell}_$corner -cell_name $cell $views/${cell}
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$cell.lef
 }
+
+# A layer that holds nothing but supply straps, which the abstract gives as pins, loses its obstruction, so
+# that the level above may route across the cell between the straps.
+if {$corner eq "slow" && [info exists ::env(VIEW_OPEN_LAYERS)]} {
+  set channel [open $views/$cell.lef]
+  set lines [split [read $channel] \n]
+  close $channel
+  set kept {}
+  set obstruction 0
+  set open 0
+  foreach line $lines {
+    set words [regexp -inline -all {\S+} $line]
+    switch -- [lindex $words 0] {
+      OBS { set obstruction 1 }
+      END {
+        set obstruction 0
+        set open 0
+      }
+      LAYER { set open [expr {$obstruction && [lindex $words 1] in $::env(VIEW_OPEN_LAYERS)}] }
+    }
+    if {!$open} {
+      lappend kept $line
+    }
+  }
+  set channel [open $views/$cell.lef w]
+  puts -nonewline $channel [join $kept \n]
+  close $channel
+}

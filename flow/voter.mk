@@ -117,6 +117,9 @@ voter_view_libs_fast = $(CELL_LIB_FAST) $(SRAM_LIBS_FAST)
 run_views = export VIEW_CELL=$(1) VIEW_CORNER=$(2) VIEW_DB=$(3) VIEW_SDC=$(4) VIEW_LIBS="$(5)" VIEW_DIR=$(6) \
 	VIEW_RC=$(PLATFORM)/setRC.tcl VIEW_RCX_RULES=$(7) && $(call run_pnr,flow/views.tcl,$(8))
 
+# The partition holds nothing on TopMetal1 but its supply straps, so the top may route across it there.
+VIEW_OPEN_LAYERS := TopMetal1
+$(VOTER_VIEWS)/cdm_voter_%.lib: export VIEW_OPEN_LAYERS := $(VIEW_OPEN_LAYERS)
 $(VOTER_VIEWS)/cdm_voter_%.lib: $(call sums,flow/views.tcl $(VOTER_SDC) $(VOTER_FINAL)/final.def)
 	$(call run_views,cdm_voter,$*,$(VOTER_FINAL)/final.odb,$(VOTER_SDC),$(voter_view_libs_$*),$(VOTER_VIEWS),$(RCX_RULES), \
 	  $(VOTER)/logs/views_$*.log)

@@ -8,8 +8,10 @@ source [file dirname [info script]]/settings.tcl
 
 set reports $::env(TOP_RESULTS)/reports
 
-# signals on Metal2 to TopMetal1; TopMetal2 carries only the supply
-detailed_route -bottom_routing_layer Metal2 -top_routing_layer TopMetal1 -output_drc $reports/detailed_route_drc.rpt
+# Signals on Metal2 to TopMetal1; TopMetal2 carries only the supply. Routed by slack, the router gave TopMetal1
+# to the critical nets among the 300 wires that cross the partitions there, and held near 280 violations on
+# that layer after a dozen passes. On the global routes' layers the same routes closed without a violation.
+detailed_route -no_timing -bottom_routing_layer Metal2 -top_routing_layer TopMetal1 -output_drc $reports/detailed_route_drc.rpt
 set channel [open $reports/detailed_route_drc.rpt]
 set violations [regexp -all -line {^violation type} [read $channel]]
 close $channel

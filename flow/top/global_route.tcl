@@ -66,6 +66,19 @@ check_placement -verbose
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+
+# More than 300 wires run between the margins, mostly the north pair's results to their registers in the
+# south margin, and the 30 um vertical channel between the partitions holds about 75 of them. Over the
+# partitions TopMetal1 is free between their supply straps, and its low resistance suits these runs, which
+# no buffer can break. The channel is therefore closed to the global router, which routes them there.
+set group_bottom [tcl::mathfunc::min {*}[lmap partition [instances_of_master cdm_voter] {microns [[$partition getBBox] yMin]}]]
+set group_top [tcl::mathfunc::max {*}[lmap partition [instances_of_master cdm_voter] {microns [[$partition getBBox] yMax]}]]
+set channel_left [tcl::mathfunc::min {*}[lmap partition [instances_of_master cdm_voter] {microns [[$partition getBBox] xMax]}]]
+set channel_right [tcl::mathfunc::max {*}[lmap partition [instances_of_master cdm_voter] {microns [[$partition getBBox] xMin]}]]
+foreach layer {Metal2 Metal3 Metal4 Metal5 TopMetal1} {
+  set_global_routing_region_adjustment [list $channel_left $group_bottom $channel_right $group_top] -layer $layer \
+    -adjustment 1.0
+}
 file delete $reports/global_route_congestion.rpt
 
 # The overflow that stays lies on Metal2 in the channel between the partitions, against the capacity that

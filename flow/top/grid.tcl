@@ -55,7 +55,22 @@ add_pdn_connect -grid memories -layers {Metal5 TopMetal1}
 define_pdn_grid -macro -name partitions -cells {cdm_voter} -halo 2.0
 add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
 
+# Signal wires on TopMetal1 cross the partition group over the partitions, between their own straps, and
+# through the channel between the pairs, where pieces of the core straps would carry no current and only cut
+# those wires' tracks. The straps therefore stop at that channel; the pair in the vertical channel stays whole.
+set strap_layer [[ord::get_db_tech] findLayer TopMetal1]
+set pair_gap_bottom [lindex [lsort -real [lmap partition $partitions {microns [[$partition getBBox] yMax]}]] 0]
+set pair_gap_top [lindex [lsort -real [lmap partition $partitions {microns [[$partition getBBox] yMin]}]] end]
+set cuts {}
+foreach left $lefts right $rights {
+  lappend cuts [odb::dbObstruction_create $block $strap_layer [ord::microns_to_dbu $left] \
+    [ord::microns_to_dbu $pair_gap_bottom] [ord::microns_to_dbu $right] [ord::microns_to_dbu $pair_gap_top]]
+}
+
 pdngen -dont_add_pins -failed_via_report $::env(TOP_RESULTS)/grid_failed_vias.rpt
+foreach cut $cuts {
+  odb::dbObstruction_destroy $cut
+}
 
 # Outside the partition group each TopMetal1 strap widens away from its pair, VDD to the west and VSS to the
 # east, to carry the taps' current through the margins and the west strip. Only metal is added, so the vias
@@ -70,7 +85,6 @@ set zones [list \
   [list $core_left [expr {$group_top + $keep_off}] $core_right $core_top] \
   [list $core_left $core_bottom $core_right [expr {$group_bottom - $keep_off}]] \
   [list $core_left [expr {$group_bottom - $keep_off}] [expr {[lindex $lefts 0] - $keep_off}] [expr {$group_top + $keep_off}]]]
-set strap_layer [[ord::get_db_tech] findLayer TopMetal1]
 foreach net_name {VDD VSS} side {-1 1} {
   set added 0
   foreach wire [[$block findNet $net_name] getSWires] {
