@@ -116,11 +116,12 @@ $(TOP_PLACED_PICTURE): $(call sums,$(TOP_SCRIPTS)/picture.tcl $(TOP)/dpl.odb)
 	$(call run_picture,$(TOP_SCRIPTS)/picture.tcl,$(TOP)/logs/picture.log)
 
 # stages after placement, timed at the slow and the fast corner
-.PHONY: top-clock-tree top-global-route top-detailed-route top-final top-gds top-routed-picture top-route top-signoff
+.PHONY: top-clock-tree top-global-route top-detailed-route top-routed-repair top-final top-gds top-routed-picture top-route top-signoff
 
 top-clock-tree: $(TOP)/clock_tree.odb
 top-global-route: $(TOP)/global_route.odb
 top-detailed-route: $(TOP)/detailed_route.odb
+top-routed-repair: $(TOP)/routed_repair.odb
 top-final: $(TOP)/final.def
 
 $(TOP)/clock_tree.odb: $(call top_routed_inputs,clock_tree,$(TOP)/dpl.odb)
@@ -141,7 +142,13 @@ $(TOP)/detailed_route.odb: $(call top_routed_inputs,detailed_route,$(TOP)/global
 	$(call run_pnr,$(TOP_SCRIPTS)/detailed_route.tcl,$(TOP)/logs/detailed_route.log)
 	$(call top_figures,detailed_route)
 
-$(TOP)/final.def: $(call top_routed_inputs,final,$(TOP)/detailed_route.odb)
+# the last setup misses on the extracted wires, repaired on the routed database (a scripted ECO)
+$(TOP)/routed_repair.odb: private THREADS = $(TOP_ROUTE_THREADS)
+$(TOP)/routed_repair.odb: $(call top_routed_inputs,routed_repair,$(TOP)/detailed_route.odb)
+	$(call run_pnr,$(TOP_SCRIPTS)/routed_repair.tcl,$(TOP)/logs/routed_repair.log)
+	$(call top_figures,routed_repair)
+
+$(TOP)/final.def: $(call top_routed_inputs,final,$(TOP)/routed_repair.odb)
 	$(call run_pnr,$(TOP_SCRIPTS)/final.tcl,$(TOP)/logs/final.log)
 	$(call top_figures,final)
 $(TOP)/final.odb $(TOP)/final.v: $(TOP)/final.def
