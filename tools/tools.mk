@@ -99,3 +99,8 @@ run_reset_equivalence = rm -rf $(1) && mkdir -p $(1)/in && cd $$(realpath $(1)) 
 	  "report_json: report.json" \
 	  "log_file: eqcheck.log" > job.yaml && \
 	eqcheck --config job.yaml > run.log 2>&1 || { tail -30 run.log; exit 1; }
+
+# checks by OpenROAD itself, where the sign-off reads its checker and laypnr's judges otherwise
+# $(call run_layout_check,SCRIPT,LOG)
+run_layout_check = mkdir -p $(dir $(2)) && \
+	openroad -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
