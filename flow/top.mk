@@ -41,7 +41,7 @@ export TOP_DONT_USE := sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold s
 top_stage_inputs = $(call sums,$(TOP_SCRIPTS)/$(1).tcl $(TOP_SCRIPTS)/load.tcl $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(2))
 top_routed_inputs = $(call top_stage_inputs,$(1),$(TOP_SCRIPTS)/corners.tcl $(TOP_SCRIPTS)/settings.tcl flow/stage_timing.tcl \
 	$(TOP_VIEWS)/cdm_voter_typ.lib $(TOP_VIEWS)/cdm_voter_fast.lib $(2))
-top_figures = grep -E "^(worst slack|tns|Design area|mean register|port registers|antenna|router|wiring|overflow)" \
+top_figures = grep -E "^(worst slack|tns|Design area|mean register|port registers|antenna|router|wiring|overflow|partition pins)" \
 	$(TOP)/logs/$(1).log
 
 .PHONY: top-views top-synth top-floorplan top-scan top-grid top-regions top-gpl top-place top-picture
@@ -116,12 +116,13 @@ $(TOP_PLACED_PICTURE): $(call sums,$(TOP_SCRIPTS)/picture.tcl $(TOP)/dpl.odb)
 	$(call run_picture,$(TOP_SCRIPTS)/picture.tcl,$(TOP)/logs/picture.log)
 
 # stages after placement, timed at the slow and the fast corner
-.PHONY: top-clock-tree top-global-route top-detailed-route top-routed-repair top-final top-gds top-routed-picture top-route top-signoff
+.PHONY: top-clock-tree top-global-route top-detailed-route top-routed-repair top-antenna-eco top-final top-gds top-routed-picture top-route top-signoff
 
 top-clock-tree: $(TOP)/clock_tree.odb
 top-global-route: $(TOP)/global_route.odb
 top-detailed-route: $(TOP)/detailed_route.odb
 top-routed-repair: $(TOP)/routed_repair.odb
+top-antenna-eco: $(TOP)/antenna_eco.odb
 top-final: $(TOP)/final.def
 
 $(TOP)/clock_tree.odb: $(call top_routed_inputs,clock_tree,$(TOP)/dpl.odb)
@@ -148,7 +149,22 @@ $(TOP)/routed_repair.odb: $(call top_routed_inputs,routed_repair,$(TOP)/detailed
 	$(call run_pnr,$(TOP_SCRIPTS)/routed_repair.tcl,$(TOP)/logs/routed_repair.log)
 	$(call top_figures,routed_repair)
 
-$(TOP)/final.def: $(call top_routed_inputs,final,$(TOP)/routed_repair.odb)
+# partition pins that OpenROAD's antenna checker fails, and a buffer at each of them, routed on the database
+$(TOP)/routed_repair.def: $(TOP)/routed_repair.odb
+$(TOP)/partition_antennas.txt: export ANTENNA_DEF = $(TOP)/routed_repair.def
+$(TOP)/partition_antennas.txt: export ANTENNA_PINS = $@
+$(TOP)/partition_antennas.txt: export ANTENNA_PARTITION = cdm_voter
+$(TOP)/partition_antennas.txt: $(call sums,$(TOP_SCRIPTS)/partition_antennas.tcl $(TOP)/routed_repair.def)
+	$(call run_layout_check,$(TOP_SCRIPTS)/partition_antennas.tcl,$(TOP)/logs/partition_antennas.log)
+	grep -E "^(antenna violations|partition pins)" $(TOP)/logs/partition_antennas.log
+
+$(TOP)/antenna_eco.odb: private THREADS = $(TOP_ROUTE_THREADS)
+$(TOP)/antenna_eco.odb: export ANTENNA_PINS = $(TOP)/partition_antennas.txt
+$(TOP)/antenna_eco.odb: $(call top_routed_inputs,antenna_eco,$(TOP)/routed_repair.odb $(TOP)/partition_antennas.txt)
+	$(call run_pnr,$(TOP_SCRIPTS)/antenna_eco.tcl,$(TOP)/logs/antenna_eco.log)
+	$(call top_figures,antenna_eco)
+
+$(TOP)/final.def: $(call top_routed_inputs,final,$(TOP)/antenna_eco.odb)
 	$(call run_pnr,$(TOP_SCRIPTS)/final.tcl,$(TOP)/logs/final.log)
 	$(call top_figures,final)
 $(TOP)/final.odb $(TOP)/final.v: $(TOP)/final.def

@@ -1,7 +1,7 @@
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/corners.tcl
 
-read_db $::env(TOP_RESULTS)/routed_repair.odb
+read_db $::env(TOP_RESULTS)/antenna_eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 source [file dirname [info script]]/settings.tcl

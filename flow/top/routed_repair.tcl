@@ -10,6 +10,34 @@ source [file dirname [info script]]/../stage_timing.tcl
 set reports $::env(TOP_RESULTS)/reports
 set block [ord::get_db_block]
 
+# The sign-off extraction is this stage's with 1.12 times the capacitance at the slow corner and 0.88 times
+# at the fast one. The stage repairs on the nominal wires, since a repair on the scaled ones reworked 700
+# nets whose new routes then missed by more, and reports its result on the scaled wires as the sign-off
+# will see it.
+proc scale_capacitance {source target factor} {
+  set input [open $source]
+  set output [open $target w]
+  set section ""
+  while {[gets $input line] >= 0} {
+    if {[string index $line 0] eq "*"} {
+      set words [regexp -inline -all {\S+} $line]
+      switch -- [lindex $words 0] {
+        *D_NET {
+          set line "*D_NET [lindex $words 1] [expr {[lindex $words 2] * $factor}]"
+        }
+        *CAP { set section cap }
+        *CONN - *RES - *END { set section "" }
+      }
+    } elseif {$section eq "cap" && [string trim $line] ne ""} {
+      set words [regexp -inline -all {\S+} $line]
+      set line [join [lreplace $words end end [expr {[lindex $words end] * $factor}]]]
+    }
+    puts $output $line
+  }
+  close $input
+  close $output
+}
+
 # timing on the extracted wires
 extract_parasitics -ext_model_file $::env(TOP_RCX_RULES)
 write_spef $::env(TOP_RESULTS)/detailed_route.spef
@@ -21,17 +49,45 @@ report_tns -min -digits 3
 
 # The router follows the global routes' layers without timing, and a few paths that met on the global routes
 # miss on the extracted wires, such as the carry chain of the match counter, whose middle bits drive long
-# wires from the smallest cells. They are repaired on those wires. Each cell's master and place are noted
-# first, so that the wires of every net on a new, resized or moved cell can be taken up and routed again.
+# wires from the smallest cells, and the shift mode's crossing budgets of the register interface. They are
+# repaired on those wires in rounds that each route the changed nets again, extract, and are undone if
+# they lose, first in the functional mode and then in the shift mode. The setup margin covers the
+# sign-off's factor on capacitance at the slow corner, under which the match counter read 0.46 ns worse
+# after a repair on the nominal wires with a margin of 0.4 ns.
+# The repairs' cures of nets that neighbours could throw stay off: on the reset nets they added 44
+# buffers, whose routes then missed recovery by up to 0.99 ns, and no limit asks for them.
+set_signoff_parts -noise_cures 0
+set route_args {-no_timing -bottom_routing_layer Metal2 -top_routing_layer TopMetal1}
+set extract_args [list -ext_model_file $::env(TOP_RCX_RULES)]
+repair_routed_timing -setup_margin 0.5 -hold_margin 0.05 -extract_args $extract_args -route_args $route_args
+read_sdc $::env(TOP_SHIFT_SDC)
+repair_routed_timing -setup_margin 0.5 -hold_margin 0.05 -extract_args $extract_args -route_args $route_args \
+  -skip_design
+unset_case_analysis [get_ports {rst_pix_n rst_apb_n}]
+read_sdc $::env(TOP_SDC)
+
+# Load and slew limits are then repaired on the parasitics scaled as the sign-off scales them, which left
+# two drivers up to 3% over their load limit after the rounds above; limits tightened for the rounds
+# instead counted 600 pins, most of them within their own cells' limits, and left the slews. The wires of
+# every net on a new, resized or moved cell are taken up and routed again.
+proc read_scaled_parasitics {name} {
+  extract_parasitics -ext_model_file $::env(TOP_RCX_RULES)
+  write_spef $::env(TOP_RESULTS)/$name.spef
+  scale_capacitance $::env(TOP_RESULTS)/$name.spef $::env(TOP_RESULTS)/${name}_max.spef 1.12
+  scale_capacitance $::env(TOP_RESULTS)/$name.spef $::env(TOP_RESULTS)/${name}_min.spef 0.88
+  read_spef -corner slow $::env(TOP_RESULTS)/${name}_max.spef
+  read_spef -corner typ $::env(TOP_RESULTS)/$name.spef
+  read_spef -corner fast $::env(TOP_RESULTS)/${name}_min.spef
+}
+read_scaled_parasitics routed_rounds
+set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 global_route -start_incremental
-repair_timing -setup -setup_margin 0.05
-repair_timing -hold -hold_margin 0.05
+repair_design
 detailed_placement
-check_placement -verbose
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -45,30 +101,23 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set rerouted 0
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
-    incr rerouted
   }
 }
-puts "nets routed again: [dict size $touched], of which had wires: $rerouted"
+puts "nets routed again for limits: [dict size $touched]"
 global_route -end_incremental
 global_connect
+detailed_route {*}$route_args
 
-detailed_route -no_timing -bottom_routing_layer Metal2 -top_routing_layer TopMetal1 \
-  -output_drc $reports/routed_repair_drc.rpt
-set channel [open $reports/routed_repair_drc.rpt]
-set violations [regexp -all -line {^violation type} [read $channel]]
-close $channel
+set violations [finish_route]
 puts "router violations: $violations"
 set antenna_nets [check_antennas -report_file $reports/routed_repair_antennas.rpt]
 puts "antenna violations: $antenna_nets"
 
-write_db $::env(TOP_RESULTS)/routed_repair.odb
+save_stage routed_repair
 
-# timing as the final stage will see it
-extract_parasitics -ext_model_file $::env(TOP_RCX_RULES)
-write_spef $::env(TOP_RESULTS)/routed_repair.spef
-read_spef $::env(TOP_RESULTS)/routed_repair.spef
+# timing as the sign-off will see it, in the functional mode
+read_scaled_parasitics routed_repair
 report_stage_timing $reports routed_repair
