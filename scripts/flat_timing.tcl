@@ -89,6 +89,12 @@ if {[info exists ::env(FLAT_CLOCK)]} {
     $clock [expr {$latest - $earliest}] $earliest_pin $latest_pin $mode $corner $limit_skew]
   report_clock_skew -clock $clock -digits 3 > $reports.skew.rpt
   report_clock_latency -clock $clock -digits 3 >> $reports.skew.rpt
+  # every clock pin's late arrival, earliest first, for the spread behind the skew
+  set channel [open $reports.arrivals w]
+  foreach entry $arrivals {
+    puts $channel [format "%.3f %s" {*}$entry]
+  }
+  close $channel
 }
 
 close $summary
