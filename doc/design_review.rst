@@ -363,7 +363,8 @@ insertion should stay near 3.5 ns.
      - medium
      - One RM_IHPSG13_1P_256x48 a partition (70,850 um2 against 100,978, about 2.9 ns
        left in P1), 20 SRAMs, every width from that count.
-     - BIST fault benches on the RTL and the final netlists, 20 of 20 SRAMs named
+     - BIST fault benches on the RTL and the final netlists, 20 of 20 SRAMs named (runs
+       ``cdm_3bin_function_01`` and ``cdm_top_3bin_02_second_signoff``)
    * - D3
      - The base top reached 0.50% only by widening TopMetal2 to 68% density. With half as
        much again partition power over a taller outline, the top grid scales to about
@@ -375,3 +376,5 @@ insertion should stay near 3.5 ns.
        where routing allows. The sum stays within 24 mV at 1.25 times the virus power.
      - IR at the derivative's first placement with the partitions' virus currents; the
        sign-off ``ir`` check at both levels and the summed drop on the routed derivative
+       (top grid 0.268%, partition 0.038%, sum 4.29 mV at 1.25 times the power; runs
+       ``cdm_voter_3bin_01_first_signoff`` and ``cdm_top_3bin_02_second_signoff``)

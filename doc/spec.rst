@@ -1203,3 +1203,60 @@ first placement, under the activity of the virus from the testbench's workload, 
 draws 23.3 mW and the top's own logic 35.1 mW at the typical corner. The top's grid then drops
 0.54% and the partition 0.055%, and the worst sum is 7.02 mV on VSS at ``u_voter3``, 8.78 mV at
 1.25 times the power. These figures rest on estimated wires and are estimates.
+
+Routed layout
+~~~~~~~~~~~~~
+
+Both levels were routed to GDS in the first full pass, with the partition's routed views at the
+top (runs ``cdm_voter_3bin_01_first_signoff`` and ``cdm_top_3bin_02_second_signoff``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Partition
+     - Top
+   * - die
+     - 1,635.36 x 1,099.98 um (1,798,863 um2)
+     - 3,931.68 x 2,808.54 um (11,042,281 um2)
+   * - cells at synthesis, buffers and ties aside
+     - 11,904
+     - 26,558 of its own, 74,174 over all levels
+   * - setup slack, slow corner, functional and shift mode
+     - +1.535 ns, +23.9 ns
+     - +0.013 ns, +0.231 ns
+   * - hold slack, worst
+     - +0.077 ns
+     - +0.052 ns
+   * - power under the virus, typical corner
+     - 24.85 mW
+     - 140.0 mW with the four partitions
+   * - static IR drop, worst rail
+     - 0.038% (0.46 mV), share 0.6%
+     - 0.268% (3.22 mV), share 1.0%
+
+The sum of the two drops at a partition's worst pins is 3.43 mV at the measured power and 4.29 mV
+at 1.25 times it (``u_voter3``, VDD), against 24 mV. Flat timing over both levels meets setup by
+0.012 ns and hold by 0.052 ns, with a pixel-clock insertion of 3.54 ns. Its skew over registers
+and SRAM clock pins is 1.097 ns and misses the 0.7 ns limit: each partition spans 0.637 ns by
+itself, with its SRAM clock pins about 0.5 ns ahead of its registers, the four partitions' clock
+pins are reached up to 0.27 ns apart, and eleven of the top's BIST status registers arrive 0.18 ns
+after its other registers. Closing the skew starts in the partition, whose SRAM lead leaves the
+top only 0.06 ns.
+
+The top's chains 8 and 9 hold 2,962 and 2,963 flops of ``clk_pix``, chain 10 the 140 flops of
+``clk_apb``, and chains 0 to 7 the partitions' two chains of 2,565 flops each.
+
+RTL freeze of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's RTL and reference model are frozen at commit a1c09b1, the last change to
+``rtl/`` and ``model/``. The runs of the first full pass called for no change to either; their
+misses lie in the layout. Coverage on the frozen sources is 98.7% of lines and 98.1% of branches
+in the partition and 98.9% and 98.1% in the top. A later change to either is made only for a
+reason from a sign-off report, a design review or a failing test, and its commit message gives
+that reason.
+
+The measured outlines, from which the die-area goals of the derivative's limits follow, are the
+partition's 1,635.36 x 1,099.98 um (1,798,863 um2) and the top's 3,931.68 x 2,808.54 um
+(11,042,281 um2).

@@ -368,3 +368,33 @@ cells and the macros, with the utilization of the core.
      - not run
      - not run
      - 81cff7e to e2bf0ea; EQUIVALENT at two bins; benches pass at one, two and three bins; 12 votes a cycle; mutants partition 27 of 30, top 25 of 30 (tool row); coverage 98.7% and 98.9% of lines; BIST faults 20 of 20
+   * - cdm_voter_3bin_01_first_signoff
+     - cdm_voter, twelve bins
+     - sign-off, whole
+     - +1.535 ns
+     - 0
+     - +0.077 ns
+     - 0
+     - 0
+     - 444,013 um2 and 522,800 um2 of macros, 54.8%
+     - 4d6f982; SIGNOFF PASS, 30 checks; IR 0.038%; 24.85 mW; mutants 27 of 30
+   * - cdm_top_3bin_01_first_signoff
+     - cdm_top, twelve bins
+     - sign-off, whole
+     - -0.292 ns
+     - -0.727 ns over 4 endpoints (func), -0.262 ns over 2 (shift)
+     - +0.052 ns
+     - 0
+     - 0
+     - 679,992 um2 and 7,484,101 um2 of macros, 75.0%
+     - 00df296; SIGNOFF FAIL on antenna (1 partition pin), slack, electrical (2 slews, 1 load) and faults, mutants open (tool row); IR 0.268%; 140.0 mW
+   * - cdm_top_3bin_02_second_signoff
+     - cdm_top, twelve bins
+     - sign-off, whole, with own checks
+     - +0.013 ns; flat +0.012 ns
+     - 0
+     - +0.052 ns; flat +0.052 ns
+     - 0
+     - 0
+     - 679,941 um2 and 7,484,101 um2 of macros, 75.0%
+     - 3deb0fe; routed repair in rounds and antenna stage; 29 checks pass, mutants open (tool row), faults open (flat skew 1.097 ns against 0.7 ns); IR 0.268%, sum 4.29 mV; 140.0 mW; scan and BIST faults pass

@@ -18,6 +18,27 @@ cdm_top,setup_slack_ns,0.45882
 cdm_top,synth_cells,25879
 cdm_top,timed_endpoints,29050
 cdm_top,wire_length_um,3.6556e+06
+cdm_top_3bin,bench_catalog_loss_pct,1.2
+cdm_top_3bin,bench_cycles,36864
+cdm_top_3bin,bench_full_list_match_cycles,156993
+cdm_top_3bin,bench_match_rate_pct,68.8
+cdm_top_3bin,bench_votes_per_cycle,12
+cdm_top_3bin,bench_workload_end_ns,601917
+cdm_top_3bin,bench_workload_start_ns,281385
+cdm_top_3bin,bench_wrong_record_pct,5.8
+cdm_top_3bin,cell_area_um2,679941
+cdm_top_3bin,core_area_um2,1.08889e+07
+cdm_top_3bin,die_area_um2,1.10423e+07
+cdm_top_3bin,excepted_endpoints,980
+cdm_top_3bin,exceptions,14
+cdm_top_3bin,hold_slack_ns,0.052179
+cdm_top_3bin,max_delays_ns,8.695
+cdm_top_3bin,period_ns,8.695
+cdm_top_3bin,power_mw,140.009
+cdm_top_3bin,setup_slack_ns,0.012529
+cdm_top_3bin,synth_cells,27945
+cdm_top_3bin,timed_endpoints,31045
+cdm_top_3bin,wire_length_um,5.5743e+06
 cdm_top_eco,bench_catalog_loss_pct,2.7
 cdm_top_eco,bench_cycles,36864
 cdm_top_eco,bench_full_list_match_cycles,156993
@@ -58,3 +79,22 @@ cdm_voter,setup_slack_ns,1.22358
 cdm_voter,synth_cells,8810
 cdm_voter,timed_endpoints,22024
 cdm_voter,wire_length_um,793410
+cdm_voter_3bin,bench_bist_cycles,10760
+cdm_voter_3bin,bench_flush_cycles,689
+cdm_voter_3bin,bench_pass_cycles,82
+cdm_voter_3bin,bench_sweep_cycles,515
+cdm_voter_3bin,bench_virus_end_ns,659118
+cdm_voter_3bin,bench_virus_start_ns,338548
+cdm_voter_3bin,bench_votes_per_cycle,3
+cdm_voter_3bin,cell_area_um2,444013
+cdm_voter_3bin,core_area_um2,1.76372e+06
+cdm_voter_3bin,die_area_um2,1.79886e+06
+cdm_voter_3bin,excepted_endpoints,0
+cdm_voter_3bin,exceptions,3
+cdm_voter_3bin,hold_slack_ns,0.0771
+cdm_voter_3bin,period_ns,8.695
+cdm_voter_3bin,power_mw,24.8475
+cdm_voter_3bin,setup_slack_ns,1.53466
+cdm_voter_3bin,synth_cells,12336
+cdm_voter_3bin,timed_endpoints,30762
+cdm_voter_3bin,wire_length_um,1.07964e+06

@@ -14,9 +14,16 @@ twelve in all, twelve votes per active pixel cycle and 20 SRAMs, with release 1.
 (specification, section Twelve-bin derivative). Its RTL, reference model and testbenches start from
 release 1.1's patched sources, and the bin count is chosen per build by the define `CDM_BINS` of
 `rtl/cdm_pkg.sv`. At two bins the sources are proved equal to release 1.1's RTL (`make
-line-equivalence`), and both benches pass at one, two and three bins. The derivative is in its
-first full pass: both levels are placed with timing, flat skew and the IR sum met at placement, and
-routing and the first whole sign-off runs follow. It is not signed off, and its RTL is not frozen.
+line-equivalence`), and both benches pass at one, two and three bins. The derivative has had its
+first full pass: both levels are routed to GDS and judged by the whole sign-off. The partition
+gives SIGNOFF PASS and the top SIGNOFF OPEN, with every check passed but two open items: the
+mutant score, on the same tool row as the base product's top, and a planted-fault item whose
+clean run fails because the project's flat timing check misses the 0.7 ns skew limit with
+1.097 ns. The derivative is therefore not signed off. Its RTL is frozen at a1c09b1 with the
+measured outlines of both levels
+(specification, section RTL freeze of the derivative).
+
+<img src="runs/cdm_top_3bin_routed.png" width="480" alt="cdm_top of the twelve-bin derivative after detailed routing">
 
 The base product is not signed off either. Its partition gives SIGNOFF PASS and its top SIGNOFF
 OPEN, with every check passed but the mutant score of the bench, 25 of 30 against a bar of 26,
@@ -51,9 +58,11 @@ run.
 
 ### Twelve-bin derivative
 
-Placement figures are the flow's and the project's own scripts' on wires estimated from the
-placement, and the IR figures there are estimates from the placed netlists with the workload's
-activity. Limits are those of `signoff/cdm_voter_3bin.limits.toml` and `signoff/cdm_top_3bin.limits.toml`.
+Routed figures come from the whole sign-off runs and the project's own checks on the final
+databases; the placement rows further down are the flow's and the project's own scripts' on wires
+estimated from the placement, kept for comparison. Limits are those of
+`signoff/cdm_voter_3bin.limits.toml` and `signoff/cdm_top_3bin.limits.toml`.
+`runs/cdm_top_3bin_02_second_signoff.rst` compares the derivative with release 1.1.
 
 | Target | Limit | Measured | Commit, run |
 | --- | --- | --- | --- |
@@ -69,6 +78,19 @@ activity. Limits are those of `signoff/cdm_voter_3bin.limits.toml` and `signoff/
 | Coverage, lines and branches | 90% | partition 98.7% and 98.1%, top 98.9% and 98.1% | 43ff86c, `cdm_3bin_function_01` |
 | Mutants, `cdm_voter` | 26 of 30 and 14 of 20 | 27 of 30, 19 of 20 | 43ff86c, `cdm_3bin_function_01` |
 | Mutants, `cdm_top` | 26 of 30 and 14 of 20 | 25 of 30 (miss, tool row), 17 of 20 | e2bf0ea, `cdm_3bin_function_01` |
+| Whole sign-off, `cdm_voter` | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass | 4d6f982, `cdm_voter_3bin_01_first_signoff` |
+| Whole sign-off, `cdm_top` | SIGNOFF PASS | SIGNOFF OPEN, 29 checks pass; mutants open (tool row), faults open (flat skew) | fbb776c, `cdm_top_3bin_02_second_signoff` (layout of 3deb0fe) |
+| Setup and hold, all modes and corners, `cdm_voter` | slack >= 0 | +1.535 ns, +0.077 ns | 4d6f982, `cdm_voter_3bin_01_first_signoff` |
+| Setup and hold, all modes and corners, `cdm_top` (partition by its views) | slack >= 0 | +0.013 ns, +0.052 ns | 3deb0fe, `cdm_top_3bin_02_second_signoff` |
+| Antenna, slew, load and fanout, `cdm_top` | met | met (first layout: one partition pin, two slews and one load over, `cdm_top_3bin_01_first_signoff`) | 3deb0fe, `cdm_top_3bin_02_second_signoff` |
+| Setup and hold, flat across the levels, routed | slack >= 0 | setup +0.012 ns, hold +0.052 ns | 3deb0fe, `cdm_top_3bin_02_second_signoff` (`make check-flat-timing`) |
+| Pixel-clock insertion and skew, flat, routed | <= 5.1 ns, <= 0.7 ns | 3.54 ns, 1.097 ns (miss) | 3deb0fe, `cdm_top_3bin_02_second_signoff` (`make check-flat-timing`) |
+| Static IR drop, routed, top grid and partition | <= 1.0%, <= 0.6% | 0.268% (3.22 mV), 0.038% (0.46 mV) | 3deb0fe and 4d6f982, both sign-off runs |
+| IR drop summed at 1.25 x power, routed | <= 24 mV | 4.29 mV (u_voter3, VDD) | 3deb0fe, `cdm_top_3bin_02_second_signoff` (`make check-ir-sum`) |
+| Power under the virus, typical corner | | partition 24.85 mW, top with four partitions 140.0 mW | both sign-off runs |
+| Scan shift through every chain, final netlists | pass | top 11 chains (2,962, 2,963 and 140 flops of its own, 8 of 2,565 in the partitions) | 3deb0fe, `cdm_top_3bin_02_second_signoff` (`make check-scan`) |
+| BIST names a faulty SRAM, final netlists, one stuck-at fault per SRAM | 20 of 20 | 20 of 20, fault-free run passes | 3deb0fe, `cdm_top_3bin_02_second_signoff` (`make check-bist-faults`) |
+| Outline, measured at RTL freeze | goals follow | partition 1,635.36 x 1,099.98 um (1,798,863 um2), top 3,931.68 x 2,808.54 um (11,042,281 um2) | a1c09b1 (RTL), both sign-off runs |
 | Cells at synthesis, `cdm_voter` | 24,000 planned | 12,336 | 75c8098, `cdm_voter_3bin_00_first_placement` |
 | Cells at synthesis, `cdm_top` own logic | 14,000 planned | 28,017 | 75c8098, `cdm_top_3bin_00_first_placement` |
 | Setup at placement, slow corner, `cdm_voter` | slack >= 0 | +0.885 ns | 75c8098, `cdm_voter_3bin_00_first_placement` |
@@ -77,7 +99,6 @@ activity. Limits are those of `signoff/cdm_voter_3bin.limits.toml` and `signoff/
 | Pixel-clock insertion and skew, flat, at the clock tree | <= 5.1 ns, <= 0.7 ns | 3.94 ns, 0.604 ns | 75c8098, `cdm_top_3bin_00_first_placement` |
 | Static IR drop at placement, top grid and partition | <= 1.0%, <= 0.6% | 0.54%, 0.055% (estimates) | 75c8098, `cdm_top_3bin_00_first_placement` |
 | IR drop summed at 1.25 x power, at placement | <= 24 mV | 8.78 mV, u_voter3 VSS (estimate) | 75c8098, `cdm_top_3bin_00_first_placement` |
-| Outline, placed | at RTL freeze | partition 1,635.36 x 1,099.98 um, top 3,931.68 x 2,808.54 um | 75c8098, both first placements |
 
 ### Base product, releases 1.0.1 and 1.1
 
@@ -141,9 +162,17 @@ flow).
 
 ## Open items
 
-- The twelve-bin derivative is in its first full pass. Routing, GDS, the whole sign-off runs of
-  both levels and the project's own checks on its final netlists are not yet recorded here, and
-  its RTL is not frozen, so the outlines are not yet die-area goals of its limits.
+- The twelve-bin derivative misses the flat skew limit: 1.097 ns against 0.7 ns at the slow
+  corner. Each partition spans 0.637 ns by itself, with its SRAM clock pins about 0.5 ns ahead of
+  its registers; the partitions' clock pins are reached up to 0.27 ns apart; and eleven of the top's
+  BIST status registers arrive 0.18 ns after its other registers. The sign-off's planted-fault item
+  `partition_pin_slowed`, whose clean run is that check, stands open in `signoff/pending` for it.
+  The 0.604 ns at the clock tree stage rested on estimated wires.
+- The derivative's measured outlines are not yet die-area goals of its locked limits; the
+  specification gives them for that.
+- The top's routed repair takes a setup margin of 0.5 ns because the sign-off's extraction scales
+  capacitance by 1.12 at the slow corner and the flow's does not; the top's setup by its views is
+  +0.013 ns at sign-off.
 - The derivative's top bench runs take about 54 s together in the sign-off command, over its
   40 s guideline, which makes the mutant runs slower (about 27 minutes on four cores).
 - The near-isosceles case of bench field 38 runs at two bins only, since its data come from the
@@ -154,7 +183,9 @@ flow).
   `make mutant-proofs` proves survivors 5, 6, 8 and 15 equal from reset on the regions that mask
   them (`mutant_proofs_01`), and survivor 24, in a partition's reset synchronizer, is argued and
   not proved. The row in `signoff/pending` therefore starts with `tool:`, and the release bars,
-  which allow no open item, fail on the top of every release.
+  which allow no open item, fail on the top of every release. Tried again with the command at
+  version 1.6d, on the base top's sources at two bins and on the derivative's top (CI and both of
+  its whole sign-off runs), the same five survivors stay undecided.
 - Release 1.1's window does not hold the full error bound of the codes (design review, finding
   M2), and a worst-case catalog can overrun frames sent back to back. Its ECO moved 250 of the
   release's cells and rerouted 3,543 of its nets, chain 9 grew to 2,899 flops, and the flat setup
@@ -190,7 +221,11 @@ levels, the floorplan check, the four-state run of the top, and the BIST fault b
 `make signoff` builds both levels of the derivative from the RTL to GDS under
 `build/cdm_voter_3bin` and `build/cdm_top_3bin`, runs the whole sign-off on the partition and then
 on the top, and then the project's own scan, flat timing, IR and BIST fault checks (`make
-checks`). `make handoff` collects for each level, under `build/handoff_3bin/`, the routed database
+checks`). On the derivative's first full pass the flat timing check fails on the skew and stops
+`make signoff` there with an error; `make -k checks` runs the other checks too. At eight threads
+(`make signoff THREADS=8`) the partition routes in about ten minutes and the top in about 35
+minutes; each whole sign-off takes 17 minutes for the partition and about half an hour for the top.
+`make handoff` collects for each level, under `build/handoff_3bin/`, the routed database
 and DEF, the GDS, the LEF abstract, Liberty and SPEF for the slow, typical and fast corners, the
 final netlist, the SDC of each mode, timing reports by level and flat in both modes, the IR maps,
 the scan description and a manifest with checksums. `make bist-faults` runs the BIST fault bench
