@@ -145,7 +145,7 @@ $(TOP)/detailed_route.odb: $(call top_routed_inputs,detailed_route,$(TOP)/global
 
 # the last setup misses on the extracted wires, repaired on the routed database (a scripted ECO)
 $(TOP)/routed_repair.odb: private THREADS = $(TOP_ROUTE_THREADS)
-$(TOP)/routed_repair.odb: $(call top_routed_inputs,routed_repair,$(TOP)/detailed_route.odb)
+$(TOP)/routed_repair.odb: $(call top_routed_inputs,routed_repair,$(TOP_SCRIPTS)/routed_stage.tcl $(TOP)/detailed_route.odb)
 	$(call run_pnr,$(TOP_SCRIPTS)/routed_repair.tcl,$(TOP)/logs/routed_repair.log)
 	$(call top_figures,routed_repair)
 
@@ -160,7 +160,7 @@ $(TOP)/partition_antennas.txt: $(call sums,$(TOP_SCRIPTS)/partition_antennas.tcl
 
 $(TOP)/antenna_eco.odb: private THREADS = $(TOP_ROUTE_THREADS)
 $(TOP)/antenna_eco.odb: export ANTENNA_PINS = $(TOP)/partition_antennas.txt
-$(TOP)/antenna_eco.odb: $(call top_routed_inputs,antenna_eco,$(TOP)/routed_repair.odb $(TOP)/partition_antennas.txt)
+$(TOP)/antenna_eco.odb: $(call top_routed_inputs,antenna_eco,$(TOP_SCRIPTS)/routed_stage.tcl $(TOP)/routed_repair.odb $(TOP)/partition_antennas.txt)
 	$(call run_pnr,$(TOP_SCRIPTS)/antenna_eco.tcl,$(TOP)/logs/antenna_eco.log)
 	$(call top_figures,antenna_eco)
 

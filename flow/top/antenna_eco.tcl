@@ -1,14 +1,5 @@
-source [file dirname [info script]]/load.tcl
-source [file dirname [info script]]/corners.tcl
-
-read_db $::env(TOP_RESULTS)/routed_repair.odb
-set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC)
-source [file dirname [info script]]/settings.tcl
-source [file dirname [info script]]/../stage_timing.tcl
-
-set reports $::env(TOP_RESULTS)/reports
-set block [ord::get_db_block]
+set previous_stage routed_repair
+source [file dirname [info script]]/routed_stage.tcl
 
 # Each partition pin listed by the antenna check of partition_antennas.tcl gets a buffer of its own just
 # outside the partition's edge, opposite the pin, so that the wire on the pin's layer is a short stub and

@@ -1,14 +1,5 @@
-source [file dirname [info script]]/load.tcl
-source [file dirname [info script]]/corners.tcl
-
-read_db $::env(TOP_RESULTS)/detailed_route.odb
-set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC)
-source [file dirname [info script]]/settings.tcl
-source [file dirname [info script]]/../stage_timing.tcl
-
-set reports $::env(TOP_RESULTS)/reports
-set block [ord::get_db_block]
+set previous_stage detailed_route
+source [file dirname [info script]]/routed_stage.tcl
 
 # The sign-off extraction is this stage's with 1.12 times the capacitance at the slow corner and 0.88 times
 # at the fast one. The stage repairs on the nominal wires, since a repair on the scaled ones reworked 700
