@@ -145,7 +145,8 @@ $(TOP)/detailed_route.odb: $(call top_routed_inputs,detailed_route,$(TOP)/global
 
 # the last setup misses on the extracted wires, repaired on the routed database (a scripted ECO)
 $(TOP)/routed_repair.odb: private THREADS = $(TOP_ROUTE_THREADS)
-$(TOP)/routed_repair.odb: $(call top_routed_inputs,routed_repair,$(TOP_SCRIPTS)/routed_stage.tcl $(TOP)/detailed_route.odb)
+$(TOP)/routed_repair.odb: $(call top_routed_inputs,routed_repair,$(TOP_SCRIPTS)/routed_stage.tcl tools/routed_repair.tcl \
+	$(TOP)/detailed_route.odb)
 	$(call run_pnr,$(TOP_SCRIPTS)/routed_repair.tcl,$(TOP)/logs/routed_repair.log)
 	$(call top_figures,routed_repair)
 

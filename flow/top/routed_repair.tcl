@@ -41,21 +41,13 @@ report_tns -min -digits 3
 # The router follows the global routes' layers without timing, and a few paths that met on the global routes
 # miss on the extracted wires, such as the carry chain of the match counter, whose middle bits drive long
 # wires from the smallest cells, and the shift mode's crossing budgets of the register interface. They are
-# repaired on those wires in rounds that each route the changed nets again, extract, and are undone if
-# they lose, first in the functional mode and then in the shift mode. The setup margin covers the
-# sign-off's factor on capacitance at the slow corner, under which the match counter read 0.46 ns worse
-# after a repair on the nominal wires with a margin of 0.4 ns.
-# The repairs' cures of nets that neighbours could throw stay off: on the reset nets they added 44
-# buffers, whose routes then missed recovery by up to 0.99 ns, and no limit asks for them.
-set_signoff_parts -noise_cures 0
+# repaired on those wires in rounds, in both modes. The setup margin covers the sign-off's factor on
+# capacitance at the slow corner, under which the match counter read 0.46 ns worse after a repair on the
+# nominal wires with a margin of 0.4 ns.
+source [file dirname [info script]]/../../tools/routed_repair.tcl
 set route_args {-no_timing -bottom_routing_layer Metal2 -top_routing_layer TopMetal1}
 set extract_args [list -ext_model_file $::env(TOP_RCX_RULES)]
-repair_routed_timing -setup_margin 0.5 -hold_margin 0.05 -extract_args $extract_args -route_args $route_args
-read_sdc $::env(TOP_SHIFT_SDC)
-repair_routed_timing -setup_margin 0.5 -hold_margin 0.05 -extract_args $extract_args -route_args $route_args \
-  -skip_design
-unset_case_analysis [get_ports {rst_pix_n rst_apb_n}]
-read_sdc $::env(TOP_SDC)
+repair_in_rounds 0.5 0.05 $extract_args $route_args
 
 # Load and slew limits are then repaired on the parasitics scaled as the sign-off scales them, which left
 # two drivers up to 3% over their load limit after the rounds above; limits tightened for the rounds
@@ -71,7 +63,6 @@ proc read_scaled_parasitics {name} {
   read_spef -corner fast $::env(TOP_RESULTS)/${name}_min.spef
 }
 read_scaled_parasitics routed_rounds
-set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -102,7 +93,7 @@ global_route -end_incremental
 global_connect
 detailed_route {*}$route_args
 
-set violations [finish_route]
+set violations [mend_routes]
 puts "router violations: $violations"
 set antenna_nets [check_antennas -report_file $reports/routed_repair_antennas.rpt]
 puts "antenna violations: $antenna_nets"
