@@ -15,14 +15,32 @@ more than it won. Limits tightened by 1/1.12 for the rounds counted 600 pins, mo
 their own cells' limits, and left the two slews. The cures are now off, and the scaled repair of load
 and slew comes after the rounds.
 
-.. code-block:: text
+.. list-table::
+   :header-rows: 1
 
-   routed repair, functional mode: Routed: setup slack -0.533, total -1.311, hold slack 0.055, pins at or over limits 2.
-                                   Round 1 kept: setup slack 0.625, total 0.000, hold slack 0.055, pins at or over limits 0.
-   routed repair, shift mode:      Routed: setup slack 0.750, total 0.000, hold slack 0.055, pins at or over limits 0.
-   load and slew on scaled wires:  Resized 2 instances; nets routed again for limits: 6
-   antenna stage:                  partition pins buffered: 1; router violations: 0; antenna violations: 0
-   stage report, scaled wires:     worst slack max 0.195, worst slack min 0.054
+   * - Step of the routed repair and antenna stages
+     - Setup slack
+     - Hold slack
+     - Pins over a limit
+   * - before repair, nominal wires
+     - -0.533 ns
+     - +0.055 ns
+     - 2
+   * - first round, functional mode, nominal wires (kept)
+     - +0.625 ns
+     - +0.055 ns
+     - 0
+   * - shift mode, nominal wires
+     - +0.750 ns
+     - +0.055 ns
+     - 0
+   * - after the load and slew repair, wires scaled as at sign-off (2 cells resized, 6 nets routed again)
+     - +0.195 ns
+     - +0.054 ns
+     - 0
+
+The antenna stage then buffered one partition pin (``u_voter2/pix_y[8]``) and ended with 0 router
+and 0 antenna violations.
 
 The whole sign-off (``make top-signoff TOP_SIGNOFF_FLAGS=--record``, 1,940 s, commit 3deb0fe) then
 passed every check but two:
