@@ -1,8 +1,6 @@
-# Partition pins whose antenna check fails in OpenROAD's own checker, which the sign-off reads.
-# That checker judges a wire on the pin's layer against the partition's gate area even where the
-# abstract joins that gate only on the layer above, so a long top wire on a partition pin's layer fails
-# it while the place-and-route shell's checker, which follows the abstract's layer, passes.
-# Writes one line 'instance/pin net' for each failing partition pin to ANTENNA_PINS.
+# OpenROAD's antenna checker, which the sign-off runs, judges a top wire on a partition pin's layer
+# against the gate behind the pin even where the abstract joins that gate one layer up. The flow's own
+# check follows the abstract, so the pins that fail are listed here for the antenna stage.
 read_lef $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)
 foreach lef $::env(TOP_MACRO_LEFS) {
