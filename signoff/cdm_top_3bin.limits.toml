@@ -88,3 +88,9 @@ max = 6
 [[goal]]
 figure = "bench_full_list_match_cycles"
 max = 327680
+
+# outline of the 2x2 partition group, 30 um channels, margins and west strip at 1.4:1,
+# measured at the derivative's RTL freeze (11,042,281 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 11600000

@@ -1,7 +1,8 @@
-# twelve-bin derivative: three radius bins per partition, planned at 24,000 cells
+# twelve-bin derivative: three radius bins per partition
+# planned size twice the first synthesis, 12,336 cells
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 48000
+cells = 25000
 
 # the partition's share of the 1.6% at the virus power; the top grid takes 1.0%
 [limits]
@@ -22,3 +23,9 @@ name = "clk_pix"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
+
+# outline at 52% utilization and 1.5:1, measured at the derivative's RTL freeze (1,798,863 um2)
+[[goal]]
+figure = "die_area_um2"
+min = 1710000
+max = 1890000
