@@ -1,4 +1,5 @@
-# repair on the routed top with laypnr's own commands, sourced by flow/top/routed_repair.tcl
+# repair and checks on routed databases with laypnr's own commands, sourced by the routed stages of both
+# levels under flow/
 
 # Rounds of repair_routed_timing route the changed nets again, extract, and are undone if they lose,
 # first in the functional mode and then in the shift mode. Its cures of nets that neighbours could
@@ -18,4 +19,15 @@ proc repair_in_rounds {setup_margin hold_margin extract_args route_args} {
 # router markers left on the routed database, mended; returns the count that remains
 proc mend_routes {} {
   finish_route
+}
+
+# Hold alone, repaired in rounds on the extracted wires like repair_in_rounds, for the partition's detailed
+# route
+proc repair_hold_in_rounds {hold_margin extract_args route_args} {
+  repair_routed_timing -hold_margin $hold_margin -extract_args $extract_args -route_args $route_args
+}
+
+# opens, shorts and unconnected pins on the final wiring; returns their count
+proc wiring_faults {} {
+  check_wiring
 }
