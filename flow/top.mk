@@ -165,7 +165,7 @@ $(TOP)/antenna_eco.odb: $(call top_routed_inputs,antenna_eco,$(TOP_SCRIPTS)/rout
 	$(call run_pnr,$(TOP_SCRIPTS)/antenna_eco.tcl,$(TOP)/logs/antenna_eco.log)
 	$(call top_figures,antenna_eco)
 
-$(TOP)/final.def: $(call top_routed_inputs,final,$(TOP)/antenna_eco.odb)
+$(TOP)/final.def: $(call top_routed_inputs,final,tools/routed_repair.tcl $(TOP)/antenna_eco.odb)
 	$(call run_pnr,$(TOP_SCRIPTS)/final.tcl,$(TOP)/logs/final.log)
 	$(call top_figures,final)
 $(TOP)/final.odb $(TOP)/final.v: $(TOP)/final.def

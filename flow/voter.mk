@@ -82,12 +82,12 @@ $(VOTER)/global_route.odb: $(call voter_routed_inputs,global_route,$(VOTER)/cloc
 	$(call voter_pnr,global_route)
 	$(call voter_figures,global_route)
 
-$(VOTER)/detailed_route.odb: $(call voter_routed_inputs,detailed_route,$(VOTER)/global_route.odb)
+$(VOTER)/detailed_route.odb: $(call voter_routed_inputs,detailed_route,tools/routed_repair.tcl $(VOTER)/global_route.odb)
 	$(call voter_pnr,detailed_route)
 	$(call voter_figures,detailed_route)
 
 # fill, the final database, its netlist and its parasitics
-$(VOTER)/final.def: $(call voter_routed_inputs,final,$(VOTER)/detailed_route.odb)
+$(VOTER)/final.def: $(call voter_routed_inputs,final,tools/routed_repair.tcl $(VOTER)/detailed_route.odb)
 	$(call voter_pnr,final)
 	$(call voter_figures,final)
 $(VOTER)/final.odb $(VOTER)/final.v: $(VOTER)/final.def

@@ -13,7 +13,8 @@ set reports $::env(TOP_RESULTS)/reports
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
-set faults [check_wiring]
+source [file dirname [info script]]/../../tools/routed_repair.tcl
+set faults [wiring_faults]
 puts "wiring faults: $faults"
 
 # the final database is written before extraction, which drops the router's patches

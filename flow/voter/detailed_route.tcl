@@ -10,8 +10,9 @@ detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5
 # Hold again on extracted wires, priced exactly, with more margin than before routing: sign-off read the
 # scan shift paths at the fast corner about 85 ps under the flow's estimate. Each round routes its changes
 # and extracts again.
-repair_routed_timing -hold_margin 0.12 -extract_args [list -ext_model_file $::env(RCX_RULES) -exact] \
-  -route_args {-bottom_routing_layer Metal2 -top_routing_layer Metal5}
+source tools/routed_repair.tcl
+repair_hold_in_rounds 0.12 [list -ext_model_file $::env(RCX_RULES) -exact] \
+  {-bottom_routing_layer Metal2 -top_routing_layer Metal5}
 
 # what the router and the antenna rules find on the final wires
 detailed_route -check_only -output_drc $::env(FLOW_DIR)/reports/detailed_route_drc.rpt
