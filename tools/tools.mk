@@ -62,13 +62,51 @@ run_sim = poppy sim -nospecify --threads $(THREADS) -f $(1) --top $(2) --seed 1 
 
 # synthesis for a proof from reset, with every register kept by name and in its own polarity, macros
 # left as boxes, and no clock to meet
-# $(call run_proof_synthesis,TOP,NETLIST,RTL_FILES,MACRO_LIBS)
+# $(call run_proof_synthesis,TOP,NETLIST,RTL_FILES,MACRO_LIBS,DEFINES)
 run_proof_synthesis = gatesyn -e "set_thread_count $(THREADS); \
 	read_liberty $(CELL_LIB_SLOW); $(foreach lib,$(4),read_liberty $(lib);) read_lef -tech $(TECH_LEF); \
 	set_dont_use {sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1}; \
 	set_register_policy keep; set_keep_registers; set_design_rules -same_polarity; \
-	read_rtl -top $(1) $(3); link_design $(1); synthesize -effort 1 -provable; write_netlist $(2)" \
+	read_rtl -top $(1) $(foreach define,$(5),-define $(define)) $(3); link_design $(1); \
+	synthesize -effort 1 -provable; write_netlist $(2)" \
 	> $(2).log 2>&1 || { tail -30 $(2).log; exit 1; }
+
+# sequential equivalence of a region from a reset held for one clock edge, on a job file written here
+# A register that no reset sets may hold any value once the reset has been seen, which also covers a
+# reset with the clock stopped. SETTLED_CLEARS set to yes lets no register load at the clock edge that
+# ends its clear, as the removal check of a synchronized reset ensures. The verdict goes into
+# OUTCOME_FILE as words and seconds, and the call succeeds whatever the verdict, so that the caller can
+# tell a difference from no answer. A run that outlasts its budget by two minutes is stopped and counts
+# as timed out.
+# $(call run_reset_proof,WORK_DIR,TOP,REFERENCE,NETLIST,CLOCKS,RESETS,CONSTANTS,SETTLED_CLEARS,SECONDS,OUTCOME_FILE)
+run_reset_proof = rm -rf $(1) && mkdir -p $(1)/in && cd $$(realpath $(1)) && \
+	cp $(abspath $(3)) in/reference.v && cp $(abspath $(3)).boxes in/reference.v.boxes && \
+	cp $(abspath $(4)) in/netlist.v && \
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/reference.v', 'in/reference.v.boxes']" \
+	  "  - ['in/netlist.v', 'in/reference.v.boxes']" \
+	  "verilog_design1_top: '$(2)'" \
+	  "verilog_design2_top: '$(2)'" \
+	  "liberty_files: $(call yaml_list,$(CELL_LIB_SLOW))" \
+	  "mode: reset" \
+	  "reset: {$(6)}" \
+	  "reset_cycles: 1" \
+	  "unset_registers: chosen_after_reset" \
+	  "control_rule: off" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: $(call yaml_list,$(5))" \
+	  $(if $(7),"constants: {$(7)}") \
+	  $(if $(filter yes,$(8)),"race: hold") \
+	  "budget_wall_s: $(9)" \
+	  "threads: $(THREADS)" \
+	  "report_json: report.json" \
+	  "log_file: eqcheck.log" > job.yaml && \
+	{ start=$$(date +%s); timeout $$(( $(9) + 120 )) eqcheck --config job.yaml > run.log 2>&1; code=$$?; \
+	  case $$code in 0) verdict="proved equal" ;; 1) verdict="not equal" ;; 124) verdict="timed out" ;; \
+	    *) verdict="undecided, exit $$code" ;; esac; \
+	  printf '%s\t%s\n' "$$verdict" $$(( $$(date +%s) - start )) > $(abspath $(10)); }
 
 # equivalence from the resets, otherwise as run_equivalence
 # Without a reset the check of the top's routed netlist found no relation between the registers and gave
