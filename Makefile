@@ -42,6 +42,7 @@ include flow/voter.mk
 -include flow/checks.mk
 include flow/bist_faults.mk
 include flow/line_equivalence.mk
+include flow/mutant_proofs.mk
 
 # continuous integration, one target a step, run in order
 # the bench steps run alone on the machine, so their mutant runs take most of its cores

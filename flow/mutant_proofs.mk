@@ -1,0 +1,120 @@
+# equivalence proofs of the top's surviving mutants
+# Each proof compares a region of the unmutated RTL with the same region synthesized from a copy that a
+# patch of tests/cases/mutants has changed. It starts from a reset, and the region's other inputs are
+# free, so equality at the region's outputs under every input sequence carries to the top's ports.
+MUTANT_PROOFS ?= $(BUILD)/mutant_proofs
+MUTANT_CASES := tests/cases/mutants
+
+# the derivative's top, with the bin count of its design description
+MUTANT_DESIGN := designs/cdm_top_3bin.json
+MUTANT_DEFINES := $(call design_defines,$(MUTANT_DESIGN))
+
+# the whole target is stopped after this many seconds and fails
+MUTANT_PROOFS_SECONDS ?= 1800
+
+# regions, each the module that holds a mutation grown through its readers until they mask it
+# receive: ret_pair_q reaches only the merger and last_beat, and both read it with ret_valid_q, which is reset
+region_top.receive := receive_merger_region
+region_files.receive := rtl/cdm_pkg.sv rtl/top_partition_receive.sv rtl/merger_column_best.sv rtl/cdm_merger.sv \
+	$(MUTANT_CASES)/receive_merger_region.sv
+
+# check: entry_valid counts only with check_tag.valid, which is reset and rises two edges after a read, by
+# which time entry_valid has been loaded again
+region_top.check := matcher_check
+region_files.check := rtl/cdm_pkg.sv rtl/matcher_check.sv
+
+# merger: the test of below_left against above_left changes only when both entries are absent, and then
+# only the clear flag of an absent entry, which every reader takes together with its valid bit
+region_top.merger := cdm_merger
+region_files.merger := rtl/cdm_pkg.sv rtl/merger_column_best.sv rtl/cdm_merger.sv
+
+# matcher: the pixel reset's synchronizer, top_registers, the matcher clock gate and cdm_matcher
+# match_abort differs only while the synchronized reset is low, which holds the matcher in reset and its
+# clock gate open, and the synchronizer's two edges load it with zero before the reset ends. The proof
+# holds scan_mode low and lets no register load at the edge that ends its reset. It does not cover scan
+# mode, in which the reset passes the synchronizer and a stale abort can give the idle matcher one more
+# clock edge that moves only its memory addresses while their read enables are low.
+region_top.matcher := registers_matcher_region
+region_files.matcher := rtl/cdm_pkg.sv rtl/cdm_sync.sv rtl/cdm_reset_sync.sv rtl/cdm_clock_gate.sv \
+	rtl/top_registers.sv rtl/matcher_multiplier.sv rtl/matcher_divider.sv rtl/matcher_root.sv \
+	rtl/matcher_neighbors.sv rtl/matcher_geometry.sv rtl/matcher_probe.sv rtl/matcher_check.sv \
+	rtl/cdm_matcher.sv $(MUTANT_CASES)/registers_matcher_region.sv
+region_reset.matcher := rst_pix_n
+region_constants.matcher := scan_mode: 0
+region_settled_clears.matcher := yes
+
+# seconds that each proof of a region may take
+region_seconds.receive := 300
+region_seconds.check := 300
+region_seconds.merger := 300
+region_seconds.matcher := 300
+
+# proofs as region and case, with the outcome that each must give
+# The unmutated region against its own synthesis must prove equal, and in each region a mutant of the
+# draw that the bench catches must differ. The survivor of the partition's reset synchronizer (mutant
+# 23) has no proof here, because only the clear sweep of every SRAM masks it.
+MUTANT_PROOF_LIST := \
+	receive:unmutated receive:cdm_top_3bin_ret_pair_unreset receive:cdm_top_3bin_merger_tree_count \
+	check:unmutated check:cdm_top_3bin_entry_valid_unreset check:cdm_top_3bin_check_passed_first_high \
+	merger:unmutated merger:cdm_top_3bin_merger_below_left merger:cdm_top_3bin_merger_tree_count \
+	matcher:unmutated matcher:cdm_top_3bin_match_abort_unreset matcher:cdm_top_3bin_list_hit_low
+expected_outcome.unmutated := proved equal
+expected_outcome.cdm_top_3bin_ret_pair_unreset := proved equal
+expected_outcome.cdm_top_3bin_entry_valid_unreset := proved equal
+expected_outcome.cdm_top_3bin_merger_below_left := proved equal
+expected_outcome.cdm_top_3bin_match_abort_unreset := proved equal
+expected_outcome.cdm_top_3bin_merger_tree_count := not equal
+expected_outcome.cdm_top_3bin_check_passed_first_high := not equal
+expected_outcome.cdm_top_3bin_list_hit_low := not equal
+
+proof_region = $(firstword $(subst :, ,$(1)))
+proof_case = $(lastword $(subst :, ,$(1)))
+proof_outcome = $(MUTANT_PROOFS)/$(call proof_region,$(1))/$(call proof_case,$(1))/outcome
+proof_regions = $(sort $(foreach proof,$(MUTANT_PROOF_LIST),$(call proof_region,$(proof))))
+
+# $(call region_rules,REGION)
+define region_rules
+$(MUTANT_PROOFS)/$(1)/reference.v: $(call sums,$(region_files.$(1)) $(MUTANT_DESIGN) tools/tools.mk)
+	mkdir -p $$(@D)
+	$$(call run_reference,$(region_top.$(1)),$$@,$(region_files.$(1)),,,$$(MUTANT_DEFINES))
+
+$(MUTANT_PROOFS)/$(1)/unmutated/netlist.v: $(call sums,$(region_files.$(1)) $(MUTANT_DESIGN) tools/tools.mk)
+	rm -rf $$(@D) && mkdir -p $$(@D)
+	$$(call run_proof_synthesis,$(region_top.$(1)),$$@,$(region_files.$(1)),,$$(MUTANT_DEFINES))
+
+# the patch goes into a copy of rtl/, and the region's own files are read as they are
+$(MUTANT_PROOFS)/$(1)/%/netlist.v: $(call sums,$(MUTANT_CASES)/%.patch $(region_files.$(1)) $(MUTANT_DESIGN) tools/tools.mk)
+	rm -rf $$(@D) && mkdir -p $$(@D) && cp -r rtl $$(@D)/
+	patch -p1 -s -d $$(@D) < $(MUTANT_CASES)/$$*.patch
+	$$(call run_proof_synthesis,$(region_top.$(1)),$$@,$$(patsubst rtl/%,$$(@D)/rtl/%,$(region_files.$(1))),, \
+	  $$(MUTANT_DEFINES))
+
+$(MUTANT_PROOFS)/$(1)/%/outcome: $(MUTANT_PROOFS)/$(1)/%/netlist.v $(MUTANT_PROOFS)/$(1)/reference.v
+	$$(call run_reset_proof,$$(@D)/proof,$(region_top.$(1)),$(MUTANT_PROOFS)/$(1)/reference.v,$$<,clk, \
+	  $(or $(region_reset.$(1)),rst_n): 0,$(region_constants.$(1)),$(region_settled_clears.$(1)), \
+	  $(region_seconds.$(1)),$$@)
+endef
+$(foreach region,$(proof_regions),$(eval $(call region_rules,$(region))))
+
+.SECONDARY: $(foreach proof,$(MUTANT_PROOF_LIST),$(dir $(call proof_outcome,$(proof)))netlist.v) \
+	$(call sums,$(wildcard $(MUTANT_CASES)/*.patch))
+
+# every proof, one line each, and a failure where an outcome is not the expected one
+# The proofs run one at a time, each on all the threads.
+.PHONY: mutant-proofs mutant-proof-outcomes
+mutant-proofs:
+	timeout $(MUTANT_PROOFS_SECONDS) $(MAKE) -j1 BUILD=$(BUILD) THREADS=$(THREADS) mutant-proof-outcomes || \
+	  { echo "mutant proofs stopped or failed before their outcomes were complete"; exit 1; }
+	@failed=0; \
+	rm -f $(MUTANT_PROOFS)/summary.txt; \
+	$(foreach proof,$(MUTANT_PROOF_LIST),$(call check_outcome,$(proof))) \
+	exit $$failed
+
+mutant-proof-outcomes: $(foreach proof,$(MUTANT_PROOF_LIST),$(call proof_outcome,$(proof)))
+
+check_outcome = outcome="$$(cut -f1 $(call proof_outcome,$(1)))"; \
+	seconds="$$(cut -f2 $(call proof_outcome,$(1)))"; \
+	if [ "$$outcome" = "$(expected_outcome.$(call proof_case,$(1)))" ]; then mark="expected"; \
+	else mark="FAIL, expected $(expected_outcome.$(call proof_case,$(1)))"; failed=1; fi; \
+	printf '%-38s %-8s %-14s %5s s  %s\n' $(call proof_case,$(1)) $(call proof_region,$(1)) "$$outcome" \
+	  "$$seconds" "$$mark" | tee -a $(MUTANT_PROOFS)/summary.txt;
