@@ -99,10 +99,16 @@ $(foreach region,$(proof_regions),$(eval $(call region_rules,$(region))))
 .SECONDARY: $(foreach proof,$(MUTANT_PROOF_LIST),$(dir $(call proof_outcome,$(proof)))netlist.v) \
 	$(call sums,$(wildcard $(MUTANT_CASES)/*.patch))
 
+# every input of the proofs, since an outcome left from an earlier run would otherwise stand for a lost file
+mutant_proof_inputs = $(sort $(foreach region,$(proof_regions),$(region_files.$(region))) \
+	$(patsubst %,$(MUTANT_CASES)/%.patch,$(filter-out unmutated,$(foreach proof,$(MUTANT_PROOF_LIST),$(call proof_case,$(proof))))))
+mutant_proof_missing = $(filter-out $(wildcard $(mutant_proof_inputs)),$(mutant_proof_inputs))
+
 # every proof, one line each, and a failure where an outcome is not the expected one
 # The proofs run one at a time, each on all the threads.
 .PHONY: mutant-proofs mutant-proof-outcomes
 mutant-proofs:
+	$(if $(mutant_proof_missing),@echo "mutant proofs lack $(mutant_proof_missing)"; exit 1)
 	timeout $(MUTANT_PROOFS_SECONDS) $(MAKE) -j1 BUILD=$(BUILD) THREADS=$(THREADS) mutant-proof-outcomes || \
 	  { echo "mutant proofs stopped or failed before their outcomes were complete"; exit 1; }
 	@failed=0; \
