@@ -18,7 +18,8 @@ set sink [open $sdc w]
 puts $sink [join $kept \n]
 close $sink
 
-# A routed database is extracted and timed on its clock tree. A placed one is estimated from its placement,
+# A routed database is extracted as the sign-off extracts it, with the corner's factor on capacitance, and
+# timed on its clock tree. A placed one is estimated from its placement,
 # and timed on its clock tree once it has one. Timing sees the extracted wires only once they are read back.
 set routed [expr {$::env(VIEW_RCX_RULES) ne ""}]
 if {$routed || [llength [get_cells -quiet clkbuf_*]]} {
@@ -27,9 +28,9 @@ if {$routed || [llength [get_cells -quiet clkbuf_*]]} {
 read_sdc $sdc
 source $::env(VIEW_RC)
 if {$routed} {
-  extract_parasitics -ext_model_file $::env(VIEW_RCX_RULES)
-  write_spef $views/${cell}_$corner.spef
-  read_spef $views/${cell}_$corner.spef
+  source [file dirname [info script]]/corner_parasitics.tcl
+  read_one_corner_parasitics $views ${cell}_${corner}_extraction $::env(VIEW_LEFS) $::env(VIEW_RCX_RULES) $corner \
+    $views/${cell}_$corner.spef
 } else {
   estimate_parasitics -placement
 }

@@ -82,15 +82,17 @@ $(VOTER)/global_route.odb: $(call voter_routed_inputs,global_route,$(VOTER)/cloc
 	$(call voter_pnr,global_route)
 	$(call voter_figures,global_route)
 
-$(VOTER)/detailed_route.odb: $(call voter_routed_inputs,detailed_route,tools/routed_repair.tcl $(VOTER)/global_route.odb)
+$(VOTER)/detailed_route.odb: $(call voter_routed_inputs,detailed_route,tools/routed_repair.tcl flow/corner_parasitics.tcl \
+	  flow/extract.tcl $(VOTER_SCRIPTS)/clock_window.tcl $(VOTER)/global_route.odb)
 	$(call voter_pnr,detailed_route)
 	$(call voter_figures,detailed_route)
 
 # fill, the final database, its netlist and its parasitics
-$(VOTER)/final.def: $(call voter_routed_inputs,final,tools/routed_repair.tcl $(VOTER)/detailed_route.odb)
+$(VOTER)/final.def: $(call voter_routed_inputs,final,tools/routed_repair.tcl flow/corner_parasitics.tcl flow/extract.tcl \
+	  $(VOTER_SCRIPTS)/clock_window.tcl $(VOTER)/detailed_route.odb)
 	$(call voter_pnr,final)
 	$(call voter_figures,final)
-$(VOTER)/final.odb $(VOTER)/final.v: $(VOTER)/final.def
+$(VOTER)/final.odb $(VOTER)/final.v $(VOTER)/clock_window.txt: $(VOTER)/final.def
 
 # layout by KLayout from the final DEF, with the cells' own layouts merged in
 # $(call run_gds,DEF,GDS,TOP,BLOCKS,LEFS,CELLS,LOG)
@@ -113,16 +115,18 @@ voter_view_libs_slow = $(CELL_LIB_SLOW) $(SRAM_LIBS_SLOW)
 voter_view_libs_typ = $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(call kit_sram_lib,$(VOTER_MACROS),typ_1p20V_25C)
 voter_view_libs_fast = $(CELL_LIB_FAST) $(SRAM_LIBS_FAST)
 
-# $(call run_views,CELL,CORNER,DATABASE,SDC,LIBS,FOLDER,RCX_RULES,LOG), without RCX_RULES for a placed database
+# $(call run_views,CELL,CORNER,DATABASE,SDC,LIBS,FOLDER,RCX_RULES,LOG,LEFS), without RCX_RULES for a placed
+# database
 run_views = export VIEW_CELL=$(1) VIEW_CORNER=$(2) VIEW_DB=$(3) VIEW_SDC=$(4) VIEW_LIBS="$(5)" VIEW_DIR=$(6) \
-	VIEW_RC=$(PLATFORM)/setRC.tcl VIEW_RCX_RULES=$(7) && $(call run_pnr,flow/views.tcl,$(8))
+	VIEW_RC=$(PLATFORM)/setRC.tcl VIEW_RCX_RULES=$(7) VIEW_LEFS="$(9)" && $(call run_pnr,flow/views.tcl,$(8))
 
 # The partition holds nothing on TopMetal1 but its supply straps, so the top may route across it there.
 VIEW_OPEN_LAYERS := TopMetal1
 $(VOTER_VIEWS)/cdm_voter_%.lib: export VIEW_OPEN_LAYERS := $(VIEW_OPEN_LAYERS)
-$(VOTER_VIEWS)/cdm_voter_%.lib: $(call sums,flow/views.tcl $(VOTER_SDC) $(VOTER_FINAL)/final.def)
+$(VOTER_VIEWS)/cdm_voter_%.lib: $(call sums,flow/views.tcl flow/corner_parasitics.tcl flow/extract.tcl $(VOTER_SDC) \
+	  $(VOTER_FINAL)/final.def)
 	$(call run_views,cdm_voter,$*,$(VOTER_FINAL)/final.odb,$(VOTER_SDC),$(voter_view_libs_$*),$(VOTER_VIEWS),$(RCX_RULES), \
-	  $(VOTER)/logs/views_$*.log)
+	  $(VOTER)/logs/views_$*.log,$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS))
 $(VOTER_VIEWS)/cdm_voter.lef: $(VOTER_VIEWS)/cdm_voter_slow.lib
 $(foreach corner,slow typ fast,$(VOTER_VIEWS)/cdm_voter_$(corner).spef): $(VOTER_VIEWS)/%.spef: $(VOTER_VIEWS)/%.lib
 

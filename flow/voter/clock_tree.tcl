@@ -24,9 +24,8 @@ clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15
 set_propagated_clock [all_clocks]
 
 # The SRAMs are clocked from a branch of their own at the clock port, led through delay cells so that they
-# run a little ahead of the registers. The lead helps the read path into the capture flops and lowers the
-# 0.97 ns hold time at their inputs, while the flat skew over registers and SRAM clock pins stays within
-# its 0.7 ns. A buffer at the port keeps the branch's wire off the register tree.
+# run at most a little ahead of the registers, which keeps the partition's share of the flat skew within
+# 0.30 ns. A buffer at the port keeps the branch's wire off the register tree.
 set micron [$block getDbUnitsPerMicron]
 set port_net [[$block findBTerm clk_pix] getNet]
 set port_box [[$block findBTerm clk_pix] getBBox]
@@ -64,7 +63,9 @@ dict for {inst iterms} $sram_clocks {
 global_connect
 detailed_placement
 
-# delay cells ahead of the branch's root until the SRAMs lead the earliest register by about 0.3 ns
+# Delay cells ahead of the branch's root until the SRAMs come about 0.1 ns after the earliest register on
+# estimated wires. The first pass read the routed lead about 0.17 ns above this estimate, which puts it near
+# the aim of 0 to 0.1 ns; the detailed route sets it on the extracted wires.
 proc clock_arrivals {} {
   set registers {}
   set memories {}
@@ -79,7 +80,7 @@ proc clock_arrivals {} {
   list [tcl::mathfunc::min {*}$registers] [tcl::mathfunc::max {*}$memories]
 }
 
-set lead 0.3
+set lead -0.1
 set delays 0
 while {1} {
   estimate_parasitics -placement

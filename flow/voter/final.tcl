@@ -18,8 +18,10 @@ write_db $::env(FLOW_DIR)/final.odb
 write_def $::env(FLOW_DIR)/final.def
 write_verilog $::env(FLOW_DIR)/final.v
 
-# timing on the extracted wires
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(FLOW_DIR)/final.spef
-read_spef $::env(FLOW_DIR)/final.spef
+# timing on the extracted wires, as the sign-off reads them
+source flow/corner_parasitics.tcl
+read_corner_parasitics $::env(FLOW_DIR) final [concat $::env(TECH_LEF) $::env(CELL_LEF) $::env(MACRO_LEFS)] \
+  $::env(RCX_RULES) {slow fast}
+source flow/voter/clock_window.tcl
+clock_spread $::env(FLOW_DIR)/clock_window.txt
 report_stage_timing $::env(FLOW_DIR)/reports final
