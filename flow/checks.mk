@@ -2,7 +2,8 @@
 CHECKS := $(BUILD)/checks_3bin
 SIGNOFF_RUNS := $(BUILD)/signoff
 
-.PHONY: checks check-scan check-voter-scan check-top-scan check-flat-timing check-flat-timing-placed check-ir-sum
+.PHONY: checks check-scan check-voter-scan check-top-scan check-flat-timing check-flat-timing-placed check-flat-timing-routed \
+	check-ir-sum
 checks: check-scan check-flat-timing check-ir-sum check-bist-faults
 
 # scan shift through every chain
@@ -89,6 +90,15 @@ check-flat-timing-placed:
 	  FLAT_NETLISTS="$(FLAT_PLACED)/cdm_top.v $(FLAT_PLACED)/cdm_voter.v" \
 	  FLAT_TOP_SPEF_slow=$(FLAT_PLACED)/cdm_top.spef FLAT_TOP_SPEF_fast=$(FLAT_PLACED)/cdm_top.spef \
 	  FLAT_VOTER_SPEF_slow=$(FLAT_PLACED)/cdm_voter.spef FLAT_VOTER_SPEF_fast=$(FLAT_PLACED)/cdm_voter.spef
+
+# the same on the top's routed database right after its clock trim, with the flow's parasitics scaled as the
+# sign-off scales them, so that a layout is judged before its sign-off runs
+FLAT_ROUTED := $(CHECKS)/flat_routed
+check-flat-timing-routed: $(TOP)/clock_trim.odb $(VOTER)/final.def
+	$(MAKE) check-flat-timing FLAT=$(FLAT_ROUTED) \
+	  FLAT_NETLISTS="$(TOP)/clock_trim.v $(VOTER)/final.v" \
+	  FLAT_TOP_SPEF_slow=$(TOP)/clock_trim_slow.spef FLAT_TOP_SPEF_fast=$(TOP)/clock_trim_fast.spef \
+	  FLAT_VOTER_SPEF_slow=$(VOTER)/final_slow.spef FLAT_VOTER_SPEF_fast=$(VOTER)/final_fast.spef
 
 # static drop of each partition instance as fed through the top's grid
 # The top's drop at the partition's pins and the partition's own drop come from the two sign-off runs,

@@ -68,7 +68,7 @@ $(TOP)/partition_sums/%.md5: FORCE
 	@mkdir -p $(@D)
 	@md5sum $(VOTER)/$* | cmp -s - $@ || md5sum $(VOTER)/$* > $@
 .SECONDARY: $(call partition_sums,$(foreach corner,slow typ fast,$(ROUTED_VOTER_VIEWS)/cdm_voter_$(corner).lib) \
-	$(ROUTED_VOTER_VIEWS)/cdm_voter.lef $(VOTER)/final.gds)
+	$(ROUTED_VOTER_VIEWS)/cdm_voter.lef $(VOTER)/final.gds $(VOTER)/clock_window.txt)
 
 ifneq ($(wildcard $(ROUTED_VOTER_VIEWS)/cdm_voter_slow.lib),)
 $(TOP_VIEWS)/cdm_voter_%.lib: $(call partition_sums,$(ROUTED_VOTER_VIEWS)/cdm_voter_%.lib $(ROUTED_VOTER_VIEWS)/cdm_voter.lef)
@@ -116,11 +116,12 @@ $(TOP_PLACED_PICTURE): $(call sums,$(TOP_SCRIPTS)/picture.tcl $(TOP)/dpl.odb)
 	$(call run_picture,$(TOP_SCRIPTS)/picture.tcl,$(TOP)/logs/picture.log)
 
 # stages after placement, timed at the slow and the fast corner
-.PHONY: top-clock-tree top-global-route top-detailed-route top-routed-repair top-antenna-eco top-final top-gds top-routed-picture top-route top-signoff
+.PHONY: top-clock-tree top-global-route top-detailed-route top-clock-trim top-routed-repair top-antenna-eco top-final top-gds top-routed-picture top-route top-signoff
 
 top-clock-tree: $(TOP)/clock_tree.odb
 top-global-route: $(TOP)/global_route.odb
 top-detailed-route: $(TOP)/detailed_route.odb
+top-clock-trim: $(TOP)/clock_trim.odb
 top-routed-repair: $(TOP)/routed_repair.odb
 top-antenna-eco: $(TOP)/antenna_eco.odb
 top-final: $(TOP)/final.def
@@ -143,10 +144,21 @@ $(TOP)/detailed_route.odb: $(call top_routed_inputs,detailed_route,$(TOP)/global
 	$(call run_pnr,$(TOP_SCRIPTS)/detailed_route.tcl,$(TOP)/logs/detailed_route.log)
 	$(call top_figures,detailed_route)
 
+# the pixel clock balanced on the extracted wires, with the partition's own clock window
+TOP_CORNER_PARASITICS := flow/corner_parasitics.tcl flow/extract.tcl
+$(TOP)/clock_trim.odb: private THREADS = $(TOP_ROUTE_THREADS)
+$(TOP)/clock_trim.odb: export TOP_PARTITION_CLOCK_WINDOW = $(VOTER)/clock_window.txt
+$(TOP)/clock_trim.odb: $(call top_routed_inputs,clock_trim,$(TOP_SCRIPTS)/routed_stage.tcl $(TOP_SCRIPTS)/routed_edits.tcl \
+	  tools/routed_repair.tcl $(TOP_CORNER_PARASITICS) $(TOP)/detailed_route.odb) $(call partition_sums,$(VOTER)/clock_window.txt)
+	$(call run_pnr,$(TOP_SCRIPTS)/clock_trim.tcl,$(TOP)/logs/clock_trim.log)
+	$(call top_figures,clock_trim)
+	grep -E "^(round|clock groups|partition clock pin)" $(TOP)/logs/clock_trim.log
+$(TOP)/clock_trim.v: $(TOP)/clock_trim.odb
+
 # the last setup misses on the extracted wires, repaired on the routed database (a scripted ECO)
 $(TOP)/routed_repair.odb: private THREADS = $(TOP_ROUTE_THREADS)
-$(TOP)/routed_repair.odb: $(call top_routed_inputs,routed_repair,$(TOP_SCRIPTS)/routed_stage.tcl tools/routed_repair.tcl \
-	$(TOP)/detailed_route.odb)
+$(TOP)/routed_repair.odb: $(call top_routed_inputs,routed_repair,$(TOP_SCRIPTS)/routed_stage.tcl $(TOP_SCRIPTS)/routed_edits.tcl \
+	  tools/routed_repair.tcl $(TOP_CORNER_PARASITICS) $(TOP)/clock_trim.odb)
 	$(call run_pnr,$(TOP_SCRIPTS)/routed_repair.tcl,$(TOP)/logs/routed_repair.log)
 	$(call top_figures,routed_repair)
 
@@ -161,11 +173,12 @@ $(TOP)/partition_antennas.txt: $(call sums,$(TOP_SCRIPTS)/partition_antennas.tcl
 
 $(TOP)/antenna_eco.odb: private THREADS = $(TOP_ROUTE_THREADS)
 $(TOP)/antenna_eco.odb: export ANTENNA_PINS = $(TOP)/partition_antennas.txt
-$(TOP)/antenna_eco.odb: $(call top_routed_inputs,antenna_eco,$(TOP_SCRIPTS)/routed_stage.tcl $(TOP)/routed_repair.odb $(TOP)/partition_antennas.txt)
+$(TOP)/antenna_eco.odb: $(call top_routed_inputs,antenna_eco,$(TOP_SCRIPTS)/routed_stage.tcl $(TOP_CORNER_PARASITICS) \
+	  $(TOP)/routed_repair.odb $(TOP)/partition_antennas.txt)
 	$(call run_pnr,$(TOP_SCRIPTS)/antenna_eco.tcl,$(TOP)/logs/antenna_eco.log)
 	$(call top_figures,antenna_eco)
 
-$(TOP)/final.def: $(call top_routed_inputs,final,tools/routed_repair.tcl $(TOP)/antenna_eco.odb)
+$(TOP)/final.def: $(call top_routed_inputs,final,tools/routed_repair.tcl $(TOP_CORNER_PARASITICS) $(TOP)/antenna_eco.odb)
 	$(call run_pnr,$(TOP_SCRIPTS)/final.tcl,$(TOP)/logs/final.log)
 	$(call top_figures,final)
 $(TOP)/final.odb $(TOP)/final.v: $(TOP)/final.def
@@ -221,9 +234,10 @@ top_view_libs_slow = $(CELL_LIB_SLOW) $(call kit_sram_lib,$(TOP_MACROS),slow_1p0
 top_view_libs_typ = $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(call kit_sram_lib,$(TOP_MACROS),typ_1p20V_25C) \
 	$(VOTER_VIEWS)/cdm_voter_typ.lib
 top_view_libs_fast = $(CELL_LIB_FAST) $(call kit_sram_lib,$(TOP_MACROS),fast_1p32V_m55C) $(VOTER_VIEWS)/cdm_voter_fast.lib
-$(TOP_OWN_VIEWS)/cdm_top_%.lib: $(call sums,flow/views.tcl $(TOP_FUNC_SDC) $(TOP_FINAL)/final.def $(VOTER_VIEWS)/cdm_voter_%.lib)
+$(TOP_OWN_VIEWS)/cdm_top_%.lib: $(call sums,flow/views.tcl flow/corner_parasitics.tcl flow/extract.tcl $(TOP_FUNC_SDC) \
+	  $(TOP_FINAL)/final.def $(VOTER_VIEWS)/cdm_voter_%.lib)
 	$(call run_views,cdm_top,$*,$(TOP_FINAL)/final.odb,$(TOP_FUNC_SDC),$(top_view_libs_$*),$(TOP_OWN_VIEWS),$(TOP_RCX_RULES), \
-	  $(dir $(TOP_OWN_VIEWS))logs/views_cdm_top_$*.log)
+	  $(dir $(TOP_OWN_VIEWS))logs/views_cdm_top_$*.log,$(TECH_LEF) $(CELL_LEF) $(TOP_MACRO_LEFS))
 # the sums of the partition's views are kept, or each run would remake the top's views
 .SECONDARY: $(call sums,$(foreach corner,slow typ fast,$(VOTER_VIEWS)/cdm_voter_$(corner).lib))
 $(TOP_OWN_VIEWS)/cdm_top.lef: $(TOP_OWN_VIEWS)/cdm_top_slow.lib

@@ -51,7 +51,8 @@ puts "antenna violations: $antenna_nets"
 
 save_stage antenna_eco
 
-extract_parasitics -ext_model_file $::env(TOP_RCX_RULES)
-write_spef $::env(TOP_RESULTS)/antenna_eco.spef
-read_spef $::env(TOP_RESULTS)/antenna_eco.spef
+# timing as the sign-off will see it
+source [file dirname [info script]]/../corner_parasitics.tcl
+read_corner_parasitics $::env(TOP_RESULTS) antenna_eco [concat $::env(TECH_LEF) $::env(CELL_LEF) $::env(TOP_MACRO_LEFS)] \
+  $::env(TOP_RCX_RULES) {slow typ fast}
 report_stage_timing $reports antenna_eco

@@ -21,11 +21,8 @@ puts "wiring faults: $faults"
 save_stage final
 write_verilog $::env(TOP_RESULTS)/final.v
 
-# timing on the extracted wires
-extract_parasitics -ext_model_file $::env(TOP_RCX_RULES)
-write_spef $::env(TOP_RESULTS)/final.spef
-
-# The extraction annotates its session's corners unevenly, which read hold 0.4 ns worse at the slow corner
-# than the written parasitics give; both corners are timed on the written file.
-read_spef $::env(TOP_RESULTS)/final.spef
+# timing on the extracted wires, as the sign-off reads them
+source [file dirname [info script]]/../corner_parasitics.tcl
+read_corner_parasitics $::env(TOP_RESULTS) final [concat $::env(TECH_LEF) $::env(CELL_LEF) $::env(TOP_MACRO_LEFS)] \
+  $::env(TOP_RCX_RULES) {slow typ fast}
 report_stage_timing $reports final

@@ -153,4 +153,11 @@ set pin_band 30.0
 keep_in_region partition_results [list $group_left $core_bottom $east_left [expr {$group_bottom - $pin_band}]] \
   {u_partition_receive.ret_* u_partition_receive.votes* u_partition_receive.drops* u_merger.* u_counters.vote_*} 1
 
+# The BIST status registers take the partitions' fail bits. Placed next to those pins in the south margin,
+# they sat behind copies of the BIST clock gate whose branches came 0.18 ns after the rest of the tree on the
+# routed wires of the first layout. They are kept in the southwest corner under the list memory, beside the
+# gate and the clock's root, and their fail bits, read once after a test, have over 2 ns to cross.
+set list_bottom [microns [[[memory_named *list*] getBBox] yMin]]
+keep_in_region bist_status [list $core_left $core_bottom $strip_right [expr {$list_bottom - $halo}]] {u_bist.bist_status*}
+
 save_stage regions
