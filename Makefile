@@ -48,8 +48,8 @@ include flow/mutant_proofs.mk
 # the bench steps run alone on the machine, so their mutant runs take most of its cores
 BENCH_JOBS ?= 12
 TOP_NETLIST ?= $(TOP)/synth/synth.v
-CI_STEPS := ci-voter-bench ci-top-bench ci-other-bins ci-line-equivalence ci-voter-flow ci-voter-equivalence ci-voter-scan \
-	ci-voter-early ci-top-early ci-voter-floorplan ci-top-xcheck ci-bist-faults
+CI_STEPS := ci-voter-bench ci-top-bench ci-other-bins ci-line-equivalence ci-mutant-proofs ci-voter-flow \
+	ci-voter-equivalence ci-voter-scan ci-voter-early ci-top-early ci-voter-floorplan ci-top-xcheck ci-bist-faults
 .PHONY: ci ci-steps $(CI_STEPS)
 ci: $(CI_STEPS)
 ci-steps:
@@ -66,6 +66,8 @@ ci-other-bins:
 	done
 ci-line-equivalence:
 	$(MAKE) line-equivalence
+ci-mutant-proofs:
+	$(MAKE) mutant-proofs
 ci-voter-flow:
 	$(MAKE) voter-ci-flow
 ci-voter-equivalence:
