@@ -52,7 +52,7 @@ region_seconds.matcher := 300
 # proofs as region and case, with the outcome that each must give
 # The unmutated region against its own synthesis must prove equal, and in each region a mutant of the
 # draw that the bench catches must differ. The survivor of the partition's reset synchronizer (mutant
-# 23) has no proof here, because only the clear sweep of every SRAM masks it.
+# 23) is masked only by the clear sweep of every SRAM, so its bounded proof below runs apart.
 MUTANT_PROOF_LIST := \
 	receive:unmutated receive:cdm_top_3bin_ret_pair_unreset receive:cdm_top_3bin_merger_tree_count \
 	check:unmutated check:cdm_top_3bin_entry_valid_unreset check:cdm_top_3bin_check_passed_first_high \
@@ -99,28 +99,100 @@ $(foreach region,$(proof_regions),$(eval $(call region_rules,$(region))))
 .SECONDARY: $(foreach proof,$(MUTANT_PROOF_LIST),$(dir $(call proof_outcome,$(proof)))netlist.v) \
 	$(call sums,$(wildcard $(MUTANT_CASES)/*.patch))
 
+# survivor 23: a bounded proof from the assertion of the reset over the partition's clear sweep
+# Two partitions, one of them patched, get the top's synchronized reset and the same free inputs from
+# independent start states, which covers every state that the design can reach before the reset. The
+# reset is held for its minimum of 16 cycles, and 550 cycles cover the 512 of the sweep. The bounded task
+# compares the outputs from the second step on, and the first-edge task from the first step, where the
+# mutated stage must show its difference. A mutant of the draw that shortens the sweep, which the bench
+# catches, must differ within the bound.
+RESET_STAGE := $(MUTANT_PROOFS)/partition
+RESET_STAGE_SECONDS ?= 9000
+reset_stage_modules := cdm_voter voter_accumulate voter_address voter_bist voter_control voter_retire \
+	voter_retire_sequence cdm_reset_sync cdm_sync cdm_clock_gate cdm_sram_1p cdm_sram_2p
+reset_stage_files := $(MUTANT_CASES)/reset_stage.sby $(MUTANT_CASES)/reset_stage_miter.sv \
+	$(MUTANT_CASES)/reset_stage_models.v
+RESET_PROOF_LIST := partition:cdm_top_3bin_reset_stage2_unreset partition:cdm_top_3bin_reset_stage2_first_edge \
+	partition:cdm_top_3bin_sweep_address_high
+expected_outcome.cdm_top_3bin_reset_stage2_unreset := bounded equal
+expected_outcome.cdm_top_3bin_reset_stage2_first_edge := not equal
+expected_outcome.cdm_top_3bin_sweep_address_high := not equal
+reset_stage_patch.cdm_top_3bin_reset_stage2_unreset := cdm_top_3bin_reset_stage2_unreset
+reset_stage_patch.cdm_top_3bin_reset_stage2_first_edge := cdm_top_3bin_reset_stage2_unreset
+reset_stage_patch.cdm_top_3bin_sweep_address_high := cdm_top_3bin_sweep_address_high
+reset_stage_task.cdm_top_3bin_reset_stage2_unreset := bounded
+reset_stage_task.cdm_top_3bin_reset_stage2_first_edge := first_edge
+reset_stage_task.cdm_top_3bin_sweep_address_high := bounded
+reset_stage_cases = $(foreach proof,$(RESET_PROOF_LIST),$(call proof_case,$(proof)))
+reset_stage_patches = $(sort $(foreach case,$(reset_stage_cases),$(reset_stage_patch.$(case))))
+
+# the patched copy's modules take new names, so that both partitions can stand in one design
+# $(call reset_stage_work_rule,PATCH)
+define reset_stage_work_rule
+$(RESET_STAGE)/work/$(1)/reset_stage.sby: $(call sums,$(call design_files,$(VOTER_DESIGN)) $(reset_stage_files) \
+	  $(MUTANT_CASES)/$(1).patch)
+	rm -rf $$(@D) && mkdir -p $$(@D)/mutant $$(@D)/patched
+	cp -r rtl $$(@D)/golden && cp -r rtl $$(@D)/patched/
+	patch -p1 -s -d $$(@D)/patched < $(MUTANT_CASES)/$(1).patch
+	for file in $$(@D)/patched/rtl/*.sv; do \
+	  sed -E 's/\<($(subst $(space),|,$(reset_stage_modules)))\>/\1_m/g' $$$$file > $$(@D)/mutant/$$$$(basename $$$$file); \
+	done
+	cp $(reset_stage_files) $$(@D)/
+endef
+$(foreach patch,$(reset_stage_patches),$(eval $(call reset_stage_work_rule,$(patch))))
+
+# The verdict goes into the outcome file as in run_reset_proof, and a run that outlasts its time counts
+# as timed out.
+# $(call reset_stage_outcome_rule,CASE)
+define reset_stage_outcome_rule
+$(RESET_STAGE)/$(1)/outcome: $(RESET_STAGE)/work/$(reset_stage_patch.$(1))/reset_stage.sby
+	mkdir -p $$(@D)
+	cd $$(<D) && { start=$$$$(date +%s); \
+	  timeout $(RESET_STAGE_SECONDS) sby -f reset_stage.sby $(reset_stage_task.$(1)) > $(reset_stage_task.$(1)).log 2>&1; \
+	  code=$$$$?; case $$$$code in 0) verdict="bounded equal" ;; 2) verdict="not equal" ;; \
+	    124) verdict="timed out" ;; *) verdict="undecided, exit $$$$code" ;; esac; \
+	  printf '%s\t%s\n' "$$$$verdict" $$$$(( $$$$(date +%s) - start )) > $$(abspath $$@); }
+endef
+$(foreach case,$(reset_stage_cases),$(eval $(call reset_stage_outcome_rule,$(case))))
+
 # every input of the proofs, since an outcome left from an earlier run would otherwise stand for a lost file
 mutant_proof_inputs = $(sort $(foreach region,$(proof_regions),$(region_files.$(region))) \
 	$(patsubst %,$(MUTANT_CASES)/%.patch,$(filter-out unmutated,$(foreach proof,$(MUTANT_PROOF_LIST),$(call proof_case,$(proof))))))
-mutant_proof_missing = $(filter-out $(wildcard $(mutant_proof_inputs)),$(mutant_proof_inputs))
+reset_proof_inputs = $(call design_files,$(VOTER_DESIGN)) $(reset_stage_files) \
+	$(patsubst %,$(MUTANT_CASES)/%.patch,$(reset_stage_patches))
+missing_inputs = $(filter-out $(wildcard $(1)),$(1))
 
-# every proof, one line each, and a failure where an outcome is not the expected one
-# The proofs run one at a time, each on all the threads.
-.PHONY: mutant-proofs mutant-proof-outcomes
-mutant-proofs:
-	$(if $(mutant_proof_missing),@echo "mutant proofs lack $(mutant_proof_missing)"; exit 1)
-	timeout $(MUTANT_PROOFS_SECONDS) $(MAKE) -j1 BUILD=$(BUILD) THREADS=$(THREADS) mutant-proof-outcomes || \
+# every proof of a list, one line each, and a failure where an outcome is not the expected one
+# $(call proof_summary,LIST,INPUTS,OUTCOMES_TARGET,SECONDS,SUMMARY,JOBS)
+define proof_summary
+	$(if $(call missing_inputs,$(2)),@echo "mutant proofs lack $(call missing_inputs,$(2))"; exit 1)
+	timeout $(4) $(MAKE) -j$(6) BUILD=$(BUILD) THREADS=$(THREADS) $(3) || \
 	  { echo "mutant proofs stopped or failed before their outcomes were complete"; exit 1; }
 	@failed=0; \
-	rm -f $(MUTANT_PROOFS)/summary.txt; \
-	$(foreach proof,$(MUTANT_PROOF_LIST),$(call check_outcome,$(proof))) \
+	rm -f $(5); \
+	$(foreach proof,$(1),$(call check_outcome,$(proof),$(5))) \
 	exit $$failed
+endef
+
+.PHONY: mutant-proofs mutant-proof-outcomes mutant-reset-proof mutant-reset-outcomes
+# The equivalence proofs run one at a time, each on all the threads.
+mutant-proofs:
+	$(call proof_summary,$(MUTANT_PROOF_LIST),$(mutant_proof_inputs),mutant-proof-outcomes,$(MUTANT_PROOFS_SECONDS), \
+	  $(MUTANT_PROOFS)/summary.txt,1)
 
 mutant-proof-outcomes: $(foreach proof,$(MUTANT_PROOF_LIST),$(call proof_outcome,$(proof)))
+
+# The bounded proofs take over an hour each on one thread, so they run side by side and stay out of make
+# mutant-proofs and CI.
+mutant-reset-proof:
+	$(call proof_summary,$(RESET_PROOF_LIST),$(reset_proof_inputs),mutant-reset-outcomes, \
+	  $$(( $(RESET_STAGE_SECONDS) + 600 )),$(RESET_STAGE)/summary.txt,$(words $(RESET_PROOF_LIST)))
+
+mutant-reset-outcomes: $(foreach proof,$(RESET_PROOF_LIST),$(call proof_outcome,$(proof)))
 
 check_outcome = outcome="$$(cut -f1 $(call proof_outcome,$(1)))"; \
 	seconds="$$(cut -f2 $(call proof_outcome,$(1)))"; \
 	if [ "$$outcome" = "$(expected_outcome.$(call proof_case,$(1)))" ]; then mark="expected"; \
 	else mark="FAIL, expected $(expected_outcome.$(call proof_case,$(1)))"; failed=1; fi; \
-	printf '%-38s %-8s %-14s %5s s  %s\n' $(call proof_case,$(1)) $(call proof_region,$(1)) "$$outcome" \
-	  "$$seconds" "$$mark" | tee -a $(MUTANT_PROOFS)/summary.txt;
+	printf '%-42s %-9s %-14s %5s s  %s\n' $(call proof_case,$(1)) $(call proof_region,$(1)) "$$outcome" \
+	  "$$seconds" "$$mark" | tee -a $(2);
