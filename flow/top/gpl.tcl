@@ -240,7 +240,8 @@ if {$open} {
   error "$open scan flops are on no chain"
 }
 
-# slew, load and fanout, the scan enable tree included
+# buffer trees for the synchronized resets, then slew, load and fanout, the scan enable tree included
+source [file dirname [info script]]/reset_tree.tcl
 estimate_parasitics -placement
 repair_design
 
