@@ -102,7 +102,7 @@ $(TOP)/regions.odb: $(call top_stage_inputs,regions,$(TOP)/grid.odb)
 	$(call run_pnr,$(TOP_SCRIPTS)/regions.tcl,$(TOP)/logs/regions.log)
 	grep "^region" $(TOP)/logs/regions.log
 
-$(TOP)/gpl.odb: $(call top_stage_inputs,gpl,$(TOP)/regions.odb)
+$(TOP)/gpl.odb: $(call top_stage_inputs,gpl,$(TOP_SCRIPTS)/reset_tree.tcl $(TOP)/regions.odb)
 	$(call run_pnr,$(TOP_SCRIPTS)/gpl.tcl,$(TOP)/logs/gpl.log)
 
 $(TOP)/dpl.odb: $(call top_stage_inputs,dpl,$(TOP)/gpl.odb)
@@ -126,11 +126,11 @@ top-routed-repair: $(TOP)/routed_repair.odb
 top-antenna-eco: $(TOP)/antenna_eco.odb
 top-final: $(TOP)/final.def
 
-$(TOP)/clock_tree.odb: $(call top_routed_inputs,clock_tree,$(TOP)/dpl.odb)
+$(TOP)/clock_tree.odb: $(call top_routed_inputs,clock_tree,$(TOP_SCRIPTS)/routed_edits.tcl $(TOP)/dpl.odb)
 	$(call run_pnr,$(TOP_SCRIPTS)/clock_tree.tcl,$(TOP)/logs/clock_tree.log)
 	$(call top_figures,clock_tree)
 
-$(TOP)/global_route.odb: $(call top_routed_inputs,global_route,$(TOP)/clock_tree.odb)
+$(TOP)/global_route.odb: $(call top_routed_inputs,global_route,tools/net_layers.tcl $(TOP)/clock_tree.odb)
 	$(call run_pnr,$(TOP_SCRIPTS)/global_route.tcl,$(TOP)/logs/global_route.log)
 	$(call top_figures,global_route)
 

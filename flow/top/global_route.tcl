@@ -79,6 +79,39 @@ foreach layer {Metal2 Metal3 Metal4 Metal5 TopMetal1} {
   set_global_routing_region_adjustment [list $channel_left $group_bottom $channel_right $group_top] -layer $layer \
     -adjustment 1.0
 }
+# Nets that cross the partition group from north to south, with pins 1 mm or more apart and all of them east
+# of the group's west edge, most of them the north pair's results on their way to the south margin, keep to
+# Metal4 and above. On the second layout 48 mm of their vertical wire ran on Metal2, where the sign-off's
+# slews grew. Kept to Metal5 and TopMetal1 alone, they asked for more TopMetal1 tracks over the southeast
+# partition than its supply straps leave, and detailed routing ended with 36 shorts there; Metal4 takes the
+# rest, and the router chooses the layers by their resistance. Nets that reach into the west strip stay
+# free, since its TopMetal1 carries the top's supply straps.
+set group_west [tcl::mathfunc::min {*}[lmap partition [instances_of_master cdm_voter] {[$partition getBBox] xMin}]]
+proc crossing_span {net west} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $ys] < 2 || [tcl::mathfunc::min {*}$xs] < $west} {
+    return 0.0
+  }
+  microns [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+set long_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [crossing_span $net $group_west] >= 1000.0} {
+    lappend long_nets $net
+  }
+}
+source [file dirname [info script]]/../../tools/net_layers.tcl
+route_nets_on_layers $long_nets Metal4 TopMetal1
+puts "nets kept to Metal4 to TopMetal1: [llength $long_nets]"
+
 file delete $reports/global_route_congestion.rpt
 
 # The overflow that stays lies on Metal2 in the channel between the partitions, against the capacity that

@@ -153,11 +153,20 @@ set pin_band 30.0
 keep_in_region partition_results [list $group_left $core_bottom $east_left [expr {$group_bottom - $pin_band}]] \
   {u_partition_receive.ret_* u_partition_receive.votes* u_partition_receive.drops* u_merger.* u_counters.vote_*} 1
 
+# The match counter takes one strobe from the record queue in the northeast corner and is read through the
+# register interface. Left free, its registers spread over 640 um of the south margin, and the carry of its
+# increment ran back and forth along them: the first layout's worst path ran through its middle bits, whose
+# smallest cells drove the long wires. It is kept with its increment in a box of 200 um just east of the
+# partitions' results.
+keep_in_region match_counter [list [expr {$east_left + $halo}] $core_bottom [expr {$east_left + $halo + 200.0}] \
+  [expr {$group_bottom - $pin_band}]] {u_counters.match_count*} 1
+
 # The BIST status registers take the partitions' fail bits. Placed next to those pins in the south margin,
 # they sat behind copies of the BIST clock gate whose branches came 0.18 ns after the rest of the tree on the
-# routed wires of the first layout. They are kept in the southwest corner under the list memory, beside the
-# gate and the clock's root, and their fail bits, read once after a test, have over 2 ns to cross.
-set list_bottom [microns [[[memory_named *list*] getBBox] yMin]]
-keep_in_region bist_status [list $core_left $core_bottom $strip_right [expr {$list_bottom - $halo}]] {u_bist.bist_status*}
+# routed wires of the first layout. They are kept in a box of 250 um in the southwest corner, beside the
+# gate and the clock's root, and their fail bits, read once after a test, have over 2 ns
+# to cross.
+keep_in_region bist_status [list $core_left $core_bottom [expr {$core_left + 250.0}] [expr {$core_bottom + 250.0}]] \
+  {u_bist.bist_status*}
 
 save_stage regions
