@@ -80,19 +80,46 @@ global_connect
 detailed_placement
 
 # The pixel clock enters at the southwest corner and reaches the partitions in the east over about 4 mm.
-# The tree takes each partition's own insertion from the clock tree path of its timing view, so that the
-# top's registers are balanced against the partitions' registers and not against their clock pins. The skew
-# bound leaves room in the 0.7 ns flat limit for the partitions' own spread and the lead of their SRAMs.
-# Both clocks get their own tree, eight sinks a leaf for the kit's fanout limit.
-#
-# The partitions' SRAM clock pins lead their own registers by 0.36 ns, so the flat skew runs from those
-# pins to the top's latest register, and the top's registers came out 0.15 to 0.2 ns after the
-# partitions' registers. A latency of 0.15 ns on each partition clock pin, built by the tree and then
-# removed, moves the partitions after the top's registers, which then fall inside the partitions' own
-# spread.
-set partition_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == cdm_voter"] -filter "name == clk_pix"]
-set_clock_latency 0.15 $partition_clock_pins
-clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.2 -latency_as_skew
+# One tree over the top's registers and the partitions balanced the top's registers against the partitions'
+# own insertion of about 1.5 ns by up to 20 levels of cells, many of them small, and on the routed wires
+# these branches came 0.4 to 1.3 ns later than the tree's estimate: the top's registers spread over up to
+# 1.6 ns. The partition clock pins therefore leave the tree, which is built over the top's registers, SRAMs
+# and clock gates alone, eight sinks a leaf for the kit's fanout limit. The partitions then get a tree of
+# their own from a root at the clock port, built on that root's net alone, which leaves the first tree as it
+# stands. On estimated wires this put the partition clock pins at 1.53 to 1.57 ns and the top's registers
+# at 2.68 to 2.84 ns, so that the partitions' registers, 1.46 to 1.59 ns behind their pins, come with the
+# top's. The clock trim after routing delays whichever comes early, on the extracted wires.
+source [file dirname [info script]]/routed_edits.tcl
+set partition_pins {}
+foreach partition [instances_of_master cdm_voter] {
+  set iterm [$partition findITerm clk_pix]
+  lappend partition_pins $iterm
+  $iterm disconnect
+}
+clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15
+
+set micron [$block getDbUnitsPerMicron]
+set port [$block findBTerm clk_pix]
+set port_box [$port getBBox]
+row_occupancy
+proc clock_driver {name x y input output} {
+  set driver [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster sg13g2_buf_16] $name]
+  place_near $driver $x $y
+  [$driver findITerm A] connect $input
+  [$driver findITerm X] connect $output
+  return $driver
+}
+set branch [odb::dbNet_create $block clk_partitions]
+$branch setSigType CLOCK
+clock_driver clkroot_partitions [expr {([$port_box xMin] + [$port_box xMax]) / 2}] \
+  [expr {([$port_box yMin] + [$port_box yMax]) / 2}] [$port getNet] $branch
+foreach iterm $partition_pins {
+  $iterm connect $branch
+}
+global_connect
+detailed_placement
+clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.05 -clk_nets clk_partitions
+detailed_placement
 set_propagated_clock [all_clocks]
 detailed_placement
 check_placement -verbose

@@ -37,7 +37,11 @@ puts "partition clock window from its clock pin: SRAMs $partition_first_memory t
 set partition_early [expr {min($partition_first_memory, $partition_first_register)}]
 set partition_late [expr {max($partition_last_memory, $partition_last_register)}]
 
-# delay cells with their delay at the slow corner for a light load and a sharp input, largest first
+# Delay cells with their delay at the slow corner for a light load and a sharp input, largest first. Each
+# round plans 85% of what a branch lacks beyond 0.2 ns, and scales these delays by what the cells of the round before
+# gave on the extracted wires, so that a branch comes in from below: a delay cannot be taken back.
+set delay_scale 1.0
+set damping 0.85
 set delay_cells {
   sg13g2_dlygate4sd3_1 0.60
   sg13g2_dlygate4sd2_1 0.36
@@ -69,7 +73,7 @@ proc arrival {name} {
 
 proc branch {iterm} {
   set inst [$iterm getInst]
-  set name "[$inst getName]/[[$iterm getMTerm] getName]"
+  set name [string map {\\ {}} "[$inst getName]/[[$iterm getMTerm] getName]"]
   if {[dict exists $::partition_clock_pins $name]} {
     set at [arrival $name]
     return [dict create pin $name iterm $iterm partition 1 at $at \
@@ -143,13 +147,21 @@ proc report_groups {branches} {
   }
   set registers {}
   set memories {}
+  set latest {}
   dict for {name pin} $::clock_pins {
+    if {[dict exists $::partition_clock_pins $name]} {
+      continue
+    }
     set at [get_property $pin arrival_max_rise]
+    lappend latest [list $at $name]
     if {[get_property [get_lib_cells -of_objects [get_property $pin instance]] is_memory]} {
       lappend memories $at
     } else {
       lappend registers $at
     }
+  }
+  foreach entry [lrange [lsort -real -decreasing -index 0 $latest] 0 4] {
+    puts [format "  late sink %.3f ns %s" {*}$entry]
   }
   set early [tcl::mathfunc::min {*}$partition_early {*}$registers {*}$memories]
   set late [tcl::mathfunc::max {*}$partition_late {*}$registers {*}$memories]
@@ -163,13 +175,23 @@ proc report_groups {branches} {
 # delay cells for a delay, largest first
 proc delay_chain {delay} {
   set chain {}
-  foreach {master value} $::delay_cells {
+  foreach {master nominal} $::delay_cells {
+    set value [expr {$nominal * $::delay_scale}]
     while {$delay >= $value - 0.04} {
       lappend chain $master
       set delay [expr {$delay - $value}]
     }
   }
+  # a remainder of more than half the smallest cell's delay takes one more
+  if {$delay > 0.55 * $value} {
+    lappend chain $master
+  }
   return $chain
+}
+
+# the share of a lack that a round plans: all of a small one, which no cell could split
+proc planned_share {short} {
+  expr {$short > 0.2 ? $short * $::damping : $short}
 }
 
 # the chain put ahead of a branch's input pin, next to it; returns the nets it made
@@ -187,8 +209,7 @@ proc insert_delay {branch delay round} {
   foreach master [delay_chain $delay] {
     set name "clktrim_${round}_[incr ::trim_cells]"
     set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    $cell setLocation $x $y
-    $cell setPlacementStatus PLACED
+    place_near $cell $x $y
     [$cell findITerm A] connect $upstream
     set upstream [odb::dbNet_create $block "${name}_clock"]
     $upstream setSigType CLOCK
@@ -200,14 +221,41 @@ proc insert_delay {branch delay round} {
   return $made
 }
 
-# the delay that each branch gets, top down: an early partition pin to the latest pin, then a branch whose
-# sinks all come before the window gets what brings its first sink in, if its last stays inside
+# the sinks below a branch
+proc branch_sinks {branch} {
+  if {![llength [dict get $branch children]]} {
+    return [list $branch]
+  }
+  set sinks {}
+  foreach child [dict get $branch children] {
+    lappend sinks {*}[branch_sinks $child]
+  }
+  return $sinks
+}
+
+# for each partition clock pin, the highest branch with that pin as its only sink, and the pin
+proc partition_heads {branches} {
+  set heads {}
+  foreach child $branches {
+    set sinks [branch_sinks $child]
+    if {[llength $sinks] == 1 && [dict get [lindex $sinks 0] partition]} {
+      lappend heads $child [lindex $sinks 0]
+    } elseif {[llength [dict get $child children]]} {
+      lappend heads {*}[partition_heads [dict get $child children]]
+    }
+  }
+  return $heads
+}
+
+# The delay that each branch gets, top down: an early partition pin is brought towards the latest pin by a
+# delay ahead of the highest branch that feeds it alone; then a branch whose sinks all come before the
+# window gets what brings its first sink in, if its last stays inside. Each plans a share of what it lacks.
 proc plan_pins {branches latest_pin} {
   set plan {}
-  foreach pin [partition_pins $branches] {
+  foreach {head pin} [partition_heads $branches] {
     set short [expr {$latest_pin - [dict get $pin at]}]
     if {$short > $::pin_spread} {
-      lappend plan $pin $short
+      lappend plan $head [planned_share $short] $pin
     }
   }
   return $plan
@@ -232,7 +280,13 @@ proc shifted_bounds {branch shifts} {
 proc plan_window {branches shifts low high} {
   set plan {}
   foreach child $branches {
-    if {[dict get $child partition] && [dict exists $shifts [dict get $child pin]]} {
+    set shifted 0
+    foreach sink [branch_sinks $child] {
+      if {[dict exists $shifts [dict get $sink pin]]} {
+        set shifted 1
+      }
+    }
+    if {$shifted && [llength [branch_sinks $child]] == 1} {
       continue
     }
     lassign [shifted_bounds $child $shifts] early late
@@ -241,7 +295,7 @@ proc plan_window {branches shifts low high} {
     }
     set needed [expr {$low + 0.02 - $early}]
     if {$late + $needed <= $high && ![dict get $child partition]} {
-      lappend plan $child $needed
+      lappend plan $child [planned_share $needed]
     } else {
       lappend plan {*}[plan_window [dict get $child children] $shifts $low $high]
     }
@@ -249,18 +303,44 @@ proc plan_window {branches shifts low high} {
   return $plan
 }
 
+# every branch of the tree by its input pin
+proc branch_index {branches {index {}}} {
+  foreach child $branches {
+    dict set index [dict get $child pin] $child
+    set index [branch_index [dict get $child children] $index]
+  }
+  return $index
+}
+
 set ::trim_cells 0
 set round 0
+set planned {}
 while {1} {
   read_corner_parasitics $::env(TOP_RESULTS) clock_trim_$round $lefs $rules {slow typ fast}
   set branches [clock_branches]
   lassign [report_groups $branches] early late
+  if {[llength $planned]} {
+    set index [branch_index $branches]
+    set ratios {}
+    foreach {pin before nominal} $planned {
+      if {[dict exists $index $pin] && $nominal > 0} {
+        lappend ratios [expr {([dict get $index $pin early] - $before) / $nominal}]
+      }
+    }
+    if {[llength $ratios]} {
+      set ratios [lsort -real $ratios]
+      set delay_scale [expr {$delay_scale * [lindex $ratios [expr {[llength $ratios] / 2}]]}]
+      puts [format "delay cells gave %.2f to %.2f times their planned delay, median %.2f; scale now %.2f" \
+        [lindex $ratios 0] [lindex $ratios end] [lindex $ratios [expr {[llength $ratios] / 2}]] $delay_scale]
+    }
+  }
   set pins [partition_pins $branches]
   set latest_pin [tcl::mathfunc::max {*}[lmap pin $pins {dict get $pin at}]]
-  set plan [plan_pins $branches $latest_pin]
+  set plan {}
   set shifts [dict create]
   set high $late
-  foreach {pin delay} $plan {
+  foreach {head delay pin} [plan_pins $branches $latest_pin] {
+    lappend plan $head $delay
     dict set shifts [dict get $pin pin] $delay
     set high [expr {max($high, [dict get $pin late] + $delay)}]
   }
@@ -269,15 +349,27 @@ while {1} {
   puts [format "round %d: clock span %.3f ns, partition pins %.3f ns apart, %d branches to delay" $round \
     [expr {$late - $early}] [expr {$latest_pin - [tcl::mathfunc::min {*}[lmap pin $pins {dict get $pin at}]]}] \
     [expr {[llength $plan] / 2}]]
-  if {![llength $plan] || $round == 3} {
+  set buildable 0
+  foreach {branch delay} $plan {
+    incr buildable [llength [delay_chain $delay]]
+  }
+  if {!$buildable || $round == 4} {
     break
   }
   incr round
-  global_route -start_incremental
+  global_route -start_incremental -allow_congestion
   set snapshot [placement_snapshot]
+  row_occupancy
   set nets {}
+  set planned {}
   foreach {branch delay} $plan {
-    if {[llength [delay_chain $delay]]} {
+    set chain [delay_chain $delay]
+    if {[llength $chain]} {
+      set nominal 0.0
+      foreach master $chain {
+        set nominal [expr {$nominal + [dict get $::delay_cells $master] * $delay_scale}]
+      }
+      lappend planned [dict get $branch pin] [lindex [shifted_bounds $branch {}] 0] $nominal
       lappend nets {*}[insert_delay $branch $delay $round]
     }
   }

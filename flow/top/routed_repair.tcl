@@ -61,7 +61,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
 # every net on a new, resized or moved cell are taken up and routed again.
 read_corner_parasitics $::env(TOP_RESULTS) routed_rounds $lefs $rules {slow typ fast}
 set snapshot [placement_snapshot]
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 repair_design
 detailed_placement
 puts "nets routed again for limits: [route_changed_nets $snapshot $route_args]"
