@@ -102,10 +102,12 @@ $(foreach region,$(proof_regions),$(eval $(call region_rules,$(region))))
 # survivor 23: a bounded proof from the assertion of the reset over the partition's clear sweep
 # Two partitions, one of them patched, get the top's synchronized reset and the same free inputs from
 # independent start states, which covers every state that the design can reach before the reset. The
-# reset is held for its minimum of 16 cycles, and 550 cycles cover the 512 of the sweep. The bounded task
-# compares the outputs from the second step on, and the first-edge task from the first step, where the
-# mutated stage must show its difference. A mutant of the draw that shortens the sweep, which the bench
-# catches, must differ within the bound.
+# reset is held for its minimum of 16 cycles. The bound of 1,069 steps, two to a cycle, ends two cycles
+# after the 512-cycle sweep, because the solver gave no answer within 13 minutes for the next step, when
+# the partition is idle again and a vote or a pass can read a swept word. The bounded task compares the
+# outputs from the second step on, and the first-edge task from the first step, where the mutated stage
+# must show its difference. A mutant of the draw that shortens the sweep, which the bench catches, must
+# differ within the bound.
 RESET_STAGE := $(MUTANT_PROOFS)/partition
 RESET_STAGE_SECONDS ?= 9000
 reset_stage_modules := cdm_voter voter_accumulate voter_address voter_bist voter_control voter_retire \
@@ -182,8 +184,8 @@ mutant-proofs:
 
 mutant-proof-outcomes: $(foreach proof,$(MUTANT_PROOF_LIST),$(call proof_outcome,$(proof)))
 
-# The bounded proofs take over an hour each on one thread, so they run side by side and stay out of make
-# mutant-proofs and CI.
+# The bounded proofs take up to an hour and a half each on one thread, so they run side by side and stay
+# out of make mutant-proofs and CI.
 mutant-reset-proof:
 	$(call proof_summary,$(RESET_PROOF_LIST),$(reset_proof_inputs),mutant-reset-outcomes, \
 	  $$(( $(RESET_STAGE_SECONDS) + 600 )),$(RESET_STAGE)/summary.txt,$(words $(RESET_PROOF_LIST)))
