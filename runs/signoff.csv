@@ -86,15 +86,15 @@ cdm_voter_3bin,bench_sweep_cycles,515
 cdm_voter_3bin,bench_virus_end_ns,659118
 cdm_voter_3bin,bench_virus_start_ns,338548
 cdm_voter_3bin,bench_votes_per_cycle,3
-cdm_voter_3bin,cell_area_um2,444013
+cdm_voter_3bin,cell_area_um2,446654
 cdm_voter_3bin,core_area_um2,1.76372e+06
 cdm_voter_3bin,die_area_um2,1.79886e+06
 cdm_voter_3bin,excepted_endpoints,0
 cdm_voter_3bin,exceptions,3
-cdm_voter_3bin,hold_slack_ns,0.0771
+cdm_voter_3bin,hold_slack_ns,0.068567
 cdm_voter_3bin,period_ns,8.695
-cdm_voter_3bin,power_mw,24.8475
-cdm_voter_3bin,setup_slack_ns,1.53466
+cdm_voter_3bin,power_mw,24.9295
+cdm_voter_3bin,setup_slack_ns,1.14406
 cdm_voter_3bin,synth_cells,12336
 cdm_voter_3bin,timed_endpoints,30762
-cdm_voter_3bin,wire_length_um,1.07964e+06
+cdm_voter_3bin,wire_length_um,1.08123e+06
