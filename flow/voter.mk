@@ -74,7 +74,7 @@ voter_routed_inputs = $(call voter_stage_inputs,$(1),$(VOTER_SCRIPTS)/corners.tc
 	flow/stage_timing.tcl $(2))
 voter_figures = grep -E "^(worst slack|tns|Design area|antenna|router)" $(VOTER)/logs/$(1).log
 
-$(VOTER)/clock_tree.odb: $(call voter_routed_inputs,clock_tree,$(VOTER)/detailed_placement.odb)
+$(VOTER)/clock_tree.odb: $(call voter_routed_inputs,clock_tree,$(VOTER_SCRIPTS)/clock_window.tcl $(VOTER)/detailed_placement.odb)
 	$(call voter_pnr,clock_tree)
 	$(call voter_figures,clock_tree)
 

@@ -66,17 +66,9 @@ detailed_placement
 # Delay cells ahead of the branch's root until the SRAMs come about 0.1 ns after the earliest register on
 # estimated wires. The first pass read the routed lead about 0.17 ns above this estimate, which puts it near
 # the aim of 0 to 0.1 ns; the detailed route sets it on the extracted wires.
+source flow/voter/clock_window.tcl
 proc clock_arrivals {} {
-  set registers {}
-  set memories {}
-  foreach pin [all_registers -clock clk_pix -rise_clock clk_pix -clock_pins] {
-    set arrival [get_property $pin arrival_max_rise]
-    if {[get_property [get_lib_cells -of_objects [get_property $pin instance]] is_memory]} {
-      lappend memories $arrival
-    } else {
-      lappend registers $arrival
-    }
-  }
+  lassign [clock_pin_arrivals] registers memories
   list [tcl::mathfunc::min {*}$registers] [tcl::mathfunc::max {*}$memories]
 }
 
@@ -88,25 +80,12 @@ while {1} {
   set short [expr {$first_register - $lead - $last_memory}]
   puts [format "SRAM clock lead %.3f ns over the earliest register at %.3f ns, %d delay cells" \
     [expr {$first_register - $last_memory}] $first_register $delays]
-  if {$short >= 0.65} {
-    set master sg13g2_dlygate4sd3_1
-  } elseif {$short >= 0.35} {
-    set master sg13g2_dlygate4sd2_1
-  } elseif {$short >= 0.2} {
-    set master sg13g2_dlygate4sd1_1
-  } else {
+  set master [delay_master $short {sg13g2_dlygate4sd3_1 0.65 sg13g2_dlygate4sd2_1 0.35 sg13g2_dlygate4sd1_1 0.2}]
+  if {$master eq ""} {
     break
   }
-  set delay [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkdly_sram_[incr delays]]
-  $delay setLocation $port_x $port_y
-  $delay setPlacementStatus PLACED
-  set net [odb::dbNet_create $block clk_sram_delay_$delays]
-  $net setSigType CLOCK
-  [$root findITerm A] disconnect
-  [$delay findITerm A] connect $port_net
-  [$delay findITerm X] connect $net
-  [$root findITerm A] connect $net
-  set root $delay
+  incr delays
+  set root [delay_ahead_of $root $master clkdly_sram_$delays clk_sram_delay_$delays $port_x $port_y]
   global_connect
   detailed_placement
 }

@@ -1,7 +1,8 @@
-# Spread of the pixel clock over the partition's SRAM clock pins and registers at the slow corner, printed
-# and, if a file is named, written for the top's clock balancing, which adds it to each partition clock pin's
-# arrival; returns the SRAMs' lead over the earliest register and the span over both
-proc clock_spread {{window_file ""}} {
+# The SRAM clock branch of the partition: the clock arrivals over its SRAM clock pins and registers at the
+# slow corner, and delay cells put ahead of the branch; sourced by the clock tree stage and the detailed route
+
+# the late arrivals of the registers' and of the SRAMs' clock pins, as two lists
+proc clock_pin_arrivals {} {
   set registers {}
   set memories {}
   foreach pin [all_registers -clock clk_pix -rise_clock clk_pix -clock_pins] {
@@ -12,6 +13,41 @@ proc clock_spread {{window_file ""}} {
       lappend registers $arrival
     }
   }
+  list $registers $memories
+}
+
+# a delay cell of the master, named cell with its output on the net named net, put at x y between the clock
+# port and the branch's head; returns the cell
+proc delay_ahead_of {head master cell net x y} {
+  set block [ord::get_db_block]
+  set port_net [[$block findBTerm clk_pix] getNet]
+  set delay [odb::dbInst_create $block [[ord::get_db] findMaster $master] $cell]
+  $delay setLocation $x $y
+  $delay setPlacementStatus PLACED
+  set output [odb::dbNet_create $block $net]
+  $output setSigType CLOCK
+  [$head findITerm A] disconnect
+  [$delay findITerm A] connect $port_net
+  [$delay findITerm X] connect $output
+  [$head findITerm A] connect $output
+  return $delay
+}
+
+# the first master of the steps, pairs of master and least delay, whose least the delay reaches, or ""
+proc delay_master {delay steps} {
+  foreach {master least} $steps {
+    if {$delay >= $least} {
+      return $master
+    }
+  }
+  return ""
+}
+
+# Spread of the pixel clock over the partition's SRAM clock pins and registers at the slow corner, printed
+# and, if a file is named, written for the top's clock balancing, which adds it to each partition clock pin's
+# arrival; returns the SRAMs' lead over the earliest register and the span over both
+proc clock_spread {{window_file ""}} {
+  lassign [clock_pin_arrivals] registers memories
   set first_register [tcl::mathfunc::min {*}$registers]
   set last_register [tcl::mathfunc::max {*}$registers]
   set first_memory [tcl::mathfunc::min {*}$memories]

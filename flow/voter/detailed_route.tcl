@@ -39,19 +39,9 @@ proc sram_branch_head {} {
 # a delay cell ahead of the branch's head, or the head taken out if it is a delay cell; returns the nets to
 # route again
 proc add_branch_delay {master index} {
-  set block [ord::get_db_block]
   set head [sram_branch_head]
-  set port_net [[$block findBTerm clk_pix] getNet]
-  set delay [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkdly_sram_routed_$index]
-  $delay setLocation {*}[$head getLocation]
-  $delay setPlacementStatus PLACED
-  set net [odb::dbNet_create $block clk_sram_routed_delay_$index]
-  $net setSigType CLOCK
-  [$head findITerm A] disconnect
-  [$delay findITerm A] connect $port_net
-  [$delay findITerm X] connect $net
-  [$head findITerm A] connect $net
-  list $port_net $net
+  set delay [delay_ahead_of $head $master clkdly_sram_routed_$index clk_sram_routed_delay_$index {*}[$head getLocation]]
+  list [[$delay findITerm A] getNet] [[$delay findITerm X] getNet]
 }
 
 proc remove_branch_delay {} {
@@ -91,15 +81,8 @@ while {1} {
   global_route -start_incremental
   if {$lead > 0.1} {
     set needed [expr {$lead - 0.05}]
-    if {$needed >= 0.55} {
-      set master sg13g2_dlygate4sd3_1
-    } elseif {$needed >= 0.3} {
-      set master sg13g2_dlygate4sd2_1
-    } elseif {$needed >= 0.15} {
-      set master sg13g2_dlygate4sd1_1
-    } else {
-      set master sg13g2_buf_1
-    }
+    set master [delay_master $needed {sg13g2_dlygate4sd3_1 0.55 sg13g2_dlygate4sd2_1 0.3 sg13g2_dlygate4sd1_1 0.15
+      sg13g2_buf_1 0.0}]
     set nets [add_branch_delay $master $trims]
     puts [format "SRAM clock lead %.3f ns: %s added ahead of the branch" $lead $master]
   } else {
