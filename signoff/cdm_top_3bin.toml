@@ -120,12 +120,13 @@ needs = ["build/cdm_top_3bin/final.v", "build/cdm_voter_3bin/final.v"]
 
 [[fault]]
 name = "partition_pin_slowed"
-build = "python3 tests/cases/flat_timing/load_partition_pin.py build/cdm_voter_3bin/final.spef"
+build = "python3 tests/cases/flat_timing/load_partition_pin.py build/cdm_voter_3bin/final_slow.spef"
 command = """make check-flat-timing THREADS=1 FLAT_NETLISTS="build/cdm_top_3bin/final.v build/cdm_voter_3bin/final.v" \
-  FLAT_TOP_SPEF_slow=build/cdm_top_3bin/final.spef FLAT_TOP_SPEF_fast=build/cdm_top_3bin/final.spef \
-  FLAT_VOTER_SPEF_slow=build/cdm_voter_3bin/final.spef FLAT_VOTER_SPEF_fast=build/cdm_voter_3bin/final.spef"""
+  FLAT_TOP_SPEF_slow=build/cdm_top_3bin/final_slow.spef FLAT_TOP_SPEF_fast=build/cdm_top_3bin/final_fast.spef \
+  FLAT_VOTER_SPEF_slow=build/cdm_voter_3bin/final_slow.spef FLAT_VOTER_SPEF_fast=build/cdm_voter_3bin/final_fast.spef"""
 says = "FAIL: setup func slow_1p08V_125C"
-needs = ["build/cdm_top_3bin/final.v", "build/cdm_voter_3bin/final.v", "build/cdm_top_3bin/final.spef", "build/cdm_voter_3bin/final.spef"]
+needs = ["build/cdm_top_3bin/final.v", "build/cdm_voter_3bin/final.v", "build/cdm_top_3bin/final_slow.spef",
+  "build/cdm_top_3bin/final_fast.spef", "build/cdm_voter_3bin/final_slow.spef", "build/cdm_voter_3bin/final_fast.spef"]
 
 [[fault]]
 name = "drop_over_limit"

@@ -10,13 +10,17 @@ for match in re.finditer(r"^\s*(sg13g2_\w+)\s+(\\\S+|\S+)\s*\((.*?)\);", text, r
     pins = {pin: value.strip() for pin, value in re.findall(r"\.(\w+)\(\s*(\\\S+ |[^()]*?)\s*\)", match.group(3))}
     cells.append({"cell": match.group(1), "name": match.group(2), "pins": pins, "start": match.start(3), "end": match.end(3)})
 flops = [cell for cell in cells if cell["cell"].startswith("sg13g2_sdf")]
+# buffers, and pairs of inverters that a timing repair may put in their place
 drivers = {cell["pins"]["X"]: cell for cell in cells if cell["cell"].startswith("sg13g2_buf_") and "X" in cell["pins"]}
+drivers.update({cell["pins"]["Y"]: cell for cell in cells if cell["cell"].startswith("sg13g2_inv_") and "Y" in cell["pins"]})
 buffer = drivers.get(port)
 net = buffer and buffer["pins"]["A"]
+inverted = False
 while net in drivers:
+    inverted ^= drivers[net]["cell"].startswith("sg13g2_inv_")
     net = drivers[net]["pins"]["A"]
 last = next((flop for flop in flops if flop["pins"].get("Q") == net), None)
-if not buffer or not last:
+if not buffer or not last or inverted:
     sys.exit(f"no flop drives the buffer of {port} in {path}")
 clock = re.search(r"clk_[a-z]+$", last["pins"]["CLK"])
 first = clock and next((flop for flop in flops if re.search(r"\.stage1\$", flop["name"])
