@@ -76,6 +76,17 @@ proc is_plain_buffer {inst} {
   regexp {^sg13g2_buf_} [[$inst getMaster] getName]
 }
 
+# buffers of ports, which the sign-off wants between a port and any logic, stay
+proc is_port_buffer {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getBTerms]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc loads_through_buffers {net} {
   set loads {}
   set buffers {}
@@ -84,7 +95,7 @@ proc loads_through_buffers {net} {
       continue
     }
     set inst [$iterm getInst]
-    if {[is_plain_buffer $inst]} {
+    if {[is_plain_buffer $inst] && ![is_port_buffer $inst]} {
       lassign [loads_through_buffers [[$inst findITerm X] getNet]] below_loads below_buffers
       lappend loads {*}$below_loads
       lappend buffers $inst {*}$below_buffers
@@ -95,8 +106,9 @@ proc loads_through_buffers {net} {
   list $loads $buffers
 }
 
-# Nets driven by no plain buffer, with at least 500 reset pins of flops below them, lose the buffers that
-# placement put below them and get a tree.
+# Nets driven by no plain buffer and no tie cell, with at least 500 reset pins of flops below them, lose the
+# buffers that placement put below them, other than those of ports, and get a tree. The constant nets of
+# flops without a reset keep their tie cells.
 set reset_roots {}
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] ne "SIGNAL"} {
@@ -108,7 +120,7 @@ foreach net [[ord::get_db_block] getNets] {
       set driver [$iterm getInst]
     }
   }
-  if {$driver eq "" || [is_plain_buffer $driver]} {
+  if {$driver eq "" || [is_plain_buffer $driver] || [regexp {^sg13g2_tie} [[$driver getMaster] getName]]} {
     continue
   }
   lassign [loads_through_buffers $net] loads buffers
