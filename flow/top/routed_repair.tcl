@@ -66,6 +66,43 @@ repair_design
 detailed_placement
 puts "nets routed again for limits: [route_changed_nets $snapshot $route_args]"
 
+# Slews still over their limit come from wires that cross the partition group where no buffer can stand: on
+# the third layout, seven pins behind buf_8 drivers of 5 to 6 mm of wire. Their drivers take the largest size
+# of their kind, and the nets on the resized cells are routed again.
+read_corner_parasitics $::env(TOP_RESULTS) routed_limits $lefs $rules {slow typ fast}
+set report $reports/routed_repair_slews.rpt
+report_check_types -max_slew -violators > $report
+set channel [open $report]
+set upsized {}
+foreach line [split [read $channel] \n] {
+  if {![regexp {^(\S+/\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+} $line -> name]} {
+    continue
+  }
+  set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+  foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    set cell [get_full_name [get_property $driver instance]]
+    set master [get_property [get_property $driver instance] ref_name]
+    if {[regexp {^sg13g2_(buf|inv)_(\d+)$} $master -> kind size] && $size < 16 && $cell ni $upsized} {
+      lappend upsized $cell
+    }
+  }
+}
+close $channel
+if {[llength $upsized]} {
+  set snapshot [placement_snapshot]
+  global_route -start_incremental -allow_congestion
+  foreach name $upsized {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "no instance $name in the database"
+    }
+    regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName] -> kind
+    $inst swapMaster [[ord::get_db] findMaster sg13g2_${kind}_16]
+  }
+  detailed_placement
+  puts "drivers of slews over their limit upsized: [llength $upsized], nets routed again: [route_changed_nets $snapshot $route_args]"
+}
+
 set violations [mend_routes]
 puts "router violations: $violations"
 set antenna_nets [check_antennas -report_file $reports/routed_repair_antennas.rpt]
