@@ -128,8 +128,15 @@ after 13 minutes, as a second run of the same check by hand had none after 12. T
 differs at step 553, where its partition goes idle, so the full sweep ends at step 1,065 and step
 1,069 is the first in which a vote or a pass can read a swept word. Each solver call before it took
 about 9 s. The bound is now 1,069 steps (534 cycles, two past the sweep), so that the target asks for
-the steps that were proved. At that bound the target has not been run again as a whole, and its
-bounded line stands on the run above.
+the steps that were proved. At that bound the target was then run again as a whole
+(``make mutant-reset-proof THREADS=4``, commit ae4990f's target, build folder of its own, on four
+cores shared with layout runs):
+
+.. code-block:: text
+
+   cdm_top_3bin_reset_stage2_unreset          partition bounded equal   7236 s  expected
+   cdm_top_3bin_reset_stage2_first_edge       partition not equal          6 s  expected
+   cdm_top_3bin_sweep_address_high            partition not equal       2062 s  expected
 
 What stays unproved
 -------------------

@@ -398,3 +398,33 @@ cells and the macros, with the utilization of the core.
      - 0
      - 679,941 um2 and 7,484,101 um2 of macros, 75.0%
      - 3deb0fe; routed repair in rounds and antenna stage; 29 checks pass, mutants open (tool row), faults open (flat skew 1.097 ns against 0.7 ns); IR 0.268%, sum 4.29 mV; 140.0 mW; scan and BIST faults pass
+   * - mutant_proofs_02
+     - cdm_top, twelve bins
+     - equivalence proofs of the top's surviving mutants on the derivative's sources
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 9104df3; survivors 6, 7, 9 and 15 proved equal from reset (74 s), survivor 23 by a bounded proof over 534 cycles, argued beyond
+   * - timing_correlation_01
+     - cdm_top and cdm_voter, twelve bins
+     - timing of saved routed databases on four sets of parasitics
+     - +0.0116 ns on the sign-off's parasitics, +0.1947 ns on the flow's own scaled
+     - not run
+     - +0.0517 ns
+     - not run
+     - not run
+     - not run
+     - d6a2160; OpenROAD's extraction of the DEF, scaled by 1.12 and 0.88, reads the sign-off's slacks to 1 ps
+   * - cdm_voter_3bin_02_sram_lead
+     - cdm_voter, twelve bins
+     - sign-off, whole
+     - +1.144 ns
+     - 0
+     - +0.069 ns
+     - 0
+     - 0
+     - 1,798,863 um2 die, 55% utilization
+     - 8030287 (flow of d7ee83e); SIGNOFF PASS, 30 checks; SRAM lead 0.045 ns, span 0.229 ns; IR 0.041%; 24.93 mW
