@@ -84,3 +84,31 @@ What changed in the flow
 On the partition of the first pass (run ``cdm_voter_3bin_01_first_signoff``), the flow's final
 stage on these parasitics read setup +1.5328 ns and functional hold +0.1352 ns at the fast corner,
 against the sign-off's +1.5347 and +0.1352 ns.
+
+After
+-----
+
+On the top's third layout (``cdm_top_3bin_03_clock_trim``, flow of commit a498d1c), the flow's final
+stage and the sign-off read, at each corner and mode that binds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slack
+     - Flow's final stage
+     - Sign-off
+   * - setup, functional mode, slow corner
+     - +0.129 ns
+     - +0.1294 ns
+   * - setup, shift mode, slow corner
+     - +0.578 ns
+     - +0.5779 ns
+   * - hold, both modes, fast corner
+     - +0.058 ns
+     - +0.0582 ns
+
+The routed repair's first pass measured a gap of 0.458 ns of setup between its own extraction and
+the sign-off's on that database, and repaired with a margin of 0.558 ns; the second pass found the
+aims met. On the partition (``cdm_voter_3bin_02_sram_lead``) the flow read +1.140 ns of setup and
++0.141 ns of functional hold against the sign-off's +1.144 and +0.141 ns. Every figure agrees within
+the architecture's 20 ps.
