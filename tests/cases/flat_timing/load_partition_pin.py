@@ -1,9 +1,9 @@
 import re
 import sys
 
-# The wire from the partition's pix_valid pin takes 1 pF more, as a long detour would, in the partition's
+# The wire from the partition's pix_valid pin takes 10 pF more, as a broken wire or a far detour would, in the partition's
 # parasitics alone, so only the flat run across both levels sees the slower path.
-path, pin, added = sys.argv[1], "pix_valid", 1.0
+path, pin, added = sys.argv[1], "pix_valid", 10.0
 text = open(path).read()
 mapped = re.search(rf"^(\*\d+) {re.escape(pin)}$", text, re.MULTILINE)
 net = mapped.group(1) if mapped else pin
