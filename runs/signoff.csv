@@ -26,19 +26,19 @@ cdm_top_3bin,bench_votes_per_cycle,12
 cdm_top_3bin,bench_workload_end_ns,601917
 cdm_top_3bin,bench_workload_start_ns,281385
 cdm_top_3bin,bench_wrong_record_pct,5.8
-cdm_top_3bin,cell_area_um2,679941
+cdm_top_3bin,cell_area_um2,685072
 cdm_top_3bin,core_area_um2,1.08889e+07
 cdm_top_3bin,die_area_um2,1.10423e+07
 cdm_top_3bin,excepted_endpoints,980
 cdm_top_3bin,exceptions,14
-cdm_top_3bin,hold_slack_ns,0.052179
+cdm_top_3bin,hold_slack_ns,0.058154
 cdm_top_3bin,max_delays_ns,8.695
 cdm_top_3bin,period_ns,8.695
-cdm_top_3bin,power_mw,140.009
-cdm_top_3bin,setup_slack_ns,0.012529
-cdm_top_3bin,synth_cells,27945
-cdm_top_3bin,timed_endpoints,31045
-cdm_top_3bin,wire_length_um,5.5743e+06
+cdm_top_3bin,power_mw,139.053
+cdm_top_3bin,setup_slack_ns,0.129402
+cdm_top_3bin,synth_cells,27895
+cdm_top_3bin,timed_endpoints,31037
+cdm_top_3bin,wire_length_um,5.78592e+06
 cdm_top_eco,bench_catalog_loss_pct,2.7
 cdm_top_eco,bench_cycles,36864
 cdm_top_eco,bench_full_list_match_cycles,156993

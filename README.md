@@ -14,14 +14,16 @@ twelve in all, twelve votes per active pixel cycle and 20 SRAMs, with release 1.
 (specification, section Twelve-bin derivative). Its RTL, reference model and testbenches start from
 release 1.1's patched sources, and the bin count is chosen per build by the define `CDM_BINS` of
 `rtl/cdm_pkg.sv`. At two bins the sources are proved equal to release 1.1's RTL (`make
-line-equivalence`), and both benches pass at one, two and three bins. The derivative has had its
-first full pass: both levels are routed to GDS and judged by the whole sign-off. The partition
-gives SIGNOFF PASS and the top SIGNOFF OPEN, with every check passed but two open items: the
-mutant score, on the same tool row as the base product's top, and a planted-fault item whose
-clean run fails because the project's flat timing check misses the 0.7 ns skew limit with
-1.097 ns. The derivative is therefore not signed off. Its RTL is frozen at a1c09b1 with the
-measured outlines of both levels
-(specification, section RTL freeze of the derivative).
+line-equivalence`), and both benches pass at one, two and three bins. Both levels are routed to
+GDS. The partition gives SIGNOFF PASS (`cdm_voter_3bin_02_sram_lead`). The top's third layout
+closes the clock across the levels: the project's flat check on the sign-off's parasitics passes
+with 0.563 ns of skew against 0.7 ns, setup +0.129 ns and hold +0.044 ns
+(`cdm_top_3bin_03_clock_trim`). Its whole sign-off gives SIGNOFF FAIL with 28 checks passed: seven
+slews over their limit on wires across the partition group and a reset port without its buffer
+fail the electrical check, and the mutant score (tool row) and one planted fault stand open. The
+derivative is therefore not signed off. Its RTL is frozen at a1c09b1 with the measured outlines
+of both levels, which are now die-area goals of the locked limits (specification, section RTL
+freeze of the derivative).
 
 <img src="runs/cdm_top_3bin_routed.png" width="480" alt="cdm_top of the twelve-bin derivative after detailed routing">
 
@@ -62,7 +64,8 @@ Routed figures come from the whole sign-off runs and the project's own checks on
 databases; the placement rows further down are the flow's and the project's own scripts' on wires
 estimated from the placement, kept for comparison. Limits are those of
 `signoff/cdm_voter_3bin.limits.toml` and `signoff/cdm_top_3bin.limits.toml`.
-`runs/cdm_top_3bin_02_second_signoff.rst` compares the derivative with release 1.1.
+`runs/cdm_top_3bin_02_second_signoff.rst` compares the derivative with release 1.1, and
+`runs/cdm_top_3bin_03_clock_trim.rst` the third layout with the first pass.
 
 | Target | Limit | Measured | Commit, run |
 | --- | --- | --- | --- |
@@ -78,19 +81,22 @@ estimated from the placement, kept for comparison. Limits are those of
 | Coverage, lines and branches | 90% | partition 98.7% and 98.1%, top 98.9% and 98.1% | 43ff86c, `cdm_3bin_function_01` |
 | Mutants, `cdm_voter` | 26 of 30 and 14 of 20 | 27 of 30, 19 of 20 | 43ff86c, `cdm_3bin_function_01` |
 | Mutants, `cdm_top` | 26 of 30 and 14 of 20 | 25 of 30 (miss, tool row), 17 of 20 | e2bf0ea, `cdm_3bin_function_01` |
-| Whole sign-off, `cdm_voter` | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass | 4d6f982, `cdm_voter_3bin_01_first_signoff` |
-| Whole sign-off, `cdm_top` | SIGNOFF PASS | SIGNOFF OPEN, 29 checks pass; mutants open (tool row), faults open (flat skew) | fbb776c, `cdm_top_3bin_02_second_signoff` (layout of 3deb0fe) |
-| Setup and hold, all modes and corners, `cdm_voter` | slack >= 0 | +1.535 ns, +0.077 ns | 4d6f982, `cdm_voter_3bin_01_first_signoff` |
-| Setup and hold, all modes and corners, `cdm_top` (partition by its views) | slack >= 0 | +0.013 ns, +0.052 ns | 3deb0fe, `cdm_top_3bin_02_second_signoff` |
-| Antenna, slew, load and fanout, `cdm_top` | met | met (first layout: one partition pin, two slews and one load over, `cdm_top_3bin_01_first_signoff`) | 3deb0fe, `cdm_top_3bin_02_second_signoff` |
-| Setup and hold, flat across the levels, routed | slack >= 0 | setup +0.012 ns, hold +0.052 ns | 3deb0fe, `cdm_top_3bin_02_second_signoff` (`make check-flat-timing`) |
-| Pixel-clock insertion and skew, flat, routed | <= 5.1 ns, <= 0.7 ns | 3.54 ns, 1.097 ns (miss) | 3deb0fe, `cdm_top_3bin_02_second_signoff` (`make check-flat-timing`) |
-| Static IR drop, routed, top grid and partition | <= 1.0%, <= 0.6% | 0.268% (3.22 mV), 0.038% (0.46 mV) | 3deb0fe and 4d6f982, both sign-off runs |
-| IR drop summed at 1.25 x power, routed | <= 24 mV | 4.29 mV (u_voter3, VDD) | 3deb0fe, `cdm_top_3bin_02_second_signoff` (`make check-ir-sum`) |
-| Power under the virus, typical corner | | partition 24.85 mW, top with four partitions 140.0 mW | both sign-off runs |
-| Scan shift through every chain, final netlists | pass | top 11 chains (2,962, 2,963 and 140 flops of its own, 8 of 2,565 in the partitions) | 3deb0fe, `cdm_top_3bin_02_second_signoff` (`make check-scan`) |
-| BIST names a faulty SRAM, final netlists, one stuck-at fault per SRAM | 20 of 20 | 20 of 20, fault-free run passes | 3deb0fe, `cdm_top_3bin_02_second_signoff` (`make check-bist-faults`) |
-| Outline, measured at RTL freeze | goals follow | partition 1,635.36 x 1,099.98 um (1,798,863 um2), top 3,931.68 x 2,808.54 um (11,042,281 um2) | a1c09b1 (RTL), both sign-off runs |
+| Survivors of the top's mutants proved equal from reset | 5 of 5 | 4 of 5 (6, 7, 9, 15); 23 by a bounded proof over 534 cycles, argued beyond | 9104df3, `mutant_proofs_02` (`make mutant-proofs`, `make mutant-reset-proof`) |
+| Whole sign-off, `cdm_voter` | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass | 8030287, `cdm_voter_3bin_02_sram_lead` |
+| Whole sign-off, `cdm_top` | SIGNOFF PASS | SIGNOFF FAIL, 28 checks pass; electrical fails (7 slews, 1 port buffer); mutants open (tool row), faults open (1 pF planted on a partition pin was not caught; 10 pF since) | layout of a498d1c, configuration of 3b1105f, `cdm_top_3bin_03_clock_trim` |
+| Setup and hold, all modes and corners, `cdm_voter` | slack >= 0 (aims +0.1 and +0.03 ns) | +1.144 ns, +0.069 ns | 8030287, `cdm_voter_3bin_02_sram_lead` |
+| Setup and hold, all modes and corners, `cdm_top` (partition by its views) | slack >= 0 (aims +0.1 and +0.03 ns) | +0.129 ns, +0.058 ns | layout of a498d1c, `cdm_top_3bin_03_clock_trim` |
+| Flow against sign-off, worst setup and hold at each corner and mode | within about 20 ps | within 4 ps (partition), 1 ps (top) | d7ee83e and a498d1c, `timing_correlation_01`, `cdm_voter_3bin_02_sram_lead`, `cdm_top_3bin_03_clock_trim` |
+| Antenna, slew, load and fanout, `cdm_top` | met | antenna, load and fanout met; 7 slews over 2.507 ns (worst 2.753 ns, miss); `rst_pix_n` without its port buffer (miss) | layout of a498d1c, `cdm_top_3bin_03_clock_trim` |
+| Setup and hold, flat across the levels, routed | slack >= 0 (aims +0.1 and +0.03 ns) | setup +0.129 ns, hold +0.044 ns | layout of a498d1c, `cdm_top_3bin_03_clock_trim` (`make check-flat-timing`) |
+| Pixel-clock insertion and skew, flat, routed | <= 5.1 ns, <= 0.7 ns (aim 0.6 ns) | 3.51 ns, 0.563 ns | layout of a498d1c, `cdm_top_3bin_03_clock_trim` (`make check-flat-timing`) |
+| Clock budget: partition span, partition pins, top past the partitions' window | <= 0.30 ns, <= 0.05 ns, <= 0.1 ns | 0.23 ns; 0.109 ns (miss); 0.220 ns (miss) | layout of a498d1c, `cdm_top_3bin_03_clock_trim` |
+| Static IR drop, routed, top grid and partition | <= 1.0%, <= 0.6% | 0.276% (3.31 mV), 0.041% (0.49 mV) | `cdm_top_3bin_03_clock_trim`, `cdm_voter_3bin_02_sram_lead` |
+| IR drop summed at 1.25 x power, routed | <= 24 mV | 4.28 mV (u_voter3, VDD) | layout of a498d1c, `cdm_top_3bin_03_clock_trim` (`make check-ir-sum`) |
+| Power under the virus, typical corner | | partition 24.93 mW, top with four partitions 139.1 mW | `cdm_voter_3bin_02_sram_lead`, `cdm_top_3bin_03_clock_trim` |
+| Scan shift through every chain, final netlists | pass | top 11 chains (2,962, 2,963 and 140 flops of its own, 8 of 2,565 in the partitions) | layout of a498d1c, `cdm_top_3bin_03_clock_trim` (`make check-scan`) |
+| BIST names a faulty SRAM, final netlists, one stuck-at fault per SRAM | 20 of 20 | 20 of 20, fault-free run passes | layout of a498d1c, `cdm_top_3bin_03_clock_trim` (`make check-bist-faults`) |
+| Die area, goals of the locked limits | partition 1,710,000 to 1,890,000 um2, top <= 11,600,000 um2 | 1,798,863 um2 (1,635.36 x 1,099.98 um), 11,042,281 um2 (3,931.68 x 2,808.54 um) | `cdm_voter_3bin_02_sram_lead`, `cdm_top_3bin_03_clock_trim` (goals pass) |
 | Cells at synthesis, `cdm_voter` | 24,000 planned | 12,336 | 75c8098, `cdm_voter_3bin_00_first_placement` |
 | Cells at synthesis, `cdm_top` own logic | 14,000 planned | 28,017 | 75c8098, `cdm_top_3bin_00_first_placement` |
 | Setup at placement, slow corner, `cdm_voter` | slack >= 0 | +0.885 ns | 75c8098, `cdm_voter_3bin_00_first_placement` |
@@ -162,17 +168,26 @@ flow).
 
 ## Open items
 
-- The twelve-bin derivative misses the flat skew limit: 1.097 ns against 0.7 ns at the slow
-  corner. Each partition spans 0.637 ns by itself, with its SRAM clock pins about 0.5 ns ahead of
-  its registers; the partitions' clock pins are reached up to 0.27 ns apart; and eleven of the top's
-  BIST status registers arrive 0.18 ns after its other registers. The sign-off's planted-fault item
-  `partition_pin_slowed`, whose clean run is that check, stands open in `signoff/pending` for it.
-  The 0.604 ns at the clock tree stage rested on estimated wires.
-- The derivative's measured outlines are not yet die-area goals of its locked limits; the
-  specification gives them for that.
-- The top's routed repair takes a setup margin of 0.5 ns because the sign-off's extraction scales
-  capacitance by 1.12 at the slow corner and the flow's does not; the top's setup by its views is
-  +0.013 ns at sign-off.
+- The derivative's top is not signed off. Its third layout's sign-off fails the electrical check:
+  seven slews over 2.507 ns (worst 2.753 ns) behind `buf_8` drivers of 5 to 6 mm of wire across the
+  partition group, and `rst_pix_n` without its port buffer, which the reset tree had taken out. Both
+  are mended in the flow (commits 4e60268 and 9815c99) but not yet on a complete layout (next item).
+  The planted fault `partition_pin_slowed` went uncaught with 1 pF on a partition pin, since the
+  closed clock left that path slack; it now plants 10 pF, which the flat check fails by 46.6 ns.
+- The clock across the levels meets its 0.7 ns (0.563 ns flat on the third layout) but misses two
+  of the architecture's sub-budgets: the partition clock pins lie 0.109 ns apart against 0.05 ns,
+  since the smallest delay cell of the clock trim overshoots the last 0.08 ns, and the top's receive
+  registers of the partitions' results reach 0.220 ns past the partitions' window against 0.1 ns.
+  The trim balances on the routed wires because the tree builder's estimate missed the routed
+  arrivals by -0.25 to +0.52 ns per branch on this top (`cdm_top_3bin_03_clock_trim` lists the five
+  attempts). Its outcome varies from layout to layout: the fourth layout's trim reached 0.523 ns
+  on its own reading, against 0.440 ns on the third.
+- The fourth layout (reset trees without the tie net, slews repaired by upsizing) stopped at its
+  routed repair: detailed routing left two shorts on TopMetal1 over `u_voter1`, where the nets
+  kept to Metal4 and above cross, and the repair's own extraction refuses a layout with shorts.
+  The routed repair's upsizing of slew drivers has therefore not yet run.
+- The partition's routed hold repair adds 847 buffers to meet the SRAMs' input hold now that their
+  clock leads by 0.045 ns; setup fell from +1.535 to +1.144 ns.
 - The derivative's top bench runs take about 54 s together in the sign-off command, over its
   40 s guideline, which makes the mutant runs slower (about 27 minutes on four cores).
 - The near-isosceles case of bench field 38 runs at two bins only, since its data come from the
@@ -185,7 +200,11 @@ flow).
   not proved. The row in `signoff/pending` therefore starts with `tool:`, and the release bars,
   which allow no open item, fail on the top of every release. Tried again with the command at
   version 1.6d, on the base top's sources at two bins and on the derivative's top (CI and both of
-  its whole sign-off runs), the same five survivors stay undecided.
+  its whole sign-off runs), the same five survivors stay undecided. On the derivative's sources
+  `make mutant-proofs` (in CI) proves survivors 6, 7, 9 and 15 of its draw equal from reset, and
+  `make mutant-reset-proof` gives survivor 23, the partition's second synchronizer stage, a
+  bounded proof over the 534 cycles from reset that cover the clear sweep (`mutant_proofs_02`);
+  beyond that bound it stays argued.
 - Release 1.1's window does not hold the full error bound of the codes (design review, finding
   M2), and a worst-case catalog can overrun frames sent back to back. Its ECO moved 250 of the
   release's cells and rerouted 3,543 of its nets, chain 9 grew to 2,899 flops, and the flat setup
