@@ -428,3 +428,13 @@ cells and the macros, with the utilization of the core.
      - 0
      - 1,798,863 um2 die, 55% utilization
      - 8030287 (flow of d7ee83e); SIGNOFF PASS, 30 checks; SRAM lead 0.045 ns, span 0.229 ns; IR 0.041%; 24.93 mW
+   * - cdm_top_3bin_03_clock_trim
+     - cdm_top, twelve bins
+     - sign-off, whole, with own checks
+     - +0.129 ns; flat +0.129 ns
+     - 0
+     - +0.058 ns; flat +0.044 ns
+     - 0
+     - 0
+     - 685,072 um2 and 7,484,101 um2 of macros, 75%
+     - layout of a498d1c, configuration of 3b1105f; clock trim, flat skew 0.563 ns; SIGNOFF FAIL on electrical (7 slews, 1 port buffer), mutants (tool row) and faults open; IR 0.276%, sum 4.28 mV; 139.1 mW; scan and BIST faults pass
