@@ -250,7 +250,15 @@ not counted.
   net (commit 4e60268 keeps both out).
 - The planted fault ``partition_pin_slowed`` now has a clean run that passes (the flat check), but
   its 1 pF on the partition's ``pix_valid`` pin changed no flat slack on this layout, so the fault
-  went uncaught. It now plants 10 pF, which fails flat setup by 46.6 ns.
+  went uncaught. It now plants 10 pF, which fails flat setup by 46.6 ns. ``signoff run
+  signoff/cdm_top_3bin.toml --only faults`` at commit 3dd81c8 (its own output folder, 239 s) then
+  passed all seven planted faults, the clean run of ``partition_pin_slowed`` included, and asked for
+  its pending row to go, which it has.
+
+.. code-block:: text
+
+   FAIL  faults       7 of 8 items passed, 239 s
+           fail pending/partition_pin_slowed: nothing fails under the pending row cdm_top_3bin:faults:partition_pin_slowed: remove the row
 
 .. list-table::
    :header-rows: 1
