@@ -20,8 +20,8 @@ closes the clock across the levels: the project's flat check on the sign-off's p
 with 0.563 ns of skew against 0.7 ns, setup +0.129 ns and hold +0.044 ns
 (`cdm_top_3bin_03_clock_trim`). Its whole sign-off gives SIGNOFF FAIL with 28 checks passed: seven
 slews over their limit on wires across the partition group and a reset port without its buffer
-fail the electrical check, and the mutant score stands open on its tool row. A planted fault that stood open
-there passes since (`cdm_top_3bin_03_clock_trim`). The
+fail the electrical check, and the mutant score stands open on its tool row. A planted
+fault that stood open there passes since (`cdm_top_3bin_03_clock_trim`). The
 derivative is therefore not signed off. Its RTL is frozen at a1c09b1 with the measured outlines
 of both levels, which are now die-area goals of the locked limits (specification, section RTL
 freeze of the derivative).
@@ -235,17 +235,22 @@ The test command is `.ci/run`, which runs every step of `make ci` in order: the 
 lock, design, bench, mutant and coverage checks on both levels of the derivative; the lock, design
 and bench checks of both levels at two bins (the base product's configurations) and at one bin
 (`signoff/cdm_voter_1bin.toml`, `signoff/cdm_top_1bin.toml`); the proof of the sources at two bins
-against release 1.1's RTL; the derivative's partition flow through global placement, equivalence
+against release 1.1's RTL; `make mutant-proofs`, which proves four of the derivative top's
+surviving mutants equal from reset (`mutant_proofs_02`; the bounded proof of the fifth, `make
+mutant-reset-proof`, takes about two hours and stays out of CI); the derivative's partition flow through global placement, equivalence
 of its netlist with the RTL, a scan shift through both of its chains, the early sign-off of both
 levels, the floorplan check, the four-state run of the top, and the BIST fault bench on the RTL.
 
 `make signoff` builds both levels of the derivative from the RTL to GDS under
 `build/cdm_voter_3bin` and `build/cdm_top_3bin`, runs the whole sign-off on the partition and then
 on the top, and then the project's own scan, flat timing, IR and BIST fault checks (`make
-checks`). On the derivative's first full pass the flat timing check fails on the skew and stops
-`make signoff` there with an error; `make -k checks` runs the other checks too. At eight threads
-(`make signoff THREADS=8`) the partition routes in about ten minutes and the top in about 35
-minutes; each whole sign-off takes 17 minutes for the partition and about half an hour for the top.
+checks`). The top's whole sign-off fails its electrical check on the third layout, which stops
+`make signoff` there with an error; `make -k signoff` runs the rest. `make
+check-flat-timing-routed` judges the top's clock on the flow's parasitics right after its clock
+trim, before the routed repair, so its setup lines fail there by design. At eight threads (`make
+signoff THREADS=8`) the partition routes in about five minutes and the top in 25 to 45 minutes,
+most of it detailed routing and the rounds of the clock trim; each whole sign-off takes about 18
+minutes for the partition and about 50 minutes for the top.
 `make handoff` collects for each level, under `build/handoff_3bin/`, the routed database
 and DEF, the GDS, the LEF abstract, Liberty and SPEF for the slow, typical and fast corners, the
 final netlist, the SDC of each mode, timing reports by level and flat in both modes, the IR maps,
