@@ -14,9 +14,10 @@ source [file dirname [info script]]/../../tools/routed_repair.tcl
 # routed arrivals of the top's registers spread over 0.94 ns and the partition clock pins over 0.27 ns. Here
 # the tree is read on the routed wires: each partition clock pin stands for the partition's window, its
 # arrival plus the first SRAM and the last register that the partition's final stage measured, and each
-# branch is a cell of the tree with the sinks below it. Delay cells go ahead of the early partition pins
-# until they meet the latest, and then ahead of the highest branches whose sinks all come before the window,
-# so that the whole clock falls within the window's width of its latest sink.
+# branch is a cell of the tree with the sinks below it. Delay cells go ahead of the highest branch that feeds
+# an early partition pin alone, until the pins meet the latest, and then ahead of the highest branches whose
+# sinks all come before the window, so that the whole clock falls within the window's width of its latest
+# sink.
 set route_args {-no_timing -bottom_routing_layer Metal2 -top_routing_layer TopMetal1}
 set lefs [concat $::env(TECH_LEF) $::env(CELL_LEF) $::env(TOP_MACRO_LEFS)]
 set rules $::env(TOP_RCX_RULES)
