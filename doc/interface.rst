@@ -776,7 +776,9 @@ Partition ports
 
 A command is a one-cycle ``ctl_cmd_valid``. The top sends a pass or row clear only while
 ``sts_busy`` is low, and looks at ``sts_busy`` again only four cycles after a command.
-A pass waits until no vote is in flight, then sends exactly 64 beats, pairs 0 to 63 in
+A pass waits until every pixel sent before it has left the vote pipeline, whether its
+votes were applied or dropped, so that the four partitions start a pass in the same cycle
+and the top takes their beats together. It then sends exactly 64 beats, pairs 0 to 63 in
 order, when its upper row is emitted, and none otherwise. A hit's count, sx and sy are 0
 when it is not a hit. ``tbl_req`` is one cycle; the partition answers with a one-cycle
 ``tbl_ack`` and keeps ``tbl_rdata`` until the next access. A row clear, like a pass, acts

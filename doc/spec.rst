@@ -147,7 +147,7 @@ arrives with it or one cycle later, within the drain.
 
    * - Step
      - Cycles
-   * - drain of the last vote, P0 to its write in P6
+   * - drain of the last pixel, P0 to P6
      - 7
    * - 64 reads of rows u and l
      - 64

@@ -92,7 +92,8 @@ module cdm_voter
   logic                         bist_go;
   logic                         busy;
   logic                         bist_done_flag;
-  logic                         votes_in_flight;
+  logic                         pixels_in_flight;
+  logic [3:0]                   pixel_stages;
 
   // address pipeline
   logic                         address_busy;
@@ -107,7 +108,6 @@ module cdm_voter
   logic [NUM_BINS-1:0][1:0]     vote_lane;
 
   // accumulators
-  logic [NUM_BINS-1:0]          accumulate_busy;
   logic [NUM_BINS-1:0][31:0]    read_data;
   logic [NUM_BINS-1:0][31:0]    bist_b_read_data;
   logic                         clear_request;
@@ -225,7 +225,17 @@ module cdm_voter
   end
 
   // partition control
-  assign votes_in_flight = address_busy | (|accumulate_busy);
+  // Every pixel is followed through P3 to P6, whether its votes were applied or dropped, so that the
+  // four partitions start a pass in the same cycle and the top can take their beats together.
+  always_ff @(posedge clk_pix or negedge rst_n) begin
+    if (!rst_n) begin
+      pixel_stages <= '0;
+    end else begin
+      pixel_stages <= {pixel_stages[2:0], vote_apply[0] | vote_drop[0]};
+    end
+  end
+
+  assign pixels_in_flight = address_busy | (|pixel_stages);
 
   voter_control u_control (
     .clk(clk_pix),
@@ -236,7 +246,7 @@ module cdm_voter
     .command_upper(command_upper),
     .command_lower(command_lower),
     .bist_request(bist_request),
-    .votes_in_flight(votes_in_flight),
+    .pixels_in_flight(pixels_in_flight),
     .table_busy(table_busy),
     .retire_active(retire_active),
     .bist_finished(bist_finished),
@@ -309,7 +319,6 @@ module cdm_voter
       .read_data(read_data[bin]),
       .clear_request(clear_request),
       .clear_address(clear_address),
-      .busy(accumulate_busy[bin]),
       .bist_en(bist_en),
       .bist_a_men(bist_a_men),
       .bist_a_wen(bist_a_wen),

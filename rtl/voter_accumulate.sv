@@ -16,8 +16,6 @@ module voter_accumulate (
   input  logic        clear_request,
   input  logic [8:0]  clear_address,
 
-  output logic        busy,
-
   // memory test ports
   input  logic        bist_en,
   input  logic        bist_a_men,
@@ -195,7 +193,5 @@ module voter_accumulate (
       stage7_count <= port_b_count;
     end
   end
-
-  assign busy = stage3_vote | stage4_vote | stage5_vote | stage6_vote;
 
 endmodule

@@ -13,7 +13,7 @@ module voter_control
   input  logic                  bist_request,
 
   // unit status
-  input  logic                  votes_in_flight,
+  input  logic                  pixels_in_flight,
   input  logic                  table_busy,
   input  logic                  retire_active,
   input  logic                  bist_finished,
@@ -60,9 +60,9 @@ module voter_control
   assign command_clear = command_valid & (command == CMD_CLEAR_ROW);
   assign frame_start = command_valid & (command == CMD_FRAME_START);
 
-  assign pass_start = (state == PASS_WAIT) & ~votes_in_flight;
-  assign clear_start = (state == CLEAR_WAIT) & ~votes_in_flight;
-  assign bist_go = (state == BIST_WAIT) & ~votes_in_flight & ~table_busy;
+  assign pass_start = (state == PASS_WAIT) & ~pixels_in_flight;
+  assign clear_start = (state == CLEAR_WAIT) & ~pixels_in_flight;
+  assign bist_go = (state == BIST_WAIT) & ~pixels_in_flight & ~table_busy;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
