@@ -365,10 +365,11 @@ Records leave in the order in which they are found. The matcher stalls while the
 FIFO has no room, and ``match_ready`` held low stalls it without limit.
 
 The matcher starts at the end of a flush when ``CTRL.ENABLE`` is 1, or by
-``COMMAND.MATCH_START``. It ends normally with ``MATCH_DONE``. It is aborted by
-``COMMAND.MATCH_ABORT``, by a BIST start, and by the first emitting pass of a new frame,
-which also sets ``MATCH_OVERRUN``. Records already in the east FIFO are still delivered
-after an abort.
+``COMMAND.MATCH_START``. An automatic start owns the list and the catalog from the cycle
+after the flush ends, in which the merger gives up the list. The matcher ends normally
+with ``MATCH_DONE``. It is aborted by ``COMMAND.MATCH_ABORT``, by a BIST start, and by the
+first emitting pass of a new frame, which also sets ``MATCH_OVERRUN``. Records already in
+the east FIFO are still delivered after an abort.
 
 Matcher of release 1.1
 ----------------------
@@ -692,11 +693,13 @@ such a release on, and the block then goes on exactly as after a functional rese
 Memory BIST
 -----------
 
-``COMMAND.BIST_START`` drops an open frame (no flush), aborts the matcher, lets the
-pipelines drain and then runs March C- on every SRAM, both ports of the accumulators
-included: one controller in each partition and one at the top. Every port is idle for one
-cycle on each side of a change of ``BIST_EN``, and both ports of a two-port macro switch
-together. Two cycles after BIST ends the clear sweep starts. ``BIST_STATUS`` and
+``COMMAND.BIST_START`` acts in the ``clk_pix`` cycle in which its transfer is done. From
+that cycle on, the merger writes no more detections, a flush that has not ended never ends,
+and an open frame is dropped. A matcher run that has started, or that the end of a flush in
+an earlier cycle is starting, is aborted. BIST then lets the pipelines drain and runs
+March C- on every SRAM, both ports of the accumulators included: one controller in each
+partition and one at the top. Every port is idle for one cycle on each side of a change of
+``BIST_EN``, and both ports of a two-port macro switch together. Two cycles after BIST ends the clear sweep starts. ``BIST_STATUS`` and
 ``BIST_DONE`` are set when the sweep has ended.
 
 Partition ports

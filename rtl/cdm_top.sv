@@ -186,6 +186,7 @@ module cdm_top
   logic        bist_clock_request;
   logic        bist_command;
   logic        bist_busy;
+  logic        bist_active;
   logic        clear_busy;
   logic [31:0] bist_status;
   logic        bist_finished;
@@ -281,6 +282,7 @@ module cdm_top
     .credit_return(credit_return),
     .matcher_clock_enable(matcher_clock_enable),
     .bist_command(bist_command),
+    .bist_active(bist_active),
     .list_count_write(list_count_write),
     .list_count_wdata(list_count_wdata),
     .mem_request(mem_request),
@@ -340,7 +342,7 @@ module cdm_top
     .width_m1(width_m1),
     .height_m1(height_m1),
     .threshold(threshold),
-    .bist_busy(bist_busy),
+    .bist_active(bist_active),
     .clear_busy(clear_busy),
     .bist_start(bist_start),
     .parts_busy(parts_busy),

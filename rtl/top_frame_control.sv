@@ -23,7 +23,7 @@ module top_frame_control
   input  logic [7:0]  threshold,
 
   // other units
-  input  logic        bist_busy,
+  input  logic        bist_active,
   input  logic        clear_busy,
   input  logic        bist_start,
   input  logic        parts_busy,
@@ -110,16 +110,16 @@ module top_frame_control
 
   // start rules
   assign start_mark = in_valid & in_sof;
-  assign start_silent = !enable | bist_busy | clear_busy;
+  assign start_silent = !enable | bist_active | clear_busy;
   assign gap_ok = gap_count == 10'(FRAME_GAP_CYCLES - 1);
   assign accept = start_mark & !start_silent & !frame_open & !flushing & gap_ok;
   assign refuse = start_mark & !start_silent & !accept;
 
   // end rules
-  assign frame_pixel = frame_open & in_valid & !start_mark & !bist_busy;
+  assign frame_pixel = frame_open & in_valid & !start_mark & !bist_active;
   assign beyond = frame_pixel & in_sol & (frame_line == ctl_height_m1);
   assign taken = frame_pixel & !beyond;
-  assign truncate = frame_open & start_mark & !bist_busy;
+  assign truncate = frame_open & start_mark & !bist_active;
   assign open_end = taken & ((in_eol & (in_y == ctl_height_m1)) | in_eof);
   assign start_end = accept & ((in_eol & (height_m1 == 10'd0)) | in_eof);
   assign frame_end = open_end | start_end | truncate | beyond;
@@ -140,14 +140,14 @@ module top_frame_control
 
   // partition commands
   assign command_done = (quiet == 4'd0) & !parts_busy & !beats_pending;
-  assign can_issue = command_done & !bist_busy & !accept;
+  assign can_issue = command_done & !bist_active & !accept;
   assign flush_pass_left = flushing & (next_lower <= {1'b0, last_group} + 8'd1);
   assign flush_clear_left = flushing & !flush_pass_left & (clear_row <= clear_last);
   assign issue_pass = can_issue & (pass_due | flush_pass_left);
   assign issue_clear = can_issue & !issue_pass & flush_clear_left;
   assign emitting = issue_pass & (next_lower != 8'd0);
   assign final_pass = issue_pass & flushing & (next_lower == {1'b0, last_group} + 8'd1);
-  assign flush_done = flushing & !flush_pass_left & !flush_clear_left & last_row_sent & (finish_count == 2'd0) & command_done & !merger_busy;
+  assign flush_done = flushing & !flush_pass_left & !flush_clear_left & last_row_sent & (finish_count == 2'd0) & command_done & !merger_busy & !bist_active;
 
   assign parts_idle = command_done;
 
@@ -223,8 +223,8 @@ module top_frame_control
         list_merger <= 1'b0;
       end
 
-      // a bist start drops the frame without a flush
-      if (bist_busy) begin
+      // a bist start drops the frame without a flush, and the list from its first cycle
+      if (bist_active) begin
         frame_open <= 1'b0;
         flushing <= 1'b0;
         pass_due <= 1'b0;

@@ -55,6 +55,7 @@ module top_registers
   input  logic                         credit_return,
   output logic                         matcher_clock_enable,
   output logic                         bist_command,
+  output logic                         bist_active,
 
   // list count written by firmware
   output logic                         list_count_write,
@@ -142,6 +143,7 @@ module top_registers
   logic        abort_command;
   logic        overrun_abort;
   logic        auto_start;
+  logic        bist_request;
   logic        complete;
   logic [7:0]  irq_set;
   logic [7:0]  irq_clear;
@@ -171,7 +173,8 @@ module top_registers
   assign read_only = (index == REG_ID) | (index == REG_STATUS) | (index == REG_VOTE_COUNT) | (index == REG_DROP_COUNT) | (index == REG_MATCH_COUNT) | (index == REG_BIST_STATUS);
 
   // ownership
-  assign match_running = match_start | matcher_busy;
+  // the automatic start owns the list and the catalog from the cycle after the flush ends, while it is still in its register
+  assign match_running = auto_start | match_start | matcher_busy;
   assign memories_owned = bist_busy | clear_busy;
   assign list_owned = list_merger | match_running | memories_owned;
   assign catalog_owned = match_running | memories_owned;
@@ -403,6 +406,10 @@ module top_registers
   assign abort_command = command_write & (hold_wdata[1] | hold_wdata[2]) & match_running;
   assign overrun_abort = list_take & match_running;
   assign auto_start = frame_done & ctrl_enable;
+  assign bist_request = command_write & hold_wdata[2];
+
+  // BIST owns the frame from the cycle in which its command is decoded
+  assign bist_active = bist_request | bist_command | bist_busy;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -414,7 +421,7 @@ module top_registers
     end else begin
       match_start <= start_command | auto_start;
       match_abort <= abort_command | overrun_abort;
-      bist_command <= command_write & hold_wdata[2];
+      bist_command <= bist_request;
       busy_delayed <= matcher_busy;
       busy_delayed2 <= busy_delayed;
     end
