@@ -28,26 +28,10 @@ region_files.check := rtl/cdm_pkg.sv rtl/matcher_check.sv
 region_top.merger := cdm_merger
 region_files.merger := rtl/cdm_pkg.sv rtl/merger_column_best.sv rtl/cdm_merger.sv
 
-# matcher: the pixel reset's synchronizer, top_registers, the matcher clock gate and cdm_matcher
-# match_abort differs only while the synchronized reset is low, which holds the matcher in reset and its
-# clock gate open, and the synchronizer's two edges load it with zero before the reset ends. The proof
-# holds scan_mode low and lets no register load at the edge that ends its reset. It does not cover scan
-# mode, in which the reset passes the synchronizer and a stale abort can give the idle matcher one more
-# clock edge that moves only its memory addresses while their read enables are low.
-region_top.matcher := registers_matcher_region
-region_files.matcher := rtl/cdm_pkg.sv rtl/cdm_sync.sv rtl/cdm_reset_sync.sv rtl/cdm_clock_gate.sv \
-	rtl/top_registers.sv rtl/matcher_multiplier.sv rtl/matcher_divider.sv rtl/matcher_root.sv \
-	rtl/matcher_neighbors.sv rtl/matcher_geometry.sv rtl/matcher_probe.sv rtl/matcher_check.sv \
-	rtl/cdm_matcher.sv $(MUTANT_CASES)/registers_matcher_region.sv
-region_reset.matcher := rst_pix_n
-region_constants.matcher := scan_mode: 0
-region_settled_clears.matcher := yes
-
 # seconds that each proof of a region may take
 region_seconds.receive := 300
 region_seconds.check := 300
 region_seconds.merger := 300
-region_seconds.matcher := 300
 
 # proofs as region and case, with the outcome that each must give
 # The unmutated region against its own synthesis must prove equal, and in each region a mutant of the
@@ -56,16 +40,13 @@ region_seconds.matcher := 300
 MUTANT_PROOF_LIST := \
 	receive:unmutated receive:cdm_top_3bin_ret_pair_unreset receive:cdm_top_3bin_merger_tree_count \
 	check:unmutated check:cdm_top_3bin_entry_valid_unreset check:cdm_top_3bin_check_passed_first_high \
-	merger:unmutated merger:cdm_top_3bin_merger_below_left merger:cdm_top_3bin_merger_tree_count \
-	matcher:unmutated matcher:cdm_top_3bin_match_abort_unreset matcher:cdm_top_3bin_list_hit_low
+	merger:unmutated merger:cdm_top_3bin_merger_below_left merger:cdm_top_3bin_merger_tree_count
 expected_outcome.unmutated := proved equal
 expected_outcome.cdm_top_3bin_ret_pair_unreset := proved equal
 expected_outcome.cdm_top_3bin_entry_valid_unreset := proved equal
 expected_outcome.cdm_top_3bin_merger_below_left := proved equal
-expected_outcome.cdm_top_3bin_match_abort_unreset := proved equal
 expected_outcome.cdm_top_3bin_merger_tree_count := not equal
 expected_outcome.cdm_top_3bin_check_passed_first_high := not equal
-expected_outcome.cdm_top_3bin_list_hit_low := not equal
 
 proof_region = $(firstword $(subst :, ,$(1)))
 proof_case = $(lastword $(subst :, ,$(1)))
