@@ -3145,6 +3145,545 @@ module cdm_top_tb;
     check_reg(ADDR_BIST_STATUS, 32'hFFFF_FFFF, 32'h1, "BIST_STATUS");
   endtask
 
+  // sparse scenes
+  localparam int SPOT_DIR = 5;
+
+  // Offsets of the listed directions are dropped in every bin, and the other directions keep offset 0,
+  // as after a clear sweep, since no edge pixel takes them. A reload after BIST then writes few words.
+  function automatic top_table few_direction_table(int directions[$]);
+    top_table source;
+    source = new();
+    foreach (source.offsets[bin, dir]) begin
+      source.offsets[bin][dir] = 16'd0;
+    end
+    foreach (directions[index]) begin
+      for (int bin = 0; bin < TOTAL_BINS; bin++) begin
+        source.offsets[bin][directions[index]] = {DROP_DY, 8'd0};
+      end
+    end
+    return source;
+  endfunction
+
+  function automatic bit line_has_edge(top_image image, int y);
+    for (int x = 0; x < image.width; x++) begin
+      if (image.is_edge(x, y)) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // a line without an edge pixel is sent as one pixel, which keeps the frame short
+  task automatic send_short_lines(top_image image, int first_line, int last_line, int whole_line, bit sof_first,
+                                  bit eof_last, cdm_frame_model model);
+    int pixels;
+    for (int y = first_line; y <= last_line; y++) begin
+      pixels = y == whole_line || line_has_edge(image, y) ? image.width : 1;
+      send_line(image, y, pixels, sof_first && y == first_line, eof_last && y == last_line, model);
+      idle_pixels(LINE_BLANK);
+    end
+  endtask
+
+  // detection list of an image under the loaded tables and frame settings
+  function automatic void predicted_list(top_image image, ref logic [31:0] list[$]);
+    cdm_frame_model model;
+    model = model_with_tables();
+    for (int y = 0; y < frame_height; y++) begin
+      for (int x = 0; x < image.width; x++) begin
+        if (image.is_edge(x, y)) begin
+          model.add_pixel(x, y, 1, image.direction(x, y));
+        end
+      end
+    end
+    model.finish(frame_height - 1);
+    list = model.detections;
+  endfunction
+
+  function automatic string entry_text(logic [31:0] entry);
+    return $sformatf("r%0d c%0d k%0d", entry[31:25], entry[24:18], bin_of(entry));
+  endfunction
+
+  function automatic string list_text(logic [31:0] list[$]);
+    string text;
+    text = "";
+    foreach (list[index]) begin
+      text = {text, index == 0 ? "" : ", ", entry_text(list[index])};
+    end
+    return list.size() == 0 ? "empty" : text;
+  endfunction
+
+  // transfers placed against clk_apb
+  real apb_rise_time = 0.0;
+  longint irq_rise_cycle = -1;
+
+  always @(posedge clk_apb) begin
+    apb_rise_time = $realtime;
+  end
+
+  always @(posedge match_irq) begin
+    if (irq_rise_cycle < 0) begin
+      irq_rise_cycle = pix_cycle;
+    end
+  end
+
+  // Idle cycles, 0 to 22, before a frame, that bring a clk_apb rising edge nearest to a given offset in
+  // clk_pix periods from the edge that comes a given number of cycles after the frame start. At 8.695 ns,
+  // 23 clk_pix periods are 15 ps short of ten clk_apb periods, so the choice places that edge to about
+  // 0.45 ns. It is called just after a pixel cycle has been driven.
+  task automatic place_apb_edge(input longint cycles, input real offset, output int delay, output real edge_time);
+    real now_edge;
+    real target;
+    real nearest;
+    real best;
+    now_edge = $realtime - drive_delay;
+    best = APB_PERIOD;
+    delay = 0;
+    edge_time = 0.0;
+    for (int idle = 0; idle < 23; idle++) begin
+      target = now_edge + (real'(idle) + real'(cycles) + offset) * pix_period;
+      nearest = apb_rise_time + APB_PERIOD * $floor((target - apb_rise_time) / APB_PERIOD + 0.5);
+      if ((nearest > target ? nearest - target : target - nearest) < best) begin
+        best = nearest > target ? nearest - target : target - nearest;
+        delay = idle;
+        edge_time = nearest;
+      end
+    end
+    if (best > 1.0) begin
+      fail($sformatf("no frame start puts a clk_apb edge within 1 ns of the wanted time (%0.2f ns off)", best));
+    end
+  endtask
+
+  // a transfer whose setup phase starts at the given clk_apb rising edge
+  task automatic apb_at_edge(input real edge_time, input bit write, input logic [15:0] addr, input logic [31:0] wdata,
+                             output logic [31:0] rdata, output bit error);
+    bit aborted;
+    if (edge_time - 3.0 > $realtime) begin
+      #(edge_time - 3.0 - $realtime);
+    end
+    apb_access(write, addr, wdata, rdata, error, aborted);
+  endtask
+
+  function automatic bit same_list(logic [31:0] seen[$], logic [31:0] expected[$]);
+    if (seen.size() != expected.size()) begin
+      return 0;
+    end
+    foreach (expected[index]) begin
+      if (seen[index] !== expected[index]) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  // pass_lock_step
+  task automatic test_pass_lock_step();
+    top_table offsets;
+    top_image image;
+    int directions[$];
+    int heights[2];
+    logic [31:0] count;
+    logic [31:0] entry;
+    logic [31:0] list[$];
+    string where;
+    string unvoted;
+    watchdog_cycles = 2000000;
+    heights = '{80, 72};
+    directions = '{1, 2, 3, 4, 8};
+
+    // direction 1 + p votes in bin 0 of partition p alone, into row 0 and column 4p + 1
+    offsets = few_direction_table(directions);
+    for (int part = 0; part < NUM_PARTS; part++) begin
+      offsets.set(NUM_BINS * part, 1 + part, 24 * part + 8, 0);
+    end
+
+    // The pass that emits row 0 is commanded at the pix_eol of line 71, while the vote of a pixel near the
+    // end of that line is in flight in one partition only. At H = 72 it is the first pass of the flush.
+    for (int part = 0; part < NUM_PARTS; part++) begin
+      for (int bin = 0; bin < TOTAL_BINS; bin++) begin
+        offsets.offsets[bin][8] = {DROP_DY, 8'd0};
+      end
+      offsets.set(NUM_BINS * part, 8, -40, -56);
+      load_table(offsets, 0);
+      for (int last = 0; last <= 5; last++) begin
+        foreach (heights[index]) begin
+          program_frame(128, heights[index], 1, 0);
+          image = new(128, heights[index]);
+          for (int row_part = 0; row_part < NUM_PARTS; row_part++) begin
+            image.set_edge(2 + 8 * row_part, 2, 1 + row_part);
+          end
+          image.set_edge(127 - last, 71, 8);
+          start_frame_check();
+          wait_gap(last_pixel_cycle, 1024);
+          send_short_lines(image, 0, heights[index] - 1, 71, 1, 1, frame_model);
+          frame_model.finish(heights[index] - 1);
+          wait_irq(IRQ_FRAME_DONE | IRQ_MATCH_DONE, 100000, "end of frame and match");
+
+          // list against the model, and every entry on a cell that its bin voted for
+          read_reg(ADDR_LIST_COUNT, count);
+          list.delete();
+          for (int entry_index = 0; entry_index < count && entry_index < 16; entry_index++) begin
+            read_reg(LIST_BASE + 16'(4 * entry_index), entry);
+            list.push_back(entry);
+          end
+          unvoted = "";
+          foreach (list[entry_index]) begin
+            if (frame_model.counts[bin_of(list[entry_index])][list[entry_index][31:25]][list[entry_index][24:18]] == 0) begin
+              unvoted = {unvoted, unvoted == "" ? "; no vote of its bin fell in " : ", ", entry_text(list[entry_index])};
+            end
+          end
+          if (!same_list(list, frame_model.detections) || count != frame_model.detections.size() || unvoted != "") begin
+            where = $sformatf("partitions out of step at a pass (last vote of line 71 in partition %0d at x = %0d, H = %0d)",
+                              part, 127 - last, heights[index]);
+            fail($sformatf("%s: list %s, model %s%s", where, list_text(list), list_text(frame_model.detections), unvoted));
+          end
+        end
+      end
+    end
+  endtask
+
+  // bist_list_count
+  localparam int LAST_BIST_START = 48;
+  localparam int ROW_SPOTS = 16;
+
+  task automatic test_bist_list_count();
+    top_table offsets;
+    top_image image;
+    int directions[$];
+    logic [31:0] list[$];
+    logic [31:0] first_count;
+    logic [31:0] last_count;
+    logic [31:0] data;
+    longint eol_cycle;
+    watchdog_cycles = 2000000;
+
+    // bin 0 of partition 0 votes into the pixel's own cell, for detections in every other column of rows 0 and 2
+    directions = '{SPOT_DIR};
+    offsets = few_direction_table(directions);
+    offsets.set(0, SPOT_DIR, 0, 0);
+    load_table(offsets, 0);
+    image = new(256, 96);
+    for (int spot = 0; spot < ROW_SPOTS; spot++) begin
+      image.set_edge(16 * spot + 3, 2, SPOT_DIR);
+      image.set_edge(16 * spot + 3, 18, SPOT_DIR);
+    end
+    program_frame(256, 96, 1, 0);
+
+    // The merger writes row 0 in the pass after line 79. LIST_COUNT read from both ends of the sweep must
+    // show all of these writes inside it.
+    start_frame_check();
+    wait_gap(last_pixel_cycle, 1024);
+    eol_cycle = -1;
+    fork
+      begin
+        send_short_lines(image, 0, 78, -1, 1, 0, frame_model);
+        send_line(image, 79, 1, 0, 0, frame_model);
+        eol_cycle = pix_cycle;
+        idle_pixels(LINE_BLANK);
+        send_short_lines(image, 80, 95, -1, 0, 1, frame_model);
+      end
+      begin
+        wait (eol_cycle >= 0);
+        read_reg(ADDR_LIST_COUNT, first_count);
+        wait (pix_cycle >= eol_cycle + LAST_BIST_START);
+        read_reg(ADDR_LIST_COUNT, last_count);
+      end
+    join
+    frame_model.finish(95);
+    wait_irq(IRQ_FRAME_DONE | IRQ_MATCH_DONE, 100000, "end of frame and match");
+    check_list(frame_model, list);
+    if (first_count != 0 || last_count != ROW_SPOTS) begin
+      fail($sformatf("LIST_COUNT read %0d and %0d at the first and last BIST start, so the sweep misses the merger's writes",
+                     first_count, last_count));
+    end
+
+    // BIST started in each fourth cycle across those writes
+    for (int start = 0; start <= LAST_BIST_START; start += 4) begin
+      write_reg(ADDR_IRQ_STATUS, 32'hFF);
+      wait_gap(last_pixel_cycle, 1024);
+      eol_cycle = -1;
+      fork
+        begin
+          send_short_lines(image, 0, 78, -1, 1, 0, null);
+          send_line(image, 79, 1, 0, 0, null);
+          eol_cycle = pix_cycle;
+          idle_pixels(LINE_BLANK);
+        end
+        begin
+          wait (eol_cycle >= 0);
+          pix_wait(start);
+          write_reg(ADDR_COMMAND, COMMAND_BIST_START);
+        end
+      join
+      wait_irq(IRQ_BIST_DONE, 300000, "BIST_DONE");
+      read_reg(ADDR_LIST_COUNT, data);
+      if (data != 0) begin
+        fail($sformatf("BIST start %0d cycles after the pix_eol of line 79, during the merger's writes: LIST_COUNT reads %0d after BIST_DONE, expected 0",
+                       start, data));
+      end
+      check_reg(ADDR_BIST_STATUS, 32'hFFFF_FFFF, 32'h1, "BIST_STATUS after a BIST during the merger's writes");
+      for (int index = 0; index < ROW_SPOTS; index++) begin
+        check_reg(LIST_BASE + 16'(4 * index), 32'hFFFF_FFFF, 0, "detection list after a BIST during the merger's writes");
+      end
+      forget_memories();
+      load_table(offsets, 0);
+    end
+  endtask
+
+  // isolated single-pixel detections of bin 0 in partition 0, one cell each
+  function automatic top_image spot_image(int width, int height, int lines[$], int columns[$]);
+    top_image image;
+    image = new(width, height);
+    foreach (columns[index]) begin
+      image.set_edge(8 * columns[index] + 3, lines[index], SPOT_DIR);
+    end
+    return image;
+  endfunction
+
+  // frame of a flush-end sweep, with its transfers placed against clk_apb
+  logic [31:0] placed_data[$];
+  bit placed_errors[$];
+  int placed_records[$];
+
+  task automatic flush_end_frame(input top_image image, input longint frame_cycles, input real offset, input int repeat_count,
+                                 input real step, input bit write, input logic [15:0] addr, input logic [31:0] wdata,
+                                 output real placed);
+    int delay;
+    real edge_time;
+    real seen_time;
+    logic [31:0] data;
+    bit error;
+    placed_data.delete();
+    placed_errors.delete();
+    placed_records.delete();
+    irq_rise_cycle = -1;
+    wait_gap(last_pixel_cycle, 1024);
+    idle_pixels(1);
+    place_apb_edge(frame_cycles, offset, delay, edge_time);
+    seen_time = $realtime - drive_delay + real'(delay + frame_cycles) * pix_period;
+    placed = (edge_time - seen_time) / pix_period;
+    idle_pixels(delay);
+    fork
+      send_short_lines(image, 0, frame_height - 1, -1, 1, 1, null);
+      begin
+        for (int index = 0; index < repeat_count; index++) begin
+          apb_at_edge(edge_time + APB_PERIOD * $floor(real'(index) * step * pix_period / APB_PERIOD + 0.5), write, addr, wdata,
+                      data, error);
+          placed_data.push_back(data);
+          placed_errors.push_back(error);
+          placed_records.push_back(records_seen.size());
+        end
+      end
+    join
+  endtask
+
+  // bist_flush_end
+  localparam int FIRST_BEFORE_DONE = 24;
+  localparam int LAST_BEFORE_DONE = 2;
+
+  task automatic test_bist_flush_end();
+    top_table offsets;
+    top_image image;
+    int directions[$];
+    logic [31:0] list[$];
+    logic [31:0] read_list[$];
+    logic [31:0] expected[$];
+    logic [31:0] irq;
+    logic [31:0] count;
+    longint start;
+    longint frame_cycles;
+    real placed;
+    bit prefix;
+    bit legal;
+    int outcomes[int];
+    watchdog_cycles = 2000000;
+    ready_mode = READY_HIGH;
+    directions = '{SPOT_DIR};
+    offsets = few_direction_table(directions);
+    offsets.set(0, SPOT_DIR, 0, 0);
+    load_table(offsets, 0);
+    image = spot_image(128, 32, '{2, 2, 2, 2, 2, 18, 18, 18, 18}, '{1, 4, 8, 11, 14, 2, 6, 9, 12});
+    program_frame(128, 32, 1, 0);
+    set_tolerance(255, 255);
+    write_reg(ADDR_IRQ_ENABLE, IRQ_FRAME_DONE);
+    predicted_list(image, list);
+    catalog_for(list);
+    match_model.run(list, list.size(), tolerance_ratio, tolerance_angle, expected);
+
+    // reference frame, whose FRAME_DONE is seen at match_irq
+    start_frame_check();
+    irq_rise_cycle = -1;
+    wait_gap(last_pixel_cycle, 1024);
+    idle_pixels(1);
+    start = pix_cycle;
+    send_short_lines(image, 0, 31, -1, 1, 1, frame_model);
+    frame_model.finish(31);
+    wait_irq(IRQ_FRAME_DONE | IRQ_MATCH_DONE, 100000, "end of frame and match");
+    drain_east();
+    frame_cycles = irq_rise_cycle - start;
+    check_frame(IRQ_FRAME_DONE | IRQ_MATCH_DONE, "the reference frame", read_list);
+    if (expected.size() < 4) begin
+      fail($sformatf("the reference frame's run sends %0d records, too few to tell a run from none", expected.size()));
+    end else if (record_cycles[record_cycles.size() - 1] < irq_rise_cycle + FIRST_BEFORE_DONE) begin
+      fail("the reference frame's run ends within the sweep, so a BIST start could follow it");
+    end
+
+    // STATUS from both ends of the sweep: the flush runs at the first and the matcher at the last
+    write_reg(ADDR_IRQ_STATUS, 32'hFF);
+    forget_records();
+    flush_end_frame(image, frame_cycles, -real'(FIRST_BEFORE_DONE), 2, real'(FIRST_BEFORE_DONE - LAST_BEFORE_DONE), 0,
+                    ADDR_STATUS, 0, placed);
+    wait_irq(IRQ_FRAME_DONE | IRQ_MATCH_DONE, 100000, "end of frame and match");
+    drain_east();
+    if (!placed_data[0][1] || !placed_data[1][2] || placed_data[1][1]) begin
+      fail($sformatf("STATUS read 0x%02h and 0x%02h at the first and last BIST start, so the sweep misses the flush end",
+                     placed_data[0], placed_data[1]));
+    end
+
+    // BIST started in each cycle across the flush end
+    for (int lead = FIRST_BEFORE_DONE; lead >= LAST_BEFORE_DONE; lead--) begin
+      write_reg(ADDR_IRQ_STATUS, 32'hFF);
+      forget_records();
+      flush_end_frame(image, frame_cycles, -real'(lead), 1, 0.0, 1, ADDR_COMMAND, COMMAND_BIST_START, placed);
+      if (placed_errors[0]) begin
+        fail($sformatf("BIST_START %0.2f cycles before FRAME_DONE ended with PSLVERR", -placed));
+      end
+      wait_irq(IRQ_BIST_DONE, 300000, "BIST_DONE");
+      drain_east();
+      read_reg(ADDR_IRQ_STATUS, irq);
+      read_reg(ADDR_MATCH_COUNT, count);
+      irq &= 32'hFF;
+      prefix = records_seen.size() <= expected.size();
+      foreach (records_seen[index]) begin
+        if (index < expected.size() && records_seen[index] !== expected[index]) begin
+          prefix = 0;
+        end
+      end
+
+      // The run starts and BIST aborts it, or BIST comes first and no run starts. The run outlasts the
+      // sweep, so MATCH_DONE has no legal place here.
+      legal = (irq == IRQ_BIST_DONE && records_seen.size() == 0) || (irq == (IRQ_BIST_DONE | IRQ_FRAME_DONE) && prefix);
+      if (!legal) begin
+        fail($sformatf("BIST start %0.2f cycles before FRAME_DONE, at the flush end: IRQ_STATUS 0x%02h with %0d records; expected 0x40 with no record, or 0x41 with at most a prefix of the run's %0d records",
+                       -placed, irq, records_seen.size(), expected.size()));
+      end else if (irq[0] && count != records_seen.size()) begin
+        fail($sformatf("BIST start %0.2f cycles before FRAME_DONE, at the flush end: FRAME_DONE says that the run started, but MATCH_COUNT reads %0d with %0d records taken since",
+                       -placed, count, records_seen.size()));
+      end
+      outcomes[int'(irq)] = outcomes.exists(int'(irq)) ? outcomes[int'(irq)] + 1 : 1;
+      check_reg(ADDR_LIST_COUNT, 32'h1FF, 0, "LIST_COUNT after a BIST at the flush end");
+      check_reg(ADDR_BIST_STATUS, 32'hFFFF_FFFF, 32'h1, "BIST_STATUS after a BIST at the flush end");
+      forget_memories();
+      load_table(offsets, 0);
+      catalog_for(list);
+    end
+    foreach (outcomes[code]) begin
+      $display("bist_flush_end: IRQ_STATUS 0x%02h after %0d of the BIST starts", code, outcomes[code]);
+    end
+  endtask
+
+  // flush_end_ownership
+  localparam int FIRST_OWNED = -20;
+  localparam int LAST_OWNED = -4;
+
+  task automatic test_flush_end_ownership();
+    top_table offsets;
+    top_image image;
+    int directions[$];
+    logic [31:0] list[$];
+    logic [31:0] read_list[$];
+    logic [31:0] expected[$];
+    logic [31:0] data;
+    logic [15:0] addresses[2];
+    logic [31:0] values[2];
+    string names[2];
+    string where;
+    longint start;
+    longint frame_cycles;
+    real placed;
+    real offset;
+    int refused;
+    watchdog_cycles = 2000000;
+    ready_mode = READY_HIGH;
+    addresses = '{ADDR_LIST_COUNT, LIST_BASE};
+    values = '{32'd3, 32'hF1E0_0001};
+    names = '{"LIST_COUNT write of 3", "detection list write of 0xF1E00001 to entry 0"};
+    directions = '{SPOT_DIR};
+    offsets = few_direction_table(directions);
+    offsets.set(0, SPOT_DIR, 0, 0);
+    load_table(offsets, 0);
+    image = spot_image(256, 16, '{2, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2}, '{1, 3, 6, 9, 11, 14, 17, 20, 22, 25, 28, 30});
+    program_frame(256, 16, 1, 0);
+    write_reg(ADDR_IRQ_ENABLE, IRQ_FRAME_DONE);
+    predicted_list(image, list);
+    catalog_for(list);
+    match_model.run(list, list.size(), tolerance_ratio, tolerance_angle, expected);
+
+    // reference frame, whose FRAME_DONE is seen at match_irq
+    start_frame_check();
+    irq_rise_cycle = -1;
+    wait_gap(last_pixel_cycle, 1024);
+    idle_pixels(1);
+    start = pix_cycle;
+    send_short_lines(image, 0, 15, -1, 1, 1, frame_model);
+    frame_model.finish(15);
+    wait_irq(IRQ_FRAME_DONE | IRQ_MATCH_DONE, 100000, "end of frame and match");
+    drain_east();
+    frame_cycles = irq_rise_cycle - start;
+    check_frame(IRQ_FRAME_DONE | IRQ_MATCH_DONE, "the reference frame", read_list);
+    if (expected.size() < 4) begin
+      fail($sformatf("the reference frame's run sends %0d records, too few to tell a short list from the frame's", expected.size()));
+    end
+
+    // STATUS from both ends of the sweep: the merger owns the list at the first and the matcher at the last
+    write_reg(ADDR_IRQ_STATUS, 32'hFF);
+    forget_records();
+    flush_end_frame(image, frame_cycles, real'(FIRST_OWNED), 2, real'(LAST_OWNED - FIRST_OWNED), 0, ADDR_STATUS, 0, placed);
+    wait_irq(IRQ_FRAME_DONE | IRQ_MATCH_DONE, 100000, "end of frame and match");
+    drain_east();
+    if (!placed_data[0][5] || !placed_data[1][2] || placed_data[1][5]) begin
+      fail($sformatf("STATUS read 0x%02h and 0x%02h at the first and last write, so the sweep misses the flush end",
+                     placed_data[0], placed_data[1]));
+    end
+
+    // one write a frame, in half clk_pix periods across the flush end
+    foreach (addresses[kind]) begin
+      refused = 0;
+      for (int step = 0; step <= 2 * (LAST_OWNED - FIRST_OWNED); step++) begin
+        offset = real'(FIRST_OWNED) + 0.5 * real'(step);
+        write_reg(ADDR_IRQ_STATUS, 32'hFF);
+        forget_records();
+        flush_end_frame(image, frame_cycles, offset, 1, 0.0, 1, addresses[kind], values[kind], placed);
+        wait_irq(IRQ_FRAME_DONE | IRQ_MATCH_DONE, 100000, "end of frame and match");
+        drain_east();
+        where = $sformatf("%s at %0.2f cycles before FRAME_DONE, at the flush end", names[kind], -placed);
+
+        // with ENABLE set the list is the merger's, then the matcher's
+        refused += placed_errors[0];
+        if (!placed_errors[0] && placed_records[0] < expected.size()) begin
+          fail($sformatf("%s: no PSLVERR while the list was not APB's", where));
+        end
+        read_reg(ADDR_LIST_COUNT, data);
+        if (data != list.size()) begin
+          fail($sformatf("%s: LIST_COUNT reads %0d after the run, the frame's list has %0d", where, data, list.size()));
+        end
+        foreach (list[index]) begin
+          read_reg(LIST_BASE + 16'(4 * index), data);
+          if (data !== list[index]) begin
+            fail($sformatf("%s: list entry %0d reads 0x%08h, the frame wrote 0x%08h", where, index, data, list[index]));
+          end
+        end
+        if (!same_list(records_seen, expected)) begin
+          fail($sformatf("%s: the automatic run sent %0d records, where the frame's list gives %0d", where, records_seen.size(),
+                         expected.size()));
+        end
+        check_reg(ADDR_MATCH_COUNT, 32'hFFFF_FFFF, expected.size(), {"MATCH_COUNT after a ", names[kind]});
+        check_reg(ADDR_IRQ_STATUS, 32'hFF, IRQ_FRAME_DONE | IRQ_MATCH_DONE, {"IRQ_STATUS after a ", names[kind]});
+      end
+      $display("flush_end_ownership: %0d of %0d writes (%s) ended with PSLVERR", refused, 2 * (LAST_OWNED - FIRST_OWNED) + 1,
+               names[kind]);
+    end
+  endtask
+
   initial begin
     frame_model = new();
     match_model = new();
@@ -3159,13 +3698,14 @@ module cdm_top_tb;
     void'($urandom(seed));
     $display("test %s seed %0d clk_pix period %0.3f ns", test_name, seed, pix_period);
     reset_both_at_start();
-    if (!(test_name inside {"frames", "workload", "bist", "reset_pix", "reset_apb", "reset_both", "frame_rules", "list_match", "catalog", "retire_cases", "banks", "apb_errors"})) begin
+    if (!(test_name inside {"frames", "workload", "bist", "reset_pix", "reset_apb", "reset_both", "frame_rules", "list_match", "catalog", "retire_cases", "banks", "apb_errors",
+                          "pass_lock_step", "bist_list_count", "bist_flush_end", "flush_end_ownership"})) begin
       fail({"unknown test ", test_name});
     end
     started = 1;
   end
 
-  // Each run has a process of its own, since one procedure that calls all twelve took the simulator's
+  // Each run has a process of its own, since one procedure that calls them all took the simulator's
   // compiler half again as long to build the bench.
   initial begin
     wait (started);
@@ -3259,6 +3799,38 @@ module cdm_top_tb;
     wait (started);
     if (test_name == "apb_errors") begin
       test_apb_errors();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "pass_lock_step") begin
+      test_pass_lock_step();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "bist_list_count") begin
+      test_bist_list_count();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "bist_flush_end") begin
+      test_bist_flush_end();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "flush_end_ownership") begin
+      test_flush_end_ownership();
       finish_run();
     end
   end
