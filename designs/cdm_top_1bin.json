@@ -87,7 +87,11 @@
       "+test=catalog",
       "+test=retire_cases",
       "+test=banks",
-      "+test=apb_errors"
+      "+test=apb_errors",
+      "+test=pass_lock_step",
+      "+test=bist_list_count",
+      "+test=bist_flush_end",
+      "+test=flush_end_ownership"
     ]
   },
   "spec": "doc/interface.rst",
