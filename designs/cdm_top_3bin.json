@@ -87,11 +87,7 @@
       "+test=catalog",
       "+test=retire_cases",
       "+test=banks",
-      "+test=apb_errors",
-      "+test=pass_lock_step",
-      "+test=bist_list_count",
-      "+test=bist_flush_end",
-      "+test=flush_end_ownership"
+      "+test=apb_errors"
     ]
   },
   "spec": "doc/interface.rst",

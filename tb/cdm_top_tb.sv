@@ -68,6 +68,7 @@ module cdm_top_tb;
 
   // run state
   string test_name;
+  string run_tests[$];
   bit started;
   int seed;
   int errors = 0;
@@ -3286,7 +3287,7 @@ module cdm_top_tb;
     logic [31:0] list[$];
     string where;
     string unvoted;
-    watchdog_cycles = 2000000;
+    watchdog_cycles = pix_cycle + 1200000;
     heights = '{80, 72};
     directions = '{1, 2, 3, 4, 8};
 
@@ -3354,7 +3355,7 @@ module cdm_top_tb;
     logic [31:0] last_count;
     logic [31:0] data;
     longint eol_cycle;
-    watchdog_cycles = 2000000;
+    watchdog_cycles = pix_cycle + 800000;
 
     // bin 0 of partition 0 votes into the pixel's own cell, for detections in every other column of rows 0 and 2
     directions = '{SPOT_DIR};
@@ -3495,7 +3496,7 @@ module cdm_top_tb;
     bit prefix;
     bit legal;
     int outcomes[int];
-    watchdog_cycles = 2000000;
+    watchdog_cycles = pix_cycle + 800000;
     ready_mode = READY_HIGH;
     directions = '{SPOT_DIR};
     offsets = few_direction_table(directions);
@@ -3602,7 +3603,7 @@ module cdm_top_tb;
     real placed;
     real offset;
     int refused;
-    watchdog_cycles = 2000000;
+    watchdog_cycles = pix_cycle + 800000;
     ready_mode = READY_HIGH;
     addresses = '{ADDR_LIST_COUNT, LIST_BASE};
     values = '{32'd3, 32'hF1E0_0001};
@@ -3702,8 +3703,34 @@ module cdm_top_tb;
                           "pass_lock_step", "bist_list_count", "bist_flush_end", "flush_end_ownership"})) begin
       fail({"unknown test ", test_name});
     end
+
+    // tests that also run after another
+    if (test_name == "bist") begin
+      run_tests = '{"bist", "bist_list_count", "bist_flush_end"};
+    end else if (test_name == "retire_cases") begin
+      run_tests = '{"retire_cases", "pass_lock_step"};
+    end else if (test_name == "apb_errors") begin
+      run_tests = '{"apb_errors", "flush_end_ownership"};
+    end else begin
+      run_tests = '{test_name};
+    end
     started = 1;
   end
+
+  // A test that follows another in one run starts from the state of a run of its own: the same seed,
+  // new models and a reset of both domains, with the sweep that clears the memories.
+  task automatic restart_test(string name);
+    $display("test %s seed %0d after a reset of both domains", name, seed);
+    void'($urandom(seed));
+    frame_model = new();
+    match_model = new();
+    tables[0] = new();
+    tables[1] = new();
+    ready_mode = READY_RANDOM;
+    irq_rise_cycle = -1;
+    forget_records();
+    reset_both_at_start();
+  endtask
 
   // Each run has a process of its own, since one procedure that calls them all took the simulator's
   // compiler half again as long to build the bench.
@@ -3725,8 +3752,19 @@ module cdm_top_tb;
 
   initial begin
     wait (started);
-    if (test_name == "bist") begin
-      test_bist();
+    if (test_name inside {"bist", "bist_list_count", "bist_flush_end"}) begin
+      foreach (run_tests[index]) begin
+        if (index > 0) begin
+          restart_test(run_tests[index]);
+        end
+        if (run_tests[index] == "bist") begin
+          test_bist();
+        end else if (run_tests[index] == "bist_list_count") begin
+          test_bist_list_count();
+        end else begin
+          test_bist_flush_end();
+        end
+      end
       finish_run();
     end
   end
@@ -3781,8 +3819,17 @@ module cdm_top_tb;
 
   initial begin
     wait (started);
-    if (test_name == "retire_cases") begin
-      test_retire_cases();
+    if (test_name inside {"retire_cases", "pass_lock_step"}) begin
+      foreach (run_tests[index]) begin
+        if (index > 0) begin
+          restart_test(run_tests[index]);
+        end
+        if (run_tests[index] == "retire_cases") begin
+          test_retire_cases();
+        end else begin
+          test_pass_lock_step();
+        end
+      end
       finish_run();
     end
   end
@@ -3797,40 +3844,17 @@ module cdm_top_tb;
 
   initial begin
     wait (started);
-    if (test_name == "apb_errors") begin
-      test_apb_errors();
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (started);
-    if (test_name == "pass_lock_step") begin
-      test_pass_lock_step();
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (started);
-    if (test_name == "bist_list_count") begin
-      test_bist_list_count();
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (started);
-    if (test_name == "bist_flush_end") begin
-      test_bist_flush_end();
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (started);
-    if (test_name == "flush_end_ownership") begin
-      test_flush_end_ownership();
+    if (test_name inside {"apb_errors", "flush_end_ownership"}) begin
+      foreach (run_tests[index]) begin
+        if (index > 0) begin
+          restart_test(run_tests[index]);
+        end
+        if (run_tests[index] == "apb_errors") begin
+          test_apb_errors();
+        end else begin
+          test_flush_end_ownership();
+        end
+      end
       finish_run();
     end
   end
