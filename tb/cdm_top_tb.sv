@@ -3594,9 +3594,9 @@ module cdm_top_tb;
     logic [31:0] read_list[$];
     logic [31:0] expected[$];
     logic [31:0] data;
-    logic [15:0] addresses[2];
-    logic [31:0] values[2];
-    string names[2];
+    logic [15:0] addresses[3];
+    logic [31:0] values[3];
+    string names[3];
     string where;
     longint start;
     longint frame_cycles;
@@ -3605,9 +3605,9 @@ module cdm_top_tb;
     int refused;
     watchdog_cycles = pix_cycle + 800000;
     ready_mode = READY_HIGH;
-    addresses = '{ADDR_LIST_COUNT, LIST_BASE};
-    values = '{32'd3, 32'hF1E0_0001};
-    names = '{"LIST_COUNT write of 3", "detection list write of 0xF1E00001 to entry 0"};
+    addresses = '{ADDR_LIST_COUNT, LIST_BASE, ADDR_COMMAND};
+    values = '{32'd3, 32'hF1E0_0001, COMMAND_MATCH_START};
+    names = '{"LIST_COUNT write of 3", "detection list write of 0xF1E00001 to entry 0", "COMMAND.MATCH_START write"};
     directions = '{SPOT_DIR};
     offsets = few_direction_table(directions);
     offsets.set(0, SPOT_DIR, 0, 0);
@@ -3658,7 +3658,7 @@ module cdm_top_tb;
         drain_east();
         where = $sformatf("%s at %0.2f cycles before FRAME_DONE, at the flush end", names[kind], -placed);
 
-        // with ENABLE set the list is the merger's, then the matcher's
+        // with ENABLE set the list is the merger's, then the matcher's, and exactly one run follows
         refused += placed_errors[0];
         if (!placed_errors[0] && placed_records[0] < expected.size()) begin
           fail($sformatf("%s: no PSLVERR while the list was not APB's", where));
@@ -3679,6 +3679,7 @@ module cdm_top_tb;
         end
         check_reg(ADDR_MATCH_COUNT, 32'hFFFF_FFFF, expected.size(), {"MATCH_COUNT after a ", names[kind]});
         check_reg(ADDR_IRQ_STATUS, 32'hFF, IRQ_FRAME_DONE | IRQ_MATCH_DONE, {"IRQ_STATUS after a ", names[kind]});
+        check_reg(ADDR_STATUS, STATUS_MATCH_BUSY, 32'h0, {"STATUS.MATCH_BUSY after the run and a ", names[kind]});
       end
       $display("flush_end_ownership: %0d of %0d writes (%s) ended with PSLVERR", refused, 2 * (LAST_OWNED - FIRST_OWNED) + 1,
                names[kind]);
