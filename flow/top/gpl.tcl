@@ -242,6 +242,39 @@ if {$open} {
 
 # buffer trees for the synchronized resets, then slew, load and fanout, the scan enable tree included
 source [file dirname [info script]]/reset_tree.tcl
+
+# A tie cell for each pin that it holds, placed beside it. The timer takes a tie net for a constant and
+# repairs no slew on it, but the sign-off checks that slew: on the fifth layout one tie-high cell, behind a
+# chain of twelve buffers that the timing-driven placement had put on its net, held the reset pins of flops
+# without a reset across the die and gave 2.89 ns against 2.51 ns. The buffers behind tie cells go first,
+# and with a separation given the later repairs keep the tie cells apart.
+set tie_buffers {}
+set pending {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+    lappend pending {*}[lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getNet] : "NULL"}}]
+  }
+}
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      lappend tie_buffers [$inst getName]
+      lappend pending [[$inst findITerm X] getNet]
+    }
+  }
+}
+puts "buffers behind tie cells: [llength $tie_buffers]"
+if {[llength $tie_buffers]} {
+  remove_buffers {*}$tie_buffers
+}
+repair_tie_fanout -separation 1 sg13g2_tiehi/L_HI
+repair_tie_fanout -separation 1 sg13g2_tielo/L_LO
+
 estimate_parasitics -placement
 repair_design
 
