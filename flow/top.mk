@@ -158,7 +158,7 @@ $(TOP)/clock_trim.v: $(TOP)/clock_trim.odb
 # the last setup misses on the extracted wires, repaired on the routed database (a scripted ECO)
 $(TOP)/routed_repair.odb: private THREADS = $(TOP_ROUTE_THREADS)
 $(TOP)/routed_repair.odb: $(call top_routed_inputs,routed_repair,$(TOP_SCRIPTS)/routed_stage.tcl $(TOP_SCRIPTS)/routed_edits.tcl \
-	  tools/routed_repair.tcl $(TOP_CORNER_PARASITICS) $(TOP)/clock_trim.odb)
+	  tools/routed_repair.tcl tools/net_layers.tcl $(TOP_CORNER_PARASITICS) $(TOP)/clock_trim.odb)
 	$(call run_pnr,$(TOP_SCRIPTS)/routed_repair.tcl,$(TOP)/logs/routed_repair.log)
 	$(call top_figures,routed_repair)
 

@@ -3,6 +3,7 @@ source [file dirname [info script]]/routed_stage.tcl
 source [file dirname [info script]]/routed_edits.tcl
 source [file dirname [info script]]/../corner_parasitics.tcl
 source [file dirname [info script]]/../../tools/routed_repair.tcl
+source [file dirname [info script]]/../../tools/net_layers.tcl
 
 set lefs [concat $::env(TECH_LEF) $::env(CELL_LEF) $::env(TOP_MACRO_LEFS)]
 set rules $::env(TOP_RCX_RULES)
@@ -69,16 +70,23 @@ puts "nets routed again for limits: [route_changed_nets $snapshot $route_args]"
 # Slews still over their limit come from wires that cross the partition group where no buffer can stand: on
 # the third layout, seven pins behind buf_8 drivers of 5 to 6 mm of wire. Their drivers take the largest size
 # of their kind, and the nets on the resized cells are routed again.
-read_corner_parasitics $::env(TOP_RESULTS) routed_limits $lefs $rules {slow typ fast}
-set report $reports/routed_repair_slews.rpt
-report_check_types -max_slew -violators > $report
-set channel [open $report]
-set upsized {}
-foreach line [split [read $channel] \n] {
-  if {![regexp {^(\S+/\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+} $line -> name]} {
-    continue
+proc slew_violators {name} {
+  read_corner_parasitics $::env(TOP_RESULTS) $name $::lefs $::rules {slow typ fast}
+  set report $::reports/${name}_slews.rpt
+  report_check_types -max_slew -violators > $report
+  set channel [open $report]
+  set pins {}
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^(\S+/\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+} $line -> name]} {
+      lappend pins [get_pins [string map {[ \\[ ] \\]} $name]]
+    }
   }
-  set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+  close $channel
+  return $pins
+}
+
+set upsized {}
+foreach pin [slew_violators routed_limits] {
   foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
     set cell [get_full_name [get_property $driver instance]]
     set master [get_property [get_property $driver instance] ref_name]
@@ -87,7 +95,6 @@ foreach line [split [read $channel] \n] {
     }
   }
 }
-close $channel
 if {[llength $upsized]} {
   set snapshot [placement_snapshot]
   global_route -start_incremental -allow_congestion
@@ -101,6 +108,26 @@ if {[llength $upsized]} {
   }
   detailed_placement
   puts "drivers of slews over their limit upsized: [llength $upsized], nets routed again: [route_changed_nets $snapshot $route_args]"
+}
+
+# Slews left behind the largest drivers lie at the far end of wires that run 2 mm down the channel between
+# the partitions, where no cell can stand, on Metal4: on the fifth layout two pins 0.02 and 0.04 ns over
+# their limit. Those nets keep to Metal5 and TopMetal1, so that their north-south run takes TopMetal1,
+# whose resistance per micron is a small fraction of Metal4's, and are routed again.
+set thick {}
+foreach pin [slew_violators routed_upsized] {
+  set net [get_nets -of_objects $pin]
+  set name [get_full_name $net]
+  if {$name ni [lmap kept $thick {$kept getName}]} {
+    lappend thick [$block findNet $name]
+  }
+}
+if {[llength $thick]} {
+  set snapshot [placement_snapshot]
+  global_route -start_incremental -allow_congestion
+  route_nets_on_layers $thick Metal5 TopMetal1
+  puts "nets of slews still over their limit kept to Metal5 and TopMetal1: [llength $thick], routed again:\
+    [route_changed_nets $snapshot $route_args $thick]"
 }
 
 set violations [mend_routes]
