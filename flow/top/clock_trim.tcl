@@ -379,6 +379,40 @@ while {1} {
   puts "nets routed again: [route_changed_nets $snapshot $route_args $nets]"
 }
 
+# Clock pins over the sign-off's slew of 150 ps at the typical corner, with 10 ps in hand, get a larger leaf
+# driver. On the sixth layout three flops of the match queue lay 300 um from a buf_2 leaf buffer that the
+# legalizer had kept outside the queue's region.
+set_max_transition 0.14 -clock_path [get_clocks clk_pix]
+report_check_types -max_slew -corner typ -violators > $reports/clock_trim_clock_slews.rpt
+set_max_transition 10.0 -clock_path [get_clocks clk_pix]
+set channel [open $reports/clock_trim_clock_slews.rpt]
+set leaf_drivers {}
+foreach line [split [read $channel] \n] {
+  if {![regexp {^(\S+/\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+} $line -> name]} {
+    continue
+  }
+  set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+  foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    set cell [get_full_name [get_property $driver instance]]
+    if {[regexp {^sg13g2_buf_(1|2|4)$} [get_property [get_property $driver instance] ref_name]] && $cell ni $leaf_drivers} {
+      lappend leaf_drivers $cell
+    }
+  }
+}
+close $channel
+if {[llength $leaf_drivers]} {
+  set snapshot [placement_snapshot]
+  global_route -start_incremental -allow_congestion
+  foreach name $leaf_drivers {
+    set inst [[ord::get_db_block] findInst $name]
+    regexp {_(\d+)$} [[$inst getMaster] getName] -> size
+    $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_[expr {$size * 2}]]
+  }
+  detailed_placement
+  puts "leaf drivers of clock pins over 0.14 ns of slew at the typical corner upsized: [llength $leaf_drivers],\
+    nets routed again: [route_changed_nets $snapshot $route_args]"
+}
+
 set violations [mend_routes]
 puts "router violations: $violations"
 set antenna_nets [check_antennas -report_file $reports/clock_trim_antennas.rpt]
