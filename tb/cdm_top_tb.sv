@@ -3347,9 +3347,7 @@ module cdm_top_tb;
   localparam int ROW_SPOTS = 16;
 
   task automatic test_bist_list_count();
-    top_table offsets;
     top_image image;
-    int directions[$];
     logic [31:0] list[$];
     logic [31:0] first_count;
     logic [31:0] last_count;
@@ -3358,10 +3356,7 @@ module cdm_top_tb;
     watchdog_cycles = pix_cycle + 800000;
 
     // bin 0 of partition 0 votes into the pixel's own cell, for detections in every other column of rows 0 and 2
-    directions = '{SPOT_DIR};
-    offsets = few_direction_table(directions);
-    offsets.set(0, SPOT_DIR, 0, 0);
-    load_table(offsets, 0);
+    load_table(spot_table(), 0);
     image = new(256, 96);
     for (int spot = 0; spot < ROW_SPOTS; spot++) begin
       image.set_edge(16 * spot + 3, 2, SPOT_DIR);
@@ -3426,7 +3421,7 @@ module cdm_top_tb;
         check_reg(LIST_BASE + 16'(4 * index), 32'hFFFF_FFFF, 0, "detection list after a BIST during the merger's writes");
       end
       forget_memories();
-      load_table(offsets, 0);
+      load_table(spot_table(), 0);
     end
   endtask
 
@@ -3477,20 +3472,51 @@ module cdm_top_tb;
     join
   endtask
 
+  // Tables in which only bin 0 of partition 0 votes, into the pixel's own cell, and a frame of an image
+  // under them with a catalog made from its list, run once for reference, with its FRAME_DONE seen at match_irq.
+  function automatic top_table spot_table();
+    top_table offsets;
+    int directions[$];
+    directions = '{SPOT_DIR};
+    offsets = few_direction_table(directions);
+    offsets.set(0, SPOT_DIR, 0, 0);
+    return offsets;
+  endfunction
+
+  task automatic spot_reference_frame(input top_image image, output logic [31:0] list[$], output logic [31:0] expected[$],
+                                      output logic [31:0] read_list[$], output longint frame_cycles);
+    longint start;
+    load_table(spot_table(), 0);
+    program_frame(image.width, image.height, 1, 0);
+    write_reg(ADDR_IRQ_ENABLE, IRQ_FRAME_DONE);
+    predicted_list(image, list);
+    catalog_for(list);
+    match_model.run(list, list.size(), tolerance_ratio, tolerance_angle, expected);
+
+    start_frame_check();
+    irq_rise_cycle = -1;
+    wait_gap(last_pixel_cycle, 1024);
+    idle_pixels(1);
+    start = pix_cycle;
+    send_short_lines(image, 0, image.height - 1, -1, 1, 1, frame_model);
+    frame_model.finish(image.height - 1);
+    wait_irq(IRQ_FRAME_DONE | IRQ_MATCH_DONE, 100000, "end of frame and match");
+    drain_east();
+    frame_cycles = irq_rise_cycle - start;
+    check_frame(IRQ_FRAME_DONE | IRQ_MATCH_DONE, "the reference frame", read_list);
+  endtask
+
   // bist_flush_end
   localparam int FIRST_BEFORE_DONE = 24;
   localparam int LAST_BEFORE_DONE = 2;
 
   task automatic test_bist_flush_end();
-    top_table offsets;
     top_image image;
-    int directions[$];
     logic [31:0] list[$];
     logic [31:0] read_list[$];
     logic [31:0] expected[$];
     logic [31:0] irq;
     logic [31:0] count;
-    longint start;
     longint frame_cycles;
     real placed;
     bit prefix;
@@ -3498,30 +3524,9 @@ module cdm_top_tb;
     int outcomes[int];
     watchdog_cycles = pix_cycle + 800000;
     ready_mode = READY_HIGH;
-    directions = '{SPOT_DIR};
-    offsets = few_direction_table(directions);
-    offsets.set(0, SPOT_DIR, 0, 0);
-    load_table(offsets, 0);
-    image = spot_image(128, 32, '{2, 2, 2, 2, 2, 18, 18, 18, 18}, '{1, 4, 8, 11, 14, 2, 6, 9, 12});
-    program_frame(128, 32, 1, 0);
     set_tolerance(255, 255);
-    write_reg(ADDR_IRQ_ENABLE, IRQ_FRAME_DONE);
-    predicted_list(image, list);
-    catalog_for(list);
-    match_model.run(list, list.size(), tolerance_ratio, tolerance_angle, expected);
-
-    // reference frame, whose FRAME_DONE is seen at match_irq
-    start_frame_check();
-    irq_rise_cycle = -1;
-    wait_gap(last_pixel_cycle, 1024);
-    idle_pixels(1);
-    start = pix_cycle;
-    send_short_lines(image, 0, 31, -1, 1, 1, frame_model);
-    frame_model.finish(31);
-    wait_irq(IRQ_FRAME_DONE | IRQ_MATCH_DONE, 100000, "end of frame and match");
-    drain_east();
-    frame_cycles = irq_rise_cycle - start;
-    check_frame(IRQ_FRAME_DONE | IRQ_MATCH_DONE, "the reference frame", read_list);
+    image = spot_image(128, 32, '{2, 2, 2, 2, 2, 18, 18, 18, 18}, '{1, 4, 8, 11, 14, 2, 6, 9, 12});
+    spot_reference_frame(image, list, expected, read_list, frame_cycles);
     if (expected.size() < 4) begin
       fail($sformatf("the reference frame's run sends %0d records, too few to tell a run from none", expected.size()));
     end else if (record_cycles[record_cycles.size() - 1] < irq_rise_cycle + FIRST_BEFORE_DONE) begin
@@ -3574,7 +3579,7 @@ module cdm_top_tb;
       check_reg(ADDR_LIST_COUNT, 32'h1FF, 0, "LIST_COUNT after a BIST at the flush end");
       check_reg(ADDR_BIST_STATUS, 32'hFFFF_FFFF, 32'h1, "BIST_STATUS after a BIST at the flush end");
       forget_memories();
-      load_table(offsets, 0);
+      load_table(spot_table(), 0);
       catalog_for(list);
     end
     foreach (outcomes[code]) begin
@@ -3587,9 +3592,7 @@ module cdm_top_tb;
   localparam int LAST_OWNED = -4;
 
   task automatic test_flush_end_ownership();
-    top_table offsets;
     top_image image;
-    int directions[$];
     logic [31:0] list[$];
     logic [31:0] read_list[$];
     logic [31:0] expected[$];
@@ -3598,7 +3601,6 @@ module cdm_top_tb;
     logic [31:0] values[3];
     string names[3];
     string where;
-    longint start;
     longint frame_cycles;
     real placed;
     real offset;
@@ -3608,29 +3610,8 @@ module cdm_top_tb;
     addresses = '{ADDR_LIST_COUNT, LIST_BASE, ADDR_COMMAND};
     values = '{32'd3, 32'hF1E0_0001, COMMAND_MATCH_START};
     names = '{"LIST_COUNT write of 3", "detection list write of 0xF1E00001 to entry 0", "COMMAND.MATCH_START write"};
-    directions = '{SPOT_DIR};
-    offsets = few_direction_table(directions);
-    offsets.set(0, SPOT_DIR, 0, 0);
-    load_table(offsets, 0);
     image = spot_image(256, 16, '{2, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2}, '{1, 3, 6, 9, 11, 14, 17, 20, 22, 25, 28, 30});
-    program_frame(256, 16, 1, 0);
-    write_reg(ADDR_IRQ_ENABLE, IRQ_FRAME_DONE);
-    predicted_list(image, list);
-    catalog_for(list);
-    match_model.run(list, list.size(), tolerance_ratio, tolerance_angle, expected);
-
-    // reference frame, whose FRAME_DONE is seen at match_irq
-    start_frame_check();
-    irq_rise_cycle = -1;
-    wait_gap(last_pixel_cycle, 1024);
-    idle_pixels(1);
-    start = pix_cycle;
-    send_short_lines(image, 0, 15, -1, 1, 1, frame_model);
-    frame_model.finish(15);
-    wait_irq(IRQ_FRAME_DONE | IRQ_MATCH_DONE, 100000, "end of frame and match");
-    drain_east();
-    frame_cycles = irq_rise_cycle - start;
-    check_frame(IRQ_FRAME_DONE | IRQ_MATCH_DONE, "the reference frame", read_list);
+    spot_reference_frame(image, list, expected, read_list, frame_cycles);
     if (expected.size() < 4) begin
       fail($sformatf("the reference frame's run sends %0d records, too few to tell a short list from the frame's", expected.size()));
     end
