@@ -438,3 +438,43 @@ cells and the macros, with the utilization of the core.
      - 0
      - 685,072 um2 and 7,484,101 um2 of macros, 75%
      - layout of a498d1c, configuration of 3b1105f; clock trim, flat skew 0.563 ns; SIGNOFF FAIL on electrical (7 slews, 1 port buffer), mutants (tool row) and faults open; IR 0.276%, sum 4.28 mV; 139.1 mW; scan and BIST faults pass
+   * - cdm_voter_3bin_03_pixel_drain
+     - cdm_voter, twelve bins
+     - sign-off, whole
+     - +1.188 ns
+     - 0
+     - +0.069 ns
+     - 0
+     - 0
+     - 1,798,863 um2 die, 55% utilization
+     - 2b166d9; pass start after every pixel's drain; SIGNOFF PASS, 30 checks; SRAM lead 0.072 ns, span 0.225 ns; IR 0.036%; 25.25 mW
+   * - cdm_top_3bin_04_handover_mends, fifth layout
+     - cdm_top, twelve bins
+     - sign-off, whole, probe without record
+     - +0.409 ns; flat +0.406 ns (flow's parasitics)
+     - 0
+     - +0.076 ns
+     - 0
+     - 0
+     - 697,210 um2 and 7,484,101 um2 of macros
+     - mended RTL on the flow of 1687ace; electrical fails on 4 slews (a buffered tie net, 2 channel wires); mutants pass; flat skew 0.556 ns
+   * - cdm_top_3bin_04_handover_mends, sixth layout
+     - cdm_top, twelve bins
+     - sign-off without bench, mutants and gatesim
+     - +0.092 ns
+     - 0
+     - +0.058 ns
+     - 0
+     - 0
+     - 705,240 um2 and 7,484,101 um2 of macros
+     - 55efc09; electrical passes; clocks fails on 3 clock pins at 161 ps against 150 ps at the typical corner
+   * - cdm_top_3bin_04_handover_mends, seventh layout
+     - cdm_top, twelve bins
+     - sign-off, whole, with own checks
+     - +0.092 ns; flat +0.092 ns
+     - 0
+     - +0.058 ns; flat +0.058 ns
+     - 0
+     - 0
+     - 705,265 um2 and 7,484,101 um2 of macros
+     - 1a0e7ec; SIGNOFF PASS, 31 checks; flat skew 0.406 ns, insertion 3.23 ns; IR 0.263%, sum 4.25 mV; 141.3 mW; mutants 26 of 30; scan, BIST faults and four-state run pass

@@ -26,19 +26,19 @@ cdm_top_3bin,bench_votes_per_cycle,12
 cdm_top_3bin,bench_workload_end_ns,601917
 cdm_top_3bin,bench_workload_start_ns,281385
 cdm_top_3bin,bench_wrong_record_pct,5.8
-cdm_top_3bin,cell_area_um2,685072
+cdm_top_3bin,cell_area_um2,705265
 cdm_top_3bin,core_area_um2,1.08889e+07
 cdm_top_3bin,die_area_um2,1.10423e+07
-cdm_top_3bin,excepted_endpoints,980
+cdm_top_3bin,excepted_endpoints,1564
 cdm_top_3bin,exceptions,14
-cdm_top_3bin,hold_slack_ns,0.058154
+cdm_top_3bin,hold_slack_ns,0.058195
 cdm_top_3bin,max_delays_ns,8.695
 cdm_top_3bin,period_ns,8.695
-cdm_top_3bin,power_mw,139.053
-cdm_top_3bin,setup_slack_ns,0.129402
-cdm_top_3bin,synth_cells,27895
+cdm_top_3bin,power_mw,141.279
+cdm_top_3bin,setup_slack_ns,0.091513
+cdm_top_3bin,synth_cells,27986
 cdm_top_3bin,timed_endpoints,31037
-cdm_top_3bin,wire_length_um,5.78592e+06
+cdm_top_3bin,wire_length_um,5.73046e+06
 cdm_top_eco,bench_catalog_loss_pct,2.7
 cdm_top_eco,bench_cycles,36864
 cdm_top_eco,bench_full_list_match_cycles,156993
@@ -86,15 +86,15 @@ cdm_voter_3bin,bench_sweep_cycles,515
 cdm_voter_3bin,bench_virus_end_ns,659118
 cdm_voter_3bin,bench_virus_start_ns,338548
 cdm_voter_3bin,bench_votes_per_cycle,3
-cdm_voter_3bin,cell_area_um2,446654
+cdm_voter_3bin,cell_area_um2,450719
 cdm_voter_3bin,core_area_um2,1.76372e+06
 cdm_voter_3bin,die_area_um2,1.79886e+06
 cdm_voter_3bin,excepted_endpoints,0
 cdm_voter_3bin,exceptions,3
-cdm_voter_3bin,hold_slack_ns,0.068567
+cdm_voter_3bin,hold_slack_ns,0.068657
 cdm_voter_3bin,period_ns,8.695
-cdm_voter_3bin,power_mw,24.9295
-cdm_voter_3bin,setup_slack_ns,1.14406
-cdm_voter_3bin,synth_cells,12336
-cdm_voter_3bin,timed_endpoints,30762
-cdm_voter_3bin,wire_length_um,1.08123e+06
+cdm_voter_3bin,power_mw,25.2486
+cdm_voter_3bin,setup_slack_ns,1.18826
+cdm_voter_3bin,synth_cells,12337
+cdm_voter_3bin,timed_endpoints,30790
+cdm_voter_3bin,wire_length_um,1.05681e+06
