@@ -14,17 +14,18 @@ twelve in all, twelve votes per active pixel cycle and 20 SRAMs, with release 1.
 (specification, section Twelve-bin derivative). Its RTL, reference model and testbenches start from
 release 1.1's patched sources, and the bin count is chosen per build by the define `CDM_BINS` of
 `rtl/cdm_pkg.sv`. At two bins the sources are proved equal to release 1.1's RTL (`make
-line-equivalence`), and both benches pass at one, two and three bins. Both levels are routed to
-GDS. The partition gives SIGNOFF PASS (`cdm_voter_3bin_02_sram_lead`). The top's third layout
-closes the clock across the levels: the project's flat check on the sign-off's parasitics passes
-with 0.563 ns of skew against 0.7 ns, setup +0.129 ns and hold +0.044 ns
-(`cdm_top_3bin_03_clock_trim`). Its whole sign-off gives SIGNOFF FAIL with 28 checks passed: seven
-slews over their limit on wires across the partition group and a reset port without its buffer
-fail the electrical check, and the mutant score stands open on its tool row. A planted
-fault that stood open there passes since (`cdm_top_3bin_03_clock_trim`). The
-derivative is therefore not signed off. Its RTL is frozen at a1c09b1 with the measured outlines
-of both levels, which are now die-area goals of the locked limits (specification, section RTL
-freeze of the derivative).
+line-equivalence`), and both benches pass at one, two and three bins. Four faults seen at the
+top's ports (partitions that started a pass in different cycles, and three handovers of the
+detection list at a BIST start and at the end of a flush) are mended in the RTL, each with a bench
+case that fails without the mend (`cdm_top_3bin_04_handover_mends`). Both levels were laid out again from the mended RTL. The
+partition gives SIGNOFF PASS (`cdm_voter_3bin_03_pixel_drain`), and so does the top, with 31
+checks passed (`cdm_top_3bin_04_handover_mends`); the project's own checks pass on the same
+databases, with a flat skew of 0.406 ns against 0.7 ns and flat setup and hold of +0.092 ns and
++0.058 ns. These runs were made on the build folder of the working tree; the clean-checkout `make
+signoff` of a release has not yet been run on them, so the derivative is not yet released. Its RTL
+was frozen at a1c09b1 with the measured outlines of both levels, which are die-area goals of the
+locked limits (specification, section RTL freeze of the derivative), and changed since only by
+the mends of 2b166d9 and 6aa8fd3.
 
 <img src="runs/cdm_top_3bin_routed.png" width="480" alt="cdm_top of the twelve-bin derivative after detailed routing">
 
@@ -54,6 +55,12 @@ minutes on eight threads. The ECO's sign-off gives SIGNOFF OPEN on the same muta
 written for release 1.0's catalog must change for release 1.1, and firmware for either must change
 for the derivative (Interface, section Other bin counts).
 
+Releases 1.0, 1.0.1 and 1.1 carry the four faults of `cdm_top_3bin_04_handover_mends`: their RTL
+holds the same lines of `voter_control.sv`, `cdm_voter.sv`, `top_frame_control.sv`,
+`top_memories.sv` and `top_registers.sv` (compared file by file, the identification value
+aside), and the mends' patch applies to each. The bench cases were run on this line's sources
+before the mends, not on the releases' own builds.
+
 ## Targets and results
 
 Figures from the sign-off command name its run record under `runs/`; `runs/runs.rst` lists every
@@ -65,39 +72,40 @@ Routed figures come from the whole sign-off runs and the project's own checks on
 databases; the placement rows further down are the flow's and the project's own scripts' on wires
 estimated from the placement, kept for comparison. Limits are those of
 `signoff/cdm_voter_3bin.limits.toml` and `signoff/cdm_top_3bin.limits.toml`.
-`runs/cdm_top_3bin_02_second_signoff.rst` compares the derivative with release 1.1, and
-`runs/cdm_top_3bin_03_clock_trim.rst` the third layout with the first pass.
+`runs/cdm_top_3bin_02_second_signoff.rst` compares the derivative with release 1.1,
+`runs/cdm_top_3bin_03_clock_trim.rst` the third layout with the first pass, and
+`runs/cdm_top_3bin_04_handover_mends.rst` the layout of the mended RTL with the third.
 
 | Target | Limit | Measured | Commit, run |
 | --- | --- | --- | --- |
 | Votes per active pixel cycle, power virus | >= 12 | 12 | 43ff86c, `cdm_3bin_function_01` (bench `+test=workload`) |
-| Both benches at one, two and three bins | pass | pass, every run | 43ff86c, `cdm_3bin_function_01` |
-| Sources at two bins equal to release 1.1's RTL, whole top from reset | proved | EQUIVALENT | 81cff7e, `cdm_3bin_function_01` (`make line-equivalence`) |
+| Both benches at one, two and three bins | pass | pass, every run, with the four handover cases of the top bench | d91c9c6, `cdm_top_3bin_04_handover_mends` |
+| Sources at two bins equal to release 1.1's RTL with the same mends, whole top from reset | proved | EQUIVALENT | ca05bfa (`make line-equivalence`) |
 | Worst catalog field matched | >= 36% | 68.8% | 43ff86c, `cdm_3bin_function_01` |
 | Records naming a wrong triangle | <= 21.4% | 5.8% | 43ff86c, `cdm_3bin_function_01` |
 | Dense catalog of 256 not matched | <= 6% | 1.2% | 43ff86c, `cdm_3bin_function_01` |
 | Worst full list of 256 | <= 327,680 cycles | 156,993 cycles | 43ff86c, `cdm_3bin_function_01` |
 | BIST names a faulty SRAM, RTL, four fault kinds per SRAM | 20 of 20 | 20 of 20 (81 cases, none missed) | a1c09b1, `cdm_3bin_function_01` |
-| Four-state run, control outputs after reset | no unknown | 0 unknowns | 43ff86c, `cdm_3bin_function_01` |
+| Four-state run, control outputs after reset | no unknown | 0 unknowns | 1a0e7ec, `cdm_top_3bin_04_handover_mends` (`make top-xcheck`) |
 | Coverage, lines and branches | 90% | partition 98.7% and 98.1%, top 98.9% and 98.1% | 43ff86c, `cdm_3bin_function_01` |
-| Mutants, `cdm_voter` | 26 of 30 and 14 of 20 | 27 of 30, 19 of 20 | 43ff86c, `cdm_3bin_function_01` |
-| Mutants, `cdm_top` | 26 of 30 and 14 of 20 | 25 of 30 (miss, tool row), 17 of 20 | e2bf0ea, `cdm_3bin_function_01` |
-| Survivors of the top's mutants proved equal from reset | 5 of 5 | 4 of 5 (6, 7, 9, 15); 23 by a bounded proof over 534 cycles, argued beyond | 9104df3, `mutant_proofs_02` (`make mutant-proofs`, `make mutant-reset-proof`) |
-| Whole sign-off, `cdm_voter` | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass | 8030287, `cdm_voter_3bin_02_sram_lead` |
-| Whole sign-off, `cdm_top` | SIGNOFF PASS | SIGNOFF FAIL, 28 checks pass; electrical fails (7 slews, 1 port buffer); mutants open (tool row); faults open (1 pF planted on a partition pin was not caught), 7 of 7 with 10 pF at 3dd81c8 (`--only faults`) | layout of a498d1c, configuration of 3b1105f, `cdm_top_3bin_03_clock_trim` |
-| Setup and hold, all modes and corners, `cdm_voter` | slack >= 0 (aims +0.1 and +0.03 ns) | +1.144 ns, +0.069 ns | 8030287, `cdm_voter_3bin_02_sram_lead` |
-| Setup and hold, all modes and corners, `cdm_top` (partition by its views) | slack >= 0 (aims +0.1 and +0.03 ns) | +0.129 ns, +0.058 ns | layout of a498d1c, `cdm_top_3bin_03_clock_trim` |
-| Flow against sign-off, worst setup and hold at each corner and mode | within about 20 ps | within 4 ps (partition), 1 ps (top) | d7ee83e and a498d1c, `timing_correlation_01`, `cdm_voter_3bin_02_sram_lead`, `cdm_top_3bin_03_clock_trim` |
-| Antenna, slew, load and fanout, `cdm_top` | met | antenna, load and fanout met; 7 slews over 2.507 ns (worst 2.753 ns, miss); `rst_pix_n` without its port buffer (miss) | layout of a498d1c, `cdm_top_3bin_03_clock_trim` |
-| Setup and hold, flat across the levels, routed | slack >= 0 (aims +0.1 and +0.03 ns) | setup +0.129 ns, hold +0.044 ns | layout of a498d1c, `cdm_top_3bin_03_clock_trim` (`make check-flat-timing`) |
-| Pixel-clock insertion and skew, flat, routed | <= 5.1 ns, <= 0.7 ns (aim 0.6 ns) | 3.51 ns, 0.563 ns | layout of a498d1c, `cdm_top_3bin_03_clock_trim` (`make check-flat-timing`) |
-| Clock budget: partition span, partition pins, top past the partitions' window | <= 0.30 ns, <= 0.05 ns, <= 0.1 ns | 0.23 ns; 0.109 ns (miss); 0.220 ns (miss) | layout of a498d1c, `cdm_top_3bin_03_clock_trim` |
-| Static IR drop, routed, top grid and partition | <= 1.0%, <= 0.6% | 0.276% (3.31 mV), 0.041% (0.49 mV) | `cdm_top_3bin_03_clock_trim`, `cdm_voter_3bin_02_sram_lead` |
-| IR drop summed at 1.25 x power, routed | <= 24 mV | 4.28 mV (u_voter3, VDD) | layout of a498d1c, `cdm_top_3bin_03_clock_trim` (`make check-ir-sum`) |
-| Power under the virus, typical corner | | partition 24.93 mW, top with four partitions 139.1 mW | `cdm_voter_3bin_02_sram_lead`, `cdm_top_3bin_03_clock_trim` |
-| Scan shift through every chain, final netlists | pass | top 11 chains (2,962, 2,963 and 140 flops of its own, 8 of 2,565 in the partitions) | layout of a498d1c, `cdm_top_3bin_03_clock_trim` (`make check-scan`) |
-| BIST names a faulty SRAM, final netlists, one stuck-at fault per SRAM | 20 of 20 | 20 of 20, fault-free run passes | layout of a498d1c, `cdm_top_3bin_03_clock_trim` (`make check-bist-faults`) |
-| Die area, goals of the locked limits | partition 1,710,000 to 1,890,000 um2, top <= 11,600,000 um2 | 1,798,863 um2 (1,635.36 x 1,099.98 um), 11,042,281 um2 (3,931.68 x 2,808.54 um) | `cdm_voter_3bin_02_sram_lead`, `cdm_top_3bin_03_clock_trim` (goals pass) |
+| Mutants, `cdm_voter` | 26 of 30 and 14 of 20 | 27 of 30, 20 of 20 | 2b166d9, `cdm_voter_3bin_03_pixel_drain` |
+| Mutants, `cdm_top` | 26 of 30 and 14 of 20 | 26 of 30, 17 of 20 | 1a0e7ec, `cdm_top_3bin_04_handover_mends` |
+| Survivors of the top's mutants proved equal from reset | 4 of 4 | 3 of 4 (6, 7, 9); 23 by a bounded proof over 534 cycles on the RTL before the mends, argued beyond | ee98a1b, `cdm_top_3bin_04_handover_mends` (`make mutant-proofs`); 9104df3, `mutant_proofs_02` (`make mutant-reset-proof`) |
+| Whole sign-off, `cdm_voter` | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass | 2b166d9, `cdm_voter_3bin_03_pixel_drain` |
+| Whole sign-off, `cdm_top` | SIGNOFF PASS | SIGNOFF PASS, 31 checks pass | 1a0e7ec, `cdm_top_3bin_04_handover_mends` |
+| Setup and hold, all modes and corners, `cdm_voter` | slack >= 0 (aims +0.1 and +0.03 ns) | +1.188 ns, +0.069 ns | 2b166d9, `cdm_voter_3bin_03_pixel_drain` |
+| Setup and hold, all modes and corners, `cdm_top` (partition by its views) | slack >= 0 (aims +0.1 and +0.03 ns) | +0.092 ns (aim missed), +0.058 ns | 1a0e7ec, `cdm_top_3bin_04_handover_mends` |
+| Flow against sign-off, worst setup and hold at each corner and mode | within about 20 ps | setup within 1 ps at both levels; the top's final stage reads its worst hold 0.033 ns low (+0.025 ns at input `pix_eol`, on its own port budget), the partition's stage times hold in the functional mode only | 2b166d9 and 1a0e7ec, `cdm_voter_3bin_03_pixel_drain`, `cdm_top_3bin_04_handover_mends` |
+| Antenna, slew, load and fanout, `cdm_top` | met | met | 1a0e7ec, `cdm_top_3bin_04_handover_mends` |
+| Setup and hold, flat across the levels, routed | slack >= 0 (aims +0.1 and +0.03 ns) | setup +0.092 ns, hold +0.058 ns | 1a0e7ec, `cdm_top_3bin_04_handover_mends` (`make check-flat-timing`) |
+| Pixel-clock insertion and skew, flat, routed | <= 5.1 ns, <= 0.7 ns (aim 0.6 ns) | 3.23 ns, 0.406 ns | 1a0e7ec, `cdm_top_3bin_04_handover_mends` (`make check-flat-timing`) |
+| Clock budget: partition span, partition pins, top outside the partitions' window | <= 0.30 ns, <= 0.05 ns, <= 0.1 ns | 0.225 ns; 0.044 ns; 0.225 ns before it (miss) | 1a0e7ec, `cdm_top_3bin_04_handover_mends` |
+| Static IR drop, routed, top grid and partition | <= 1.0%, <= 0.6% | 0.263% (3.15 mV), 0.036% (0.44 mV) | `cdm_top_3bin_04_handover_mends`, `cdm_voter_3bin_03_pixel_drain` |
+| IR drop summed at 1.25 x power, routed | <= 24 mV | 4.25 mV (u_voter3, VDD) | 1a0e7ec, `cdm_top_3bin_04_handover_mends` (`make check-ir-sum`) |
+| Power under the virus, typical corner | | partition 25.25 mW, top with four partitions 141.3 mW | `cdm_voter_3bin_03_pixel_drain`, `cdm_top_3bin_04_handover_mends` |
+| Scan shift through every chain, final netlists | pass | top 11 chains (2,962, 2,963 and 140 flops of its own, 8 of 2,567 in the partitions) | 1a0e7ec, `cdm_top_3bin_04_handover_mends` (`make check-scan`) |
+| BIST names a faulty SRAM, final netlists, one stuck-at fault per SRAM | 20 of 20 | 20 of 20, fault-free run passes | 1a0e7ec, `cdm_top_3bin_04_handover_mends` (`make check-bist-faults`) |
+| Die area, goals of the locked limits | partition 1,710,000 to 1,890,000 um2, top <= 11,600,000 um2 | 1,798,863 um2 (1,635.36 x 1,099.98 um), 11,042,281 um2 (3,931.68 x 2,808.54 um) | `cdm_voter_3bin_03_pixel_drain`, `cdm_top_3bin_04_handover_mends` (goals pass) |
 | Cells at synthesis, `cdm_voter` | 24,000 planned | 12,336 | 75c8098, `cdm_voter_3bin_00_first_placement` |
 | Cells at synthesis, `cdm_top` own logic | 14,000 planned | 28,017 | 75c8098, `cdm_top_3bin_00_first_placement` |
 | Setup at placement, slow corner, `cdm_voter` | slack >= 0 | +0.885 ns | 75c8098, `cdm_voter_3bin_00_first_placement` |
@@ -169,29 +177,28 @@ flow).
 
 ## Open items
 
-- The derivative's top is not signed off. Its third layout's sign-off fails the electrical check:
-  seven slews over 2.507 ns (worst 2.753 ns) behind `buf_8` drivers of 5 to 6 mm of wire across the
-  partition group, and `rst_pix_n` without its port buffer, which the reset tree had taken out. Both
-  are mended in the flow (commits 4e60268 and 9815c99) but not yet on a complete layout (next item).
-  The planted fault `partition_pin_slowed` went uncaught with 1 pF on a partition pin, since the
-  closed clock left that path slack; it now plants 10 pF, which the flat check fails by 46.6 ns,
-  and every planted fault passes; its pending row is gone.
-- The clock across the levels meets its 0.7 ns (0.563 ns flat on the third layout) but misses two
-  of the architecture's sub-budgets: the partition clock pins lie 0.109 ns apart against 0.05 ns,
-  since the smallest delay cell of the clock trim overshoots the last 0.08 ns, and the top's receive
-  registers of the partitions' results reach 0.220 ns past the partitions' window against 0.1 ns.
-  The trim balances on the routed wires because the tree builder's estimate missed the routed
-  arrivals by -0.25 to +0.52 ns per branch on this top (`cdm_top_3bin_03_clock_trim` lists the five
-  attempts). Its outcome varies from layout to layout: the fourth layout's trim reached 0.523 ns
-  on its own reading, against 0.440 ns on the third.
-- The fourth layout (reset trees without the tie net, slews repaired by upsizing) stopped at its
-  routed repair: detailed routing left two shorts on TopMetal1 over `u_voter1`, where the nets
-  kept to Metal4 and above cross, and the repair's own extraction refuses a layout with shorts.
-  The routed repair's upsizing of slew drivers has therefore not yet run.
-- The partition's routed hold repair adds 847 buffers to meet the SRAMs' input hold now that their
-  clock leads by 0.045 ns; setup fell from +1.535 to +1.144 ns.
-- The derivative's top bench runs take about 54 s together in the sign-off command, over its
-  40 s guideline, which makes the mutant runs slower (about 27 minutes on four cores).
+- The derivative is not yet released: both levels give SIGNOFF PASS on the layouts of
+  `cdm_voter_3bin_03_pixel_drain` and `cdm_top_3bin_04_handover_mends`, made by make in the
+  working tree, but the clean-checkout `make signoff`, `make handoff` and `signoff run --release`
+  of release 2.0 have not been run.
+- The top's setup is +0.092 ns at sign-off, short of the aim of 0.1 ns (the limit is 0). The worst
+  path is the pixel reset's recovery check from its synchronizer in the southwest corner to the
+  matcher's probe queue in the north margin, 2.5 mm away, through 30 buffers. The routed repair
+  judges by its own extraction, which read this layout 0.52 ns better than the sign-off's
+  parasitics, and the upsizing of slew drivers after its rounds took the last 0.057 ns.
+- The clock across the levels meets its 0.7 ns (0.406 ns flat) and two of the architecture's
+  sub-budgets, but the top's earliest registers, in the match path, arrive 0.225 ns ahead of the
+  partitions' window against 0.1 ns. The clock trim keeps every round it builds, so a round that
+  widens the span stands: on the fifth layout its last round took its own reading of the span from
+  0.527 to 0.657 ns.
+- The partition's routed hold repair adds 883 buffers to meet the SRAMs' input hold with their
+  clock leading by 0.072 ns.
+- The derivative's top bench runs take 43 s together in the sign-off command, over its 40 s
+  guideline, which makes the mutant runs slower (about 20 minutes on eight cores).
+- Survivor 23 of the top's draw, the partition's second reset synchronizer stage without its reset,
+  has a bounded proof over 534 cycles from reset on the partition's RTL before the mend of 2b166d9
+  (`mutant_proofs_02`), and is argued beyond it. The same proof on the mended partition was
+  started and had not ended when these figures were written.
 - The near-isosceles case of bench field 38 runs at two bins only, since its data come from the
   model's eight-bin field, and at one bin the class-scale case checks only the build's own scale.
 - The base product's top and release 1.1's ECO catch 25 of 30 mutants, one short of the bar. The
@@ -203,10 +210,9 @@ flow).
   which allow no open item, fail on the top of every release. Tried again with the command at
   version 1.6d, on the base top's sources at two bins and on the derivative's top (CI and both of
   its whole sign-off runs), the same five survivors stay undecided. On the derivative's sources
-  `make mutant-proofs` (in CI) proves survivors 6, 7, 9 and 15 of its draw equal from reset, and
-  `make mutant-reset-proof` gives survivor 23, the partition's second synchronizer stage, a
-  bounded proof over the 534 cycles from reset that cover the clear sweep (`mutant_proofs_02`);
-  beyond that bound it stays argued.
+  the mended RTL draws another mutant where survivor 15 stood, which the bench catches, so the
+  derivative's top catches 26 of 30 and its mutant check passes; `make mutant-proofs` (in CI)
+  proves its survivors 6, 7 and 9 equal from reset.
 - Release 1.1's window does not hold the full error bound of the codes (design review, finding
   M2), and a worst-case catalog can overrun frames sent back to back. Its ECO moved 250 of the
   release's cells and rerouted 3,543 of its nets, chain 9 grew to 2,899 flops, and the flat setup
@@ -235,22 +241,23 @@ The test command is `.ci/run`, which runs every step of `make ci` in order: the 
 lock, design, bench, mutant and coverage checks on both levels of the derivative; the lock, design
 and bench checks of both levels at two bins (the base product's configurations) and at one bin
 (`signoff/cdm_voter_1bin.toml`, `signoff/cdm_top_1bin.toml`); the proof of the sources at two bins
-against release 1.1's RTL; `make mutant-proofs`, which proves four of the derivative top's
-surviving mutants equal from reset (`mutant_proofs_02`; the bounded proof of the fifth, `make
-mutant-reset-proof`, takes about two hours and stays out of CI); the derivative's partition flow through global placement, equivalence
+against release 1.1's RTL with the same mends; `make mutant-proofs`, which proves three of the
+derivative top's four surviving mutants equal from reset (the bounded proof of the fourth, `make
+mutant-reset-proof`, takes about two hours and stays out of CI); the derivative's partition flow
+through global placement, equivalence
 of its netlist with the RTL, a scan shift through both of its chains, the early sign-off of both
 levels, the floorplan check, the four-state run of the top, and the BIST fault bench on the RTL.
 
 `make signoff` builds both levels of the derivative from the RTL to GDS under
 `build/cdm_voter_3bin` and `build/cdm_top_3bin`, runs the whole sign-off on the partition and then
 on the top, and then the project's own scan, flat timing, IR and BIST fault checks (`make
-checks`). The top's whole sign-off fails its electrical check on the third layout, which stops
-`make signoff` there with an error; `make -k signoff` runs the rest. `make
+checks`). `make
 check-flat-timing-routed` judges the top's clock on the flow's parasitics right after its clock
 trim, before the routed repair, so its setup lines fail there by design. At eight threads (`make
-signoff THREADS=8`) the partition routes in about five minutes and the top in 25 to 45 minutes,
-most of it detailed routing and the rounds of the clock trim; each whole sign-off takes about 18
-minutes for the partition and about 50 minutes for the top.
+signoff THREADS=8`) the partition routes in about ten minutes and the top in 10 to 15 minutes on
+this machine, most of it detailed routing and the rounds of the clock trim; the whole sign-off took
+15 minutes for the partition and 27 minutes for the top (`cdm_voter_3bin_03_pixel_drain`,
+`cdm_top_3bin_04_handover_mends`).
 `make handoff` collects for each level, under `build/handoff_3bin/`, the routed database
 and DEF, the GDS, the LEF abstract, Liberty and SPEF for the slow, typical and fast corners, the
 final netlist, the SDC of each mode, timing reports by level and flat in both modes, the IR maps,
