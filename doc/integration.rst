@@ -7,7 +7,9 @@ west edge and APB from the navigation processor on its south edge, and it sends 
 records and an interrupt to the processor on its east edge. Its ports and registers are
 given in the Interface, and its floorplan and budgets in the specification.
 
-The design is not signed off. The section Open items below lists what is missing.
+The base product is not signed off. The section Open items below lists what is missing. The
+twelve-bin derivative keeps the base product's ports, clocks and budgets, and the section
+Twelve-bin derivative gives what differs.
 
 Outline
 -------
@@ -35,11 +37,12 @@ mirrored, with its pins facing the south margin.
 Hand-off views
 --------------
 
-``make handoff`` collects the views into ``build/handoff/cdm_top/`` and
-``build/handoff/cdm_voter/`` once ``make signoff`` has built both levels and run their sign-off.
-The partition's views are needed only to rebuild or time the top by level. The same files of
-release 1.1 (section Release 1.1), the top built as an ECO and the partition as released, go to
-``build/handoff_eco/`` (``make handoff-eco``, which ``make handoff`` runs after release 1.0.1's).
+At the base product's release commits, ``make handoff`` collects the views into
+``build/handoff/cdm_top/`` and ``build/handoff/cdm_voter/`` once ``make signoff`` has built both
+levels and run their sign-off. The partition's views are needed only to rebuild or time the top
+by level. The same files of release 1.1 (section Release 1.1), the top built as an ECO and the
+partition as released, go to ``build/handoff_eco/`` (``make handoff-eco``, which ``make handoff``
+runs after release 1.0.1's).
 
 .. list-table::
    :header-rows: 1
@@ -379,6 +382,360 @@ that release. The Interface, section Matcher of release 1.1, gives the slot, the
 and the record, and the specification, section Matcher rules of release 1.1, the rules and
 the matcher's time.
 
+Twelve-bin derivative
+---------------------
+
+The twelve-bin derivative has three radius bins in each partition, twelve in all, and 20 SRAMs,
+with the matcher of release 1.1 (specification, section Twelve-bin derivative). Its ports, clocks,
+resets, port budgets, scan and BIST procedures and bring-up order are those of the base product
+given above. Its outlines, pin positions, grid, chain lengths, ``BIST_STATUS`` bits and offset
+table layout differ, as this section gives.
+
+Both levels give SIGNOFF PASS, the partition in run ``cdm_voter_3bin_03_pixel_drain`` and the top
+in run ``cdm_top_3bin_04_handover_mends``. Flat timing across both levels meets setup by 0.092 ns
+and hold by 0.058 ns in the top's run. These runs were made in a working tree, and the derivative
+is not released, because ``make signoff`` from a clean checkout and ``make handoff`` have not been
+run on it. Every figure of the partition below comes from run ``cdm_voter_3bin_03_pixel_drain``
+and every figure of the top from run ``cdm_top_3bin_04_handover_mends``.
+
+Outline
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outline
+     - Area
+     - Layers used
+   * - ``cdm_top``
+     - 3,931.68 um by 2,808.54 um
+     - 11,042,281 um2
+     - Metal1 to TopMetal2, signals up to TopMetal1
+   * - ``cdm_voter``
+     - 1,635.36 um by 1,099.98 um
+     - 1,798,863 um2
+     - Metal1 to TopMetal1, signals up to Metal5
+
+``u_voter0`` and ``u_voter1`` form the north pair of the 2x2 group, placed as drawn, and
+``u_voter2`` and ``u_voter3`` the south pair, mirrored, each pair with its pins facing the
+nearer margin. The channels are 29.76 um wide between the columns and 26.46 um between the
+rows.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make handoff`` collects the views listed for the base product into
+``build/handoff_3bin/cdm_voter/`` and ``build/handoff_3bin/cdm_top/``, from each level's final
+database and sign-off run, once ``make signoff`` has run. The top's folder also holds the flat
+timing, the summed drop of each partition instance at 1.25 times the power
+(``ir/partition_drop.csv``), the current of each tap (``ir/VDD.taps.csv``, ``ir/VSS.taps.csv``)
+and each metal layer's share of the die (``layer_use.csv``), and ``manifest.txt`` lists every
+file with its size, checksum and commit. The derivative has no ECO folder. Its hand-off has not
+been built yet, so its tap currents and layer shares are not measured.
+
+Clock balance
+~~~~~~~~~~~~~
+
+The figures are ``clk_pix`` arrivals at the slow corner on the sign-off's parasitics, from the
+top's clock pin unless the table says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - flat insertion delay, worst
+     - 3.23 ns (limit 5.1 ns)
+     - ``cdm_top_3bin_04_handover_mends``
+   * - flat skew over every register and SRAM clock pin
+     - 0.406 ns (limit 0.7 ns)
+     - ``cdm_top_3bin_04_handover_mends``
+   * - partition clock pins
+     - 1.875 ns (``u_voter1``) to 1.919 ns (``u_voter2``), 0.044 ns apart
+     - ``cdm_top_3bin_04_handover_mends``
+   * - inside a partition, from its clock pin
+     - first SRAM clock pin 1.175 ns, last register 1.400 ns, span 0.225 ns
+     - ``cdm_voter_3bin_03_pixel_drain``
+   * - the four partitions' windows
+     - 3.050 ns to 3.319 ns
+     - ``cdm_top_3bin_04_handover_mends``
+   * - the top's own registers and SRAMs
+     - 2.825 ns to 3.149 ns and 2.899 ns to 2.943 ns
+     - ``cdm_top_3bin_04_handover_mends``
+
+The chip must balance its own registers that exchange data with the block against the 3.23 ns
+insertion delay.
+
+Pin sides
+~~~~~~~~~
+
+The top has 160 signal pins and five supply pins a rail. Its signal pins are on Metal3 on the
+east and west edges and on Metal2 on the north and south edges, as in the base product.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Position (um)
+   * - south
+     - ``clk_pix``
+     - 1
+     - x = 39.84
+   * - south
+     - ``clk_apb``, ``rst_apb_n``, ``rst_pix_n``, ``apb_*``
+     - 88
+     - x = 60.00 to 492.00
+   * - south
+     - ``VDD``, ``VSS``
+     - 2 each
+     - x = 982.92 and 2,948.76
+   * - west
+     - ``pix_*``
+     - 12
+     - y = 1,304.94 to 1,504.02
+   * - east
+     - ``match_*``
+     - 35
+     - y = 2,538.06 to 2,718.66
+   * - north
+     - ``scan_en``, ``scan_mode``, ``scan_in[10:0]``, ``scan_out[10:0]``
+     - 24
+     - x = 20.64 to 498.72
+   * - north
+     - ``VDD``, ``VSS``
+     - 3 each
+     - x = 655.41, 1,965.84 and 3,276.27
+
+The partition's 262 signal pins are all on its north edge, on Metal4 at a 3.36 um pitch, in the
+order of the table (LEF of the partition). Its abstract blocks Metal1 to Metal5 over the whole
+outline and leaves TopMetal1 free between its supply straps, where the top routes signals across
+the partitions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Pins
+     - Position x (um)
+   * - ``scan_en``, ``scan_mode``, ``scan_in[1:0]``, ``scan_out[1:0]``
+     - 6
+     - 721.92 to 738.72
+   * - ``bist_start``, ``bist_done``, ``bist_fail[3:0]``
+     - 6
+     - 742.08 to 758.88
+   * - ``rst_pix_n``
+     - 1
+     - 762.24
+   * - ``tbl_*``
+     - 75
+     - 765.60 to 1,014.24
+   * - ``pix_*``
+     - 28
+     - 1,017.60 to 1,108.32
+   * - ``clk_pix``
+     - 1
+     - 1,111.68
+   * - ``ctl_*``
+     - 41
+     - 1,115.04 to 1,249.44
+   * - ``sts_*``
+     - 7
+     - 1,252.80 to 1,272.96
+   * - ``ret_*``
+     - 97
+     - 1,276.32 to 1,598.88
+
+Power
+~~~~~
+
+The chip's core grid feeds each rail of the top at five taps, three on the north edge and two on
+the south. Each tap is a TopMetal2 pin 10 um long and 17 um wide on the outermost TopMetal2 strap
+of its rail, at a sixth, a half and five sixths of the die's width on the north edge and at a
+quarter and three quarters on the south.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tap
+     - Centre x (um)
+     - VDD centre y (um)
+     - VSS centre y (um)
+   * - north, west
+     - 655.41
+     - 2,766.34
+     - 2,791.34
+   * - north, middle
+     - 1,965.84
+     - 2,766.34
+     - 2,791.34
+   * - north, east
+     - 3,276.27
+     - 2,766.34
+     - 2,791.34
+   * - south, west
+     - 982.92
+     - 16.34
+     - 41.34
+   * - south, east
+     - 2,948.76
+     - 16.34
+     - 41.34
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Layer
+     - Supply wires
+   * - ``cdm_top``
+     - TopMetal2
+     - horizontal straps 17 um wide, 56 a rail at a 50 um pitch, joined to the TopMetal1 straps
+       and to the partitions' supply pins where they cross
+   * - ``cdm_top``
+     - TopMetal1
+     - vertical pairs of 6 um straps 3 um apart at a 50.01 um pitch, interrupted by the
+       partitions and widened to 12 um in the margins and the west strip
+   * - ``cdm_top``
+     - Metal5
+     - straps 2 um wide at a 15 um pitch over the top's four SRAMs
+   * - ``cdm_voter``
+     - TopMetal1
+     - vertical straps 4 um wide at a 75.6 um pitch over the whole height, 22 of VDD and 21 of
+       VSS, which are its supply pins
+   * - ``cdm_voter``
+     - Metal5
+     - straps 1.8 um wide at a 10 um pitch over its four SRAMs
+   * - both
+     - Metal1
+     - rails 0.44 um wide along the cell rows
+
+The IR limit is 2% of the supply, 24 mV, at 1.25 times the power-virus power, for the sum of
+both levels' drops at each partition. The specification shares it as 1.0% for the top's grid and
+0.6% inside a partition at the virus power, 1.25% and 0.75% at 1.25 times. The top's grid was
+analysed with ideal supplies at its five taps a rail, and the partition with ideal supplies at
+484 points of VDD and 441 of VSS, where the top's TopMetal2 straps cross its TopMetal1 straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Static drop under the power virus
+     - Share
+     - Measured
+     - Run
+   * - top grid, taps to the partition pins
+     - 1.0% (12 mV)
+     - 0.263% (3.15 mV) on VSS, 0.251% (3.01 mV) on VDD
+     - ``cdm_top_3bin_04_handover_mends``
+   * - partition, its pins to its cells
+     - 0.6% (7.2 mV)
+     - 0.036% (0.44 mV) on VSS, 0.036% (0.43 mV) on VDD
+     - ``cdm_voter_3bin_03_pixel_drain``
+   * - sum at the worst partition pins (``u_voter3``, VDD)
+     - 1.6% (19.2 mV)
+     - 3.40 mV, and 4.25 mV at 1.25 times the power against 24 mV
+     - ``cdm_top_3bin_04_handover_mends``
+
+Under the power virus at the typical corner (1.2 V, 25 C) a partition draws 25.25 mW (run
+``cdm_voter_3bin_03_pixel_drain``) and the top with its four partitions 141.3 mW (run
+``cdm_top_3bin_04_handover_mends``). The top counts each partition at the 25.25 mW of its own
+run, and the drops are static, so the top's power and the drops are estimates.
+
+Scan
+~~~~
+
+The chains are numbered and shifted as in the base product, with ``scan_en`` and ``scan_mode``
+high at 25 MHz. Every chain was shifted through on the final netlists in run
+``cdm_top_3bin_04_handover_mends``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops
+   * - 0 to 7
+     - ``clk_pix``
+     - 2,567 each. ``u_voterP`` holds chains 2P and 2P+1 as its own chains 0 and 1, which
+       take its flops west and east of the median
+   * - 8
+     - ``clk_pix``
+     - 2,962 of the top
+   * - 9
+     - ``clk_pix``
+     - 2,963 of the top
+   * - 10
+     - ``clk_apb``
+     - 140 of the top
+
+Memory BIST
+~~~~~~~~~~~
+
+BIST is started and read as for the base product, with 20 fail bits. Bits 2 to 11 of
+``BIST_STATUS`` read 0. The BIST fault check on the final netlists of run
+``cdm_top_3bin_04_handover_mends`` planted a stuck-at fault in each SRAM in turn, and each of the
+20 runs set exactly that SRAM's bit of the table below, with DONE and FAIL. A fault-free run
+passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``BIST_STATUS`` bits
+     - Meaning when set
+   * - 0
+     - BIST has ended (DONE)
+   * - 1
+     - at least one SRAM failed (FAIL)
+   * - 12, 13, 14, 15
+     - partition 0: accumulators of bins 0, 1 and 2, offset table
+   * - 16 to 27
+     - the same four SRAMs of partitions 1, 2 and 3
+   * - 28, 29, 30, 31
+     - detection list, ``TRI_LO``, ``TRI_HI``, crater table
+
+Firmware
+~~~~~~~~
+
+Firmware of release 1.1 must change as the table gives (Interface, section Other bin counts).
+Nothing else at the ports changes, and the triangle index slot, the placement of triangles and
+the match record stay those of release 1.1. Bin k = 3p + b is bin b of partition p and covers rim
+radii of 8 + 4k to 12 + 4k pixels (specification, section Twelve-bin derivative). Firmware should
+read ``ID`` and load the tables and catalog of that product.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Twelve-bin derivative
+   * - ``ID``
+     - 0x43444D32
+     - 0x43444D33
+   * - bin field of a detection list entry
+     - bits 11:9
+     - bits 11:8
+   * - crater table radius class
+     - bits 2:0, 8-bin scale
+     - bits 3:0, 12-bin scale
+   * - ``BIST_STATUS`` fail bits
+     - 31:16
+     - 31:12
+   * - offset table window
+     - 0x1000 to 0x17FF
+     - 0x1000 to 0x1FFF
+   * - offset table address bits
+     - 10:9 partition, 8:3 direction, 2 bank
+     - 11:10 partition, 9:4 direction, 3 bank, 2 half
+   * - offset table words
+     - one word for bins 0 and 1
+     - half 0 as at release 1.1, half 1 with dx of bin 2 in 7:0 and dy of bin 2 in 15:8
+
+In a half-1 word bits 31:16 are ignored on write and read 0. All 1,024 addresses of the window
+are accepted, and 768 of them carry data.
+
 Open items
 ----------
 
@@ -388,3 +745,8 @@ bench catches 25 of 30 mutants against a bar of 26, and its other 30 checks pass
 description. The matcher's catalog match rate and the capacity of its triangle index are open
 findings of the design review (L1 and L2). Each open item stands in ``signoff/pending`` with its
 figure, and the README's table of targets gives the measured state.
+
+The derivative's release run, with its hand-off, has not been made. Its top meets setup at
+sign-off by 0.092 ns, which passes the limit of 0 but not the aim of 0.1 ns. The top's earliest
+registers, in the match path, arrive 0.225 ns before the partitions' clock window against the
+0.1 ns that the derivative's clock budget allows (run ``cdm_top_3bin_04_handover_mends``).
