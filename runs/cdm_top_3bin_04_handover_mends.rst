@@ -59,6 +59,11 @@ On the sixth layout the tie cells had filled the match queue's region enough tha
 kept a buf_2 leaf buffer 300 um west of its three flops. The clock trim now reads the clock pins'
 slews at the typical corner and doubles the leaf driver of any pin over 0.14 ns (five drivers).
 
+The seventh layout after detailed routing, from the final DEF (``runs/cdm_top_3bin_routed.png``):
+
+.. image:: cdm_top_3bin_routed.png
+   :width: 640
+
 Clock
 -----
 

@@ -30,6 +30,11 @@ minutes. The SRAM clock lead was set on the routed wires as before (``cdm_voter_
 The lead of the first register over the last SRAM clock pin is 0.072 ns, and the span from the
 first SRAM clock pin to the last register is 0.225 ns, inside the 0.30 ns budget.
 
+The partition after detailed routing, from the final DEF (``runs/cdm_voter_3bin_routed.png``):
+
+.. image:: cdm_voter_3bin_routed.png
+   :width: 480
+
 Sign-off
 --------
 
