@@ -220,8 +220,17 @@ Weaknesses and what was not done
   repair's rounds judge by their own extraction, which read this layout 0.52 ns better than the
   sign-off's parasitics, and the upsizing of slew drivers after the rounds took the last 0.057 ns.
 - The top's registers miss the clock sub-budget against the partitions' window (table above).
-- The bounded proof of survivor 23 (``make mutant-reset-proof``) was started on the mended
-  partition and had not ended when this record was written; ``mutant_proofs_02`` holds the run on
-  the RTL before the mend.
+- Survivor 23, the second stage of a partition's reset synchronizer without its reset, stays
+  argued beyond the bounded proof of ``make mutant-reset-proof``, which was run again on the mended
+  partition (three proofs side by side, one thread each):
+
+  .. code-block:: text
+
+     cdm_top_3bin_reset_stage2_unreset          partition bounded equal   7389 s  expected
+     cdm_top_3bin_reset_stage2_first_edge       partition not equal          6 s  expected
+     cdm_top_3bin_sweep_address_high            partition not equal       2838 s  expected
+
+  The bound is the 534 cycles from the reset's assertion to two cycles past the clear sweep, as
+  in ``mutant_proofs_02``.
 - The bench's runs take 43 s in all against the command's guideline of 40 s.
 - The 1,295 tie cells add about 7,000 um2 of cell area.

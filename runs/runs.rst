@@ -478,3 +478,13 @@ cells and the macros, with the utilization of the core.
      - 0
      - 705,265 um2 and 7,484,101 um2 of macros
      - 1a0e7ec; SIGNOFF PASS, 31 checks; flat skew 0.406 ns, insertion 3.23 ns; IR 0.263%, sum 4.25 mV; 141.3 mW; mutants 26 of 30; scan, BIST faults and four-state run pass
+   * - make_signoff_06_release_2_0
+     - both levels, twelve bins
+     - clean-checkout make signoff, handoff and release bars
+     - +1.188 ns partition, +0.092 ns top; flat +0.092 ns
+     - 0
+     - +0.069 ns partition, +0.058 ns top; flat +0.058 ns
+     - 0
+     - 0
+     - as the two runs above
+     - 7c2b891, release 2.0; same DEF at both levels; SIGNOFF PASS at both, with and without the release bars; own checks pass; hand-off of 130 files
