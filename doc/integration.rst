@@ -393,10 +393,11 @@ table layout differ, as this section gives.
 
 Both levels give SIGNOFF PASS, the partition in run ``cdm_voter_3bin_03_pixel_drain`` and the top
 in run ``cdm_top_3bin_04_handover_mends``. Flat timing across both levels meets setup by 0.092 ns
-and hold by 0.058 ns in the top's run. These runs were made in a working tree, and the derivative
-is not released, because ``make signoff`` from a clean checkout and ``make handoff`` have not been
-run on it. Every figure of the partition below comes from run ``cdm_voter_3bin_03_pixel_drain``
-and every figure of the top from run ``cdm_top_3bin_04_handover_mends``.
+and hold by 0.058 ns in the top's run. Release 2.0 (commit 7c2b891) rebuilt both levels from a
+clean checkout to the same layouts, passed the sign-off with the release bars at both, and wrote
+the hand-off (run ``make_signoff_06_release_2_0``). Every figure of the partition below comes from
+run ``cdm_voter_3bin_03_pixel_drain`` and every figure of the top from run
+``cdm_top_3bin_04_handover_mends``, unless another run is named.
 
 Outline
 ~~~~~~~
@@ -431,8 +432,60 @@ database and sign-off run, once ``make signoff`` has run. The top's folder also 
 timing, the summed drop of each partition instance at 1.25 times the power
 (``ir/partition_drop.csv``), the current of each tap (``ir/VDD.taps.csv``, ``ir/VSS.taps.csv``)
 and each metal layer's share of the die (``layer_use.csv``), and ``manifest.txt`` lists every
-file with its size, checksum and commit. The derivative has no ECO folder. Its hand-off has not
-been built yet, so its tap currents and layer shares are not measured.
+file with its size, checksum and commit. The derivative has no ECO folder. Release 2.0's hand-off
+holds 130 files (run ``make_signoff_06_release_2_0``).
+
+Under the power virus at 141.28 mW the top's taps carry these currents, and the metal layers
+cover these shares of the die, for the chip's fill (release 2.0's ``ir/*.taps.csv`` and
+``layer_use.csv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tap
+     - Place (um)
+     - VDD
+     - VSS
+   * - north, west
+     - x = 655.41
+     - 23.37 mA
+     - 24.65 mA
+   * - north, middle
+     - x = 1,965.84
+     - 19.07 mA
+     - 18.25 mA
+   * - north, east
+     - x = 3,276.27
+     - 19.42 mA
+     - 18.18 mA
+   * - south, west
+     - x = 982.92
+     - 29.67 mA
+     - 30.76 mA
+   * - south, east
+     - x = 2,948.76
+     - 26.19 mA
+     - 25.89 mA
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Metal1
+     - Metal2
+     - Metal3
+     - Metal4
+     - Metal5
+     - TopMetal1
+     - TopMetal2
+   * - Share of the die
+     - 23.3%
+     - 12.3%
+     - 14.6%
+     - 14.9%
+     - 13.1%
+     - 40.7%
+     - 66.9%
 
 Clock balance
 ~~~~~~~~~~~~~
@@ -746,7 +799,7 @@ description. The matcher's catalog match rate and the capacity of its triangle i
 findings of the design review (L1 and L2). Each open item stands in ``signoff/pending`` with its
 figure, and the README's table of targets gives the measured state.
 
-The derivative's release run, with its hand-off, has not been made. Its top meets setup at
+The derivative is signed off at release 2.0. Its top meets setup at
 sign-off by 0.092 ns, which passes the limit of 0 but not the aim of 0.1 ns. The top's earliest
 registers, in the match path, arrive 0.225 ns before the partitions' clock window against the
 0.1 ns that the derivative's clock budget allows (run ``cdm_top_3bin_04_handover_mends``).

@@ -21,8 +21,9 @@ case that fails without the mend (`cdm_top_3bin_04_handover_mends`). Both levels
 partition gives SIGNOFF PASS (`cdm_voter_3bin_03_pixel_drain`), and so does the top, with 31
 checks passed (`cdm_top_3bin_04_handover_mends`); the project's own checks pass on the same
 databases, with a flat skew of 0.406 ns against 0.7 ns and flat setup and hold of +0.092 ns and
-+0.058 ns. These runs were made on the build folder of the working tree; the clean-checkout `make
-signoff` of a release has not yet been run on them, so the derivative is not yet released. Its RTL
++0.058 ns. Release 2.0 (commit 7c2b891) rebuilt both levels from a clean checkout to the same DEF,
+and both pass the sign-off with the release bars, so the derivative is signed off
+(`make_signoff_06_release_2_0`). Its RTL
 was frozen at a1c09b1 with the measured outlines of both levels, which are die-area goals of the
 locked limits (specification, section RTL freeze of the derivative), and changed since only by
 the mends of 2b166d9 and 6aa8fd3.
@@ -36,8 +37,8 @@ because the sign-off command cannot decide its five survivors on a design of thi
 
 ## Releases
 
-The base product's releases are built from their own commits. Clone the repository, check out
-the commit, link `build/` to an empty folder, and run the command below. Release 1.0.1 was rebuilt
+Every release is built from its own commit. Clone the repository, check out the commit, link
+`build/` to an empty folder, and run the command below. Release 1.0.1 was rebuilt
 in this way to the same DEF as at its release (`make_signoff_05_rebuild_1_0_1`), and release 1.1
 likewise (`make_signoff_04_release_1_1`). Where the locked limits sit beside such a checkout, its
 lock check fails, since the lock has since gained the derivative's limits; without them the check
@@ -48,6 +49,7 @@ is not applicable.
 | 1.0 | dfaeca6 | base product, first release (`make_signoff_02_release`) | `git checkout dfaeca6 && make signoff` |
 | 1.0.1 | 5d0af08 | 1.0 with a new top clock tree and timing repair; flat skew 0.556 ns against 0.638 ns | `git checkout 5d0af08 && make signoff && make handoff` |
 | 1.1 | 3088d4e | matcher rules of the specification's section Matcher rules of release 1.1, as an ECO on release 1.0.1's routed top (patches in `eco/` of that commit) | `git checkout 3088d4e && make signoff && make handoff` |
+| 2.0 | 7c2b891 | twelve-bin derivative with the mends of the partitions' pass start and the detection list's handovers; SIGNOFF PASS at both levels (`make_signoff_06_release_2_0`) | `git checkout 7c2b891 && make signoff THREADS=8 && make handoff THREADS=8` |
 
 At release 1.1, `make signoff` rebuilds release 1.0.1 first and then applies the ECO; it took 192
 minutes on eight threads. The ECO's sign-off gives SIGNOFF OPEN on the same mutant item, so
@@ -90,9 +92,10 @@ estimated from the placement, kept for comparison. Limits are those of
 | Coverage, lines and branches | 90% | partition 98.7% and 98.1%, top 98.9% and 98.1% | 43ff86c, `cdm_3bin_function_01` |
 | Mutants, `cdm_voter` | 26 of 30 and 14 of 20 | 27 of 30, 20 of 20 | 2b166d9, `cdm_voter_3bin_03_pixel_drain` |
 | Mutants, `cdm_top` | 26 of 30 and 14 of 20 | 26 of 30, 17 of 20 | 1a0e7ec, `cdm_top_3bin_04_handover_mends` |
-| Survivors of the top's mutants proved equal from reset | 4 of 4 | 3 of 4 (6, 7, 9); 23 by a bounded proof over 534 cycles on the RTL before the mends, argued beyond | ee98a1b, `cdm_top_3bin_04_handover_mends` (`make mutant-proofs`); 9104df3, `mutant_proofs_02` (`make mutant-reset-proof`) |
+| Survivors of the top's mutants proved equal from reset | 4 of 4 | 3 of 4 (6, 7, 9); 23 by a bounded proof over 534 cycles, argued beyond | ee98a1b, `cdm_top_3bin_04_handover_mends` (`make mutant-proofs`, `make mutant-reset-proof`) |
 | Whole sign-off, `cdm_voter` | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass | 2b166d9, `cdm_voter_3bin_03_pixel_drain` |
 | Whole sign-off, `cdm_top` | SIGNOFF PASS | SIGNOFF PASS, 31 checks pass | 1a0e7ec, `cdm_top_3bin_04_handover_mends` |
+| Release 2.0 from a clean checkout, `make signoff` and release bars, both levels | SIGNOFF PASS | SIGNOFF PASS (31 and 32 checks), the same with `--release`; own checks pass; hand-off of 130 files | 7c2b891, `make_signoff_06_release_2_0` |
 | Setup and hold, all modes and corners, `cdm_voter` | slack >= 0 (aims +0.1 and +0.03 ns) | +1.188 ns, +0.069 ns | 2b166d9, `cdm_voter_3bin_03_pixel_drain` |
 | Setup and hold, all modes and corners, `cdm_top` (partition by its views) | slack >= 0 (aims +0.1 and +0.03 ns) | +0.092 ns (aim missed), +0.058 ns | 1a0e7ec, `cdm_top_3bin_04_handover_mends` |
 | Flow against sign-off, worst setup and hold at each corner and mode | within about 20 ps | setup within 1 ps at both levels; the top's final stage reads its worst hold 0.033 ns low (+0.025 ns at input `pix_eol`, on its own port budget), the partition's stage times hold in the functional mode only | 2b166d9 and 1a0e7ec, `cdm_voter_3bin_03_pixel_drain`, `cdm_top_3bin_04_handover_mends` |
@@ -177,10 +180,6 @@ flow).
 
 ## Open items
 
-- The derivative is not yet released: both levels give SIGNOFF PASS on the layouts of
-  `cdm_voter_3bin_03_pixel_drain` and `cdm_top_3bin_04_handover_mends`, made by make in the
-  working tree, but the clean-checkout `make signoff`, `make handoff` and `signoff run --release`
-  of release 2.0 have not been run.
 - The top's setup is +0.092 ns at sign-off, short of the aim of 0.1 ns (the limit is 0). The worst
   path is the pixel reset's recovery check from its synchronizer in the southwest corner to the
   matcher's probe queue in the north margin, 2.5 mm away, through 30 buffers. The routed repair
@@ -196,9 +195,8 @@ flow).
 - The derivative's top bench runs take 43 s together in the sign-off command, over its 40 s
   guideline, which makes the mutant runs slower (about 20 minutes on eight cores).
 - Survivor 23 of the top's draw, the partition's second reset synchronizer stage without its reset,
-  has a bounded proof over 534 cycles from reset on the partition's RTL before the mend of 2b166d9
-  (`mutant_proofs_02`), and is argued beyond it. The same proof on the mended partition was
-  started and had not ended when these figures were written.
+  has a bounded proof over the 534 cycles from reset that cover the clear sweep, run again on the
+  mended partition (7,389 s, `cdm_top_3bin_04_handover_mends`), and is argued beyond it.
 - The near-isosceles case of bench field 38 runs at two bins only, since its data come from the
   model's eight-bin field, and at one bin the class-scale case checks only the build's own scale.
 - The base product's top and release 1.1's ECO catch 25 of 30 mutants, one short of the bar. The
