@@ -13,24 +13,23 @@ This checkout is the source line of the twelve-bin derivative: three radius bins
 twelve in all, twelve votes per active pixel cycle and 20 SRAMs, with release 1.1's matcher
 (specification, section Twelve-bin derivative). Its RTL, reference model and testbenches start from
 release 1.1's patched sources, and the bin count is chosen per build by the define `CDM_BINS` of
-`rtl/cdm_pkg.sv`. At two bins the sources are proved equal to release 1.1's RTL (`make
-line-equivalence`), and both benches pass at one, two and three bins. Four faults seen at the
-top's ports (partitions that started a pass in different cycles, and three handovers of the
+`rtl/cdm_pkg.sv`. Both benches pass at one, two and three bins, and at two bins the sources are
+proved equal to release 1.1's RTL with the same mends (`make line-equivalence`). Four faults seen
+at the top's ports (partitions that started a pass in different cycles, and three handovers of the
 detection list at a BIST start and at the end of a flush) are mended in the RTL, each with a bench
-case that fails without the mend (`cdm_top_3bin_04_handover_mends`). Both levels were laid out again from the mended RTL. The
-partition gives SIGNOFF PASS (`cdm_voter_3bin_03_pixel_drain`), and so does the top, with 31
-checks passed (`cdm_top_3bin_04_handover_mends`); the project's own checks pass on the same
-databases, with a flat skew of 0.406 ns against 0.7 ns and flat setup and hold of +0.092 ns and
-+0.058 ns. Release 2.0 (commit 7c2b891) rebuilt both levels from a clean checkout to the same DEF,
-and both pass the sign-off with the release bars, so the derivative is signed off
-(`make_signoff_06_release_2_0`). Its RTL
-was frozen at a1c09b1 with the measured outlines of both levels, which are die-area goals of the
-locked limits (specification, section RTL freeze of the derivative), and changed since only by
-the mends of 2b166d9 and 6aa8fd3.
+case that fails without the mend (`cdm_top_3bin_04_handover_mends`). Both levels were then laid
+out again. The partition gives SIGNOFF PASS (`cdm_voter_3bin_03_pixel_drain`), and so does the
+top, with 31 checks passed (`cdm_top_3bin_04_handover_mends`). The project's own checks pass on
+the same databases, with a flat skew of 0.406 ns against 0.7 ns and flat setup and hold of
++0.092 ns and +0.058 ns. Release 2.0 (commit 7c2b891) rebuilt both levels from a clean checkout
+to the same DEF, and both pass the sign-off with the release bars, so the derivative is signed off
+(`make_signoff_06_release_2_0`). Its RTL was frozen at a1c09b1 with the measured outlines of both
+levels, which are die-area goals of the locked limits (specification, section RTL freeze of the
+derivative), and has changed since only by the mends of 2b166d9 and 6aa8fd3.
 
 <img src="runs/cdm_top_3bin_routed.png" width="480" alt="cdm_top of the twelve-bin derivative after detailed routing">
 
-The base product is not signed off either. Its partition gives SIGNOFF PASS and its top SIGNOFF
+The base product is not signed off. Its partition gives SIGNOFF PASS and its top SIGNOFF
 OPEN, with every check passed but the mutant score of the bench, 25 of 30 against a bar of 26,
 because the sign-off command cannot decide its five survivors on a design of this size (run
 `mutants_patience_40`). Every miss stands in `signoff/pending` and in the tables below.
@@ -252,10 +251,9 @@ on the top, and then the project's own scan, flat timing, IR and BIST fault chec
 checks`). `make
 check-flat-timing-routed` judges the top's clock on the flow's parasitics right after its clock
 trim, before the routed repair, so its setup lines fail there by design. At eight threads (`make
-signoff THREADS=8`) the partition routes in about ten minutes and the top in 10 to 15 minutes on
-this machine, most of it detailed routing and the rounds of the clock trim; the whole sign-off took
-15 minutes for the partition and 27 minutes for the top (`cdm_voter_3bin_03_pixel_drain`,
-`cdm_top_3bin_04_handover_mends`).
+signoff THREADS=8`) release 2.0's run took 2 minutes for the partition's flow, 14 for its
+sign-off, 6 for the top's flow, 38 for its sign-off and 3 for the own checks, 62 minutes in all
+(`make_signoff_06_release_2_0`).
 `make handoff` collects for each level, under `build/handoff_3bin/`, the routed database
 and DEF, the GDS, the LEF abstract, Liberty and SPEF for the slow, typical and fast corners, the
 final netlist, the SDC of each mode, timing reports by level and flat in both modes, the IR maps,
