@@ -156,7 +156,8 @@ start. A pixel with x at or beyond W is dropped.
 
 Lines are separated by at least 128 cycles without ``pix_valid``. A valid pixel that
 arrives while a retire pass or row clear of the partitions is still running is dropped
-and sets ``LINE_ERROR``.
+and sets ``LINE_ERROR``. A pixel dropped in this way still counts in x, and its ``pix_sol``
+in y.
 
 Frame rules
 -----------
@@ -184,8 +185,8 @@ A frame ends at the first of:
 
 A ``pix_sol`` after line H-1 without an end mark ends the frame at line H-1, and that
 pixel is ignored. The gap to the next start counts from the last pixel that the frame
-took. Pixels of a frame after its end are ignored. After the end the flush runs, and
-``FRAME_DONE`` is set when it ends.
+took, one at x >= W included. Pixels of a frame after its end are ignored. After the end
+the flush runs, and ``FRAME_DONE`` is set when it ends.
 
 Votes and the accumulator window
 --------------------------------
@@ -367,9 +368,10 @@ FIFO has no room, and ``match_ready`` held low stalls it without limit.
 The matcher starts at the end of a flush when ``CTRL.ENABLE`` is 1, or by
 ``COMMAND.MATCH_START``. An automatic start owns the list and the catalog from the cycle
 after the flush ends, in which the merger gives up the list. The matcher ends normally
-with ``MATCH_DONE``. It is aborted by ``COMMAND.MATCH_ABORT``, by a BIST start, and by the
-first emitting pass of a new frame, which also sets ``MATCH_OVERRUN``. Records already in
-the east FIFO are still delivered after an abort.
+with ``MATCH_DONE``. ``MATCH_DONE`` is set when the matcher ends, while up to nine records
+may still wait at the east port. It is aborted by ``COMMAND.MATCH_ABORT``, by a BIST start,
+and by the first emitting pass of a new frame, which also sets ``MATCH_OVERRUN``. Records
+already in the east FIFO are still delivered after an abort.
 
 Matcher of release 1.1
 ----------------------
@@ -466,7 +468,7 @@ Memory ownership
      - votes, retire, clear sweep, BIST
      - none at any time
    * - offset tables
-     - vote pipeline in cycles with a valid pixel
+     - vote pipeline in cycles with a valid edge pixel
      - waits for a cycle without one, at most one line
    * - offset tables
      - clear sweep, BIST
@@ -595,11 +597,17 @@ All registers are in the ``clk_pix`` domain. Offsets are byte addresses.
      - 0
      - 512 words
 
+Bits of the registers ``ID`` to ``BIST_STATUS`` that no field names read 0, and writes to them
+are ignored, but where the section APB transfers and PSLVERR gives an error. A word of the
+detection list, ``TRI_LO``, ``TRI_HI`` or the crater table keeps all 32 bits as written.
+
 ``match_irq`` is high while any bit of ``IRQ_STATUS`` and ``IRQ_ENABLE`` are both set.
 ``LIST_COUNT`` is set to 0 when the merger takes the list, and counts the entries it
 writes. ``FRAME_SIZE``, ``THRESHOLD`` and ``CTRL.BANK`` act from the next frame start,
 and ``TOLERANCE`` from the next matcher start. Clearing ``CTRL.ENABLE`` stops later frames
-and the automatic matcher start, and lets a running frame finish.
+and the automatic matcher start, and lets a running frame finish. ``STATUS.BIST_BUSY``
+stays set until ``BIST_DONE``, and ``CLEAR_BUSY`` is also set while the top's clear sweep of
+BIST runs.
 
 The fail bits of ``BIST_STATUS`` are, from bit 16: partition 0 accumulator of bin 0,
 accumulator of bin 1, offset table, then the same for partitions 1 to 3 (bits 19 to 27),
@@ -609,10 +617,11 @@ APB transfers and PSLVERR
 -------------------------
 
 Each transfer crosses into ``clk_pix`` by a four-phase request and acknowledge with
-two-flop synchronizers. The address, write data and read data are held in registers
-without reset that load only while the handshake is idle, so they are stable while they
-cross. ``apb_pready`` is low until the transfer has been done in ``clk_pix``. A transfer
-ends with ``apb_pslverr`` in these cases, and then changes nothing:
+two-flop synchronizers. The address and write data are held in registers without reset
+that load with the request's rise, only while the handshake is idle, and the read data and
+error in registers without reset that load at the latest with the acknowledge's rise, so
+each is stable while it crosses. ``apb_pready`` is low until the transfer has been done in
+``clk_pix``. A transfer ends with ``apb_pslverr`` in these cases, and then changes nothing:
 
 .. list-table::
    :header-rows: 1
@@ -632,12 +641,13 @@ ends with ``apb_pslverr`` in these cases, and then changes nothing:
      - write
    * - ``BIST_START`` while BIST or the clear sweep runs
      - write
-   * - ``LIST_COUNT`` above 256, or while the list is not APB's
+   * - ``LIST_COUNT`` written with a word above 256, or while the list is not APB's
      - write
 
 A command word with several bits set acts on each; an error in any of them ends the
 transfer with PSLVERR, and none acts. ``BIST_START`` together with ``MATCH_START`` runs
-BIST only. ``MATCH_ABORT`` while the matcher is idle does nothing and is no error.
+BIST only, and ends with PSLVERR where ``MATCH_START`` alone would. ``MATCH_ABORT`` while
+the matcher is idle does nothing and is no error.
 
 An interrupt event and a write of 1 to the same ``IRQ_STATUS`` bit in one cycle leave the
 bit set. A BIST start clears ``LIST_COUNT`` and ``BIST_STATUS``.
@@ -655,12 +665,13 @@ its own clock. ``scan_mode`` bypasses the synchronizers.
      - Minimum length
      - What it does alone
    * - ``rst_pix_n``
-     - 16 ``clk_pix`` cycles
+     - 16 ``clk_pix`` cycles and 3 ``clk_apb`` cycles
      - Resets all pixel-domain logic, the partitions included: registers to their reset
        values, the open frame, the flush, the matcher and the east FIFO
        (``match_valid`` falls). Memories keep their contents until the clear sweep, which
        starts when the reset ends and takes 512 cycles. APB transfers meanwhile end with
-       PSLVERR, a waiting one included.
+       PSLVERR, a waiting one included unless the APB slave had already taken in its
+       acknowledge, which then ends it with its own response.
    * - ``rst_apb_n``
      - 4 ``clk_apb`` cycles
      - Resets the APB slave. ``apb_pready`` stays low until the slave has left reset, so a
@@ -679,7 +690,7 @@ For ``rst_apb_n`` they are ``apb_prdata``, ``apb_pready`` and ``apb_pslverr``, a
 A reset may be asserted and released while its clock is stopped. This is the normal case
 for ``rst_pix_n`` at power-up, since ``clk_pix`` comes from the camera. The minimum length
 then holds in time: at least 140 ns for ``rst_pix_n`` and 80 ns for ``rst_apb_n``. While
-the clock runs, the length in cycles must be met as well. The top's pixel domain leaves
+the clocks run, the lengths in cycles must be met as well. The top's pixel domain leaves
 reset at the second rising edge of ``clk_pix`` after both the release and the start of the
 clock, and the partitions at the fourth. From then on every port behaves exactly as after
 a reset with the clock running. Until the pixel domain has left reset, APB transfers end
@@ -694,13 +705,14 @@ Memory BIST
 -----------
 
 ``COMMAND.BIST_START`` acts in the ``clk_pix`` cycle in which its transfer is done. From
-that cycle on, the merger writes no more detections, a flush that has not ended never ends,
-and an open frame is dropped. A matcher run that has started, or that the end of a flush in
+that cycle on, the merger writes no more detections, and an open frame or a running flush is
+dropped, with no ``FRAME_DONE``. A matcher run that has started, or that the end of a flush in
 an earlier cycle is starting, is aborted. BIST then lets the pipelines drain and runs
 March C- on every SRAM, both ports of the accumulators included: one controller in each
 partition and one at the top. Every port is idle for one cycle on each side of a change of
-``BIST_EN``, and both ports of a two-port macro switch together. Two cycles after BIST ends the clear sweep starts. ``BIST_STATUS`` and
-``BIST_DONE`` are set when the sweep has ended.
+``BIST_EN``, and both ports of a two-port macro switch together. Two cycles after the top's
+March ends its clear sweep starts, and each partition sweeps after its own. ``BIST_STATUS``
+and ``BIST_DONE`` are set when every sweep has ended.
 
 Partition ports
 ---------------

@@ -801,12 +801,16 @@ APB crossing
 ~~~~~~~~~~~~
 
 Each APB transfer crosses into ``clk_pix`` by a four-phase request and acknowledge, each
-through a two-flop synchronizer (``cdm_sync``). The address, write data and read data stay
-in holding registers without reset, which load only while the handshake is idle, so they
-are stable while they cross (Interface, section APB transfers and PSLVERR).
+through a two-flop synchronizer (``cdm_sync``). The address and write data stay in holding
+registers without reset, which load on the edge that raises the request, only while the
+handshake is idle. The read data and error stay in response registers without reset, which
+load on the edge that takes the request, which also raises the acknowledge of a register
+access, and the read data of a memory or table access again on the edge of completion, which
+raises its acknowledge. Each is thus stable while its request or acknowledge crosses
+(Interface, section APB transfers and PSLVERR).
 
-Every path between the domains is bounded in the constraints to one period of the
-receiving clock, with clock latency ignored and no hold check. The data then settles
+Every path between the domains is bounded in the constraints to one pixel period, 8.695 ns, in
+both directions, with clock latency ignored and no hold check. The data then settles
 before the synchronized request or acknowledge can use it, since each needs at least two
 edges of its receiving clock.
 
@@ -824,17 +828,18 @@ two-flop synchronizer (``cdm_reset_sync``) in their own clock. Each partition re
 after the top. ``scan_mode`` bypasses every synchronizer. What each reset does alone, and
 its minimum length, are given in the Interface, section Resets.
 
-The minimum lengths let the other domain see each reset through its synchronizer. A pixel
+The pixel reset's minimum length lets the APB slave see it through its synchronizer. A pixel
 reset of 16 ``clk_pix`` cycles (139 ns) spans more than three ``clk_apb`` cycles, so the APB
-slave always samples it and ends a waiting transfer. An APB reset of four ``clk_apb`` cycles
-(80 ns) spans more than three ``clk_pix`` cycles, so the pixel side always sees the request
-fall.
+slave always samples it and ends a waiting transfer. At other clock frequencies the pixel
+reset must therefore also last three ``clk_apb`` cycles (Interface, section Resets). An APB
+reset drops the request at once, and the slave raises no new request until it has seen the
+acknowledge low, so the pixel side sees the request fall whatever the APB reset's length.
 
 Either reset may also come while its clock is stopped, as ``rst_pix_n`` does at power-up
 before the camera starts ``clk_pix``. Every register that a reset must clear therefore has
 an asynchronous reset, and no state that a port can show depends on the clock running
-during the reset. The minimum lengths are then set in time, 140 ns for ``rst_pix_n`` and
-80 ns for ``rst_apb_n``, so that the other domain still samples each reset. The pixel
+during the reset. The minimum lengths are then set in time, 140 ns for ``rst_pix_n``, so that
+the APB slave still samples it, and 80 ns for ``rst_apb_n``. The pixel
 domain leaves reset two ``clk_pix`` edges after the clock starts, and the partitions two
 edges later.
 
