@@ -1,15 +1,22 @@
 Integration notes
 =================
 
-Fredericia-CDM is delivered as one hard block, ``cdm_top``, with its four ``cdm_voter``
-partitions and its 16 SRAMs placed inside it. It takes pixels from the edge filter on its
-west edge and APB from the navigation processor on its south edge, and it sends match
-records and an interrupt to the processor on its east edge. Its ports and registers are
-given in the Interface, and its floorplan and budgets in the specification.
+This checkout builds and hands off the twelve-bin derivative of Fredericia-CDM, release 2.0: one
+hard block, ``cdm_top``, with its four ``cdm_voter`` partitions and its 20 SRAMs placed inside it.
+It takes pixels from the edge filter on its west edge and APB from the navigation processor on its
+south edge, and it sends match records and an interrupt to the processor on its east edge. Its
+ports and registers are given in the Interface, with the derivative's widths and fields in its
+section Other bin counts, and its floorplan and budgets in the specification, section Twelve-bin
+derivative.
 
-The base product is not signed off. The section Open items below lists what is missing. The
-twelve-bin derivative keeps the base product's ports, clocks and budgets, and the section
-Twelve-bin derivative gives what differs.
+Every section up to Open items describes the derivative, as ``make signoff`` and ``make handoff``
+build it from this checkout. Figures of the partition come from run
+``cdm_voter_3bin_03_pixel_drain`` and those of the top from run ``cdm_top_3bin_04_handover_mends``,
+unless another run is named. Release 2.0 (commit 7c2b891) rebuilt both levels from a clean
+checkout to the same layouts and wrote the hand-off (run ``make_signoff_06_release_2_0``). Where a
+section holds for both products it says so. The base product, with eight bins and 16 SRAMs
+(releases 1.0, 1.0.1 and 1.1), is built from its release commits, and the section Base product
+gives its figures.
 
 Outline
 -------
@@ -22,27 +29,27 @@ Outline
      - Area
      - Layers used
    * - ``cdm_top``
-     - 3,413.28 um by 2,438.10 um
-     - 8,321,920 um2
+     - 3,931.68 um by 2,808.54 um
+     - 11,042,281 um2
      - Metal1 to TopMetal2, signals up to TopMetal1
    * - ``cdm_voter``
-     - 1,357.44 um by 914.76 um
-     - 1,241,730 um2
+     - 1,635.36 um by 1,099.98 um
+     - 1,798,863 um2
      - Metal1 to TopMetal1, signals up to Metal5
 
-The partitions stand in a 2x2 group at the east of the top, with 30 um channels. The north
-pair is placed as drawn, with its pins facing the north margin, and the south pair is
-mirrored, with its pins facing the south margin.
+The partitions stand in a 2x2 group at the east of the top. ``u_voter0`` and ``u_voter1`` form
+the north pair, placed as drawn with their pins facing the north margin, and ``u_voter2`` and
+``u_voter3`` the south pair, mirrored, with their pins facing the south margin. The channels are
+29.76 um wide between the columns and 26.46 um between the rows.
 
 Hand-off views
 --------------
 
-At the base product's release commits, ``make handoff`` collects the views into
-``build/handoff/cdm_top/`` and ``build/handoff/cdm_voter/`` once ``make signoff`` has built both
-levels and run their sign-off. The partition's views are needed only to rebuild or time the top
-by level. The same files of release 1.1 (section Release 1.1), the top built as an ECO and the
-partition as released, go to ``build/handoff_eco/`` (``make handoff-eco``, which ``make handoff``
-runs after release 1.0.1's).
+``make signoff`` builds both levels from the RTL to GDS, runs the sign-off on the partition and
+then on the top, and runs the project's own checks. ``make handoff`` then collects the views into
+``build/handoff_3bin/cdm_voter/`` and ``build/handoff_3bin/cdm_top/``, from each level's final
+database and sign-off run. The partition's views are needed only to rebuild or time the top by
+level. There is no other hand-off target. Release 2.0's hand-off holds 130 files.
 
 .. list-table::
    :header-rows: 1
@@ -69,27 +76,35 @@ runs after release 1.0.1's).
      - constraints
      - ``func`` and ``shift``
    * - IR maps
-     - voltage at every supply pin and wire under the power virus, as CSV and as a picture,
-       with the summed drop of each partition instance and the current of each tap
+     - voltage at every supply pin and wire under the power virus, as CSV and as a picture
      - one for each rail and level
+   * - IR tables, top only
+     - summed drop of each partition instance at 1.25 times the power
+       (``ir/partition_drop.csv``), and the current of each tap (``ir/VDD.taps.csv``,
+       ``ir/VSS.taps.csv``)
+     - one
    * - database
      - routed database and DEF, rebuilt by make
      - one
    * - timing
      - worst paths and a summary of setup, hold, slew, capacitance and fanout, with the pixel
-       clock's insertion delay and skew, for each level alone and flat
+       clock's insertion delay and skew, for each level alone, and flat in the top's folder
      - ``func`` and ``shift`` at the slow, typical and fast corners
    * - scan description
      - each chain's scan-in and scan-out ports, clock, length and ordered flops, and the
        test-mode set-up, as JSON, from the routed netlists
      - one for each level
+   * - layer shares, top only
+     - each metal layer's share of the die (``layer_use.csv``)
+     - one
    * - manifest
      - size and SHA-256 checksum of every file, and the commit it was built from
+       (``manifest.txt``)
      - one
 
 The block uses every metal layer up to TopMetal2, so the chip routes nothing over it. The table
 gives the share of the die that each layer covers in the top's GDS, partitions and memories
-included (``layer_use.csv`` of the hand-off, from the layout of ``cdm_top_09_partition_clock_latency``).
+included (release 2.0's ``layer_use.csv``).
 
 .. list-table::
    :header-rows: 1
@@ -98,21 +113,20 @@ included (``layer_use.csv`` of the hand-off, from the layout of ``cdm_top_09_par
      - Share of the die
      - Use
    * - Metal1
-     - 23.0%
+     - 23.3%
      - cell rails and pins, short signal wires
-   * - Metal2 to Metal5
-     - 11.9% to 14.0%
-     - signal and clock wires; partition and memory grids on Metal5
+   * - Metal2, Metal3, Metal4
+     - 12.3%, 14.6%, 14.9%
+     - signal and clock wires
+   * - Metal5
+     - 13.1%
+     - signal and clock wires, and the partition and memory grids
    * - TopMetal1
-     - 17.1%
-     - supply straps in pairs of 6 um, and the longest signal and clock wires
+     - 40.7%
+     - supply straps, and the longest signal and clock wires
    * - TopMetal2
-     - 66.1%
-     - supply straps only, 17 um a rail at a 50 um pitch (68% of the core)
-
-Release 1.1's ECO adds at most 0.2 points to a layer: Metal1 23.1%, Metal2 to Metal5 12.1% to
-14.2%, TopMetal1 17.2%, TopMetal2 unchanged (``layer_use.csv`` of ``build/handoff_eco/``, run
-``make_signoff_04_release_1_1``).
+     - 66.9%
+     - supply straps only
 
 TopMetal2 stays under the kit's maximum density of 70%. Density was not checked, because the
 block is not filled. The chip's fill over the block must therefore add no TopMetal2, and fill
@@ -120,6 +134,8 @@ on the other layers must keep to the kit's density rules with the shares above.
 
 Clocks and resets
 -----------------
+
+This section holds for both products.
 
 .. list-table::
    :header-rows: 1
@@ -137,7 +153,7 @@ Clocks and resets
      - 25 MHz
      - asynchronous to ``clk_pix``
    * - ``rst_pix_n``
-     - at least 16 ``clk_pix`` cycles
+     - at least 16 ``clk_pix`` cycles and 3 ``clk_apb`` cycles
      - from the pin
      - asynchronous assertion, released inside the block
    * - ``rst_apb_n``
@@ -152,7 +168,7 @@ Interface, section Resets.
 
 A reset may be asserted and released while its clock is stopped, as happens at power-up
 before the camera starts ``clk_pix``. It must then last at least 140 ns for ``rst_pix_n`` and
-80 ns for ``rst_apb_n``, and while the clock runs it must also last the cycles given above.
+80 ns for ``rst_apb_n``, and while the clocks run it must also last the cycles given above.
 The outputs take their reset values at the assertion, without a clock edge. The pixel domain
 leaves reset at the second ``clk_pix`` edge after both the release and the clock's start, and
 APB transfers end with PSLVERR until then.
@@ -160,9 +176,10 @@ APB transfers end with PSLVERR until then.
 Port budgets
 ------------
 
-Every top port is registered next to its pin. The budgets below are the external part of
-each path, counted from the mean clock arrival at the block's registers. Each port is
-timed with an ``sg13g2_buf_4`` driver and a 20 fF load.
+This section holds for both products. Every top port is registered next to its pin. The
+budgets below are the external part of each path, counted from the mean clock arrival at the
+block's registers, all of them and not only those at the ports, as the SDC sets them. Each port
+is timed with an ``sg13g2_buf_4`` driver and a 20 fF load.
 
 .. list-table::
    :header-rows: 1
@@ -195,301 +212,6 @@ it crosses into ``clk_pix``, so the master must wait for ``apb_pready``. ``match
 Clock balance
 -------------
 
-``clk_pix`` enters at the southwest corner. Flat across both levels, in run
-``cdm_top_09_partition_clock_latency`` at the slow corner, its insertion delay is at most 2.78 ns
-and its skew over every register and SRAM clock pin 0.556 ns, both from the pin. The chip must
-balance its own registers that exchange data with the block against this insertion delay, and
-the port budgets count from the mean clock arrival at the block's port registers. Timed by
-level, with the partitions by their Liberty views, the top's own tree gives 2.45 ns of latency
-and 0.184 ns of skew, which are estimates for the partitions' part.
-
-Pin sides
----------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Edge
-     - Ports
-     - Position
-   * - south, at the west corner
-     - ``clk_pix``
-     - the first 40 um
-   * - south
-     - ``clk_apb``, ``rst_apb_n``, ``rst_pix_n``, ``apb_*``
-     - below the west strip
-   * - west
-     - ``pix_*``
-     - around the middle of the edge
-   * - east
-     - ``match_*``
-     - beside the north margin
-   * - north
-     - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
-     - above the west strip
-
-Signal pins are on Metal3 on the east and west edges and on Metal2 on the north and south
-edges. The LEF gives their exact positions.
-
-Power
------
-
-The block has one supply, VDD at 1.2 V, and ground, VSS. The chip's core grid feeds each
-rail at five taps, three on the north edge and two on the south, which the LEF gives as
-supply pins. Each tap is a TopMetal2 pin 10 um long and 17 um wide on the outermost strap of
-its rail. The taps were 10 um wide up to run ``cdm_top_07_views_with_wires`` and widened with
-the straps, which changed the pins that the chip's grid must meet. The currents below are
-those of the IR run of ``cdm_top_09_partition_clock_latency`` under the power virus, 113.6 mW at the
-typical corner (1.2 V, 25 C), and ``make handoff`` writes them for each rail.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Tap
-     - Centre (um)
-     - VDD centre y (um)
-     - VSS centre y (um)
-     - VDD current
-     - VSS current
-   * - north, west
-     - x = 568.99
-     - 2,416.34
-     - 2,391.34
-     - 21.2 mA
-     - 23.1 mA
-   * - north, middle
-     - x = 1,706.64
-     - 2,416.34
-     - 2,391.34
-     - 12.0 mA
-     - 11.5 mA
-   * - north, east
-     - x = 2,844.29
-     - 2,416.34
-     - 2,391.34
-     - 12.9 mA
-     - 11.6 mA
-   * - south, west
-     - x = 853.32
-     - 16.34
-     - 41.34
-     - 28.0 mA
-     - 28.7 mA
-   * - south, east
-     - x = 2,559.96
-     - 16.34
-     - 41.34
-     - 20.6 mA
-     - 19.9 mA
-
-The five taps of each rail carry 94.7 mA together. The block's own grid holds its static drop
-to 0.502% at the taps' ideal supply in that run, and the partition's own drop adds 0.033%, so
-any drop of the chip's grid ahead of the taps comes on top of that. These drops are static,
-with the SRAMs' typical power, and the partitions' power is given to the top as one figure
-each, so they are estimates.
-
-Scan
-----
-
-The block has 11 scan chains, ``scan_in[i]`` to ``scan_out[i]``, all shifted at 25 MHz with
-``scan_en`` high and ``scan_mode`` high.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Chains
-     - Clock
-     - Flops
-   * - 0 to 7
-     - ``clk_pix``
-     - partition p holds chains 2p and 2p+1
-   * - 8, 9
-     - ``clk_pix``
-     - the top
-   * - 10
-     - ``clk_apb``
-     - the top
-
-Each chain stays in one clock domain. With ``scan_mode`` high the clock gates are open and
-the resets come straight from their pins, so both resets must be held inactive during
-shift and capture. ``scan_mode`` must be low in functional use. The SRAMs are not on the
-chains and are tested by the block's memory BIST.
-
-Memory BIST
------------
-
-Every SRAM is tested by March C- from the block's own BIST controllers, one at the top and one
-in each partition, which run together. Firmware starts it over APB:
-
-1. Write ``COMMAND`` with bit 2 (``BIST_START``) set. An open frame is dropped and the
-   matcher aborted.
-2. Wait for ``IRQ_STATUS`` bit 6 (``BIST_DONE``), by polling or by ``match_irq`` with
-   ``IRQ_ENABLE`` bit 6 set. In the top bench's run ``bist`` it came 10,797 ``clk_pix``
-   cycles after the start (93.9 us at 115 MHz), clear sweep included.
-3. Read ``BIST_STATUS``, then write 1 to ``IRQ_STATUS`` bit 6 to clear it.
-
-.. list-table::
-   :header-rows: 1
-
-   * - ``BIST_STATUS`` bits
-     - Meaning when set
-   * - 0
-     - BIST has ended (DONE)
-   * - 1
-     - at least one SRAM failed (FAIL)
-   * - 16, 17, 18
-     - partition 0: accumulator of bin 0, accumulator of bin 1, offset table
-   * - 19 to 27
-     - the same three SRAMs of partitions 1, 2 and 3
-   * - 28, 29, 30, 31
-     - detection list, ``TRI_LO``, ``TRI_HI``, crater table
-
-BIST ends with the clear sweep, so every SRAM is zero afterwards and the tables must be
-loaded again. The project's BIST fault bench plants a stuck-at, a transition and a coupling
-fault in each SRAM in turn and checks that exactly that SRAM's bit is set.
-
-Firmware after reset
---------------------
-
-After ``rst_pix_n``, firmware brings the block up in this order:
-
-1. Wait until ``STATUS.CLEAR_BUSY`` is 0. Until the pixel domain has left reset an access
-   ends with PSLVERR, and while the clear sweep runs every memory window does.
-2. Optionally start ``COMMAND.BIST_START`` and wait for ``BIST_DONE``. BIST ends with a
-   clear sweep, so it must come before the tables are loaded.
-3. Load the offset tables, at least the bank that ``CTRL.BANK`` will select, then
-   ``TRI_LO``, ``TRI_HI`` and the crater table.
-4. Write ``FRAME_SIZE``, ``THRESHOLD``, ``TOLERANCE`` and ``IRQ_ENABLE``.
-5. Set ``CTRL.ENABLE``. Frames are ignored until then.
-
-During operation firmware writes new offsets into the idle bank and switches
-``CTRL.BANK``, which acts from the next frame start. An ``rst_apb_n`` alone leaves the pixel
-domain running, with its tables and settings kept.
-
-Release 1.1
------------
-
-Release 1.1 changes only the matcher, as an ECO on the routed layout of release 1.0.1. Its
-ports, pins, outline, supplies, clocks and registers stay as they are, so the block drops
-into the same place in the chip. Firmware must change with it. The triangle index holds a
-new key and a ratio of distances in each slot, firmware places each triangle in one of the
-four slots after its home slot (37 * K) mod 512, and each detection sends at most one match
-record, which gives code distances in place of the probe position. ``TOLERANCE`` keeps its
-fields and also sets the window of keys probed. A catalog or a record parser written for
-release 1.0 gives no matches or wrong ones under release 1.1. Firmware reads ``ID``
-(0x43444D31 for release 1.0, 0x43444D32 for release 1.1) and writes the catalog format of
-that release. The Interface, section Matcher of release 1.1, gives the slot, the placement
-and the record, and the specification, section Matcher rules of release 1.1, the rules and
-the matcher's time.
-
-Twelve-bin derivative
----------------------
-
-The twelve-bin derivative has three radius bins in each partition, twelve in all, and 20 SRAMs,
-with the matcher of release 1.1 (specification, section Twelve-bin derivative). Its ports, clocks,
-resets, port budgets, scan and BIST procedures and bring-up order are those of the base product
-given above. Its outlines, pin positions, grid, chain lengths, ``BIST_STATUS`` bits and offset
-table layout differ, as this section gives.
-
-Both levels give SIGNOFF PASS, the partition in run ``cdm_voter_3bin_03_pixel_drain`` and the top
-in run ``cdm_top_3bin_04_handover_mends``. Flat timing across both levels meets setup by 0.092 ns
-and hold by 0.058 ns in the top's run. Release 2.0 (commit 7c2b891) rebuilt both levels from a
-clean checkout to the same layouts, passed the sign-off with the release bars at both, and wrote
-the hand-off (run ``make_signoff_06_release_2_0``). Every figure of the partition below comes from
-run ``cdm_voter_3bin_03_pixel_drain`` and every figure of the top from run
-``cdm_top_3bin_04_handover_mends``, unless another run is named.
-
-Outline
-~~~~~~~
-
-.. list-table::
-   :header-rows: 1
-
-   * - Level
-     - Outline
-     - Area
-     - Layers used
-   * - ``cdm_top``
-     - 3,931.68 um by 2,808.54 um
-     - 11,042,281 um2
-     - Metal1 to TopMetal2, signals up to TopMetal1
-   * - ``cdm_voter``
-     - 1,635.36 um by 1,099.98 um
-     - 1,798,863 um2
-     - Metal1 to TopMetal1, signals up to Metal5
-
-``u_voter0`` and ``u_voter1`` form the north pair of the 2x2 group, placed as drawn, and
-``u_voter2`` and ``u_voter3`` the south pair, mirrored, each pair with its pins facing the
-nearer margin. The channels are 29.76 um wide between the columns and 26.46 um between the
-rows.
-
-Hand-off views
-~~~~~~~~~~~~~~
-
-``make handoff`` collects the views listed for the base product into
-``build/handoff_3bin/cdm_voter/`` and ``build/handoff_3bin/cdm_top/``, from each level's final
-database and sign-off run, once ``make signoff`` has run. The top's folder also holds the flat
-timing, the summed drop of each partition instance at 1.25 times the power
-(``ir/partition_drop.csv``), the current of each tap (``ir/VDD.taps.csv``, ``ir/VSS.taps.csv``)
-and each metal layer's share of the die (``layer_use.csv``), and ``manifest.txt`` lists every
-file with its size, checksum and commit. The derivative has no ECO folder. Release 2.0's hand-off
-holds 130 files (run ``make_signoff_06_release_2_0``).
-
-Under the power virus at 141.28 mW the top's taps carry these currents, and the metal layers
-cover these shares of the die, for the chip's fill (release 2.0's ``ir/*.taps.csv`` and
-``layer_use.csv``):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Tap
-     - Place (um)
-     - VDD
-     - VSS
-   * - north, west
-     - x = 655.41
-     - 23.37 mA
-     - 24.65 mA
-   * - north, middle
-     - x = 1,965.84
-     - 19.07 mA
-     - 18.25 mA
-   * - north, east
-     - x = 3,276.27
-     - 19.42 mA
-     - 18.18 mA
-   * - south, west
-     - x = 982.92
-     - 29.67 mA
-     - 30.76 mA
-   * - south, east
-     - x = 2,948.76
-     - 26.19 mA
-     - 25.89 mA
-
-.. list-table::
-   :header-rows: 1
-
-   * - Layer
-     - Metal1
-     - Metal2
-     - Metal3
-     - Metal4
-     - Metal5
-     - TopMetal1
-     - TopMetal2
-   * - Share of the die
-     - 23.3%
-     - 12.3%
-     - 14.6%
-     - 14.9%
-     - 13.1%
-     - 40.7%
-     - 66.9%
-
-Clock balance
-~~~~~~~~~~~~~
-
 The figures are ``clk_pix`` arrivals at the slow corner on the sign-off's parasitics, from the
 top's clock pin unless the table says otherwise.
 
@@ -519,13 +241,15 @@ top's clock pin unless the table says otherwise.
      - ``cdm_top_3bin_04_handover_mends``
 
 The chip must balance its own registers that exchange data with the block against the 3.23 ns
-insertion delay.
+insertion delay. The port budgets count from the mean arrival over all of the block's
+registers, as the section Port budgets gives.
 
 Pin sides
-~~~~~~~~~
+---------
 
 The top has 160 signal pins and five supply pins a rail. Its signal pins are on Metal3 on the
-east and west edges and on Metal2 on the north and south edges, as in the base product.
+east and west edges and on Metal2 on the north and south edges. The LEF gives their exact
+positions.
 
 .. list-table::
    :header-rows: 1
@@ -603,12 +327,14 @@ the partitions.
      - 1,276.32 to 1,598.88
 
 Power
-~~~~~
+-----
 
-The chip's core grid feeds each rail of the top at five taps, three on the north edge and two on
-the south. Each tap is a TopMetal2 pin 10 um long and 17 um wide on the outermost TopMetal2 strap
-of its rail, at a sixth, a half and five sixths of the die's width on the north edge and at a
-quarter and three quarters on the south.
+The block has one supply, VDD at 1.2 V, and ground, VSS. The chip's core grid feeds each rail of
+the top at five taps, three on the north edge and two on the south, which the LEF gives as supply
+pins. Each tap is a TopMetal2 pin 10 um long and 17 um wide on the outermost TopMetal2 strap of
+its rail, at a sixth, a half and five sixths of the die's width on the north edge and at a quarter
+and three quarters on the south. The currents are those of the top's IR run under the power
+virus, 141.28 mW at the typical corner (1.2 V, 25 C), from release 2.0's ``ir/*.taps.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -617,26 +343,38 @@ quarter and three quarters on the south.
      - Centre x (um)
      - VDD centre y (um)
      - VSS centre y (um)
+     - VDD current
+     - VSS current
    * - north, west
      - 655.41
      - 2,766.34
      - 2,791.34
+     - 23.37 mA
+     - 24.65 mA
    * - north, middle
      - 1,965.84
      - 2,766.34
      - 2,791.34
+     - 19.07 mA
+     - 18.25 mA
    * - north, east
      - 3,276.27
      - 2,766.34
      - 2,791.34
+     - 19.42 mA
+     - 18.18 mA
    * - south, west
      - 982.92
      - 16.34
      - 41.34
+     - 29.67 mA
+     - 30.76 mA
    * - south, east
      - 2,948.76
      - 16.34
      - 41.34
+     - 26.19 mA
+     - 25.89 mA
 
 .. list-table::
    :header-rows: 1
@@ -670,7 +408,8 @@ The IR limit is 2% of the supply, 24 mV, at 1.25 times the power-virus power, fo
 both levels' drops at each partition. The specification shares it as 1.0% for the top's grid and
 0.6% inside a partition at the virus power, 1.25% and 0.75% at 1.25 times. The top's grid was
 analysed with ideal supplies at its five taps a rail, and the partition with ideal supplies at
-484 points of VDD and 441 of VSS, where the top's TopMetal2 straps cross its TopMetal1 straps.
+484 points of VDD and 441 of VSS, where the top's TopMetal2 straps cross its TopMetal1 straps. Any
+drop of the chip's grid ahead of the taps comes on top of these.
 
 .. list-table::
    :header-rows: 1
@@ -692,17 +431,18 @@ analysed with ideal supplies at its five taps a rail, and the partition with ide
      - 3.40 mV, and 4.25 mV at 1.25 times the power against 24 mV
      - ``cdm_top_3bin_04_handover_mends``
 
-Under the power virus at the typical corner (1.2 V, 25 C) a partition draws 25.25 mW (run
+Under the power virus at the typical corner a partition draws 25.25 mW (run
 ``cdm_voter_3bin_03_pixel_drain``) and the top with its four partitions 141.3 mW (run
 ``cdm_top_3bin_04_handover_mends``). The top counts each partition at the 25.25 mW of its own
-run, and the drops are static, so the top's power and the drops are estimates.
+run, and the drops are static, with the SRAMs' typical power, so the top's power and the drops
+are estimates.
 
 Scan
-~~~~
+----
 
-The chains are numbered and shifted as in the base product, with ``scan_en`` and ``scan_mode``
-high at 25 MHz. Every chain was shifted through on the final netlists in run
-``cdm_top_3bin_04_handover_mends``.
+The block has 11 scan chains, ``scan_in[i]`` to ``scan_out[i]``, all shifted at 25 MHz with
+``scan_en`` high and ``scan_mode`` high. Every chain was shifted through on the final netlists in
+run ``cdm_top_3bin_04_handover_mends``.
 
 .. list-table::
    :header-rows: 1
@@ -724,14 +464,23 @@ high at 25 MHz. Every chain was shifted through on the final netlists in run
      - ``clk_apb``
      - 140 of the top
 
-Memory BIST
-~~~~~~~~~~~
+Each chain stays in one clock domain. With ``scan_mode`` high the clock gates are open and
+the resets come straight from their pins, so both resets must be held inactive during
+shift and capture. ``scan_mode`` must be low in functional use. The SRAMs are not on the
+chains and are tested by the block's memory BIST.
 
-BIST is started and read as for the base product, with 20 fail bits. Bits 2 to 11 of
-``BIST_STATUS`` read 0. The BIST fault check on the final netlists of run
-``cdm_top_3bin_04_handover_mends`` planted a stuck-at fault in each SRAM in turn, and each of the
-20 runs set exactly that SRAM's bit of the table below, with DONE and FAIL. A fault-free run
-passed.
+Memory BIST
+-----------
+
+Every one of the 20 SRAMs is tested by March C- from the block's own BIST controllers, one at the
+top and one in each partition, which run together. Firmware starts it over APB:
+
+1. Write ``COMMAND`` with bit 2 (``BIST_START``) set. An open frame or a running flush is
+   dropped, with no ``FRAME_DONE``, and the matcher is aborted.
+2. Wait for ``IRQ_STATUS`` bit 6 (``BIST_DONE``), by polling or by ``match_irq`` with
+   ``IRQ_ENABLE`` bit 6 set. In the top bench's case ``bist`` on the final netlists it came
+   10,797 ``clk_pix`` cycles after the start (93.9 us at 115 MHz), clear sweep included.
+3. Read ``BIST_STATUS``, then write 1 to ``IRQ_STATUS`` bit 6 to clear it.
 
 .. list-table::
    :header-rows: 1
@@ -742,6 +491,8 @@ passed.
      - BIST has ended (DONE)
    * - 1
      - at least one SRAM failed (FAIL)
+   * - 2 to 11
+     - read 0
    * - 12, 13, 14, 15
      - partition 0: accumulators of bins 0, 1 and 2, offset table
    * - 16 to 27
@@ -749,8 +500,32 @@ passed.
    * - 28, 29, 30, 31
      - detection list, ``TRI_LO``, ``TRI_HI``, crater table
 
-Firmware
-~~~~~~~~
+BIST ends with the clear sweep, so every SRAM is zero afterwards and the tables must be
+loaded again. The BIST fault check on the final netlists planted a stuck-at fault in each SRAM in
+turn, and each of the 20 runs set exactly that SRAM's bit, with DONE and FAIL. A fault-free run
+passed.
+
+Firmware after reset
+--------------------
+
+This section holds for both products. After ``rst_pix_n``, firmware brings the block up in this
+order:
+
+1. Wait until ``STATUS.CLEAR_BUSY`` is 0. Until the pixel domain has left reset an access
+   ends with PSLVERR, and while the clear sweep runs every memory window does.
+2. Optionally start ``COMMAND.BIST_START`` and wait for ``BIST_DONE``. BIST ends with a
+   clear sweep, so it must come before the tables are loaded.
+3. Load the offset tables, at least the bank that ``CTRL.BANK`` will select, then
+   ``TRI_LO``, ``TRI_HI`` and the crater table.
+4. Write ``FRAME_SIZE``, ``THRESHOLD``, ``TOLERANCE`` and ``IRQ_ENABLE``.
+5. Set ``CTRL.ENABLE``. Frames are ignored until then.
+
+During operation firmware writes new offsets into the idle bank and switches
+``CTRL.BANK``, which acts from the next frame start. An ``rst_apb_n`` alone leaves the pixel
+domain running, with its tables and settings kept.
+
+Firmware from release 1.1
+-------------------------
 
 Firmware of release 1.1 must change as the table gives (Interface, section Other bin counts).
 Nothing else at the ports changes, and the triangle index slot, the placement of triangles and
@@ -792,14 +567,161 @@ are accepted, and 768 of them carry data.
 Open items
 ----------
 
-The partition is signed off (run ``cdm_voter_08_stopped_clock_resets``). The top is not: its
-bench catches 25 of 30 mutants against a bar of 26, and its other 30 checks pass (run
-``cdm_top_08_wide_topmetal2``). Scan test patterns are not delivered, only the chains and their
-description. The matcher's catalog match rate and the capacity of its triangle index are open
-findings of the design review (L1 and L2). Each open item stands in ``signoff/pending`` with its
-figure, and the README's table of targets gives the measured state.
+Both levels of the derivative give SIGNOFF PASS, the partition in run
+``cdm_voter_3bin_03_pixel_drain`` and the top in run ``cdm_top_3bin_04_handover_mends``, with
+every check passed, and release 2.0 passed the sign-off with the release bars at both levels
+(run ``make_signoff_06_release_2_0``). These stay open:
 
-The derivative is signed off at release 2.0. Its top meets setup at
-sign-off by 0.092 ns, which passes the limit of 0 but not the aim of 0.1 ns. The top's earliest
-registers, in the match path, arrive 0.225 ns before the partitions' clock window against the
-0.1 ns that the derivative's clock budget allows (run ``cdm_top_3bin_04_handover_mends``).
+- Flat timing across both levels meets setup by 0.092 ns, which passes the limit of 0 but not
+  the aim of 0.1 ns, and hold by 0.058 ns.
+- The top's earliest registers, in the match path, arrive 0.225 ns before the partitions' clock
+  window against the 0.1 ns that the derivative's clock budget allows.
+- Scan test patterns are not delivered, only the chains and their description.
+- The matcher's catalog match rate and the capacity of its triangle index are open findings of
+  the design review (L1 and L2).
+
+The README's table of targets gives the measured state of every target.
+
+Base product
+------------
+
+The base product has two bins in each partition, eight in all, and 16 SRAMs. Its releases 1.0
+(dfaeca6), 1.0.1 (5d0af08) and 1.1 (3088d4e) are built from their commits by ``make signoff`` and
+``make handoff`` there. Its ports, clocks, resets, port budgets, scan chain numbering, BIST
+procedure and bring-up order are those given above. The tables below describe release 1.0.1's
+layout (run ``cdm_top_09_partition_clock_latency``), on which release 1.1's ECO is built, unless
+they name another run.
+
+Outline and hand-off
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outline
+     - Area
+     - Layers used
+   * - ``cdm_top``
+     - 3,413.28 um by 2,438.10 um
+     - 8,321,920 um2
+     - Metal1 to TopMetal2, signals up to TopMetal1
+   * - ``cdm_voter``
+     - 1,357.44 um by 914.76 um
+     - 1,241,730 um2
+     - Metal1 to TopMetal1, signals up to Metal5
+
+The partitions stand as in the derivative, with 30 um channels. At the base product's release
+commits ``make handoff`` collects the views of the section Hand-off views into
+``build/handoff/cdm_top/`` and ``build/handoff/cdm_voter/``, release 1.0's without layer shares. At
+release 1.1's commit it also collects the same files of release 1.1's top, built as an ECO, into
+``build/handoff_eco/`` by the target ``make handoff-eco``, which exists only at that commit.
+
+Layer shares of the top's GDS (``layer_use.csv`` of release 1.0.1's hand-off): Metal1 23.0%,
+Metal2 to Metal5 11.9% to 14.0%, TopMetal1 17.1%, TopMetal2 66.1%. Release 1.1's ECO adds at most
+0.2 points to a layer: Metal1 23.1%, Metal2 to Metal5 12.1% to 14.2%, TopMetal1 17.2%, TopMetal2
+unchanged (run ``make_signoff_04_release_1_1``).
+
+Clock, pins and power
+~~~~~~~~~~~~~~~~~~~~~
+
+Flat across both levels at the slow corner, the insertion delay of ``clk_pix`` is at most 2.78 ns
+and its skew over every register and SRAM clock pin 0.556 ns, both from the pin. The pins lie on
+the same edges and layers as the derivative's, at the positions of the base product's LEF.
+
+Each rail has five taps, TopMetal2 pins 10 um long and 17 um wide, with these currents under the
+power virus at 113.6 mW (typical corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tap
+     - Centre x (um)
+     - VDD centre y (um)
+     - VSS centre y (um)
+     - VDD current
+     - VSS current
+   * - north, west
+     - 568.99
+     - 2,416.34
+     - 2,391.34
+     - 21.2 mA
+     - 23.1 mA
+   * - north, middle
+     - 1,706.64
+     - 2,416.34
+     - 2,391.34
+     - 12.0 mA
+     - 11.5 mA
+   * - north, east
+     - 2,844.29
+     - 2,416.34
+     - 2,391.34
+     - 12.9 mA
+     - 11.6 mA
+   * - south, west
+     - 853.32
+     - 16.34
+     - 41.34
+     - 28.0 mA
+     - 28.7 mA
+   * - south, east
+     - 2,559.96
+     - 16.34
+     - 41.34
+     - 20.6 mA
+     - 19.9 mA
+
+The top's grid holds its static drop to 0.502% at the taps' ideal supply, and the partition's own
+drop adds 0.033%.
+
+Memory BIST map
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``BIST_STATUS`` bits
+     - Meaning when set
+   * - 0
+     - BIST has ended (DONE)
+   * - 1
+     - at least one SRAM failed (FAIL)
+   * - 2 to 15
+     - read 0
+   * - 16, 17, 18
+     - partition 0: accumulator of bin 0, accumulator of bin 1, offset table
+   * - 19 to 27
+     - the same three SRAMs of partitions 1, 2 and 3
+   * - 28, 29, 30, 31
+     - detection list, ``TRI_LO``, ``TRI_HI``, crater table
+
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 changes only the matcher, as an ECO on the routed layout of release 1.0.1. Its
+ports, pins, outline, supplies, clocks and registers stay as they are, so the block drops
+into the same place in the chip. Firmware must change with it. The triangle index holds a
+new key and a ratio of distances in each slot, firmware places each triangle in one of the
+four slots after its home slot (37 * K) mod 512, and each detection sends at most one match
+record, which gives code distances in place of the probe position. ``TOLERANCE`` keeps its
+fields and also sets the window of keys probed. A catalog or a record parser written for
+release 1.0 gives no matches or wrong ones under release 1.1. Firmware reads ``ID``
+(0x43444D31 for release 1.0, 0x43444D32 for release 1.1) and writes the catalog format of
+that release. The Interface, section Matcher of release 1.1, gives the slot, the placement
+and the record, and the specification, section Matcher rules of release 1.1, the rules and
+the matcher's time.
+
+Open items of the base product
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The base product is not signed off. Its partition gives SIGNOFF PASS (run
+``cdm_voter_08_stopped_clock_resets``). Its top gives SIGNOFF OPEN at release 1.0.1 (run
+``cdm_top_09_partition_clock_latency``), and release 1.1's top SIGNOFF OPEN with the sign-off's
+own bars and SIGNOFF FAIL with the release bars (run ``make_signoff_04_release_1_1``): in each,
+the bench catches 25 of 30 mutants against a bar of 26 and every other check passes. The first
+sign-off of release 1.1's ECO failed the electrical check on one slew, 7 ps over its limit at the
+fast corner (run ``cdm_top_eco_01``), and the released ECO passes it (run ``cdm_top_eco_02``).
+Releases 1.0 to 1.1 carry the four faults at the ports that release 2.0 mends (README, section
+Releases). Each open
+item stands in the release's ``signoff/pending`` with its figure.
