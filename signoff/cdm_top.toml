@@ -68,12 +68,12 @@ reason = "acknowledge, and the pixel domain leaving reset, back into clk_apb"
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_slave.hold_address", "u_apb_slave.hold_write", "u_apb_slave.hold_wdata"]
-reason = "held from before the request rises until its acknowledge is seen, loaded only while the handshake is idle"
+reason = "loaded on the clk_apb edge that raises the request, only while the handshake is idle, and held until the acknowledge is seen, while the request passes two synchronizer flops before clk_pix reads them and the SDC bounds these paths to one pixel period"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_registers.response_rdata", "u_registers.response_error"]
-reason = "written before the acknowledge rises and held until the request falls"
+reason = "loaded on the clk_pix edge that takes the request, which also raises the acknowledge of a register access, response_rdata again on the edge that completes a memory or table access and raises its acknowledge, and held until the request falls, while the acknowledge passes two synchronizer flops before clk_apb reads them and the SDC bounds these paths to one pixel period"
 
 # resets
 [[crossing]]
