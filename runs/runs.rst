@@ -488,3 +488,13 @@ cells and the macros, with the utilization of the core.
      - 0
      - as the two runs above
      - 7c2b891, release 2.0; same DEF at both levels; SIGNOFF PASS at both, with and without the release bars; own checks pass; hand-off of 130 files
+   * - cdm_top_mutants_retry_03
+     - cdm_top, two bins
+     - mutants only, sign-off command 1.6d
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not routed
+     - fa3a052, the mended sources; 26 of 30 and 17 of 20, mutants PASS, 558 s; survivors 6, 7, 9 and 23, of which 6, 7 and 9 proved at two bins by make mutant-proofs; pending row cdm_top:mutants removed

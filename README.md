@@ -29,10 +29,14 @@ derivative), and has changed since only by the mends of 2b166d9 and 6aa8fd3.
 
 <img src="runs/cdm_top_3bin_routed.png" width="480" alt="cdm_top of the twelve-bin derivative after detailed routing">
 
-The base product is not signed off. Its partition gives SIGNOFF PASS and its top SIGNOFF
-OPEN, with every check passed but the mutant score of the bench, 25 of 30 against a bar of 26,
-because the sign-off command cannot decide its five survivors on a design of this size (run
-`mutants_patience_40`). Every miss stands in `signoff/pending` and in the tables below.
+The base product is not signed off. At its releases, built from their own commits, its partition
+gives SIGNOFF PASS and its top SIGNOFF OPEN, with every check passed but the mutant score of the
+bench, 25 of 30 against a bar of 26, because the sign-off command cannot decide its five
+survivors on a design of this size (run `mutants_patience_40`). Each release's miss stands in its
+own `signoff/pending`. On this checkout's mended sources the base product's top bench catches 26
+of 30, so its mutant check passes and this checkout has no pending row
+(`cdm_top_mutants_retry_03`). The base product's layouts are not built here. Every miss stands in
+the tables below.
 
 ## Releases
 
@@ -151,6 +155,7 @@ flow).
 | Coverage, lines and branches | 90% | partition 98.7% and 98.1%, top 98.9% and 98.1% | partition run 08, top run 09 |
 | Mutants, `cdm_voter` | 26 of 30 and 14 of 20 | 27 of 30, 19 of 20 | 1116b07, `cdm_voter_08_stopped_clock_resets` |
 | Mutants, `cdm_top` | 26 of 30 and 14 of 20 | 25 of 30 (miss), 17 of 20 | 52c455f, `cdm_top_09_partition_clock_latency` |
+| Mutants, `cdm_top`, this checkout's mended sources at two bins | 26 of 30 and 14 of 20 | 26 of 30, 17 of 20 | fa3a052, `cdm_top_mutants_retry_03` |
 | Top survivors proved equal from reset on their regions | 5 of 5 | 4 of 5 (5, 6, 8, 15); 24 argued, not proved | 5d0af08, `mutant_proofs_01` |
 | Power, power-virus workload | | partition 19.08 mW, top with four partitions 113.6 mW | partition run 08, top run 09 |
 | Retire pass | <= 128 cycles | 82 cycles | 1116b07, `cdm_voter_08_stopped_clock_resets` (partition bench) |
@@ -203,13 +208,13 @@ flow).
   since its proofs keep a limit of 20 s and 31 s of CPU (`mutants_patience_40`). Release 1.0.1's
   `make mutant-proofs` proves survivors 5, 6, 8 and 15 equal from reset on the regions that mask
   them (`mutant_proofs_01`), and survivor 24, in a partition's reset synchronizer, is argued and
-  not proved. The row in `signoff/pending` therefore starts with `tool:`, and the release bars,
-  which allow no open item, fail on the top of every release. Tried again with the command at
-  version 1.6d, on the base top's sources at two bins and on the derivative's top (CI and both of
-  its whole sign-off runs), the same five survivors stay undecided. On the derivative's sources
-  the mended RTL draws another mutant where survivor 15 stood, which the bench catches, so the
-  derivative's top catches 26 of 30 and its mutant check passes; `make mutant-proofs` (in CI)
-  proves its survivors 6, 7 and 9 equal from reset.
+  not proved. Each release's row in its `signoff/pending` therefore starts with `tool:`, and the
+  release bars, which allow no open item, fail on the top of every release. On this checkout's
+  sources the mended RTL draws another mutant where survivor 15 stood, which the bench catches,
+  so the top catches 26 of 30 at three bins (`cdm_top_3bin_04_handover_mends`) and at two
+  (`cdm_top_mutants_retry_03`, which removed the base product's row), though the command still
+  decides none of the four survivors. `make mutant-proofs` (in CI) proves survivors 6, 7 and 9
+  equal from reset at three bins, and a run of it at two bins gave the same outcomes.
 - Release 1.1's window does not hold the full error bound of the codes (design review, finding
   M2), and a worst-case catalog can overrun frames sent back to back. Its ECO moved 250 of the
   release's cells and rerouted 3,543 of its nets, chain 9 grew to 2,899 flops, and the flat setup
