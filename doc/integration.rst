@@ -157,7 +157,7 @@ This section holds for both products.
      - from the pin
      - asynchronous assertion, released inside the block
    * - ``rst_apb_n``
-     - at least 4 ``clk_apb`` cycles
+     - at least 4 ``clk_apb`` cycles and 3 ``clk_pix`` cycles
      - from the pin
      - asynchronous assertion, released inside the block
 

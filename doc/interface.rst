@@ -673,7 +673,7 @@ its own clock. ``scan_mode`` bypasses the synchronizers.
        PSLVERR, a waiting one included unless the APB slave had already taken in its
        acknowledge, which then ends it with its own response.
    * - ``rst_apb_n``
-     - 4 ``clk_apb`` cycles
+     - 4 ``clk_apb`` cycles and 3 ``clk_pix`` cycles
      - Resets the APB slave. ``apb_pready`` stays low until the slave has left reset, so a
        transfer in its first cycle after the reset waits. A request that has already
        crossed is still carried out in ``clk_pix``; its result is lost. The pixel domain

@@ -832,8 +832,10 @@ The pixel reset's minimum length lets the APB slave see it through its synchroni
 reset of 16 ``clk_pix`` cycles (139 ns) spans more than three ``clk_apb`` cycles, so the APB
 slave always samples it and ends a waiting transfer. At other clock frequencies the pixel
 reset must therefore also last three ``clk_apb`` cycles (Interface, section Resets). An APB
-reset drops the request at once, and the slave raises no new request until it has seen the
-acknowledge low, so the pixel side sees the request fall whatever the APB reset's length.
+reset drops the request at once. A transfer that the pixel side is still carrying out keeps
+its acknowledge low, so the next request can rise a few ``clk_apb`` cycles after the
+release, and the APB reset must therefore also last three ``clk_pix`` cycles for the pixel
+side to see the fall.
 
 Either reset may also come while its clock is stopped, as ``rst_pix_n`` does at power-up
 before the camera starts ``clk_pix``. Every register that a reset must clear therefore has
